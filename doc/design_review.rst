@@ -1,0 +1,134 @@
+Design review
+=============
+
+Before design work the plan was worked through concrete cases: pin and track
+counts against the floorplan, timing budgets across the slice boundary and
+the corners, the clock and power plans, and the unit's own hazards. Every
+finding below was shown with a failing case and checked against the plan and
+the kit's files, and the plan now carries each fix. Rows A and B were found
+later by reading the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With one queue per slice, a slice whose head waits for a busy channel
+       cannot send its next request to an idle one. Eight saturated hosts on
+       uniformly random channels get about 62% of full rate, and the
+       completion return has the same limit. The one-to-one workload hides
+       it.
+     - high
+     - Virtual output queues per slice and channel with an iterative
+       round-robin matcher. Completions are queued by channel and slice and
+       delivered two per slice per cycle.
+     - random_channels, at 6,800 lookups per 1,000 cycles or more, and
+       hotspot, for progress and fair service
+   * - R2
+     - First line ``2^46-1`` with length 64 wraps to last line 62 in 46 bits,
+       so the bound compare passes for a range the request lies outside, and
+       the chunk index overflows and can pass a write.
+     - high
+     - The last line is computed with its carry. A carry or a 4 KB crossing
+       rejects, and so does a chunk index above 127.
+     - edges
+   * - R3
+     - A core reset during a register write lets the core side finish the
+       write after reset and raise a stale acknowledge that completes the
+       next access. A management reset can likewise make the core answer a
+       new access with an old read's data.
+     - high
+     - The request carries a toggle that the acknowledge echoes. Each side
+       waits for the other to be idle on leaving reset. The held address and
+       data are not reset.
+     - core_reset and mgmt_reset, and a handshake model with a reset on
+       either side (not run yet)
+   * - R4
+     - If the link partners stay up through a core reset, the unit waits
+       forever for channel credits, and a host that keeps its old credits
+       overflows the ingress queue once the new initial credits arrive.
+     - high
+     - ``rst_n`` is shared with the link partners, so both ends restart
+       together, and initial credits start a stated time after reset.
+       Stated in interface.rst and integration.rst.
+     - core_reset, with the link models reset by ``rst_n`` in mid-traffic,
+       checking credit counts and the absence of overflow
+   * - R5
+     - A slice whose reset synchronizer releases a cycle or two after the
+       top's misses the crossbar's initial credit pulses for good, and its
+       throughput stays below one lookup a cycle.
+     - medium
+     - Inside the unit a sender's counter resets to the receiver's depth and
+       no initial pulses are sent.
+     - core_reset, which expects full rate again after a mid-run reset, and
+       a testbench check that every internal credit counter is back at its
+       depth when idle
+   * - R6
+     - During a core reset a read returns arbitrary data and a write has no
+       status, so software cannot tell a refused access or a reset that
+       wiped the tables.
+     - medium
+     - A status register in the management domain with live core-in-reset,
+       sticky core-reset-seen and sticky refused-access bits. Refused writes
+       are dropped and refused reads return 0.
+     - core_reset, with accesses during and after the reset and reads of
+       MGMT_STATUS
+   * - R7
+     - With the interleave at 256 B every request longer than 4 lines is
+       refused. At 4 KB with a pool offset of 32 lines every aligned 4 KB
+       request crosses a boundary.
+     - medium
+     - The interleave is at least 4 KB, pool offsets are multiples of it and
+       requests stay within 4 KB. A misaligned range write fails with an
+       error.
+     - edges, at each interleave with aligned and misaligned offsets
+   * - R8
+     - Power-of-two chunks are not 128ths. A 384-line range gets 4-line
+       chunks, so bits 0 to 63 grant lines 0 to 255 instead of 0 to 191.
+     - medium
+     - A range is ``128 * 2^k`` lines long, so each bit is exactly a 128th.
+       Stated in interface.rst.
+     - edges, at the chunk edges of ranges of several sizes, and mixed
+   * - R9
+     - An IR split of 1.0% for the slice and 2.0% for the top leaves the top
+       short, because a bump-fed top reads near 2.2 to 2.5% while a block's
+       own drop is nearer 0.2%.
+     - medium
+     - Split 0.7% for the slice and 2.3% for the top. Bumps are modelled as
+       pad footprints at most 50 um apart per rail. Both levels are confirmed
+       with the workload's power.
+     - sign-off power and ir at both levels (not run yet)
+   * - A
+     - A command written while a revoke drains is accepted, and the first
+       revoke's drain sets done. Software reads done for the second range
+       before that range has drained and reuses memory that still has
+       traffic.
+     - high
+     - One command at a time. A COMMAND write while busy is acknowledged but
+       refused and sets a sticky refused bit. Accepting a command clears
+       done, and COMMAND_STATUS shows the accepted op, index and slice beside
+       done.
+     - revoke
+   * - B
+     - After a core reset each slice clears 256 rows. A configuration write
+       acknowledged early in that time reaches a row that the clearing has
+       not passed yet and is erased.
+     - medium
+     - Each slice holds configuration operations until its clearing ends and
+       shows its clearing bit in CORE_STATUS.
+     - core_reset, which writes range row 255 as early as possible after the
+       reset and reads it back
+
+The following were worked through and found sound: the sequencer's two-slot
+order against lookups with the group-parity drain, the read and write of one
+SRAM in consecutive slots, the admission limit against 10-bit counters, the
+field widths, the slice's macro fit, the spine's track count, the pin counts
+on every edge, the flight budget at SS, SRAM read and hold timing with an
+early SRAM clock, and the latency of the worst path.
+
+None of the testbench runs named here has been made yet.
