@@ -19,7 +19,7 @@ package rtu_pkg;
   // QUEUE DEPTHS AND CREDITS
   localparam int INGRESS_DEPTH   = 16;             // host request buffer in each slice
   localparam int EGRESS_DEPTH    = 16;             // each of the two egress queues of a slice
-  localparam int VOQ_DEPTH       = 6;              // crossbar queue per slice and channel
+  localparam int VOQ_DEPTH       = 7;              // crossbar queue per slice and channel
   localparam int CPL_DEPTH       = 8;              // completion queue per channel and slice
   localparam int LINK_CREDIT_MAX = 31;             // most credits a link partner may grant
   localparam int INIT_CREDIT_DELAY = 16;           // cycles after reset before initial credits
@@ -109,5 +109,54 @@ package rtu_pkg;
   localparam int BUCKET_SHIFT_MAX = 40;
   localparam int INTERLEAVE_MIN   = 6;
   localparam int INTERLEAVE_MAX   = 43;
+
+  // PIPELINE SLOT KINDS
+  localparam int SLOT_W = 4;
+  localparam logic [SLOT_W-1:0] SLOT_IDLE         = 4'd0;
+  localparam logic [SLOT_W-1:0] SLOT_LOOKUP       = 4'd1;
+  localparam logic [SLOT_W-1:0] SLOT_DESC_READ    = 4'd2;
+  localparam logic [SLOT_W-1:0] SLOT_DESC_FETCH   = 4'd3;   // read half of a descriptor write
+  localparam logic [SLOT_W-1:0] SLOT_DESC_WRITE   = 4'd4;
+  localparam logic [SLOT_W-1:0] SLOT_RANGE_READ   = 4'd5;
+  localparam logic [SLOT_W-1:0] SLOT_RANGE_WRITE  = 4'd6;
+  localparam logic [SLOT_W-1:0] SLOT_BITMAP_READ  = 4'd7;
+  localparam logic [SLOT_W-1:0] SLOT_BITMAP_WRITE = 4'd8;
+  localparam logic [SLOT_W-1:0] SLOT_EPOCH_READ   = 4'd9;   // first slot of revoke and invalidate
+  localparam logic [SLOT_W-1:0] SLOT_REVOKE       = 4'd10;
+  localparam logic [SLOT_W-1:0] SLOT_INVALIDATE   = 4'd11;
+  localparam logic [SLOT_W-1:0] SLOT_CLEAR        = 4'd12;
+
+  // SEC-DED CODE
+  localparam int CHECK_BITS = 7;
+
+  function automatic logic [CHECK_BITS-1:0] secded_position(input int data_bit);
+    logic [CHECK_BITS-1:0] result;
+    int found;
+    result = '0;
+    found = 0;
+    for (int position = 1; position < 128; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (found == data_bit) begin
+          result = CHECK_BITS'(position);
+        end
+        found++;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [DESC_DATA_W-1:0] secded_mask(input logic [2:0] check_bit);
+    logic [DESC_DATA_W-1:0] mask;
+    logic [CHECK_BITS-1:0] position;
+    for (int j = 0; j < DESC_DATA_W; j++) begin
+      position = secded_position(j);
+      mask[j] = position[check_bit];
+    end
+    return mask;
+  endfunction
+
+  // TOP LEVEL
+  localparam int CREQ_STORED_W = CREQ_EPOCH_LSB + 8;    // channel request bits kept in a queue, 87:81 are zero
+  localparam int CPL_INFO_W    = 5;                     // {group, parity} sent to a slice per completion
 
 endpackage
