@@ -617,10 +617,11 @@ In the tables below, bits that are not listed read 0 and ignore writes.
      - core_in_reset
      - live
      - RO
-     - ``rst_n`` is low, as seen through a synchronizer on ``mgmt_clk``
+     - The core is in reset or has not yet seen the request line low after
+       its reset, as seen through a synchronizer on ``mgmt_clk``
    * - 1
      - core_reset_seen
-     - 0
+     - 1
      - W1C
      - Set whenever core_in_reset is 1, so a clear during a core reset sets
        it again
@@ -943,6 +944,10 @@ low for at least three ``mgmt_clk`` cycles (12 ns) with both clocks running,
 so that the other domain sees it. After both rise from power-up the unit
 behaves as after a core reset.
 
+The management side cannot tell whether the core was reset while it was in
+reset itself, so core_reset_seen is 1 after every management reset, power-up
+included. Software clears it by writing 1.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -975,8 +980,7 @@ Management reset alone
 * The first access after the reset is served once both sides of the port are
   idle. It may be delayed by a few ``mgmt_clk`` cycles but is never lost, and
   it never completes with an older access's acknowledge or data.
-* MGMT_STATUS returns to its reset values, and core_reset_seen sets again if
-  the core is in reset.
+* MGMT_STATUS returns to its reset values, so core_reset_seen reads 1.
 
 
 Address and length edges
@@ -1242,3 +1246,4 @@ unit:
   ``cfg_done`` on the last beat.
 * An operation that arrives while ``stat_clearing`` is 1 is held and
   performed after clearing ends.
+

@@ -169,12 +169,29 @@ and each operation takes pipeline slots like a lookup. The register map,
 commands, errors, the handshake and the outcome of each reset are stated
 once, in ``doc/interface.rst``.
 
-Inside the bridge the request that crosses into ``clk`` carries a toggle bit
-that the core side echoes with its acknowledge. The management side accepts
-only a matching acknowledge, and on leaving reset each side waits until the
-other side's synchronized handshake is idle. The held address, data and write
-enable are not reset. A status register in the ``mgmt_clk`` domain always
-answers, so software can tell a core reset and a refused access from data.
+Inside the bridge the management side drives a request level with a tag bit
+that toggles for each access, and the core side answers with an acknowledge
+level, the echoed tag and a core-ready level. Each crosses through a
+two-flop synchronizer that the receiving side's reset clears. The rules that
+make a one-sided reset safe are these:
+
+* The core side holds core-ready low in reset. After reset it waits three
+  cycles, so that its synchronizers hold real samples, then until the
+  request is low, and only then raises core-ready.
+* The management side starts a core access only while it sees core-ready
+  and no acknowledge. It accepts only an acknowledge with its own tag. If it
+  sees core-ready fall while it waits, it drops the request and completes
+  the access as refused.
+* After its own reset the management side waits three cycles and then for
+  the acknowledge to be low before it starts an access.
+
+Because core-ready rises only after the core has seen the request low, the
+core never serves a request from before its reset, and a request held
+across a short core reset keeps core-ready low until the management side has
+seen it. The held address, data, write enable and tag are not reset. A
+status register in the ``mgmt_clk`` domain always answers, so software can
+tell a core reset and a refused access from data. The protocol is checked in
+the handshake model (``doc/model.rst``).
 
 After its reset ends, each slice writes zeros to all table rows before it
 returns any host credit. Operations that reach a slice during this clearing
