@@ -22,11 +22,20 @@ module rtu_cfg_bridge
   input  logic [31:0] reg_rdata         // the cycle after reg_valid
 );
 
-  localparam int SETTLE = 3;            // synchronizer depth plus one
+  localparam int FLUSH = 3;             // cycles after a reset before a synchronized value is used
+
+  // CROSSING SIGNALS
+  logic        request;                 // management to core
+  logic        request_tag;             // not reset
+  logic        acknowledge;             // core to management
+  logic        acknowledge_tag;
+  logic        core_ready;
+  logic [31:0] core_rdata;              // held with the acknowledge, not reset
 
   // MANAGEMENT DOMAIN
   typedef enum logic [2:0] {
-    MGMT_START,
+    MGMT_FLUSH,
+    MGMT_WAIT_IDLE,
     MGMT_IDLE,
     MGMT_LAUNCH,
     MGMT_WAIT,
@@ -34,30 +43,22 @@ module rtu_cfg_bridge
   } mgmt_state_t;
 
   mgmt_state_t mgmt_state;
-  logic [1:0]  mgmt_settle;
+  logic [1:0]  mgmt_flush;
   logic        req_pin;
   logic        we_pin;
   logic [15:0] addr_pin;
   logic [31:0] wdata_pin;
-  logic        held_we;                 // held for the core side, not reset
+  logic        held_we;                 // not reset
   logic [15:0] held_addr;
   logic [31:0] held_wdata;
-  logic        request;
-  logic        request_tag;
   logic        core_reset_seen;
   logic        refused_access;
-  logic        reset_noted;             // the core may leave its held state
 
   logic        ack_sync;
   logic        ack_tag_sync;
+  logic        ready_sync;
   logic        core_in_reset;
   logic        ack_matches;
-
-  // core side signals seen by the management side
-  logic        acknowledge;
-  logic        acknowledge_tag;
-  logic        core_held;
-  logic [31:0] core_rdata;
 
   rtu_sync u_ack_sync (
     .clk   (mgmt_clk),
@@ -73,30 +74,26 @@ module rtu_cfg_bridge
     .q     (ack_tag_sync)
   );
 
-  // The flag is high while the core is held, so the synchronizer reads "running" while it
-  // fills after a management reset and never reports a core reset that did not happen.
-  rtu_sync u_held_sync (
+  rtu_sync u_ready_sync (
     .clk   (mgmt_clk),
     .rst_n (mgmt_rst_n),
-    .d     (core_held),
-    .q     (core_in_reset)
+    .d     (core_ready),
+    .q     (ready_sync)
   );
+
+  assign core_in_reset = !ready_sync;
   assign ack_matches = ack_sync & (ack_tag_sync == request_tag);
 
   // address decode
+  // Every address other than ID and MGMT_STATUS is served by the core, unmapped ones included.
   logic is_id;
   logic is_mgmt_status;
-  logic is_core;
+  logic launch;
 
   always_comb begin
     is_id = addr_pin[15:2] == ADDR_ID[15:2];
     is_mgmt_status = addr_pin[15:2] == ADDR_MGMT_STATUS[15:2];
-    is_core = (addr_pin[15:2] == ADDR_CONTROL[15:2])
-            | (addr_pin[15:2] == ADDR_CORE_STATUS[15:2])
-            | (addr_pin[15:4] == ADDR_DATA0[15:4])
-            | (addr_pin[15:2] == ADDR_COMMAND[15:2])
-            | (addr_pin[15:2] == ADDR_COMMAND_STATUS[15:2])
-            | (addr_pin[15:4] == ADDR_RDATA0[15:4]);
+    launch = (mgmt_state == MGMT_IDLE) & req_pin & !is_id & !is_mgmt_status & !core_in_reset & !ack_sync;
   end
 
   // pin registers
@@ -114,80 +111,82 @@ module rtu_cfg_bridge
     wdata_pin <= cfg_wdata;
   end
 
+  // held access
+  // The tag changes a cycle before the request rises, so the core side samples a settled tag.
+  // It is written as a branch so that the unreset tag becomes known at its first toggle in a
+  // four-state simulation; the logic is an inverter.
   always_ff @(posedge mgmt_clk) begin
-    if (mgmt_state == MGMT_IDLE) begin
+    if (launch) begin
       held_we <= we_pin;
       held_addr <= addr_pin;
       held_wdata <= wdata_pin;
+      if (request_tag) begin
+        request_tag <= 1'b0;
+      end else begin
+        request_tag <= 1'b1;
+      end
+    end
+  end
+
+  // status
+  // The synchronizers read their reset values during the flush, which says nothing about the core.
+  // core_reset_seen comes out of reset set, because this side cannot tell whether the core was reset meanwhile.
+  always_ff @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n) begin
+      core_reset_seen <= 1'b1;
+      refused_access <= 1'b0;
+    end else begin
+      if (mgmt_state != MGMT_FLUSH && core_in_reset) begin
+        core_reset_seen <= 1'b1;
+      end else if (mgmt_state == MGMT_IDLE && req_pin && is_mgmt_status && we_pin && wdata_pin[1]) begin
+        core_reset_seen <= 1'b0;
+      end
+
+      if ((mgmt_state == MGMT_IDLE && req_pin && !is_id && !is_mgmt_status && core_in_reset)
+          || (mgmt_state == MGMT_WAIT && !ack_matches && core_in_reset)) begin
+        refused_access <= 1'b1;
+      end else if (mgmt_state == MGMT_IDLE && req_pin && is_mgmt_status && we_pin && wdata_pin[2]) begin
+        refused_access <= 1'b0;
+      end
     end
   end
 
   // handshake
-  // The tag toggles a full cycle before the request rises, so the core side always samples
-  // a settled tag. On leaving reset the tag takes the last echoed value, so that the next
-  // request differs from any acknowledge still in flight.
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
-      mgmt_state <= MGMT_START;
-      mgmt_settle <= '0;
+      mgmt_state <= MGMT_FLUSH;
+      mgmt_flush <= '0;
       request <= 1'b0;
-      request_tag <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
-      core_reset_seen <= 1'b0;
-      refused_access <= 1'b0;
-      reset_noted <= 1'b0;
     end else begin
-      reset_noted <= core_in_reset;
-      if (core_in_reset) begin
-        core_reset_seen <= 1'b1;
-      end
-
       case (mgmt_state)
-        MGMT_START: begin
-          if (mgmt_settle != 2'(SETTLE)) begin
-            mgmt_settle <= mgmt_settle + 2'd1;
-          end else if (!ack_sync) begin
-            request_tag <= ack_tag_sync;
+        MGMT_FLUSH: begin
+          mgmt_flush <= mgmt_flush + 2'd1;
+          if (mgmt_flush == 2'(FLUSH - 1)) begin
+            mgmt_state <= MGMT_WAIT_IDLE;
+          end
+        end
+
+        MGMT_WAIT_IDLE: begin
+          if (!ack_sync) begin
             mgmt_state <= MGMT_IDLE;
           end
         end
 
         MGMT_IDLE: begin
-          if (req_pin) begin
-            if (is_id) begin
-              cfg_rdata <= we_pin ? '0 : ID_VALUE;
-              cfg_ack <= 1'b1;
-              mgmt_state <= MGMT_ACK;
-            end else if (is_mgmt_status) begin
-              if (we_pin) begin
-                cfg_rdata <= '0;
-                if (wdata_pin[1]) begin
-                  core_reset_seen <= core_in_reset;
-                end
-                if (wdata_pin[2]) begin
-                  refused_access <= 1'b0;
-                end
-              end else begin
-                cfg_rdata <= {29'd0, refused_access, core_reset_seen, core_in_reset};
-              end
-              cfg_ack <= 1'b1;
-              mgmt_state <= MGMT_ACK;
-            end else if (is_core && core_in_reset) begin
-              cfg_rdata <= '0;
-              refused_access <= 1'b1;
-              cfg_ack <= 1'b1;
-              mgmt_state <= MGMT_ACK;
-            end else if (is_core) begin
-              if (!ack_sync) begin
-                request_tag <= !request_tag;
-                mgmt_state <= MGMT_LAUNCH;
-              end
-            end else begin
-              cfg_rdata <= '0;
-              cfg_ack <= 1'b1;
-              mgmt_state <= MGMT_ACK;
+          if (launch) begin
+            mgmt_state <= MGMT_LAUNCH;
+          end else if (req_pin && (is_id || is_mgmt_status || core_in_reset)) begin
+            cfg_rdata <= '0;
+            if (is_id && !we_pin) begin
+              cfg_rdata <= ID_VALUE;
             end
+            if (is_mgmt_status && !we_pin) begin
+              cfg_rdata <= {29'd0, refused_access, core_reset_seen, core_in_reset};
+            end
+            cfg_ack <= 1'b1;
+            mgmt_state <= MGMT_ACK;
           end
         end
 
@@ -204,7 +203,6 @@ module rtu_cfg_bridge
             mgmt_state <= MGMT_ACK;
           end else if (core_in_reset) begin
             cfg_rdata <= '0;
-            refused_access <= 1'b1;
             request <= 1'b0;
             cfg_ack <= 1'b1;
             mgmt_state <= MGMT_ACK;
@@ -219,7 +217,7 @@ module rtu_cfg_bridge
         end
 
         default: begin
-          mgmt_state <= MGMT_START;
+          mgmt_state <= MGMT_FLUSH;
         end
       endcase
     end
@@ -227,19 +225,18 @@ module rtu_cfg_bridge
 
   // CORE DOMAIN
   typedef enum logic [2:0] {
-    CORE_START,
+    CORE_FLUSH,
+    CORE_WAIT_IDLE,
     CORE_IDLE,
     CORE_ACCESS,
     CORE_READ,
-    CORE_RAISE,
     CORE_ACK
   } core_state_t;
 
   core_state_t core_state;
-  logic [1:0]  core_settle;
+  logic [1:0]  core_flush;
   logic        req_sync;
   logic        req_tag_sync;
-  logic        noted_sync;
 
   rtu_sync u_req_sync (
     .clk   (clk),
@@ -255,31 +252,28 @@ module rtu_cfg_bridge
     .q     (req_tag_sync)
   );
 
-  rtu_sync u_noted_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (reset_noted),
-    .q     (noted_sync)
-  );
-
-  // After its reset the core stays held until the management side has seen it held and the
-  // request is low. A short core reset is therefore always reported, and a request left over
-  // from before the reset is refused by the management side, never run.
+  // A request still high from before the reset keeps core_ready low until the management
+  // side refuses it and drops the request, so it is never served.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_state <= CORE_START;
-      core_settle <= '0;
-      core_held <= 1'b1;
+      core_state <= CORE_FLUSH;
+      core_flush <= '0;
+      core_ready <= 1'b0;
       acknowledge <= 1'b0;
       acknowledge_tag <= 1'b0;
       reg_valid <= 1'b0;
     end else begin
       case (core_state)
-        CORE_START: begin
-          if (core_settle != 2'(SETTLE)) begin
-            core_settle <= core_settle + 2'd1;
-          end else if (!req_sync && noted_sync) begin
-            core_held <= 1'b0;
+        CORE_FLUSH: begin
+          core_flush <= core_flush + 2'd1;
+          if (core_flush == 2'(FLUSH - 1)) begin
+            core_state <= CORE_WAIT_IDLE;
+          end
+        end
+
+        CORE_WAIT_IDLE: begin
+          if (!req_sync) begin
+            core_ready <= 1'b1;
             core_state <= CORE_IDLE;
           end
         end
@@ -298,10 +292,6 @@ module rtu_cfg_bridge
         end
 
         CORE_READ: begin
-          core_state <= CORE_RAISE;
-        end
-
-        CORE_RAISE: begin
           acknowledge <= 1'b1;
           core_state <= CORE_ACK;
         end
@@ -314,7 +304,7 @@ module rtu_cfg_bridge
         end
 
         default: begin
-          core_state <= CORE_START;
+          core_state <= CORE_FLUSH;
         end
       endcase
     end

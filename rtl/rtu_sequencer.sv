@@ -27,7 +27,7 @@ module rtu_sequencer
   output logic [127:0]                cfg_wdata,
   input  logic [NUM_SLICES-1:0]       cfg_done,
   input  logic [NUM_SLICES-1:0]       cfg_rdata_valid,
-  input  logic [NUM_SLICES-1:0][31:0] cfg_rdata,
+  input  logic [31:0]                 cfg_rdata,        // of the slice whose valid is set
 
   // slice status
   input  logic [NUM_SLICES-1:0]       stat_clearing,
@@ -200,7 +200,7 @@ module rtu_sequencer
     if (!rst_n) begin
       read_data <= '0;
     end else if (busy && cfg_rdata_valid[cfg_slice]) begin
-      read_data[beat] <= cfg_rdata[cfg_slice];
+      read_data[beat] <= cfg_rdata;
     end
   end
 

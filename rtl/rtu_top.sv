@@ -37,6 +37,8 @@ module rtu_top
   localparam int S = NUM_SLICES;
   localparam int C = NUM_CHANNELS;
   localparam int HREQ_USED_W = HREQ_LINE_LSB + LINE_W;    // bits 95:65 are reserved
+  localparam int SLICE_LSB = CREQ_TAG_LSB + CTAG_SLICE_LSB;
+  localparam int XREQ_W = CREQ_STORED_W - 3;               // the crossbar puts the slice field back
 
   // RESETS
   logic core_reset_n;
@@ -84,7 +86,7 @@ module rtu_top
   // crossbar and completion router ports
   logic [S-1:0]                    xbar_req_valid;
   logic [S-1:0][2:0]               xbar_req_chan;
-  logic [S-1:0][CREQ_STORED_W-1:0] xbar_req_data;
+  logic [S-1:0][XREQ_W-1:0]        xbar_req_data;
   logic [S-1:0]                    xbar_credit_valid;
   logic [S-1:0][2:0]               xbar_credit_chan;
   logic [S-1:0]                    router_first_valid;
@@ -153,17 +155,21 @@ module rtu_top
 
   // SLICE TO CROSSBAR
   for (genvar k = 0; k < S; k++) begin : gen_cross
+    logic [XREQ_W-1:0] kept_data;
+
+    assign kept_data = {slice_xreq_data[k][CREQ_STORED_W-1:SLICE_LSB+3], slice_xreq_data[k][SLICE_LSB-1:0]};
+
     if ((k % 4) < 2) begin : gen_x0
       rtu_bus_station #(
         .FWD_VALID_W (1),
-        .FWD_DATA_W  (3 + CREQ_STORED_W),
+        .FWD_DATA_W  (3 + XREQ_W),
         .REV_VALID_W (3),
         .REV_DATA_W  (3 + 2 * CPL_INFO_W)
       ) u_x0 (
         .clk           (clk),
         .rst_n         (core_reset_n),
         .fwd_valid_in  (slice_xreq_valid[k]),
-        .fwd_data_in   ({slice_xreq_chan[k], slice_xreq_data[k][CREQ_STORED_W-1:0]}),
+        .fwd_data_in   ({slice_xreq_chan[k], kept_data}),
         .fwd_valid_out (xbar_req_valid[k]),
         .fwd_data_out  ({xbar_req_chan[k], xbar_req_data[k]}),
         .rev_valid_in  ({router_second_valid[k], router_first_valid[k], xbar_credit_valid[k]}),
@@ -174,7 +180,7 @@ module rtu_top
     end else begin : gen_direct
       assign xbar_req_valid[k] = slice_xreq_valid[k];
       assign xbar_req_chan[k] = slice_xreq_chan[k];
-      assign xbar_req_data[k] = slice_xreq_data[k][CREQ_STORED_W-1:0];
+      assign xbar_req_data[k] = kept_data;
       assign slice_xcredit_valid[k] = xbar_credit_valid[k];
       assign slice_xcredit_chan[k] = xbar_credit_chan[k];
       assign slice_cpl0_valid[k] = router_first_valid[k];
@@ -186,7 +192,7 @@ module rtu_top
 
   // CROSSBAR
   logic [C-1:0]                    xbar_chan_valid;
-  logic [C-1:0][CREQ_W-1:0]        xbar_chan_data;
+  logic [C-1:0][CREQ_STORED_W-1:0] xbar_chan_data;
   logic [C-1:0]                    xbar_chan_credit;
 
   rtu_xbar u_xbar (
@@ -234,7 +240,7 @@ module rtu_top
       .clk           (clk),
       .rst_n         (core_reset_n),
       .fwd_valid_in  ({router_cpl_credit[c], xbar_chan_valid[c]}),
-      .fwd_data_in   (xbar_chan_data[c][CREQ_STORED_W-1:0]),
+      .fwd_data_in   (xbar_chan_data[c]),
       .fwd_valid_out ({chan_cpl_credit[c], chan_req_valid[c]}),
       .fwd_data_out  (chan_req_data[c*CREQ_W +: CREQ_STORED_W]),
       .rev_valid_in  ({chan_cpl_valid[c], chan_req_credit[c]}),
@@ -264,7 +270,8 @@ module rtu_top
   logic [127:0]                seq_cfg_wdata;
   logic [S-1:0]                seq_cfg_done;
   logic [S-1:0]                seq_cfg_rdata_valid;
-  logic [S-1:0][31:0]          seq_cfg_rdata;
+  logic [31:0]                 seq_cfg_rdata;
+  logic [31:0]                 returned_rdata;
   logic                        bus_cfg_valid;
   logic [3:0]                  bus_cfg_op;
   logic                        bus_cfg_all;
@@ -318,11 +325,20 @@ module rtu_top
   );
 
   // configuration bus station
+  // Only the slice that a read command addresses returns data, so the returns are merged
+  // before the station.
+  always_comb begin
+    returned_rdata = '0;
+    for (int k = 0; k < S; k++) begin
+      returned_rdata = returned_rdata | ({32{slice_cfg_rdata_valid[k]}} & slice_cfg_rdata[k]);
+    end
+  end
+
   rtu_bus_station #(
     .FWD_VALID_W (1),
     .FWD_DATA_W  (4 + 1 + 3 + 8 + 4 + 1 + 128),
     .REV_VALID_W (2 * S),
-    .REV_DATA_W  (32 * S)
+    .REV_DATA_W  (32)
   ) u_cfg_station (
     .clk           (clk),
     .rst_n         (core_reset_n),
@@ -331,7 +347,7 @@ module rtu_top
     .fwd_valid_out (bus_cfg_valid),
     .fwd_data_out  ({bus_cfg_op, bus_cfg_all, bus_cfg_slice, bus_cfg_index, bus_cfg_slot, bus_cfg_raw, bus_cfg_wdata}),
     .rev_valid_in  ({slice_cfg_rdata_valid, slice_cfg_done}),
-    .rev_data_in   (slice_cfg_rdata),
+    .rev_data_in   (returned_rdata),
     .rev_valid_out ({seq_cfg_rdata_valid, seq_cfg_done}),
     .rev_data_out  (seq_cfg_rdata)
   );

@@ -166,6 +166,7 @@ module rtu_translate
   logic              s8_over;
   logic [2:0]        s8_first_bits;
   logic [2:0]        s8_offset_bits;
+  logic [LINE_W-1:0] s8_low_mask;
   logic              s8_clk;
 
   rtu_clock_gate u_s8_gate (
@@ -187,6 +188,7 @@ module rtu_translate
     s8_over <= above_chunks[chunk_shift];
     s8_first_bits <= first_bits;
     s8_offset_bits <= offset_bits;
+    s8_low_mask <= low_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -213,8 +215,9 @@ module rtu_translate
   assign translated = s8_first + offset;
 
   // The channel bits take the carry into the interleave position, found as the carry out of
-  // a sum whose bits above that position are forced to propagate.
-  assign below_sum = {1'b0, s8_first | ~low_mask} + {1'b0, offset & low_mask};
+  // a sum whose bits above that position are forced to propagate. The mask travels with the
+  // request from S7, so a CONTROL write between S7 and S9 cannot mix two interleave settings.
+  assign below_sum = {1'b0, s8_first | ~s8_low_mask} + {1'b0, offset & s8_low_mask};
   assign chan = s8_first_bits + s8_offset_bits + 3'(below_sum[LINE_W]);
 
   // S9: CHUNK CHECK

@@ -9,13 +9,13 @@ module rtu_xbar
   // slice side
   input  logic [NUM_SLICES-1:0]                    req_valid,
   input  logic [NUM_SLICES-1:0][2:0]               req_chan,
-  input  logic [NUM_SLICES-1:0][CREQ_STORED_W-1:0] req_data,
+  input  logic [NUM_SLICES-1:0][CREQ_STORED_W-4:0] req_data,         // slice field of the tag left out
   output logic [NUM_SLICES-1:0]                    credit_valid,      // one queue entry of the slice freed
   output logic [NUM_SLICES-1:0][2:0]               credit_chan,
 
   // channel side
   output logic [NUM_CHANNELS-1:0]                  chan_valid,
-  output logic [NUM_CHANNELS-1:0][CREQ_W-1:0]      chan_data,
+  output logic [NUM_CHANNELS-1:0][CREQ_STORED_W-1:0] chan_data,
   input  logic [NUM_CHANNELS-1:0]                  chan_credit
 );
 
@@ -97,7 +97,12 @@ module rtu_xbar
   end
 
   // QUEUE STORAGE
-  logic [S-1:0][C-1:0][VOQ_DEPTH-1:0][CREQ_STORED_W-1:0] entry;
+  // A queue holds one slice's requests only, so the slice field of the tag arrives stripped
+  // and is put back from the match at the output.
+  localparam int SLICE_LSB = CREQ_TAG_LSB + CTAG_SLICE_LSB;
+  localparam int QUEUE_ENTRY_W = CREQ_STORED_W - 3;
+
+  logic [S-1:0][C-1:0][VOQ_DEPTH-1:0][QUEUE_ENTRY_W-1:0] entry;
 
   for (genvar s = 0; s < S; s++) begin : gen_slice
     for (genvar c = 0; c < C; c++) begin : gen_chan
@@ -111,7 +116,7 @@ module rtu_xbar
           .gated_clk (entry_clk)
         );
 
-        logic [CREQ_STORED_W-1:0] stored;
+        logic [QUEUE_ENTRY_W-1:0] stored;
 
         always_ff @(posedge entry_clk) begin
           stored <= req_data[s];
@@ -267,26 +272,24 @@ module rtu_xbar
   end
 
   // DEQUEUE AND OUTPUT
-  logic [S-1:0][C-1:0][CREQ_STORED_W-1:0] head;
-  logic [C-1:0][CREQ_STORED_W-1:0]        selected;
-  logic [C-1:0]                           chan_sent;
+  // Each channel reads its matched entry with one AND-OR over all queue entries of its column,
+  // selected by the final match and the queue's one-hot read pointer.
+  logic [C-1:0][QUEUE_ENTRY_W-1:0] selected;
+  logic [C-1:0][2:0]         selected_slice;
+  logic [C-1:0]              chan_sent;
 
   always_comb begin
-    for (int s = 0; s < S; s++) begin
-      for (int c = 0; c < C; c++) begin
-        head[s][c] = '0;
+    for (int c = 0; c < C; c++) begin
+      logic [S-1:0] column;
+      selected[c] = '0;
+      for (int s = 0; s < S; s++) begin
+        column[s] = final_match[s][c];
         for (int e = 0; e < VOQ_DEPTH; e++) begin
-          head[s][c] = head[s][c] | ({CREQ_STORED_W{read_pointer[s][c][e]}} & entry[s][c][e]);
+          selected[c] = selected[c] | ({QUEUE_ENTRY_W{final_match[s][c] & read_pointer[s][c][e]}} & entry[s][c][e]);
         end
       end
-    end
-    for (int c = 0; c < C; c++) begin
-      selected[c] = '0;
-      chan_sent[c] = 1'b0;
-      for (int s = 0; s < S; s++) begin
-        selected[c] = selected[c] | ({CREQ_STORED_W{final_match[s][c]}} & head[s][c]);
-        chan_sent[c] = chan_sent[c] | final_match[s][c];
-      end
+      selected_slice[c] = encode(column);
+      chan_sent[c] = |column;
     end
   end
 
@@ -300,7 +303,7 @@ module rtu_xbar
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < C; c++) begin
-      chan_data[c] <= CREQ_W'(selected[c]);
+      chan_data[c] <= {selected[c][QUEUE_ENTRY_W-1:SLICE_LSB], selected_slice[c], selected[c][SLICE_LSB-1:0]};
     end
   end
 
