@@ -1,0 +1,23 @@
+# How make runs each tool. The rest of the build names only these variables.
+
+THREADS ?= 8
+
+# Synthesis: the script reads its level from the SYNTH_* variables of the environment.
+SYNTH        = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN    = $(SYNTH) --run-record $(dir $@)logs/synth.record.json $(SYNTH_SCRIPT)
+
+# Place and route: each flow stage is one Tcl file run in a fresh session.
+PNR          = laypnr
+PNR_RUN      = $(PNR) -threads $(THREADS) -no_splash -exit
+PNR_HOOKS    = $(CURDIR)/tools/hooks
+
+# Simulation and equivalence
+SIM          = poppy
+SIM_RUN      = $(SIM) sim
+EQUIV        = eqcheck
+EQUIV_RUN    = $(EQUIV) --config
+
+# Pictures and views that the open tools read
+OPENROAD     = openroad
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
