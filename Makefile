@@ -1,0 +1,149 @@
+include tools/tools.mk
+
+BUILD        := build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLICE        := $(BUILD)/rtu_slice
+TOP          := $(BUILD)/rtu_top
+
+# The bucket bank count follows the package's sizing parameter.
+DESC_PER_BUCKET := $(shell sed -n 's/^ *localparam int DESC_PER_BUCKET *= *\([0-9][0-9]*\).*/\1/p' rtl/rtu_pkg.sv)
+BUCKET_BANKS    := $(shell expr $(DESC_PER_BUCKET) / 2)
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_FILES  := $(call design_files,rtu_slice)
+TOP_FILES    := $(call design_files,rtu_top)
+
+STAGES       := 1_floorplan 2_tapcell 3_pdn 4_scan 5_global_place 6_repair 7_detail_place
+CORNERS      := SS TT FF
+
+.PHONY: help synth-slice place-slice views-slice synth-top place-top early early-slice early-top pictures FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+help:
+	@echo "make synth-slice   synthesize rtu_slice alone ($(SLICE)/synth.v)"
+	@echo "make place-slice   floorplan, taps, grid, scan, placement and repair of rtu_slice"
+	@echo "make views-slice   abstract LEF and Liberty per corner of the placed slice"
+	@echo "make synth-top     synthesize rtu_top with rtu_slice as a black box"
+	@echo "make place-top     the same stages for rtu_top, on the slice's views"
+	@echo "make early         sign-off constraint and tap checks on each level's placed DEF"
+	@echo "make pictures      layout pictures of both placed levels"
+	@echo "DESC_PER_BUCKET=$(DESC_PER_BUCKET), so $(BUCKET_BANKS) bucket banks a slice; THREADS=$(THREADS)"
+
+# CONTENT SIGNATURES
+# A step reruns when the hash of its inputs changes, whatever the dates of the files.
+define signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+synth_env = SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="LVT RVT SLVT" \
+  SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/synth
+
+synth-slice: $(SLICE)/synth.v
+synth-top: $(TOP)/synth.v
+
+$(SLICE)/synth.sig: $(SYNTH_SCRIPT) $(SLICE_FILES) constraints/rtu_slice.func.sdc designs/rtu_slice.json FORCE
+	$(call signature,$(SYNTH))
+
+$(SLICE)/synth.v: $(SLICE)/synth.sig
+	@mkdir -p $(@D)/logs
+	$(synth_env) SYNTH_TOP=rtu_slice SYNTH_SDC=constraints/rtu_slice.func.sdc SYNTH_FILES="$(SLICE_FILES)" \
+	  SYNTH_MACROS="fakeram7_64x256 fakeram_256x64" SYNTH_BLACKBOX="" \
+	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1
+
+$(TOP)/synth.sig: $(SYNTH_SCRIPT) $(TOP_FILES) constraints/rtu_top.func.sdc designs/rtu_top.json FORCE
+	$(call signature,$(SYNTH))
+
+$(TOP)/synth.v: $(TOP)/synth.sig
+	@mkdir -p $(@D)/logs
+	$(synth_env) SYNTH_TOP=rtu_top SYNTH_SDC=constraints/rtu_top.func.sdc SYNTH_FILES="$(TOP_FILES)" \
+	  SYNTH_MACROS="" SYNTH_BLACKBOX="rtu_slice" \
+	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1
+
+# LAYOUT STAGES
+# pnr_stage LEVEL STAGE SCRIPT INPUT EXTRA_INPUTS: one session a stage, one database a stage.
+stage_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) BUCKET_BANKS=$(BUCKET_BANKS)
+
+define pnr_stage
+$(BUILD)/$(1)/$(2).sig: $(3) $(4) $(5) flow/setup.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(wildcard tools/hooks/$(2).*.tcl) FORCE
+	$$(call signature,$(BUCKET_BANKS) $(THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(stage_env) LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+	  DB_IN=$(4) DB_OUT=$$@ $(PNR_RUN) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1
+endef
+
+slice_views = $(SLICE)/views/rtu_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/views/rtu_slice_$(corner).lib)
+
+$(eval $(call pnr_stage,rtu_slice,1_floorplan,flow/rtu_slice.floorplan.tcl,$(SLICE)/synth.v))
+$(eval $(call pnr_stage,rtu_slice,2_tapcell,flow/tapcell.tcl,$(SLICE)/1_floorplan.odb))
+$(eval $(call pnr_stage,rtu_slice,3_pdn,flow/rtu_slice.pdn.tcl,$(SLICE)/2_tapcell.odb))
+$(eval $(call pnr_stage,rtu_slice,4_scan,flow/scan.tcl,$(SLICE)/3_pdn.odb))
+$(eval $(call pnr_stage,rtu_slice,5_global_place,flow/global_place.tcl,$(SLICE)/4_scan.odb))
+$(eval $(call pnr_stage,rtu_slice,6_repair,flow/repair.tcl,$(SLICE)/5_global_place.odb))
+$(eval $(call pnr_stage,rtu_slice,7_detail_place,flow/detail_place.tcl,$(SLICE)/6_repair.odb))
+
+$(eval $(call pnr_stage,rtu_top,1_floorplan,flow/rtu_top.floorplan.tcl,$(TOP)/synth.v,$(slice_views)))
+$(eval $(call pnr_stage,rtu_top,2_tapcell,flow/tapcell.tcl,$(TOP)/1_floorplan.odb))
+$(eval $(call pnr_stage,rtu_top,3_pdn,flow/rtu_top.pdn.tcl,$(TOP)/2_tapcell.odb))
+$(eval $(call pnr_stage,rtu_top,4_scan,flow/scan.tcl,$(TOP)/3_pdn.odb))
+$(eval $(call pnr_stage,rtu_top,5_global_place,flow/global_place.tcl,$(TOP)/4_scan.odb))
+$(eval $(call pnr_stage,rtu_top,6_repair,flow/repair.tcl,$(TOP)/5_global_place.odb))
+$(eval $(call pnr_stage,rtu_top,7_detail_place,flow/detail_place.tcl,$(TOP)/6_repair.odb))
+
+place-slice: $(SLICE)/7_detail_place.odb
+place-top: $(TOP)/7_detail_place.odb
+
+# The detailed placement stage also writes the placed DEF.
+$(SLICE)/placed.def: $(SLICE)/7_detail_place.odb
+$(TOP)/placed.def: $(TOP)/7_detail_place.odb
+
+# SLICE VIEWS
+# Each corner's Liberty comes from its own session, and from constraints without driving cells,
+# so that the top sees neither another corner's delays nor the port driver inside every arc.
+views-slice: $(slice_views)
+
+$(SLICE)/views/rtu_slice.views.sdc: constraints/rtu_slice.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(SLICE)/views/lef.sig: $(SLICE)/7_detail_place.odb flow/views.tcl flow/setup.tcl FORCE
+	$(call signature,lef)
+
+$(SLICE)/views/rtu_slice.lef: $(SLICE)/views/lef.sig
+	@mkdir -p $(SLICE)/logs
+	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/7_detail_place.odb VIEW=lef VIEW_OUT=$@ \
+	  $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_lef.log 2>&1
+
+$(SLICE)/views/lib_%.sig: $(SLICE)/7_detail_place.odb $(SLICE)/views/rtu_slice.views.sdc flow/views.tcl flow/setup.tcl FORCE
+	$(call signature,$*)
+
+$(SLICE)/views/rtu_slice_%.lib: $(SLICE)/views/lib_%.sig
+	@mkdir -p $(SLICE)/logs
+	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/7_detail_place.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
+	  VIEW_SDC=$(SLICE)/views/rtu_slice.views.sdc $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_$*.log 2>&1
+
+# EARLY SIGN-OFF
+early: early-slice early-top
+
+early-slice: $(SLICE)/placed.def
+	signoff run signoff/rtu_slice.toml --early $< --out $(BUILD)/signoff/rtu_slice.early
+
+early-top: $(TOP)/placed.def
+	signoff run signoff/rtu_top.toml --early $< --out $(BUILD)/signoff/rtu_top.early
+
+# PICTURES
+pictures: $(SLICE)/rtu_slice.png $(TOP)/rtu_top.png
+
+$(SLICE)/rtu_slice.png: $(SLICE)/placed.def flow/picture.tcl
+	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1
+
+$(TOP)/rtu_top.png: $(TOP)/placed.def flow/picture.tcl
+	LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1

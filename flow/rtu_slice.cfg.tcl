@@ -1,0 +1,34 @@
+# LIBRARIES
+set vt_list {LVT RVT SLVT}
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeram_256x64.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R}
+set mode_sdc constraints/rtu_slice.func.sdc
+
+# FLOORPLAN
+# Rows are 0.27 um and the macros' M4 pins sit on the 0.048 um track grid, so macro rows step in 2.16 um.
+set grid_y 2.16
+set site_width 0.054
+set core_margin 2.16
+set cell_utilization 0.63
+set macro_halo 2.16
+set bank_channel 4.32
+set least_translate_width 10.8
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set grid_top_layer M6
+
+# PLACEMENT
+set place_density 0.72

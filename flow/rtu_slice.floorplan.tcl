@@ -1,0 +1,134 @@
+source flow/setup.tcl
+
+read_physical
+read_libraries $corner
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $mode_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+run_hook open
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+# Flops count at the size of their scan twin, which the scan stage puts in.
+proc scan_twin {name} {
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $name -> size suffix]} {
+    return SDFHx${size}_$suffix
+  }
+  return ""
+}
+
+# MACROS BY ROLE
+# Make takes the bank count from the package's DESC_PER_BUCKET.
+set bucket_banks $::env(BUCKET_BANKS)
+
+# Bank order follows the instance names, so bank k holds descriptor slots 2k and 2k+1.
+set bucket_rams {}
+set table_rams {}
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    switch [$master getName] {
+      fakeram7_64x256 { lappend bucket_rams [$inst getName] }
+      fakeram_256x64  { lappend table_rams [$inst getName] }
+    }
+  } else {
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [[ord::get_db] findMaster $twin]
+      set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set bucket_rams [lsort -dictionary $bucket_rams]
+set table_rams [lsort -dictionary $table_rams]
+if {[llength $bucket_rams] != $bucket_banks || [llength $table_rams] != 4} {
+  error "floorplan: found [llength $bucket_rams] bucket banks (expected $bucket_banks) and [llength $table_rams] table banks (expected 4)"
+}
+
+set bucket_master [[$block findInst [lindex $bucket_rams 0]] getMaster]
+set table_master [[$block findInst [lindex $table_rams 0]] getMaster]
+set bucket_width [microns [$bucket_master getWidth]]
+set bucket_height [microns [$bucket_master getHeight]]
+set table_width [microns [$table_master getWidth]]
+set table_height [microns [$table_master getHeight]]
+
+# OUTLINE
+# The west column takes the odd bank, and the range and bitmap banks form a band along the north edge above both columns.
+set west_count [expr {($bucket_banks + 1) / 2}]
+set east_count [expr {$bucket_banks / 2}]
+set bucket_pitch [snap_up [expr {$bucket_height + $macro_halo}] $grid_y]
+set band_y [expr {$west_count * $bucket_pitch}]
+set core_height [snap_up [expr {$band_y + $table_height + $macro_halo}] $grid_y]
+
+# Standard-cell area over the core less the macros gives the width, unless the north band needs more.
+set band_width [expr {4 * $table_width + 2 * $bank_channel + $least_translate_width + 2 * $macro_halo}]
+set core_width [expr {($macro_area + $cell_area / $cell_utilization) / $core_height}]
+set core_width [snap_up [expr {max($core_width, $band_width)}] $site_width]
+
+set core_x $core_margin
+set core_y $core_margin
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
+initialize_floorplan \
+  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+  -core_area [list $core_x $core_y $core_right $core_top] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height [expr {$cell_area / ($core_width * $core_height - $macro_area)}]]
+
+# BUCKET BANKS
+# The west column is mirrored so that its M4 pins face the descriptor checkers between the columns.
+set east_x [expr {$core_x + [snap_down [expr {$core_width - $bucket_width}] $site_width]}]
+for {set bank 0} {$bank < $bucket_banks} {incr bank} {
+  set name [lindex $bucket_rams $bank]
+  if {$bank < $west_count} {
+    set y [expr {$core_y + $bank * $bucket_pitch}]
+    place_macro -macro_name $name -location [list $core_x $y] -orientation MY -exact
+  } else {
+    set y [expr {$core_y + ($bank - $west_count) * $bucket_pitch}]
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
+  }
+}
+
+# RANGE AND BITMAP BANKS
+# Both pairs face the translate logic in the middle of the north band, with a channel behind the inner bank for the outer bank's pins.
+set band_y [expr {$core_y + $band_y}]
+set table_step [snap_up [expr {$table_width + $bank_channel}] $site_width]
+set right_x [expr {$core_x + [snap_down [expr {$core_width - $table_width}] $site_width]}]
+place_macro -macro_name [lindex $table_rams 0] -location [list $core_x $band_y] -orientation MY -exact
+place_macro -macro_name [lindex $table_rams 1] -location [list [expr {$core_x + $table_step}] $band_y] -orientation MY -exact
+place_macro -macro_name [lindex $table_rams 2] -location [list [expr {$right_x - $table_step}] $band_y] -orientation R0 -exact
+place_macro -macro_name [lindex $table_rams 3] -location [list $right_x $band_y] -orientation R0 -exact
+foreach name [concat $bucket_rams $table_rams] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# PINS
+# Every slice pin is on the north edge, which faces the spine in both rows of the top.
+set_routing_layers -signal $signal_layers
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude left:* -exclude right:* -exclude bottom:* -corner_avoidance 2
+
+save_stage

@@ -1,0 +1,37 @@
+# LIBRARIES
+set vt_list {LVT RVT SLVT}
+set macro_lefs [list build/rtu_slice/views/rtu_slice.lef]
+set macro_libs [list build/rtu_slice/views/rtu_slice_CORNER.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R}
+set mode_sdc constraints/rtu_top.func.sdc
+
+# FLOORPLAN
+# Slice origins step in 0.432 um (sites and M5 tracks) across and 2.16 um (rows and M4 tracks) up.
+set grid_x 0.432
+set grid_y 2.16
+set site_width 0.054
+set core_margin 2.16
+set aspect_ratio 1.3
+set slice_channel 8.64
+set spine_height 60.48
+set macro_halo 2.16
+set keepout_size 40.0
+
+# PINS
+set pin_layer_vertical M5
+set register_pin_span 24.0
+set pin_layers_horizontal {M4 M6}
+
+# ROUTING
+set signal_layers M2-M7
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set grid_top_layer M9
+
+# PLACEMENT
+set place_density 0.60
