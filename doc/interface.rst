@@ -1235,7 +1235,7 @@ unit:
   ``rej_valid`` in cycle T+10 when it is not held at the first stage and its
   egress queue is empty.
 * Towards the crossbar the slice keeps one credit counter per channel, which
-  starts at 6 (the crossbar's queue depth per slice and channel) after reset.
+  starts at 7 (the crossbar's queue depth per slice and channel) after reset.
   The crossbar sends no initial pulses and returns at most one credit per
   slice per cycle, naming its channel.
 * Completions need no credit. The slice takes up to two in every cycle.

@@ -536,17 +536,23 @@ Latency
      - 0 or 1
    * - Slice, S1 to S10
      - 10
-   * - Spine station for slices in columns 0 and 1 (X0)
-     - 0 or 1
-   * - Crossbar queue register and output register
-     - 2
+   * - Spine station between each slice and the crossbar (X0)
+     - 1
+   * - Crossbar queue register, second matching iteration, output register
+     - 3
    * - Channel output register at the east pins (C0)
      - 1
-   * - Worst path (no slice needs both H1 and X0)
-     - 15
+   * - Worst path (columns 2 and 3, with H1)
+     - 17
 
-Five cycles of the bound stay in reserve for stations that the bus plan
-adds. H0 and C0 register all links in both directions.
+The plan had X0 for columns 0 and 1 only and two crossbar cycles. Two
+matching iterations did not fit one 680 ps cycle, so the matcher takes a
+second cycle, and the first placement showed that the first iteration, which
+reads the arrivals directly, cannot also take a slice's clock-to-output and
+the spine wire (the path from ``u_slice_2`` to the accept registers missed by
+28 ps). So every slice now has X0. Three cycles of the bound stay in reserve
+for stations that the bus plan adds. H0 and C0 register all links in both
+directions.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -567,9 +573,10 @@ cycle. We count one register in the partner at each end of an external link.
        credit register, the host's registers). The other entries absorb S1
        holds for configuration slots and admission.
    * - Crossbar queue per slice and channel
-     - 6
-     - About 5 cycles for columns 0 and 1 (X0 both ways, queue register,
-       dequeue, the slice's counter), one to spare
+     - 7
+     - 7 cycles with X0 both ways, the queue register, dequeue and the
+       slice's registered credit input. With 6 the workload run gave 7,428
+       lookups per 1,000 cycles, with 7 it gives 8,000.
    * - Completion queue per channel and slice
      - 8
      - About 7 cycles (C0 both ways, queue register, dequeue, the channel's

@@ -96,7 +96,7 @@ module rtu_top
 
   // HOST LINKS
   // Every link is registered at the west pins (H0). Slices in columns 2 and 3 get a second
-  // station on the spine (H1), slices in columns 0 and 1 one between slice and crossbar (X0).
+  // station on the spine (H1). Every slice has one between slice and crossbar (X0).
   for (genvar k = 0; k < S; k++) begin : gen_host
     logic [1:0]             pin_fwd_valid;
     logic [HREQ_USED_W-1:0] pin_fwd_data;
@@ -159,35 +159,26 @@ module rtu_top
 
     assign kept_data = {slice_xreq_data[k][CREQ_STORED_W-1:SLICE_LSB+3], slice_xreq_data[k][SLICE_LSB-1:0]};
 
-    if ((k % 4) < 2) begin : gen_x0
-      rtu_bus_station #(
-        .FWD_VALID_W (1),
-        .FWD_DATA_W  (3 + XREQ_W),
-        .REV_VALID_W (3),
-        .REV_DATA_W  (3 + 2 * CPL_INFO_W)
-      ) u_x0 (
-        .clk           (clk),
-        .rst_n         (core_reset_n),
-        .fwd_valid_in  (slice_xreq_valid[k]),
-        .fwd_data_in   ({slice_xreq_chan[k], kept_data}),
-        .fwd_valid_out (xbar_req_valid[k]),
-        .fwd_data_out  ({xbar_req_chan[k], xbar_req_data[k]}),
-        .rev_valid_in  ({router_second_valid[k], router_first_valid[k], xbar_credit_valid[k]}),
-        .rev_data_in   ({router_second_info[k], router_first_info[k], xbar_credit_chan[k]}),
-        .rev_valid_out ({slice_cpl1_valid[k], slice_cpl0_valid[k], slice_xcredit_valid[k]}),
-        .rev_data_out  ({slice_cpl1_data[k], slice_cpl0_data[k], slice_xcredit_chan[k]})
-      );
-    end else begin : gen_direct
-      assign xbar_req_valid[k] = slice_xreq_valid[k];
-      assign xbar_req_chan[k] = slice_xreq_chan[k];
-      assign xbar_req_data[k] = kept_data;
-      assign slice_xcredit_valid[k] = xbar_credit_valid[k];
-      assign slice_xcredit_chan[k] = xbar_credit_chan[k];
-      assign slice_cpl0_valid[k] = router_first_valid[k];
-      assign slice_cpl0_data[k] = router_first_info[k];
-      assign slice_cpl1_valid[k] = router_second_valid[k];
-      assign slice_cpl1_data[k] = router_second_info[k];
-    end
+    // The first matching iteration reads the arrivals directly, so even the slices next to the
+    // crossbar need this register: without it their clock-to-output and the spine wire took
+    // 250 ps of the placed crossbar accept path.
+    rtu_bus_station #(
+      .FWD_VALID_W (1),
+      .FWD_DATA_W  (3 + XREQ_W),
+      .REV_VALID_W (3),
+      .REV_DATA_W  (3 + 2 * CPL_INFO_W)
+    ) u_x0 (
+      .clk           (clk),
+      .rst_n         (core_reset_n),
+      .fwd_valid_in  (slice_xreq_valid[k]),
+      .fwd_data_in   ({slice_xreq_chan[k], kept_data}),
+      .fwd_valid_out (xbar_req_valid[k]),
+      .fwd_data_out  ({xbar_req_chan[k], xbar_req_data[k]}),
+      .rev_valid_in  ({router_second_valid[k], router_first_valid[k], xbar_credit_valid[k]}),
+      .rev_data_in   ({router_second_info[k], router_first_info[k], xbar_credit_chan[k]}),
+      .rev_valid_out ({slice_cpl1_valid[k], slice_cpl0_valid[k], slice_xcredit_valid[k]}),
+      .rev_data_out  ({slice_cpl1_data[k], slice_cpl0_data[k], slice_xcredit_chan[k]})
+    );
   end
 
   // CROSSBAR
