@@ -122,14 +122,24 @@ package rtu_ref_model;
     return entry;
   endfunction
 
-  // Loop bounds are variables so that the simulator does not unroll the table loops
-  int slice_count = 8;
-  int bucket_count = 64;
-  int slot_count = DESC_PER_BUCKET;
-  int row_count = 256;
-  int tag_count = 4096;
-  int group_count = 16;
-  int history_depth = 3;
+  // Loop bounds are set at run time so that no compiler unrolls the table loops
+  int slice_count;
+  int bucket_count;
+  int slot_count;
+  int row_count;
+  int tag_count;
+  int group_count;
+  int history_depth;
+
+  function automatic void set_sizes();
+    slice_count = 8;
+    bucket_count = 64;
+    slot_count = DESC_PER_BUCKET;
+    row_count = 256;
+    tag_count = 4096;
+    group_count = 16;
+    history_depth = 3;
+  endfunction
 
   // TABLE STATE WITH HISTORY
   // Index 0 is the newest version; older ones stay for requests whose order against a change is free.

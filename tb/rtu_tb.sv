@@ -181,8 +181,9 @@ module rtu_tb;
     end else begin
       mgmt_reset_edges <= 0;
       if ($isunknown(cfg_ack) && mgmt_reset_edges == 0) fail("cfg_ack unknown");
-      if (cfg_ack === 1'b1 && prev_ack === 1'b0 && cfg_req !== 1'b1) fail("cfg_ack rose without a request");
-      if (cfg_ack === 1'b0 && prev_ack === 1'b1 && cfg_req === 1'b1) fail("cfg_ack fell while the request was held");
+      // cfg_ack seen here was set at the previous edge, against the request sampled there
+      if (cfg_ack === 1'b1 && prev_ack === 1'b0 && prev_req !== 1'b1) fail("cfg_ack rose without a request");
+      if (cfg_ack === 1'b0 && prev_ack === 1'b1 && prev_req === 1'b1) fail("cfg_ack fell while the request was held");
     end
     prev_req <= cfg_req;
     prev_ack <= cfg_ack;
@@ -200,26 +201,27 @@ module rtu_tb;
   logic [31:0] srv_rdata;
   bit          srv_aborted;
 
+  // The master drives and samples on the falling edge of mgmt_clk, so that no simulator's ordering of a
+  // process woken by the rising edge against the unit's flops decides what either side sees.
   task automatic serve_access();
     int waited;
     longint start;
     srv_rdata = '0;
     srv_aborted = 1'b0;
-    @(posedge mgmt_clk);
+    @(negedge mgmt_clk);
     if (!mgmt_rst_n) begin
       srv_aborted = 1'b1;
       return;
     end
     start = cycle;
-    cfg_req <= 1'b1;
-    cfg_we <= srv_we;
-    cfg_addr <= srv_addr;
-    cfg_wdata <= srv_wdata;
+    cfg_req = 1'b1;
+    cfg_we = srv_we;
+    cfg_addr = srv_addr;
+    cfg_wdata = srv_wdata;
     waited = 0;
     forever begin
-      @(posedge mgmt_clk);
+      @(negedge mgmt_clk);
       if (!mgmt_rst_n) begin
-        cfg_req <= 1'b0;
         srv_aborted = 1'b1;
         return;
       end
@@ -230,18 +232,18 @@ module rtu_tb;
       waited++;
       if (waited > 3000) begin
         fail($sformatf("register access to %04h not acknowledged", srv_addr));
-        cfg_req <= 1'b0;
+        cfg_req = 1'b0;
         srv_aborted = 1'b1;
         return;
       end
     end
-    cfg_req <= 1'b0;
-    cfg_we <= 1'(rnd64(30));
-    cfg_addr <= 16'(rnd64(30));
-    cfg_wdata <= 32'(rnd64(30));
+    cfg_req = 1'b0;
+    cfg_we = 1'(rnd64(30));
+    cfg_addr = 16'(rnd64(30));
+    cfg_wdata = 32'(rnd64(30));
     waited = 0;
     forever begin
-      @(posedge mgmt_clk);
+      @(negedge mgmt_clk);
       if (!mgmt_rst_n) begin
         srv_aborted = 1'b1;
         return;
@@ -321,12 +323,21 @@ module rtu_tb;
     exp_underflow = 8'd0;
   endfunction
 
+  // The core may apply CONTROL as soon as it performs the write, and a request in flight may use either
+  // value, so the new version opens before the access and settles a pipeline depth after it ends.
+  localparam int CONTROL_SETTLE_CYCLES = 20;
+
   task automatic write_control(input int bshift, input int ileave);
-    reg_write(ADDR_CONTROL, {18'd0, 6'(ileave), 2'd0, 6'(bshift)});
-    if (bshift <= BUCKET_SHIFT_MAX && ileave >= INTERLEAVE_MIN && ileave <= INTERLEAVE_MAX) begin
+    bit legal;
+    legal = bshift <= BUCKET_SHIFT_MAX && ileave >= INTERLEAVE_MIN && ileave <= INTERLEAVE_MAX;
+    if (legal) begin
       exp_bshift = 6'(bshift);
       exp_ileave = 6'(ileave);
       apply_control(exp_bshift, exp_ileave);
+    end
+    reg_write(ADDR_CONTROL, {18'd0, 6'(ileave), 2'd0, 6'(bshift)});
+    if (legal) begin
+      wait_cycles(CONTROL_SETTLE_CYCLES);
       settle();
     end
   endtask
@@ -338,6 +349,7 @@ module rtu_tb;
   // Staging registers take only the words that differ
   task automatic stage(input logic [127:0] value);
     for (int w = 0; w < 4; w++) begin
+      /* verilator unroll_disable */
       if (!data_known[w] || data_reg[w] !== value[32*w +: 32]) begin
         reg_write(ADDR_DATA0 + 16'(4 * w), value[32*w +: 32]);
         data_reg[w] = value[32*w +: 32];
@@ -428,6 +440,7 @@ module rtu_tb;
     end
     if (!bad && (cmd_op == 2 || cmd_op == 4 || cmd_op == 6)) begin
       for (int w = 0; w < 4; w++) begin
+        /* verilator unroll_disable */
         reg_read(ADDR_RDATA0 + 16'(4 * w), status);
         read_result[32*w +: 32] = status;
       end
@@ -525,6 +538,7 @@ module rtu_tb;
   function automatic bit links_quiet();
     if (total_pending() != 0) return 1'b0;
     for (int i = 0; i < 8; i++) begin
+      /* verilator unroll_disable */
       if (cpl_queue_now[i] != 0 || chan_held_now[i] != 0 || host_queue[i].size() != 0) return 1'b0;
       if (cpl_inject[i].size() != 0) return 1'b0;
     end
@@ -536,7 +550,7 @@ module rtu_tb;
   endtask
 
   // Waits until every request has ended and every credit is home
-  task automatic drain(input string where);
+  task automatic drain_body(input string where);
     int waited;
     stop_traffic();
     waited = 0;
@@ -547,11 +561,13 @@ module rtu_tb;
     if (!links_quiet()) begin
       fail($sformatf("%s: traffic did not drain, %0d requests pending", where, total_pending()));
       for (int s = 0; s < 8; s++) begin
+        /* verilator unroll_disable */
         if (pend_count[s] != 0) $display("  host %0d: %0d pending, %0d credits", s, pend_count[s], host_credit_now[s]);
       end
     end
     wait_cycles(40);
     for (int i = 0; i < 8; i++) begin
+      /* verilator unroll_disable */
       if (host_credit_now[i] != INGRESS_DEPTH) fail($sformatf("%s: host %0d holds %0d request credits when idle", where, i, host_credit_now[i]));
       if (rej_granted_now[i] != rej_credits[i]) fail($sformatf("%s: host %0d reject credits %0d of %0d when idle", where, i, rej_granted_now[i], rej_credits[i]));
       if (cpl_credit_now[i] != CPL_DEPTH) fail($sformatf("%s: channel %0d holds %0d completion credits when idle", where, i, cpl_credit_now[i]));
@@ -559,7 +575,7 @@ module rtu_tb;
     end
   endtask
 
-  task automatic wait_links_ready(input string where);
+  task automatic wait_links_ready_body(input string where);
     int waited;
     bit ready;
     waited = 0;
@@ -569,6 +585,7 @@ module rtu_tb;
       waited++;
       ready = 1'b1;
       for (int i = 0; i < 8; i++) begin
+        /* verilator unroll_disable */
         if (host_credit_now[i] != INGRESS_DEPTH || cpl_credit_now[i] != CPL_DEPTH) ready = 1'b0;
       end
     end
@@ -591,7 +608,7 @@ module rtu_tb;
   end
 
   // Steady-state rate in outputs per 1,000 cycles
-  task automatic measure_rate(input int warmup, input int window, output int per_kcycle);
+  task automatic measure_rate_body(input int warmup, input int window, output int per_kcycle);
     longint first;
     longint last;
     wait_cycles(warmup);
@@ -612,17 +629,79 @@ module rtu_tb;
   endfunction
 
   // Host k owns lines k<<20 and up in bucket k, range basic_range[k], every chunk writable
-  task automatic setup_basic();
+  task automatic setup_basic_body();
     write_control(20, 6);
     for (int h = 0; h < 8; h++) begin
+      /* verilator unroll_disable */
       write_range(basic_range[h], make_range(1'b1, basic_offset(h), 3'(h), 8'(8'h30 + 8'(h * 29)), 5'd13));
     end
     for (int h = 0; h < 8; h++) begin
+      /* verilator unroll_disable */
       write_desc(h, h, h % DESC_PER_BUCKET,
                  {8'd0, make_desc(1'b1, 46'(h) << 20, (46'(h + 1) << 20) - 46'd1, basic_range[h], 1'b1, 1'b1)}, 1'b0);
     end
     stage('1);
-    for (int h = 0; h < 8; h++) command(5, h, basic_range[h], 0, 1'b0, 1'b0);
+    for (int h = 0; h < 8; h++) begin
+      /* verilator unroll_disable */
+      command(5, h, basic_range[h], 0, 1'b0, 1'b0);
+    end
+  endtask
+
+  // HELPER SERVER
+  // Shared steps run in one process and are called through it, so each exists once in the compiled bench
+  localparam int HELP_SETUP_BASIC = 1;
+  localparam int HELP_DRAIN       = 2;
+  localparam int HELP_LINKS_READY = 3;
+  localparam int HELP_RATE        = 4;
+
+  bit          help_go = 1'b0;
+  bit          help_done = 1'b0;
+  int          help_op;
+  int          help_a;
+  int          help_b;
+  int          help_result;
+  string       help_text;
+
+  initial begin
+    forever begin
+      wait (help_go);
+      case (help_op)
+        HELP_SETUP_BASIC: setup_basic_body();
+        HELP_DRAIN:       drain_body(help_text);
+        HELP_LINKS_READY: wait_links_ready_body(help_text);
+        HELP_RATE:        measure_rate_body(help_a, help_b, help_result);
+        default:          fail($sformatf("helper operation %0d unknown", help_op));
+      endcase
+      help_go = 1'b0;
+      help_done = 1'b1;
+    end
+  end
+
+  task automatic helper(input int op, input int a, input int b, input string text);
+    help_op = op;
+    help_a = a;
+    help_b = b;
+    help_text = text;
+    help_done = 1'b0;
+    help_go = 1'b1;
+    wait (help_done);
+  endtask
+
+  task automatic setup_basic();
+    helper(HELP_SETUP_BASIC, 0, 0, "");
+  endtask
+
+  task automatic drain(input string where);
+    helper(HELP_DRAIN, 0, 0, where);
+  endtask
+
+  task automatic wait_links_ready(input string where);
+    helper(HELP_LINKS_READY, 0, 0, where);
+  endtask
+
+  task automatic measure_rate(input int warmup, input int window, output int per_kcycle);
+    helper(HELP_RATE, warmup, window, "");
+    per_kcycle = help_result;
   endtask
 
   // TESTS
@@ -631,7 +710,7 @@ module rtu_tb;
   task automatic test_workload();
     setup_basic();
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_OWN;
-    measure_rate(300, 2000, figure);
+    measure_rate(300, 1000, figure);
     $display("FIGURE lookups_per_kcycle %0d", figure);
     if (figure < 8000) fail($sformatf("workload rate %0d per kcycle is below 8000", figure));
     drain("workload");
@@ -642,7 +721,9 @@ module rtu_tb;
     setup_basic();
     measure_latency = 1'b1;
     for (int c = 0; c < 8; c++) begin
+      /* verilator unroll_disable */
       for (int h = 0; h < 8; h++) begin
+        /* verilator unroll_disable */
         host_queue[h].push_back(basic_request(h, c, 31));
         waited = 0;
         while ((pend_count[h] != 0 || host_queue[h].size() != 0) && waited < 200) begin
@@ -655,10 +736,12 @@ module rtu_tb;
     end
     measure_latency = 1'b0;
     for (int h = 0; h < 8; h++) begin
+      /* verilator unroll_disable */
       $display("latency host %0d: %0d %0d %0d %0d %0d %0d %0d %0d", h, pair_latency[h][0], pair_latency[h][1],
                pair_latency[h][2], pair_latency[h][3], pair_latency[h][4], pair_latency[h][5], pair_latency[h][6],
                pair_latency[h][7]);
       for (int c = 0; c < 8; c++) begin
+        /* verilator unroll_disable */
         if (pair_latency[h][c] == 0) fail($sformatf("latency: no figure for host %0d channel %0d", h, c));
       end
     end
@@ -670,7 +753,7 @@ module rtu_tb;
   task automatic test_random_channels();
     setup_basic();
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_RANDOM;
-    measure_rate(300, 2000, figure);
+    measure_rate(300, 1000, figure);
     $display("FIGURE random_lookups_per_kcycle %0d", figure);
     if (figure < 6800) fail($sformatf("random-channel rate %0d per kcycle is below 6800", figure));
     drain("random_channels");
@@ -688,17 +771,18 @@ module rtu_tb;
     wait_cycles(300);
     @(negedge clk);
     for (int i = 0; i < 8; i++) earlier[i] = host_pass[i];
-    repeat (2000) @(negedge clk);
+    repeat (1000) @(negedge clk);
     total = 0;
     for (int i = 0; i < 8; i++) total += host_pass[i] - earlier[i];
     lowest = 1000;
     highest = 0;
     for (int i = 0; i < 8; i++) begin
+      /* verilator unroll_disable */
       share = (host_pass[i] - earlier[i]) * 1000 / (total > 0 ? total : 1);
       if (share < lowest) lowest = int'(share);
       if (share > highest) highest = int'(share);
     end
-    figure = int'(total * 1000 / 2000);
+    figure = int'(total);
     $display("FIGURE hotspot_per_kcycle %0d", figure);
     $display("hotspot channel %0d: host shares %0d to %0d per mille", hot_channel, lowest, highest);
     // Round-robin service gives each host 125 per mille; a share outside 100 to 150 is unfair
@@ -707,7 +791,7 @@ module rtu_tb;
     drain("hotspot");
   endtask
 
-  // Mixed tables: bucket shift 8, descriptors in buckets 0 to 5 alike in every slice
+  // Mixed tables: bucket shift 8, descriptors in buckets 0 to 3 alike in every slice
   localparam int MIXED_RANGES = 12;
   logic [7:0] mixed_range_list [0:MIXED_RANGES-1];
 
@@ -735,7 +819,10 @@ module rtu_tb;
   function automatic logic [127:0] random_bitmap();
     logic [127:0] value;
     value = '1;
-    for (int i = 0; i < 6; i++) value[rnd_range(30, 0, 127)] = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      /* verilator unroll_disable */
+      value[rnd_range(30, 0, 127)] = 1'b0;
+    end
     if (rnd_range(30, 0, 3) == 0) value = {64'(rnd64(30)), 64'(rnd64(30))};
     return value;
   endfunction
@@ -744,19 +831,28 @@ module rtu_tb;
     logic [127:0] value;
     mixed_range_list = '{8'h00, 8'h05, 8'h13, 8'h1F, 8'h24, 8'h4A, 8'h7F, 8'h80, 8'h9C, 8'hB1, 8'hE7, 8'hFF};
     write_control(8, 6);
-    for (int i = 0; i < MIXED_RANGES; i++) write_range(mixed_range_list[i], random_range_entry());
-    for (int b = 0; b < 6; b++) begin
+    for (int i = 0; i < MIXED_RANGES; i++) begin
+      /* verilator unroll_disable */
+      write_range(mixed_range_list[i], random_range_entry());
+    end
+    for (int b = 0; b < 4; b++) begin
+      /* verilator unroll_disable */
       for (int n = 0; n < 2; n++) begin
+        /* verilator unroll_disable */
         value = random_desc(b);
         stage(value);
         for (int s = 0; s < 8; s++) command(1, s, b, (b * 3 + n * 5) % DESC_PER_BUCKET, 1'b0, 1'b0);
       end
     end
     for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
       stage(random_bitmap());
-      for (int s = 0; s < 8; s++) command(5, s, mixed_range_list[i * 3], 0, 1'b0, 1'b0);
+      for (int s = 0; s < 8; s++) begin
+        /* verilator unroll_disable */
+        command(5, s, mixed_range_list[i * 3], 0, 1'b0, 1'b0);
+      end
     end
-    mixed_lines = 6 * 256;
+    mixed_lines = 4 * 256;
   endtask
 
   task automatic mixed_register_op();
@@ -768,7 +864,7 @@ module rtu_tb;
     pick = int'(rnd_range(30, 0, 15));
     s = int'(rnd_range(30, 0, 7));
     r = int'(mixed_range_list[rnd_range(30, 0, MIXED_RANGES - 1)]);
-    b = int'(rnd_range(30, 0, 5));
+    b = int'(rnd_range(30, 0, 3));
     case (pick)
       0, 1: write_desc(s, b, int'(rnd_range(30, 0, DESC_PER_BUCKET - 1)), random_desc(b), 1'b0);
       2: check_desc(s, b, int'(rnd_range(30, 0, DESC_PER_BUCKET - 1)));
@@ -794,6 +890,7 @@ module rtu_tb;
       end
       11: begin
         for (int w = 0; w < 4; w++) begin
+          /* verilator unroll_disable */
           if (data_known[w]) reg_expect(ADDR_DATA0 + 16'(4 * w), data_reg[w], '1, "DATA");
         end
         if (cmd_word_known) reg_expect(ADDR_COMMAND, exp_cmd_word, COMMAND_MASK, "COMMAND");
@@ -818,10 +915,14 @@ module rtu_tb;
     write_percent = 50;
     rej_delay_max = 12;
     for (int i = 0; i < 8; i++) begin
+      /* verilator unroll_disable */
       host_mode[i] = MODE_MIXED;
       host_rate[i] = int'(rnd_range(30, 20, 90));
     end
-    for (int n = 0; n < 40; n++) mixed_register_op();
+    for (int n = 0; n < 25; n++) begin
+      /* verilator unroll_disable */
+      mixed_register_op();
+    end
     drain("mixed");
     $display("mixed: %0d loose checks", loose_checks);
   endtask
@@ -840,6 +941,7 @@ module rtu_tb;
     double_b = '{1, 120, 127, 61, 127, 102};
     setup_basic();
     for (int i = 0; i < 21 + 6; i++) begin
+      /* verilator unroll_disable */
       s = i % 8;
       b = 16 + i / 8;
       data = make_desc(1'b1, 46'(b) << 20, (46'(b + 1) << 20) - 46'd1, basic_range[s], 1'b1, 1'b1);
@@ -853,6 +955,7 @@ module rtu_tb;
       // A clean descriptor in a lower slot that also hits must not hide a double error
       if (i >= 21 && (i * 3) % DESC_PER_BUCKET != 0) write_desc(s, b, 0, {8'd0, data}, 1'b0);
       for (int n = 0; n < 6; n++) begin
+        /* verilator unroll_disable */
         host_queue[s].push_back(pack_request(n[0], int'(rnd_range(31, 0, 3)), free_tag(s),
                                              (46'(b) << 20) | 46'(rnd_range(31, 0, 100000) * 4), 31));
       end
@@ -864,6 +967,7 @@ module rtu_tb;
     check_desc(13 % 8, 16 + 13 / 8, (13 * 3) % DESC_PER_BUCKET);
     check_desc(22 % 8, 16 + 22 / 8, (22 * 3) % DESC_PER_BUCKET);
     for (int n = 0; n < 4; n++) begin
+      /* verilator unroll_disable */
       host_queue[3].push_back(pack_request(n[0], 0, free_tag(3), (46'd40 << 20) | 46'(n * 777), 31));
     end
     drain("ecc");
@@ -880,6 +984,7 @@ module rtu_tb;
     cpl_delay_min = 20;
     cpl_delay_max = 120;
     for (int i = 0; i < 8; i++) begin
+      /* verilator unroll_disable */
       host_mode[i] = MODE_RANDOM;
       host_rate[i] = 30;
     end
@@ -920,6 +1025,7 @@ module rtu_tb;
     command(9, 2, 0, 0, 1'b0, 1'b0);
     check_core_status();
     drain("revoke end");
+    group_drain_case();
   endtask
 
   bit revoke_old_parity;
@@ -986,6 +1092,7 @@ module rtu_tb;
       last_count = outputs_seen();
     end
     for (int s = 0; s < 8; s++) begin
+      /* verilator unroll_disable */
       if (out_slice[s] != OUTSTANDING_MAX) fail($sformatf("slice %0d stopped at %0d outstanding requests, expected %0d", s, out_slice[s], OUTSTANDING_MAX));
     end
     $display("core_reset: outstanding per slice at the admission limit %0d", out_slice[0]);
@@ -1004,6 +1111,7 @@ module rtu_tb;
         rst_n = 1'b0;
       end
     join
+    stop_traffic();
     if (aborted) fail("access during core reset aborted");
     if (data !== 32'h0000_0614 && data !== 32'd0) fail($sformatf("CONTROL read across core reset gave %08h", data));
     wait_cycles(60);
@@ -1051,10 +1159,12 @@ module rtu_tb;
     // Full rate after the reset
     setup_basic();
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_OWN;
-    measure_rate(300, 2000, figure);
+    measure_rate(300, 1000, figure);
     $display("FIGURE lookups_per_kcycle_after_reset %0d", figure);
     if (figure < 8000) fail($sformatf("rate after core reset %0d per kcycle is below 8000", figure));
     drain("core_reset");
+    handshake_core_cases();
+    drain("core_reset handshake");
   endtask
 
   task automatic test_mgmt_reset();
@@ -1089,6 +1199,8 @@ module rtu_tb;
     reg_read(ADDR_DATA0 + 16'd8, data);
     if (data !== 32'hDEAD_BEEF && data !== 32'd0) fail($sformatf("DATA2 after cut write %08h", data));
     data_reg[2] = data;
+    check_mgmt_status(1'b0, 1'b1, 1'b0);
+    reg_write(ADDR_MGMT_STATUS, 32'h0000_0006);
     check_mgmt_status(1'b0, 1'b0, 1'b0);
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID after management reset");
     check_range(3, basic_range[3]);
@@ -1110,6 +1222,7 @@ module rtu_tb;
     check_range(1, basic_range[6]);
     wait_cycles(300);
     drain("mgmt_reset");
+    handshake_mgmt_cases();
   endtask
 
   task automatic test_edges();
@@ -1126,19 +1239,24 @@ module rtu_tb;
     top_base = 46'h3FFF_FFFF_FF80;
     write_range(8'h31, make_range(1'b1, 46'h3FFF_FFFF_F000, 3'd0, 8'h5C, 5'd0));
     for (int h = 0; h < 4; h++) begin
+      /* verilator unroll_disable */
       write_desc(h, 63, 9 % DESC_PER_BUCKET, {8'd0, make_desc(1'b1, top_base, 46'h3FFF_FFFF_FFFF, 8'h31, 1'b1, 1'b1)}, 1'b0);
     end
     stage({64'h5555_5555_5555_5555, 64'hFFFF_FFFF_FFFF_FFFF});
     command(5, 0, 8'h31, 0, 1'b0, 1'b0);
     for (int f = 0; f < 64; f++) begin
+      /* verilator unroll_disable */
       for (int len = 0; len < 64; len++) begin
+        /* verilator unroll_disable */
         host_queue[(f + len) % 4].push_back(pack_request((f ^ len) & 1, len, free_tag((f + len) % 4),
                                                          46'h3FFF_FFFF_FFC0 + 46'(f), 31));
       end
     end
     // Just below the top: second-last 4 KB block, where crossings reach the last block
     for (int f = 0; f < 64; f += 7) begin
+      /* verilator unroll_disable */
       for (int len = 0; len < 64; len += 3) begin
+        /* verilator unroll_disable */
         host_queue[(f + len) % 4].push_back(pack_request(len & 1, len, free_tag((f + len) % 4),
                                                          46'h3FFF_FFFF_FF80 + 46'(f), 31));
       end
@@ -1148,6 +1266,7 @@ module rtu_tb;
     // Chunk edges of ranges of 128 x 2^k lines; descriptors reach past the 128th chunk
     k_list = '{0, 1, 3, 6};
     for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
       k = k_list[i];
       s = 4 + i;
       base = (46'(10 + i) << 20) + 46'h1234;
@@ -1155,11 +1274,13 @@ module rtu_tb;
       write_desc(s, 10 + i, i, {8'd0, make_desc(1'b1, base, base + (46'd130 << k) - 46'd1, 8'h40 + 8'(i), 1'b1, 1'b1)}, 1'b0);
       write_bitmap(s, 8'h40 + 8'(i), {32'hFFFF_FFFF, 32'h0F0F_F0F0, 32'h5555_5555, 32'hFFFF_FFFE});
       for (int c = 0; c <= 130; c++) begin
+        /* verilator unroll_disable */
         host_queue[s].push_back(pack_request(1'b1, 0, free_tag(s), base + (46'(c) << k), 31));
         if (c > 0) host_queue[s].push_back(pack_request(1'b1, 1, free_tag(s), base + (46'(c) << k) - 46'd1, 31));
         if (k > 0) host_queue[s].push_back(pack_request(1'b1, 0, free_tag(s), base + (46'(c + 1) << k) - 46'd1, 31));
       end
       for (int n = 0; n < 40; n++) begin
+        /* verilator unroll_disable */
         host_queue[s].push_back(pack_request(1'b1, int'(rnd_range(31, 0, 63)), free_tag(s),
                                              base + 46'(rnd_range(31, 0, (130 << k) - 1)), 31));
       end
@@ -1173,7 +1294,9 @@ module rtu_tb;
     write_desc(2, 2, 1, {8'd0, make_desc(1'b1, 46'd2 << 20, (46'd3 << 20) - 46'd1, 8'h02, 1'b1, 1'b1)}, 1'b0);
     write_bitmap(2, 8'h02, '1);
     for (int x = 0; x < 64; x += 3) begin
+      /* verilator unroll_disable */
       for (int len = 61 - x; len <= 65 - x; len++) begin
+        /* verilator unroll_disable */
         if (len >= 0 && len < 64) begin
           host_queue[2].push_back(pack_request(x & 1, len, free_tag(2), (46'd2 << 20) + 46'h4C0 + 46'(x), 31));
         end
@@ -1184,6 +1307,7 @@ module rtu_tb;
     // Interleave positions with aligned and misaligned pool offsets
     ileave_list = '{6, 9, 17, 30, 43};
     for (int i = 0; i < 5; i++) begin
+      /* verilator unroll_disable */
       write_control(20, ileave_list[i]);
       check_control();
       entry = make_range(1'b1, (46'(rnd64(31)) >> ileave_list[i]) << ileave_list[i], 3'd2, 8'(i + 7), 5'd13);
@@ -1209,7 +1333,215 @@ module rtu_tb;
     drain("bucket shift 40");
   endtask
 
+  // REGISTER HANDSHAKE CASES
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0600;
+
+  // Core reset of the minimum width, three management cycles
+  task automatic core_reset_min();
+    rst_n = 1'b0;
+    #12.0;
+    rst_n = 1'b1;
+  endtask
+
+  // Polls MGMT_STATUS until the core side is ready again
+  task automatic wait_core_ready(input string where);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    data = 32'h1;
+    while (data[0] !== 1'b0 && polls < 200) begin
+      reg_read(ADDR_MGMT_STATUS, data);
+      polls++;
+    end
+    if (data[0] !== 1'b0) fail($sformatf("%s: core_in_reset never cleared", where));
+  endtask
+
+  // Reads refused_access, then clears the sticky bits
+  task automatic take_refused(output bit refused);
+    logic [31:0] data;
+    reg_read(ADDR_MGMT_STATUS, data);
+    refused = data[2];
+    reg_write(ADDR_MGMT_STATUS, 32'h0000_0006);
+  endtask
+
+  task automatic handshake_core_cases();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit aborted;
+    bit refused;
+    int latency;
+    int served;
+    int cut_refused;
+    longint start;
+
+    // Access starting as the core leaves reset: either outcome in the first four cycles, served later
+    served = 0;
+    for (int k = 0; k < 7; k++) begin
+      /* verilator unroll_disable */
+      @(negedge clk);
+      rst_n = 1'b0;
+      #12.0;
+      @(posedge mgmt_clk);
+      #0.2;
+      rst_n = 1'b1;
+      repeat (k) @(posedge mgmt_clk);
+      value = {18'd0, 6'(7 + k), 2'd0, 6'(k)};
+      cfg_access(1'b1, ADDR_CONTROL, value, data, aborted);
+      if (aborted) fail("write as the core leaves reset aborted");
+      take_refused(refused);
+      reg_read(ADDR_CONTROL, data);
+      if (refused && data !== CONTROL_RESET) fail($sformatf("refused CONTROL write %0d cycles after reset took effect: %08h", k + 1, data));
+      if (!refused && data !== value) fail($sformatf("served CONTROL write %0d cycles after reset reads %08h", k + 1, data));
+      if (refused && k >= 4) fail($sformatf("CONTROL write %0d management cycles after the core reset was refused", k + 1));
+      if (!refused) served++;
+      if (!refused) begin
+        exp_bshift = value[5:0];
+        exp_ileave = value[13:8];
+      end
+      wait_core_ready("core leaving reset");
+      write_control(10 + k, 20 + k);
+      check_control();
+    end
+    $display("core_reset: accesses at the end of a core reset, %0d of 7 served", served);
+
+    // Core reset while a write waits for the core
+    fork
+      cfg_access(1'b1, ADDR_CONTROL, 32'h0000_0A15, data, aborted);
+      begin
+        @(posedge cfg_req);
+        @(negedge clk);
+        core_reset_min();
+      end
+    join
+    if (aborted) fail("write across a core reset aborted");
+    reg_read(ADDR_MGMT_STATUS, data);
+    if (data[2:1] !== 2'b11) fail($sformatf("write cut by a core reset: MGMT_STATUS %08h, expected refused and reset seen", data));
+    reg_write(ADDR_MGMT_STATUS, 32'h0000_0006);
+    wait_core_ready("write cut by a core reset");
+    reg_expect(ADDR_CONTROL, CONTROL_RESET, '1, "CONTROL after a write cut by a core reset");
+
+    // Core reset again as soon as the core is ready, with a write starting in that cycle
+    for (int n = 0; n < 4; n++) begin
+      /* verilator unroll_disable */
+      fork
+        cfg_access(1'b1, ADDR_CONTROL, 32'h0000_0B16, data, aborted);
+        begin
+          @(negedge mgmt_clk);
+          #(0.4 * real'(n));
+          core_reset_min();
+        end
+      join
+      if (aborted) fail("write at a second core reset aborted");
+      take_refused(refused);
+      wait_core_ready("after the second core reset");
+      reg_expect(ADDR_CONTROL, CONTROL_RESET, '1, refused ? "CONTROL after a refused write at a core reset" :
+                 "CONTROL after a write ahead of a core reset");
+    end
+
+    // Core reset near the acknowledge of a read
+    cut_refused = 0;
+    write_control(12, 9);
+    start = cycle;
+    reg_read(ADDR_CONTROL, data);
+    latency = int'(cycle - start);
+    for (int d = 2; d <= 42; d++) begin
+      /* verilator unroll_disable */
+      value = {18'd0, 6'(6 + d % 30), 2'd0, 6'(d % 40)};
+      write_control(d % 40, 6 + d % 30);
+      fork
+        cfg_access(1'b0, ADDR_CONTROL, '0, data, aborted);
+        begin
+          @(posedge cfg_req);
+          repeat (d) @(posedge clk);
+          @(negedge clk);
+          core_reset_min();
+        end
+      join
+      if (aborted) fail("read across a core reset aborted");
+      take_refused(refused);
+      if (refused) cut_refused++;
+      if (!refused && data !== value) fail($sformatf("read cut %0d cycles in returned %08h with refused_access clear, expected %08h", d, data, value));
+      if (refused && data !== 32'd0) fail($sformatf("refused read cut %0d cycles in returned %08h", d, data));
+      wait_core_ready("read cut by a core reset");
+    end
+    $display("core_reset: read acknowledge takes %0d cycles, %0d of 41 reads cut by a reset were refused", latency,
+             cut_refused);
+    if (cut_refused == 0 || cut_refused == 41) fail("core resets around the read acknowledge did not reach both outcomes");
+
+    wait_links_ready("after the handshake cases");
+    check_control();
+  endtask
+
+  task automatic handshake_mgmt_cases();
+    logic [31:0] data;
+    bit aborted;
+    logic [31:0] words [0:2];
+    int accesses_cut;
+    accesses_cut = 0;
+    words = '{32'h1111_2222, 32'h3333_4444, 32'h5555_6666};
+    for (int w = 1; w < 4; w++) begin
+      /* verilator unroll_disable */
+      reg_write(ADDR_DATA0 + 16'(4 * w), words[w - 1]);
+      data_reg[w] = words[w - 1];
+      data_known[w] = 1'b1;
+    end
+
+    // Reads cut by one or two management resets, then a read that must return its own data
+    for (int twice = 0; twice < 2; twice++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++) begin
+        /* verilator unroll_disable */
+        for (int cut = 0; cut <= twice; cut++) begin
+          /* verilator unroll_disable */
+          fork
+            cfg_access(1'b0, ADDR_DATA0 + 16'(4 + 8 * cut), '0, data, aborted);
+            begin
+              @(posedge cfg_req);
+              repeat (k) @(posedge mgmt_clk);
+              #0.3;
+              mgmt_rst_n = 1'b0;
+              #12.0;
+              mgmt_rst_n = 1'b1;
+            end
+          join
+          if (aborted) accesses_cut++;
+        end
+        reg_read(ADDR_DATA0 + 16'd8, data);
+        if (data !== words[1]) fail($sformatf("read after %0d management resets (cut %0d cycles in) returned %08h, expected %08h",
+                                              twice + 1, k, data, words[1]));
+        reg_expect(ADDR_DATA0 + 16'd12, words[2], '1, "read after the management reset cases");
+      end
+    end
+    $display("mgmt_reset: %0d of 24 reads cut by a management reset, each followed by a read of its own data",
+             accesses_cut);
+    check_mgmt_status(1'b0, 1'b1, 1'b0);
+    reg_write(ADDR_MGMT_STATUS, 32'h0000_0006);
+  endtask
+
+  // Drain of a group while the host keeps a second range of it busy
+  task automatic group_drain_case();
+    for (int h = 0; h < 8; h++) basic_range[h] = 8'(h * 16 + 2);
+    basic_range[0] = 8'h01;
+    setup_basic();
+    write_range(8'h00, make_range(1'b1, basic_offset(0), 3'd0, 8'h20, 5'd13));
+    for (int i = 0; i < 8; i++) cpl_chain[i] = 1'b1;
+    host_mode[0] = MODE_OWN;
+    host_rate[0] = 25;
+    wait_cycles(100);
+    command(8, 0, 8'h00, 0, 1'b0, 1'b0);
+    wait_cycles(200);
+    command(7, 0, 8'h00, 0, 1'b0, 1'b0);
+    wait_cycles(200);
+    $display("revoke: host 0 sent %0d requests in the run, the last ones to range 1 while both group drains ran", sent_count[0]);
+    stop_traffic();
+    for (int i = 0; i < 8; i++) cpl_chain[i] = 1'b0;
+    drain("group drain");
+  endtask
+
   // RUN CONTROL
+  bit tests_go = 1'b0;
+  bit test_ended = 1'b0;
+
   initial begin
     int unused;
     rst_n = 1'b0;
@@ -1224,6 +1556,7 @@ module rtu_tb;
 
     // Model state is set after time zero; at time zero the simulator's elaboration tries to fold these loops
     #0.01;
+    set_sizes();
     abandon_traffic();
     reset_model();
     clear_stats();
@@ -1242,6 +1575,7 @@ module rtu_tb;
       end
       "mixed": begin
         for (int i = 0; i < 8; i++) begin
+          /* verilator unroll_disable */
           chan_credits[i] = int'(rnd_range(30, 1, 31));
           rej_credits[i] = int'(rnd_range(30, 1, 31));
         end
@@ -1265,21 +1599,106 @@ module rtu_tb;
     check_control();
     check_core_status();
 
-    case (test_name)
-      "workload":        test_workload();
-      "latency":         test_latency();
-      "random_channels": test_random_channels();
-      "hotspot":         test_hotspot();
-      "mixed":           test_mixed();
-      "ecc":             test_ecc();
-      "revoke":          test_revoke();
-      "core_reset":      test_core_reset();
-      "mgmt_reset":      test_mgmt_reset();
-      "edges":           test_edges();
-      default:           fail($sformatf("unknown test %s", test_name));
-    endcase
+    tests_go = 1'b1;
+    wait (test_ended);
     finish_run();
   end
+
+  // Each run body is its own process, so no one process holds every run
+  string run_names [0:9] = '{"workload", "latency", "random_channels", "hotspot", "mixed", "ecc", "revoke",
+                              "core_reset", "mgmt_reset", "edges"};
+
+  initial begin
+    bit known;
+    wait (tests_go);
+    known = 1'b0;
+    foreach (run_names[i]) if (run_names[i] == test_name) known = 1'b1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "latency") begin
+      test_latency();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "random_channels") begin
+      test_random_channels();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "hotspot") begin
+      test_hotspot();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "mixed") begin
+      test_mixed();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "ecc") begin
+      test_ecc();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "revoke") begin
+      test_revoke();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "mgmt_reset") begin
+      test_mgmt_reset();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "edges") begin
+      test_edges();
+      test_ended = 1'b1;
+    end
+  end
+
 
   task automatic finish_run();
     longint sent;

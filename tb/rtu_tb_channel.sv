@@ -92,7 +92,7 @@ module rtu_tb_channel
         cpl_valid <= 1'b1;
         cpl_data <= {4'(rnd64(8 + chan)), tag};
         cpl_credits <= cpl_credits + int'(cpl_credit === 1'b1) - 1;
-      end else if ((cpl_credits + int'(cpl_credit === 1'b1)) > 0 && !cpl_hold[chan] && cpl_due.size() > 0 && cpl_due[0] <= cycle) begin
+      end else if ((cpl_credits + int'(cpl_credit === 1'b1)) > 0 && !cpl_hold[chan] && cpl_due.size() > int'(cpl_chain[chan]) && cpl_due[0] <= cycle) begin
         void'(cpl_due.pop_front());
         tag = cpl_tag.pop_front();
         cpl_sent(tag);

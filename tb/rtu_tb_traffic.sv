@@ -25,6 +25,7 @@ package rtu_tb_traffic;
   int          cpl_delay_min = 2;
   int          cpl_delay_max = 6;
   bit          cpl_hold      [0:7];
+  bit          cpl_chain     [0:7];               // hold each completion until a newer request arrives
   logic [19:0] cpl_inject    [0:7][$];            // completions for no request
 
   // AGENT STATE FOR THE TESTS
@@ -47,6 +48,7 @@ package rtu_tb_traffic;
       rej_credits[i] = 8;
       chan_credits[i] = 8;
       cpl_hold[i] = 1'b0;
+      cpl_chain[i] = 1'b0;
       cpl_inject[i].delete();
     end
   endfunction
