@@ -77,3 +77,9 @@ set_input_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports s
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Functional mode holds scan_en at 0, so every scan flop takes its D input and no value on a
+# scan port reaches a register or comes from one in this mode. These setup paths are timed in
+# the shift mode at 5 ns instead; hold stays timed here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

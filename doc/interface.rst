@@ -342,7 +342,7 @@ unsigned.
 #. The last line is ``first + length field``, computed in 47 bits.
 #. The bucket is ``first[BUCKET_SHIFT+5 : BUCKET_SHIFT]``, with
    ``BUCKET_SHIFT`` from CONTROL.
-#. The bucket holds ``DESC_PER_BUCKET`` descriptors (10 in this build). Slot
+#. The bucket holds ``DESC_PER_BUCKET`` descriptors (12 in this build). Slot
    ``s`` lies in bucket bank ``s/2``, in row bits 127:0 for even ``s`` and
    255:128 for odd ``s``. All slots are checked and corrected with the code
    below.

@@ -58,7 +58,8 @@ pipeline, so S10 never finds them full.
    * - S2
      - Read of all ``DESC_PER_BUCKET/2`` bucket banks at one address
    * - S3
-     - Capture of the 1,280-bit bucket row next to the bank pins
+     - Capture of the bucket row (1,536 bits at 12 descriptors) next to the
+       bank pins
    * - S4
      - SEC-DED syndrome of each descriptor
    * - S5
@@ -307,8 +308,8 @@ and the top up to M7. M8 and M9 carry power only.
 
 Inside a slice the bucket banks stand in two columns along the west and east
 sides, the west one mirrored so that both face inward, with the descriptor
-checkers between them in slot order. With ten descriptors per bucket the
-west column holds three banks and the east column two. The range and bitmap
+checkers between them in slot order. With twelve descriptors per bucket
+each column holds three banks. The range and bitmap
 banks sit in a row near the north edge beside the translate logic, facing
 it. Macros use R0, MY, MX or R180 only, sit on the placement grid and on the
 M4 track grid (their pins are M4 on the macro's west edge), and carry halos.
