@@ -56,7 +56,8 @@ foreach box $::env(SYNTH_BLACKBOX) {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $reports/stages
 
 # RESULTS
 file mkdir $reports

@@ -21,3 +21,6 @@ EQUIV_RUN    = $(EQUIV) --config
 # Pictures and views that the open tools read
 OPENROAD     = openroad
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
+
+# Gate-level scan shift of a stitched netlist
+SCAN_SIM     = $(CURDIR)/tools/scan_sim.sh
