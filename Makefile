@@ -14,10 +14,10 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE_FILES  := $(call design_files,rtu_slice)
 TOP_FILES    := $(call design_files,rtu_top)
 
-STAGES       := 1_floorplan 2_tapcell 3_pdn 4_scan 5_global_place 6_repair 7_detail_place
+STAGES       := 1_floorplan 2_tapcell 3_pdn 4_scan 5_global_place 5_scan_stitch 6_repair 7_detail_place
 CORNERS      := SS TT FF
 
-.PHONY: help synth-slice place-slice views-slice synth-top place-top early early-slice early-top pictures FORCE
+.PHONY: help synth-slice place-slice views-slice synth-top place-top scan-shift scan-shift-fault early early-slice early-top pictures FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -27,6 +27,8 @@ help:
 	@echo "make views-slice   abstract LEF and Liberty per corner of the placed slice"
 	@echo "make synth-top     synthesize rtu_top with rtu_slice as a black box"
 	@echo "make place-top     the same stages for rtu_top, on the slice's views"
+	@echo "make scan-shift    shift a pattern through every scan chain of both placed levels"
+	@echo "make scan-shift-fault  the same check on a slice netlist with one chain link opened, which must fail"
 	@echo "make early         sign-off constraint and tap checks on each level's placed DEF"
 	@echo "make pictures      layout pictures of both placed levels"
 	@echo "DESC_PER_BUCKET=$(DESC_PER_BUCKET), so $(BUCKET_BANKS) bucket banks a slice; THREADS=$(THREADS)"
@@ -87,7 +89,8 @@ $(eval $(call pnr_stage,rtu_slice,2_tapcell,flow/tapcell.tcl,$(SLICE)/1_floorpla
 $(eval $(call pnr_stage,rtu_slice,3_pdn,flow/rtu_slice.pdn.tcl,$(SLICE)/2_tapcell.odb))
 $(eval $(call pnr_stage,rtu_slice,4_scan,flow/scan.tcl,$(SLICE)/3_pdn.odb))
 $(eval $(call pnr_stage,rtu_slice,5_global_place,flow/global_place.tcl,$(SLICE)/4_scan.odb))
-$(eval $(call pnr_stage,rtu_slice,6_repair,flow/repair.tcl,$(SLICE)/5_global_place.odb))
+$(eval $(call pnr_stage,rtu_slice,5_scan_stitch,flow/scan_stitch.tcl,$(SLICE)/5_global_place.odb))
+$(eval $(call pnr_stage,rtu_slice,6_repair,flow/repair.tcl,$(SLICE)/5_scan_stitch.odb))
 $(eval $(call pnr_stage,rtu_slice,7_detail_place,flow/detail_place.tcl,$(SLICE)/6_repair.odb))
 
 $(eval $(call pnr_stage,rtu_top,1_floorplan,flow/rtu_top.floorplan.tcl,$(TOP)/synth.v,$(slice_views)))
@@ -95,11 +98,34 @@ $(eval $(call pnr_stage,rtu_top,2_tapcell,flow/tapcell.tcl,$(TOP)/1_floorplan.od
 $(eval $(call pnr_stage,rtu_top,3_pdn,flow/rtu_top.pdn.tcl,$(TOP)/2_tapcell.odb))
 $(eval $(call pnr_stage,rtu_top,4_scan,flow/scan.tcl,$(TOP)/3_pdn.odb))
 $(eval $(call pnr_stage,rtu_top,5_global_place,flow/global_place.tcl,$(TOP)/4_scan.odb))
-$(eval $(call pnr_stage,rtu_top,6_repair,flow/repair.tcl,$(TOP)/5_global_place.odb))
+$(eval $(call pnr_stage,rtu_top,5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/5_global_place.odb))
+$(eval $(call pnr_stage,rtu_top,6_repair,flow/repair.tcl,$(TOP)/5_scan_stitch.odb))
 $(eval $(call pnr_stage,rtu_top,7_detail_place,flow/detail_place.tcl,$(TOP)/6_repair.odb))
 
 place-slice: $(SLICE)/7_detail_place.odb
 place-top: $(TOP)/7_detail_place.odb
+
+# SCAN SHIFT
+# Each level's netlist is written from its placed database and every chain is shifted through.
+# The top runs on the slices' own netlists, so chains 4 to 35 pass through all eight slices.
+scan_bench = scripts/scan_shift.sh scripts/scan_shift_driver.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SCAN_SIM)
+
+scan-shift: $(SLICE)/scan/shift.pass $(TOP)/scan/shift.pass
+scan-shift-fault: $(SLICE)/scan/fault.pass
+
+$(BUILD)/%/scan/netlist.v: $(BUILD)/%/7_detail_place.odb scripts/scan_netlist.tcl flow/setup.tcl flow/%.cfg.tcl
+	@mkdir -p $(@D)
+	$(stage_env) LEVEL=$* STAGE=scan BUILD_DIR=$(BUILD)/$* DB_IN=$< SCAN_DIR=$(@D) \
+	  $(PNR_RUN) scripts/scan_netlist.tcl > $(@D)/netlist.log 2>&1
+
+$(SLICE)/scan/shift.pass: $(SLICE)/scan/netlist.v scripts/scan_shift_slice.sv $(scan_bench)
+	SCAN_SIM=$(SCAN_SIM) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh rtu_slice $(@D)
+
+$(TOP)/scan/shift.pass: $(TOP)/scan/netlist.v $(SLICE)/scan/netlist.v scripts/scan_shift_top.sv $(scan_bench)
+	SCAN_SIM=$(SCAN_SIM) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh rtu_top $(@D)
+
+$(SLICE)/scan/fault.pass: $(SLICE)/scan/netlist.v scripts/scan_shift_slice.sv $(scan_bench) FORCE
+	SCAN_SIM=$(SCAN_SIM) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh rtu_slice $(@D) fault
 
 # The detailed placement stage also writes the placed DEF.
 $(SLICE)/placed.def: $(SLICE)/7_detail_place.odb
@@ -147,3 +173,65 @@ $(SLICE)/rtu_slice.png: $(SLICE)/placed.def flow/picture.tcl
 
 $(TOP)/rtu_top.png: $(TOP)/placed.def flow/picture.tcl
 	LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# CONTINUOUS INTEGRATION
+# Each step runs only after the one before has passed.
+include tools/equiv.mk
+
+.PHONY: ci ci-bench ci-flow check-floorplan check-floorplan-fault placed-timing
+
+ci:
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) ci-bench
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) equiv
+	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) placed-timing
+
+ci-bench:
+	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_slice_bench
+	signoff run signoff/rtu_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_bench
+
+ci-flow: synth-slice place-slice views-slice synth-top place-top
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(SLICE)/placed.def $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
+	LEVEL=rtu_slice DEF=$(SLICE)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=rtu_top DEF=$(TOP)/placed.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a top whose slice 4 stands in N instead of FS.
+# It passes only when the check ran to its verdict and named the slice rows.
+FAULT_DIR := $(BUILD)/ci/floorplan_fault
+
+check-floorplan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
+	@mkdir -p $(FAULT_DIR)
+	sed '/^ *- u_slice_4 rtu_slice /s/ FS ;$$/ N ;/' $(TOP)/placed.def > $(FAULT_DIR)/rtu_top.def
+	grep -q '^ *- u_slice_4 rtu_slice .* N ;$$' $(FAULT_DIR)/rtu_top.def
+	! LEVEL=rtu_top DEF=$(FAULT_DIR)/rtu_top.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FAULT_DIR)/check.log 2>&1
+	grep '^FAIL slices 0 to 3' $(FAULT_DIR)/check.log
+	grep '^FLOORPLAN CHECK FAIL' $(FAULT_DIR)/check.log
+
+# PLACED TIMING
+# Placed WNS may be at most 5% of the period negative before the clock tree is built.
+# A level below that fails unless signoff/pending lists placed_wns_LEVEL.
+PLACED_WNS_GOAL_PS := -34
+
+placed-timing: $(SLICE)/7_detail_place.odb $(TOP)/7_detail_place.odb
+	@for level in rtu_slice rtu_top; do \
+	  summary=$(BUILD)/$$level/reports/placed_summary.txt; \
+	  wns=$$(awk '$$1 == "wns_ps" { print $$2 }' $$summary); \
+	  if [ -z "$$wns" ]; then echo "placed timing: no wns_ps in $$summary"; exit 1; fi; \
+	  if awk -v wns="$$wns" -v goal=$(PLACED_WNS_GOAL_PS) 'BEGIN { exit !(wns < goal) }'; then \
+	    if grep -q "^placed_wns_$$level[[:space:]]" signoff/pending 2>/dev/null; then \
+	      echo "placed timing: $$level WNS $$wns ps, below $(PLACED_WNS_GOAL_PS) ps and pending"; \
+	    else \
+	      echo "placed timing: $$level WNS $$wns ps, below $(PLACED_WNS_GOAL_PS) ps"; exit 1; \
+	    fi; \
+	  else \
+	    echo "placed timing: $$level WNS $$wns ps"; \
+	  fi; \
+	done

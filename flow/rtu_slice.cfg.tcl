@@ -19,6 +19,10 @@ set least_translate_width 10.8
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
+# SCAN
+# Clock of each chain, chain j from scan_in[j] to scan_out[j].
+set scan_chain_clocks {clk clk clk clk}
+
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6

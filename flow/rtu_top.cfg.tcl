@@ -22,6 +22,10 @@ set pin_layer_vertical M5
 set register_pin_span 24.0
 set pin_layers_horizontal {M4 M6}
 
+# SCAN
+# Clock of each of the top's own chains. The slices' chains follow on the next ports, four a slice.
+set scan_chain_clocks {clk clk clk mgmt_clk}
+
 # ROUTING
 set signal_layers M2-M7
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
