@@ -190,8 +190,8 @@ ci:
 	$(MAKE) placed-timing
 
 ci-bench:
-	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_slice_bench
-	signoff run signoff/rtu_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_slice_bench
+	signoff run signoff/rtu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_bench
 
 ci-flow: synth-slice place-slice views-slice synth-top place-top
 
