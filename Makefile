@@ -174,6 +174,13 @@ $(SLICE)/rtu_slice.png: $(SLICE)/placed.def flow/picture.tcl
 $(TOP)/rtu_top.png: $(TOP)/placed.def flow/picture.tcl
 	LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=$@ $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
+# The README's picture is generated here from the top's placed DEF and committed.
+.PHONY: readme-picture
+readme-picture: $(TOP)/placed.def flow/picture.tcl
+	@mkdir -p doc/pictures
+	LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=doc/pictures/rtu_top_placed.png PICTURE_WIDTH=640 \
+	  $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/readme_picture.log 2>&1
+
 # CONTINUOUS INTEGRATION
 # Each step runs only after the one before has passed.
 include tools/equiv.mk
@@ -235,3 +242,34 @@ placed-timing: $(SLICE)/7_detail_place.odb $(TOP)/7_detail_place.odb
 	    echo "placed timing: $$level WNS $$wns ps"; \
 	  fi; \
 	done
+
+# BUS PLAN
+# Repeated-wire delay per layer and pitch at each corner, and the placed top held to the plan.
+# The fault moves one register of the configuration station out of the spine to the north-east.
+BUS_DIR := $(BUILD)/busplan
+
+.PHONY: wire-delay check-bus-plan check-bus-plan-fault
+
+wire-delay: $(BUS_DIR)/wire_delay_SS.log $(BUS_DIR)/wire_delay_FF.log
+
+$(BUS_DIR)/wire_delay_%.log: scripts/wire_delay.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* WORK_DIR=$(@D) $(OPENROAD) -no_init -no_splash -exit $< > $@.new 2>&1
+	mv $@.new $@
+	grep '^FIGURE wire_best' $@
+
+check-bus-plan: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
+	@mkdir -p $(BUS_DIR)
+	DEF=$(TOP)/placed.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/check.log 2>&1; \
+	  status=$$?; grep '^FAIL\|^FIGURE\|^BUS PLAN' $(BUS_DIR)/check.log; exit $$status
+
+check-bus-plan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
+	@mkdir -p $(BUS_DIR)/fault
+	sed '/^ *- u_cfg_station\.fwd_valid_out\$$_DFF_P_ /s/( [0-9]* [0-9]* )/( 500040 440100 )/' \
+	  $(TOP)/placed.def > $(BUS_DIR)/fault/rtu_top.def
+	grep -q '^ *- u_cfg_station\.fwd_valid_out\$$_DFF_P_.*( 500040 440100 )' $(BUS_DIR)/fault/rtu_top.def
+	! DEF=$(BUS_DIR)/fault/rtu_top.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/fault/check.log 2>&1
+	grep '^FAIL CFG u_cfg_station ' $(BUS_DIR)/fault/check.log
+	grep '^BUS PLAN CHECK FAIL' $(BUS_DIR)/fault/check.log

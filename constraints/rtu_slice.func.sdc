@@ -32,11 +32,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Every slice port is registered inside, so each interface below takes a share of the period from outside.
+# The shares are the outside parts of the station hops derived in doc/bus_plan.rst (slice port budgets).
 set outside [at_mean_arrival clk]
 
 # HOST REQUEST LINK
-set host_input_share 0.40
-set host_output_share 0.40
+set host_input_share 0.43
+set host_output_share 0.39
 set_input_delay {*}$outside -max [expr {$host_input_share * $clk_period}] [get_ports {req_valid req_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data*}]
 set_output_delay {*}$outside -max [expr {$host_output_share * $clk_period}] [get_ports req_credit]
@@ -49,21 +50,21 @@ set_input_delay {*}$outside -max [expr {$host_input_share * $clk_period}] [get_p
 set_input_delay {*}$outside -min 0 [get_ports rej_credit]
 
 # CROSSBAR LINK
-set crossbar_input_share 0.40
-set crossbar_output_share 0.40
+set crossbar_input_share 0.43
+set crossbar_output_share 0.39
 set_output_delay {*}$outside -max [expr {$crossbar_output_share * $clk_period}] [get_ports {xreq_valid xreq_chan* xreq_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {xreq_valid xreq_chan* xreq_data*}]
 set_input_delay {*}$outside -max [expr {$crossbar_input_share * $clk_period}] [get_ports {xcredit_valid xcredit_chan*}]
 set_input_delay {*}$outside -min 0 [get_ports {xcredit_valid xcredit_chan*}]
 
 # COMPLETIONS
-set completion_input_share 0.40
+set completion_input_share 0.43
 set_input_delay {*}$outside -max [expr {$completion_input_share * $clk_period}] [get_ports {cpl0_* cpl1_*}]
 set_input_delay {*}$outside -min 0 [get_ports {cpl0_* cpl1_*}]
 
 # CONFIGURATION BUS AND STATUS
-set config_input_share 0.40
-set config_output_share 0.40
+set config_input_share 0.47
+set config_output_share 0.45
 set config_inputs [get_ports {slice_id* cfg_valid cfg_op* cfg_all cfg_slice* cfg_index* cfg_slot* cfg_raw cfg_wdata* ctl_bucket_shift* ctl_interleave*}]
 set config_outputs [get_ports {cfg_done cfg_rdata_valid cfg_rdata* stat_clearing stat_underflow}]
 set_input_delay {*}$outside -max [expr {$config_input_share * $clk_period}] $config_inputs
