@@ -338,8 +338,8 @@ integration gives the sites we use a regular grid at that pitch.
      - Unit
    * - ``fakeram7_64x256``
      - 1.5 mW
-     - 7.5 mW
-     - 60 mW
+     - 9.0 mW
+     - 72 mW
    * - ``fakeram_256x64``
      - 1.0 mW
      - 4.0 mW
@@ -356,6 +356,16 @@ Sizes and margins
 
 Slice area
 ~~~~~~~~~~
+
+Trial synthesis replaced the estimates below (``runs/sizing.rst``). At ten
+descriptors a slice synthesized to 26,927 cells and the top to 79,321, so
+the unit came to 294,737 cells against the 340,000 planned. Twelve
+descriptors, the top of the accepted range, give 29,184 cells a slice and
+313,678 in all, the nearest, and we build with 12. The slice then holds six
+bucket banks, three in each column, and the unit 80 SRAMs. The placed slice
+is 112.0 x 198.7 um at 63% utilization on the floorplan (65.1% after
+repair), and the top is 600.9 x 462.2 um. The estimates that follow are the
+plan's, kept to show where the outline came from.
 
 We estimate 38,000 cells per slice. About 7,300 of them are flops, counted
 from the stages and queues. At the kit's scan flop (``SDFHx1``, 1.35 x
