@@ -176,10 +176,12 @@ $(TOP)/rtu_top.png: $(TOP)/placed.def flow/picture.tcl
 
 # The README's picture is generated here from the top's placed DEF and committed.
 .PHONY: readme-picture
-readme-picture: $(TOP)/placed.def flow/picture.tcl
+readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 	@mkdir -p doc/pictures
 	LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=doc/pictures/rtu_top_placed.png PICTURE_WIDTH=640 \
 	  $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/readme_picture.log 2>&1
+	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=doc/pictures/rtu_slice_placed.png PICTURE_WIDTH=320 \
+	  $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/readme_picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
 # Each step runs only after the one before has passed.
