@@ -148,7 +148,8 @@ The spine band is the space between the south row's pin edge and the north
 row's (200.9 to 261.4 um on the current floorplan). No station may be
 farther than 300 um from the next one along its bus, counted as the
 Manhattan distance between the centroids of the two stations' registers (or
-of the pins they serve).
+of the pins they serve). The one exception is the hop from C0 into the
+completion router's queues, which may be 400 um long (see below).
 
 .. list-table:: Buses
    :header-rows: 1
@@ -185,7 +186,8 @@ of the pins they serve).
    * - Channel links
      - crossbar output, C0, east pins, and back to the completion router
      - M4, M6 along the east edge
-     - 300 um (pins spread over the east edge)
+     - 300 um (pins spread over the east edge), 400 um from C0 to the
+       completion router
 
 The sequencer's ``ctl_bucket_shift`` and ``ctl_interleave`` registers feed
 the slices directly and sit with the configuration station, so they take
@@ -281,6 +283,13 @@ the crossbar output beside C0, the sequencer beside its station).
      - 0
      - 149.7
      - 5.0
+   * - C0 to the completion router's queues (400 um of M4)
+     - 51.2 (25.2)
+     - 237.6, 15
+     - 22.8, -5.0
+     - 20
+     - 282.6
+     - 5.2
    * - C0 to east pins (requests, output budget 300)
      - 51.2 (25.2)
      - 178.2, 20
@@ -372,40 +381,124 @@ checks that:
 - every H0 register lies within 30 um of the west edge and every C0 register
   within 40 um of the east edge;
 - every H1, X0 and configuration station register lies in the spine band;
-- no hop listed under Buses is longer than 300 um between centroids.
+- no hop listed under Buses is longer than 300 um between centroids, or
+  400 um from C0 to the completion router's queues.
 
 It also counts the buffers and inverters that follow the station and slice
 outputs. ``make check-bus-plan-fault`` moves one configuration station
 register out of the spine in a copy of the DEF and passes only when the
 check fails on it.
 
-The first placement that the check has been run on
-(``build/ci/checkout/build/rtu_top/placed.def``, placed before the bus plan
-existed) fails it with 23 faults. That placement has no region constraints,
-so the placer pulls the stations toward their loads.
+Station regions
+---------------
 
-.. list-table:: Check on the first placement
+The placer pulls each station toward its loads unless it is held, so the
+top's floorplan fences every station's registers in a region of its own
+(``odb`` region and group of the same name). The regions are of the
+inclusive kind, and buffers from the repair may still land in them. A
+station region is sized so that its flops, counted as scan flops, fill at
+most a quarter of it, which leaves room for the station's own gates and the
+hold buffers of its short hops. Each H1 and X0 station is 40 rows
+(10.8 um) tall and stands against the pin edge of its own slice row, and
+the configuration station, twice as tall, stands in the middle. The rest
+of the spine stays free for the repeaters of the buses that pass.
+
+.. list-table:: Station regions on the current floorplan (um)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 24 34 28 14
+
+   * - Region
+     - Cells
+     - Box
+     - Flop fill
+   * - ``host_input``
+     - every ``u_h0`` (744 flops)
+     - 2.16 to 28.13, 203.04 to 259.20
+     - 19%
+   * - ``channel_output``
+     - every ``u_c0`` (744 flops)
+     - 564.79 to 598.75, 42.39 to 460.08
+     - 2%
+   * - ``configuration``
+     - ``u_cfg_station`` (198 flops)
+     - 233.06 to 246.46, 220.32 to 241.92
+     - 25%
+   * - ``host_spine_2``, ``_3``
+     - ``u_h1`` of slices 2 and 3
+     - 225.02 to 237.65 and 241.87 to 254.50, 203.04 to 213.84
+     - 25%
+   * - ``host_spine_6``, ``_7``
+     - ``u_h1`` of slices 6 and 7
+     - as above, 248.40 to 259.20
+     - 25%
+   * - ``cross_0`` to ``cross_3``
+     - ``u_x0`` of slices 0 to 3
+     - 270.43, 288.04, 309.53 and 430.49 (each 13.3 wide), 203.04 to 213.84
+     - 25%
+   * - ``cross_4`` to ``cross_7``
+     - ``u_x0`` of slices 4 to 7
+     - as above, 248.40 to 259.20
+     - 25%
+
+The host band is 26 um wide and the channel band 34 um, inside the 30 um
+and 40 um of the plan. The host and configuration stations stand about the
+channel between columns 1 and 2. Each crossbar station stands over its own
+slice's pins, except that those of columns 0 and 1 stand no more than
+200 um west of the east region, so that their hop into the crossbar queues
+keeps within 300 um with room for the spread of the queues.
+
+The completion router holds no station, and its queues stay where the
+placer puts them, near x = 250 um. Only the flops of the flat netlist keep
+their hierarchical names, so a fence around the router holds its registers
+and leaves its gates outside. Two such fences were tried, and both broke
+timing:
+
+.. list-table:: Fences tried for the completion router (placed, SS)
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Router region
+     - WNS (ps)
+     - Worst paths
+   * - East region at spine height, 38.8 x 84.2 um
+     - -405.6
+     - crossbar ``final_match`` to ``chan_data``, as the crossbar queues
+       were pushed west into the spine
+   * - Spine between ``cross_2`` and ``cross_3``, 99 x 56 um
+     - -435.1
+     - C0 to the router's ``queue_count`` and its pick logic to
+       ``first_info`` and ``second_info``
+   * - None
+     - +4.9
+     - none failing
+
+Without a fence, C0 lies 325 to 380 um from the router's queues, so we
+allow 400 um on that hop. The budget above shows 282.6 ps of setup margin
+at that length, which holds the router's write decode.
+
+
+Results
+~~~~~~~
+
+.. list-table:: Check before and after the station regions
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - Item
-     - Result
+     - Without regions
+     - With regions
    * - H0 within 30 um of the west edge
-     - Fails for all 8 links (links 1 to 3 and 5 to 7 at 71 to 143 um)
+     - fails for all 8 links (up to 143 um)
+     - passes
    * - C0 within 40 um of the east edge
-     - Fails for all 8 channels (channels 2 and 3 at 447 and 489 um)
-   * - H1 and configuration station in the spine band
-     - Pass
-   * - X0 in the spine band
-     - Fails for 6 of 8 (1 to 5 registers each, in the east region)
-   * - Hops at most 300 um
-     - Fails for 6: slice 0 and slice 4 to X0 (307 and 321 um), C0 1, 5, 6
-       and 7 to their completion queues (300 to 328 um)
-   * - Repeaters behind station and slice outputs
-     - 9,889 buffers and 2,797 inverters, from the repair stage
-
-The fix is to bound the stations in the floorplan (a region for H0 at the
-west edge, one for C0 at the east edge, and X0 of columns 0 and 1 about the
-middle of the spine), which has not been done yet. Until then the check
-fails, and the slice port budgets above rest on the planned distances, not
-the placed ones.
+     - fails for all 8 channels
+     - passes
+   * - H1, X0 and configuration station in the spine band
+     - fails for 4 X0 stations
+     - passes
+   * - Longest hop
+     - 326.7 um (C0 1 to the router)
+     - 379.7 um (C0 3 to the router), 244.7 um elsewhere
+   * - Placed WNS, TNS (SS)
+     - +21.9 ps, 0
+     - +4.9 ps, 0

@@ -109,4 +109,133 @@ set_io_pin_constraint -pin_names $test_pins -region top:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
   -exclude bottom:* -corner_avoidance 2
 
+# STATION REGIONS
+# Each bus station is fenced where the bus plan puts it, since the placer would pull it toward its loads.
+# The scan stage rebuilds every flop and keeps only its region, so each flop joins the region as well as the group.
+set station_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^(gen_host\[\d+\]\.u_h0|gen_host\[\d+\]\.gen_h1\.u_h1|gen_cross\[\d+\]\.u_x0|gen_chan\[\d+\]\.u_c0|u_cfg_station)\.} \
+      $name -> station]} {
+    dict lappend station_cells $station $inst
+  }
+}
+
+proc cells_of {pattern} {
+  set cells {}
+  dict for {station insts} $::station_cells {
+    if {[string match $pattern $station]} {
+      lappend cells {*}$insts
+    }
+  }
+  if {[llength $cells] == 0} {
+    error "floorplan: no cells of station $pattern"
+  }
+  return $cells
+}
+
+# Flops are counted at the size of the scan twin that replaces them.
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> size suffix]} {
+      set master [[ord::get_db] findMaster SDFHx${size}_$suffix]
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+  }
+  return $area
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# Boxes stand on the site and row grid of the core.
+proc fence {name insts x0 y0 x1 y1} {
+  global block dbu core_x core_y site_width row_height station_fill
+  set x0 [expr {$core_x + [snap_up [expr {$x0 - $core_x}] $site_width]}]
+  set y0 [expr {$core_y + [snap_up [expr {$y0 - $core_y}] $row_height]}]
+  set x1 [expr {$core_x + [snap_down [expr {$x1 - $core_x}] $site_width]}]
+  set y1 [expr {$core_y + [snap_down [expr {$y1 - $core_y}] $row_height]}]
+  set fill [expr {[cell_area $insts] / (($x1 - $x0) * ($y1 - $y0))}]
+  if {$fill > $station_fill} {
+    error [format "floorplan: region %s is %.0f%% full" $name [expr {100 * $fill}]]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %-16s %4d cells in (%.2f %.2f) to (%.2f %.2f) um, %.0f%% full" \
+    $name [llength $insts] $x0 $y0 $x1 $y1 [expr {100 * $fill}]]
+}
+
+# A station region is sized from its flops: they take at most a quarter of it, and its own gates and the
+# hold buffers of its short hops take the rest.
+proc fence_station {name insts x_middle y0 height} {
+  set width [expr {[cell_area $insts] / $::station_fill / $height + 2 * $::site_width}]
+  fence $name $insts [expr {$x_middle - $width / 2}] $y0 [expr {$x_middle + $width / 2}] [expr {$y0 + $height}]
+  expr {$x_middle + $width / 2}
+}
+
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set station_fill 0.25
+set station_height [expr {40 * $row_height}]
+set south_strip $spine_bottom
+set north_strip [expr {$spine_top - $station_height}]
+
+# Host input registers in a band along the west edge at the spine's height, within 30 um of the edge.
+set west_band 26.0
+fence host_input [cells_of {gen_host*.u_h0}] $core_x $spine_bottom [expr {$core_x + $west_band}] $spine_top
+
+# Channel registers in a band along the east edge above the keep-out, within 40 um of the edge, so that
+# each sits beside its own pins.
+set east_band 34.0
+fence channel_output [cells_of {gen_chan*.u_c0}] [expr {$core_right - $east_band}] \
+  [expr {$keepout_size + $core_margin}] $core_right $core_top
+
+# Host spine stations of columns 2 and 3 and the configuration station, about the channel between
+# columns 1 and 2 that brings the register port down.
+set gap [expr {2 * $macro_halo}]
+set configuration_height [expr {2 * $station_height}]
+fence_station configuration [cells_of u_cfg_station] $register_middle \
+  [expr {($spine_bottom + $spine_top - $configuration_height) / 2}] $configuration_height
+foreach {k y0} [list 2 $south_strip 6 $north_strip] {
+  set cells [cells_of "gen_host\\\[$k\\\].gen_h1.u_h1"]
+  set half_width [expr {[cell_area $cells] / $station_fill / $station_height / 2}]
+  fence_station host_spine_$k $cells [expr {$register_middle - $gap / 2 - $half_width}] $y0 $station_height
+  set k [expr {$k + 1}]
+  fence_station host_spine_$k [cells_of "gen_host\\\[$k\\\].gen_h1.u_h1"] \
+    [expr {$register_middle + $gap / 2 + $half_width}] $y0 $station_height
+}
+
+# Crossbar stations over their own slice's pins, but those of columns 0 and 1 no farther than
+# x0_reach from the east region, so that the hop into the crossbar queues keeps within 300 um.
+set x0_reach 200.0
+set east_region [expr {$core_x + $row_span}]
+set cross_words {xreq_valid xreq_chan xreq_data xcredit_valid xcredit_chan cpl0_valid cpl0_data cpl1_valid cpl1_data}
+foreach {row y0} [list 0 $south_strip 4 $north_strip] {
+  set last_right 0.0
+  for {set column 0} {$column < 4} {incr column} {
+    set k [expr {$row + $column}]
+    set pin_x {}
+    foreach iterm [[$block findInst u_slice_$k] getITerms] {
+      regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] "" word
+      if {$word in $cross_words} {
+        set box [$iterm getBBox]
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+    set cells [cells_of "gen_cross\\\[$k\\\].u_x0"]
+    set half_width [expr {[cell_area $cells] / $station_fill / $station_height / 2}]
+    set x_middle [expr {max([tcl::mathop::+ {*}$pin_x] / [llength $pin_x], $east_region - $x0_reach, \
+      $last_right + $gap + $half_width)}]
+    set last_right [fence_station cross_$k $cells $x_middle $y0 $station_height]
+  }
+}
+
 save_stage

@@ -15,6 +15,10 @@ X0 on every slice link  rtu_top    detailed placement  +27.7     0.0       not r
 `Sizing`_ at 8, 10, 12  both       synthesis           not run   not run   not run  not run   not run  not run
 12 descriptors          rtu_slice  detailed placement  +22.9     0.0       not run  not run   not run  112.0 x 198.7
 12 descriptors          rtu_top    detailed placement  +11.2     0.0       not run  not run   not run  600.9 x 462.2
+Stitched, bus budgets   rtu_slice  detailed placement  +12.1     0.0       not run  not run   not run  112.0 x 198.7
+Stitched, bus budgets   rtu_top    detailed placement  +21.9     0.0       not run  not run   not run  600.9 x 462.2
+Stations fenced         rtu_top    detailed placement  +4.9      0.0       not run  not run   not run  600.9 x 462.2
+`Mutants`_, first draw  both       bench               not run   not run   not run  not run   not run  not run
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -22,5 +26,11 @@ The rows at 12 descriptors are the first placement after the sizing choice, from
 The slice then holds 31,474 cells and the top 97,160, so the unit as placed holds 348,952 cells and 80 SRAMs.
 Hold, global routing overflow and DRC are not run until the clock tree and routing stages exist.
 
+The rows marked stitched are the placement at commit 456a34f in the working build: the scan chains stitched after global placement, and the slice's port budgets taken from the bus plan (0.43 of the period for inputs, 0.39 for outputs).
+The slice then holds 31,499 placed cells (6.8% SLVT) and the top 96,700 (6.2% SLVT).
+
+The row marked fenced gives the top with each station's registers held by a placement region where the bus plan puts it (``doc/bus_plan.rst``); the bus-plan check then passes, against 21 faults before, for 17 ps of the top's slack.
+
 .. _First placement: placement_first.rst
+.. _Mutants: mutants.rst
 .. _Sizing: sizing.rst

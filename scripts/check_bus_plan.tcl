@@ -18,6 +18,7 @@ set failures 0
 set west_band_um 30.0          ;# H0 flops from the west edge
 set east_band_um 40.0          ;# C0 flops from the east edge
 set station_distance_um 300.0  ;# centroid to centroid, Manhattan
+set router_distance_um 400.0   ;# C0 to the completion router's queues
 set host_words {req_valid req_data rej_valid rej_data req_credit rej_credit}
 set cross_words {xreq_valid xreq_chan xreq_data xcredit_valid xcredit_chan cpl0_valid cpl0_data cpl1_valid cpl1_data}
 set config_words {cfg_valid cfg_op cfg_all cfg_slice cfg_index cfg_slot cfg_raw cfg_wdata cfg_done cfg_rdata_valid cfg_rdata}
@@ -237,13 +238,15 @@ foreach segment $segments {
   }
   set length [distance $from $to]
   set longest [expr {max($longest, $length)}]
+  set limit [expr {[string match {C0 * to completion queues} $name] ? $router_distance_um : $station_distance_um}]
   puts [format "SEGMENT %-38s %6.1f um" $name $length]
-  if {$length > $station_distance_um} {
+  if {$length > $limit} {
     lappend too_long [format "%s %.1f" $name $length]
   }
 }
 check {[llength $unplaced] == 0} "every segment has both ends ([llength $unplaced] without: [lrange $unplaced 0 5])"
-check {[llength $too_long] == 0} [format "segments at most %.0f um (%d longer%s)" $station_distance_um [llength $too_long] \
+check {[llength $too_long] == 0} [format "segments at most %.0f um, %.0f um from C0 to the router (%d longer%s)" \
+  $station_distance_um $router_distance_um [llength $too_long] \
   [expr {[llength $too_long] ? ": [join [lrange $too_long 0 7] {, }]" : ""}]]
 puts [format "FIGURE longest_segment_um %.1f" $longest]
 
