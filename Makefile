@@ -195,7 +195,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equiv
-	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-floorplan check-floorplan-fault check-bus-plan check-bus-plan-fault scan-shift scan-shift-fault
 	$(MAKE) placed-timing
 
 ci-bench:

@@ -61,5 +61,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench and mutation subset of sign-off at both levels, synthesis and placement of both levels at full size, early sign-off on each placed DEF, equivalence of each placed netlist with the RTL, the floorplan and scan check (and its run on a deliberately rotated slice, which must fail), and the placed-timing gate.
+It runs the bench and mutation subset of sign-off at both levels, synthesis and placement of both levels at full size, early sign-off on each placed DEF, equivalence of each placed netlist with the RTL, the floorplan and scan check, the bus-plan check, the scan shift simulation through every chain, and the placed-timing gate.
+Each of the project's own checks is also run on a deliberately broken input (a rotated slice, a moved station, an opened chain link), where it must fail.
 `make model` runs the Murphi models outside CI.
