@@ -6,7 +6,8 @@ counts against the floorplan, timing budgets across the slice boundary and
 the corners, the clock and power plans, and the unit's own hazards. Every
 finding below was shown with a failing case and checked against the plan and
 the kit's files, and the plan now carries each fix. Rows A and B were found
-later by reading the plan.
+later by reading the plan, and rows C to E by the models, by simulation and
+by the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +66,9 @@ later by reading the plan.
      - medium
      - Inside the unit a sender's counter resets to the receiver's depth and
        no initial pulses are sent.
-     - core_reset, which expects full rate again after a mid-run reset, and
-       a testbench check that every internal credit counter is back at its
-       depth when idle
+     - core_reset, which expects the full rate of 8,000 lookups per 1,000
+       cycles again after a mid-run reset. The counters themselves are not
+       visible at the ports and are not checked directly.
    * - R6
      - During a core reset a read returns arbitrary data and a write has no
        status, so software cannot tell a refused access or a reset that
@@ -124,6 +125,33 @@ later by reading the plan.
      - core_reset, which writes range row 255 as early as possible after the
        reset and reads it back
 
+   * - C
+     - Found by the handshake model, not by reading: with the first wording
+       of the bridge rules, a request raised as the core leaves reset is
+       taken for a stale one and both sides wait for ever, and a short core
+       reset during an access is never seen by the management side.
+     - high
+     - Core-ready rises only after the core has seen the request low after
+       its reset, each side flushes its synchronizers for three cycles, and
+       the management side aborts to refused when it sees core-ready fall.
+       Minimum reset widths are stated.
+     - the handshake model (``make model``), core_reset and mgmt_reset
+   * - D
+     - Found at the first placement: the first matching iteration read the
+       slices in columns 2 and 3 directly, so their clock-to-output, the
+       spine and the matcher shared one cycle (-28 ps).
+     - medium
+     - X0 on every slice's crossbar link, and the matcher over two cycles.
+       Latency rises to 17 cycles, inside the bound of 20.
+     - latency, and the placed timing of the top
+   * - E
+     - Found in simulation: with six entries per crossbar queue, a slice in
+       column 0 sending every cycle to one channel reached 7,428 lookups
+       per 1,000 cycles, because the slice registers its credit input.
+     - medium
+     - Seven entries per queue.
+     - workload
+
 The following were worked through and found sound: the sequencer's two-slot
 order against lookups with the group-parity drain, the read and write of one
 SRAM in consecutive slots, the admission limit against 10-bit counters, the
@@ -131,4 +159,5 @@ field widths, the slice's macro fit, the spine's track count, the pin counts
 on every edge, the flight budget at SS, SRAM read and hold timing with an
 early SRAM clock, and the latency of the worst path.
 
-None of the testbench runs named here has been made yet.
+Every testbench run named here passes on the RTL of the landing commit. The
+sign-off power and IR runs have not been made.
