@@ -21,14 +21,15 @@ What is still open is listed in `signoff/pending` and below.
 | Sustained lookups, 8,000 per 1,000 cycles | 8,000 | bench `workload`, CI trial at `ac58a17` |
 | Uniformly random channels, 6,800 per 1,000 cycles or more | 7,049 | bench `random_channels`, CI trial at `ac58a17` |
 | Workload after a core reset in mid-traffic, 8,000 | 8,000 | bench `core_reset`, CI trial at `ac58a17` |
-| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized, 348,952 placed, at 12 | `runs/sizing.rst` |
-| Core clock 680 ps at SS, placed WNS no worse than -34 ps | slice +22.9 ps, top +11.2 ps (placement, ideal clocks) | `runs/README.rst`, CI trial at `ac58a17` |
-| Slice utilization 63% at RTL freeze | 63.0% at the floorplan, 65.1% placed | `runs/README.rst` |
-| SLVT at most 32% of cells | slice 5.3%, top 5.3% | `runs/README.rst` |
+| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized at 12; 350,326 placed (8 x 31,499 + 98,334) | `runs/sizing.rst`, placement at `b8ebc58` |
+| Core clock 680 ps at SS, placed WNS no worse than -34 ps | slice +12.1 ps, top +4.9 ps (placement, ideal clocks) | `runs/README.rst`, placement at `b8ebc58` |
+| Slice utilization 63% at RTL freeze | 63.0% at the floorplan, 65.0% placed | `runs/README.rst`, placement at `b8ebc58` |
+| SLVT at most 32% of cells | slice 6.8%, top 8.9% | `runs/README.rst`, placement at `b8ebc58` |
 | Channels between slices at most 10 um | 8.9 um | `make check-floorplan` |
 | Die about 1.3 wide to 1 tall | 600.9 x 462.2 um (1.30) | `make check-floorplan` |
-| Equivalence of the last netlist with the RTL | proved at both levels (placed netlist) | `make equiv` |
-| Scan: 4 chains per slice, 36 at the top | stitched, shift simulation passes | `make scan-shift` |
+| Equivalence of the last netlist with the RTL | proved at both levels (placed netlist) | `make equiv`, CI trial at `b0fa048` |
+| Scan: 4 chains per slice, 36 at the top | stitched; shift passes through 2,255-flop slice chains and 14,885-flop top chains | `make scan-shift` at `948a4b9` |
+| Bus plan: stations, layers, repeater pitch | stations fenced; check passes | `doc/bus_plan.rst`, `make check-bus-plan` at `948a4b9` |
 | Core skew within 120 ps, clock tree | not built | open |
 | Setup and hold at SS and FF with extracted parasitics | not run | open |
 | Static IR drop 0.7% slice, 2.3% top | not run | open |
