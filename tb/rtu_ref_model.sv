@@ -401,11 +401,10 @@ package rtu_ref_model;
     return $sformatf("op %0d len %0d tag %03h first %012h", req[0], req[6:1], req[18:7], req[64:19]);
   endfunction
 
-  // Versions a request may have seen, newest first
+  // Versions a request may have seen, newest first. A check is loose when some of them have left the history.
   function automatic bit version_allowed(int h, int minver);
-    if (ver_tab[h] >= minver) return 1'b1;
-    if (h == HIST - 1) begin
-      loose_checks++;
+    if (ver_tab[h] >= minver) begin
+      if (h == HIST - 1 && ver_tab[h] > minver) loose_checks++;
       return 1'b1;
     end
     return 1'b0;

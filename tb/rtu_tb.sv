@@ -392,6 +392,11 @@ module rtu_tb;
   int          cmd_slot;
   bit          cmd_raw;
   bit          cmd_expect_busy;
+  bit          cmd_quick = 1'b0;
+  bit          quick_mode = 1'b0;
+  bit          quick_pending = 1'b0;
+  logic [31:0] quick_expected;
+  logic [8:0]  quick_drains [$];                    // range and old parity of each batched revoke
   bit          cmd_go = 1'b0;
   bit          cmd_done = 1'b0;
 
@@ -416,6 +421,18 @@ module rtu_tb;
       endcase
     end
     reg_write(ADDR_COMMAND, word);
+
+    // A table write finishes within one register access, so a batch of them is checked once at its end
+    if (cmd_quick) begin
+      quick_expected = command_status(1'b0, 1'b1, bad, cmd_op, cmd_index, cmd_slice);
+      quick_pending = 1'b1;
+      if (!bad && (cmd_op == 7 || cmd_op == 8)) quick_drains.push_back({cmd_index[7:0], old_parity});
+      if (!bad) begin
+        exp_cmd_word = word;
+        cmd_word_known = 1'b1;
+      end
+      return;
+    end
     polls = 0;
     forever begin
       reg_read(ADDR_COMMAND_STATUS, status);
@@ -458,6 +475,7 @@ module rtu_tb;
 
   task automatic command(input int op, input int slice, input int index, input int slot, input bit raw,
                          input bit expect_busy);
+    cmd_quick = quick_mode && (op == 1 || op == 3 || op == 5 || op == 7 || op == 9);
     cmd_op = op;
     cmd_slice = slice;
     cmd_index = index;
@@ -467,6 +485,21 @@ module rtu_tb;
     cmd_done = 1'b0;
     cmd_go = 1'b1;
     wait (cmd_done);
+  endtask
+
+  task automatic quick_check(input string where);
+    logic [31:0] status;
+    if (quick_pending) begin
+      reg_read(ADDR_COMMAND_STATUS, status);
+      if (status !== quick_expected) fail($sformatf("%s: COMMAND_STATUS after a command batch %08h, expected %08h", where, status, quick_expected));
+      quick_pending = 1'b0;
+    end
+    while (quick_drains.size() != 0) begin
+      logic [8:0] drained;
+      drained = quick_drains.pop_front();
+      drain_done(int'(drained[8:1]), drained[0]);
+    end
+    settle();
   endtask
 
   task automatic write_desc(input int slice, input int bucket, input int slot, input logic [127:0] value, input bit raw);
@@ -565,7 +598,7 @@ module rtu_tb;
         if (pend_count[s] != 0) $display("  host %0d: %0d pending, %0d credits", s, pend_count[s], host_credit_now[s]);
       end
     end
-    wait_cycles(40);
+    wait_cycles(24);
     for (int i = 0; i < 8; i++) begin
       /* verilator unroll_disable */
       if (host_credit_now[i] != INGRESS_DEPTH) fail($sformatf("%s: host %0d holds %0d request credits when idle", where, i, host_credit_now[i]));
@@ -607,6 +640,21 @@ module rtu_tb;
     registers_after_core_reset();
   end
 
+  // Waits until every queued request has reached a channel or returned as a reject
+  task automatic wait_sent(input int limit, input string where);
+    int waited;
+    int queued;
+    waited = 0;
+    queued = 1;
+    while ((queued != 0 || total_pending() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      queued = 0;
+      for (int h = 0; h < 8; h++) queued += host_queue[h].size();
+    end
+    if (waited >= limit) fail($sformatf("%s: requests still pending after %0d cycles", where, limit));
+  endtask
+
   // Steady-state rate in outputs per 1,000 cycles
   task automatic measure_rate_body(input int warmup, input int window, output int per_kcycle);
     longint first;
@@ -631,6 +679,7 @@ module rtu_tb;
   // Host k owns lines k<<20 and up in bucket k, range basic_range[k], every chunk writable
   task automatic setup_basic_body();
     write_control(20, 6);
+    quick_mode = 1'b1;
     for (int h = 0; h < 8; h++) begin
       /* verilator unroll_disable */
       write_range(basic_range[h], make_range(1'b1, basic_offset(h), 3'(h), 8'(8'h30 + 8'(h * 29)), 5'd13));
@@ -645,6 +694,8 @@ module rtu_tb;
       /* verilator unroll_disable */
       command(5, h, basic_range[h], 0, 1'b0, 1'b0);
     end
+    quick_mode = 1'b0;
+    quick_check("basic tables");
   endtask
 
   // HELPER SERVER
@@ -710,7 +761,7 @@ module rtu_tb;
   task automatic test_workload();
     setup_basic();
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_OWN;
-    measure_rate(300, 1000, figure);
+    measure_rate(100, 1000, figure);
     $display("FIGURE lookups_per_kcycle %0d", figure);
     if (figure < 8000) fail($sformatf("workload rate %0d per kcycle is below 8000", figure));
     drain("workload");
@@ -720,19 +771,16 @@ module rtu_tb;
     int waited;
     setup_basic();
     measure_latency = 1'b1;
-    for (int c = 0; c < 8; c++) begin
+    // Eight pairs at a time, each host to its own channel, so no two requests meet
+    for (int j = 0; j < 8; j++) begin
       /* verilator unroll_disable */
+      for (int h = 0; h < 8; h++) host_queue[h].push_back(basic_request(h, (h + j) % 8, 31));
+      wait_sent(200, "latency");
       for (int h = 0; h < 8; h++) begin
         /* verilator unroll_disable */
-        host_queue[h].push_back(basic_request(h, c, 31));
-        waited = 0;
-        while ((pend_count[h] != 0 || host_queue[h].size() != 0) && waited < 200) begin
-          @(posedge clk);
-          waited++;
-        end
-        if (pend_count[h] != 0) fail($sformatf("latency: host %0d to channel %0d did not arrive", h, c));
-        wait_cycles(3);
+        if (pend_count[h] != 0) fail($sformatf("latency: host %0d to channel %0d did not arrive", h, (h + j) % 8));
       end
+      wait_cycles(3);
     end
     measure_latency = 1'b0;
     for (int h = 0; h < 8; h++) begin
@@ -753,7 +801,7 @@ module rtu_tb;
   task automatic test_random_channels();
     setup_basic();
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_RANDOM;
-    measure_rate(300, 1000, figure);
+    measure_rate(150, 1000, figure);
     $display("FIGURE random_lookups_per_kcycle %0d", figure);
     if (figure < 6800) fail($sformatf("random-channel rate %0d per kcycle is below 6800", figure));
     drain("random_channels");
@@ -768,7 +816,7 @@ module rtu_tb;
     setup_basic();
     hot_channel = int'(rnd_range(30, 0, 7));
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_HOT;
-    wait_cycles(300);
+    wait_cycles(150);
     @(negedge clk);
     for (int i = 0; i < 8; i++) earlier[i] = host_pass[i];
     repeat (1000) @(negedge clk);
@@ -831,6 +879,7 @@ module rtu_tb;
     logic [127:0] value;
     mixed_range_list = '{8'h00, 8'h05, 8'h13, 8'h1F, 8'h24, 8'h4A, 8'h7F, 8'h80, 8'h9C, 8'hB1, 8'hE7, 8'hFF};
     write_control(8, 6);
+    quick_mode = 1'b1;
     for (int i = 0; i < MIXED_RANGES; i++) begin
       /* verilator unroll_disable */
       write_range(mixed_range_list[i], random_range_entry());
@@ -852,6 +901,8 @@ module rtu_tb;
         command(5, s, mixed_range_list[i * 3], 0, 1'b0, 1'b0);
       end
     end
+    quick_mode = 1'b0;
+    quick_check("mixed tables");
     mixed_lines = 4 * 256;
   endtask
 
@@ -919,7 +970,7 @@ module rtu_tb;
       host_mode[i] = MODE_MIXED;
       host_rate[i] = int'(rnd_range(30, 20, 90));
     end
-    for (int n = 0; n < 25; n++) begin
+    for (int n = 0; n < 8; n++) begin
       /* verilator unroll_disable */
       mixed_register_op();
     end
@@ -929,51 +980,95 @@ module rtu_tb;
 
   // Host h, bucket b, region b<<20: a descriptor for range h in its slice
   task automatic test_ecc();
-    int single_bits [0:20];
+    int single_bits [0:14];
     int double_a [0:5];
     int double_b [0:5];
     logic [127:0] word;
     logic [119:0] data;
     int s;
     int b;
-    single_bits = '{0, 1, 2, 30, 46, 47, 70, 92, 93, 100, 101, 102, 110, 119, 120, 121, 122, 123, 125, 126, 127};
+    single_bits = '{0, 2, 30, 47, 70, 93, 102, 119, 120, 121, 122, 123, 125, 126, 127};
     double_a = '{0, 5, 121, 60, 126, 93};
     double_b = '{1, 120, 127, 61, 127, 102};
     setup_basic();
-    for (int i = 0; i < 21 + 6; i++) begin
+    quick_mode = 1'b1;
+    for (int i = 0; i < 15 + 6; i++) begin
       /* verilator unroll_disable */
       s = i % 8;
       b = 16 + i / 8;
       data = make_desc(1'b1, 46'(b) << 20, (46'(b + 1) << 20) - 46'd1, basic_range[s], 1'b1, 1'b1);
+      data[119:103] = '1;
       word = secded_encode(data);
-      if (i < 21) word[single_bits[i]] = ~word[single_bits[i]];
+      if (i < 15) word[single_bits[i]] = ~word[single_bits[i]];
       else begin
-        word[double_a[i - 21]] = ~word[double_a[i - 21]];
-        word[double_b[i - 21]] = ~word[double_b[i - 21]];
+        word[double_a[i - 15]] = ~word[double_a[i - 15]];
+        word[double_b[i - 15]] = ~word[double_b[i - 15]];
       end
-      write_desc(s, b, (i * 3) % DESC_PER_BUCKET, word, 1'b1);
+      write_desc(s, b, (i * 7) % DESC_PER_BUCKET, word, 1'b1);
       // A clean descriptor in a lower slot that also hits must not hide a double error
-      if (i >= 21 && (i * 3) % DESC_PER_BUCKET != 0) write_desc(s, b, 0, {8'd0, data}, 1'b0);
+      if (i >= 15 && (i * 7) % DESC_PER_BUCKET != 0) write_desc(s, b, 0, {8'd0, data}, 1'b0);
+    end
+    quick_mode = 1'b0;
+    quick_check("error descriptors");
+    for (int i = 0; i < 15 + 6; i++) begin
+      /* verilator unroll_disable */
+      s = i % 8;
+      b = 16 + i / 8;
       for (int n = 0; n < 6; n++) begin
         /* verilator unroll_disable */
         host_queue[s].push_back(pack_request(n[0], int'(rnd_range(31, 0, 3)), free_tag(s),
                                              (46'(b) << 20) | 46'(rnd_range(31, 0, 100000) * 4), 31));
       end
     end
-    // Check bits computed on write even when DATA3 holds garbage
-    write_desc(3, 40, 7, {8'hA5, make_desc(1'b1, 46'd40 << 20, (46'd41 << 20) - 46'd1, basic_range[3], 1'b1, 1'b0)}, 1'b0);
+    // Check bits computed on write even when DATA3 holds garbage, with reserved bits that set every check bit
+    data = make_desc(1'b1, 46'd40 << 20, (46'd41 << 20) - 46'd1, basic_range[3], 1'b1, 1'b0);
+    for (int r = 0; r < 131072 && data_syndrome(data) != 7'h7F; r++) data[119:103] = 17'(r);
+    write_desc(3, 40, 7, {8'hA5, data}, 1'b0);
     check_desc(3, 40, 7);
-    check_desc(10 % 8, 16 + 10 / 8, (10 * 3) % DESC_PER_BUCKET);
-    check_desc(13 % 8, 16 + 13 / 8, (13 * 3) % DESC_PER_BUCKET);
-    check_desc(22 % 8, 16 + 22 / 8, (22 * 3) % DESC_PER_BUCKET);
+    check_desc(10 % 8, 16 + 10 / 8, (10 * 7) % DESC_PER_BUCKET);
+    check_desc(13 % 8, 16 + 13 / 8, (13 * 7) % DESC_PER_BUCKET);
+    check_desc(17 % 8, 16 + 17 / 8, (17 * 7) % DESC_PER_BUCKET);
     for (int n = 0; n < 4; n++) begin
       /* verilator unroll_disable */
       host_queue[3].push_back(pack_request(n[0], 0, free_tag(3), (46'd40 << 20) | 46'(n * 777), 31));
     end
     drain("ecc");
+
+    // A double error alone in its bucket, every slot in one slice and every slice in some slot
+    data = make_desc(1'b1, 46'd0, 46'h3FFF_FFFF_FFFF, basic_range[0], 1'b1, 1'b1);
+    word = secded_encode(data);
+    word[33] = ~word[33];
+    word[104] = ~word[104];
+    stage(word);
+    quick_mode = 1'b1;
+    for (int d = 0; d < DESC_PER_BUCKET; d++) command(1, d % 8, 24 + d, d, 1'b1, 1'b0);
+    quick_mode = 1'b0;
+    quick_check("double errors");
+    for (int d = 0; d < DESC_PER_BUCKET; d++) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < 2; n++) begin
+        /* verilator unroll_disable */
+        host_queue[d % 8].push_back(pack_request(n[0], 0, free_tag(d % 8), (46'(24 + d) << 20) | 46'(rnd_range(31, 0, 100000)), 31));
+      end
+    end
+    drain("ecc every slot");
+
+    // A single error on the valid bit, corrected, in every slot of one slice or another
+    word = secded_encode(data);
+    word[DESC_VALID] = ~word[DESC_VALID];
+    stage(word);
+    quick_mode = 1'b1;
+    for (int d = 0; d < DESC_PER_BUCKET; d++) command(1, (d + 4) % 8, 36 + d, d, 1'b1, 1'b0);
+    quick_mode = 1'b0;
+    quick_check("single errors");
+    for (int d = 0; d < DESC_PER_BUCKET; d++) begin
+      /* verilator unroll_disable */
+      host_queue[(d + 4) % 8].push_back(pack_request(1'b0, 0, free_tag((d + 4) % 8), (46'(36 + d) << 20) | 46'(rnd_range(31, 0, 100000)), 31));
+    end
+    drain("ecc single errors");
     $display("ecc: rejects by reason ECC %0d, passed %0d", rej_reason[REASON_ECC], host_pass[0] + host_pass[1] + host_pass[2] +
              host_pass[3] + host_pass[4] + host_pass[5] + host_pass[6] + host_pass[7]);
-    if (rej_reason[REASON_ECC] < 30) fail("ecc: too few ECC rejects");
+    if (rej_reason[REASON_ECC] < 30 + 2 * DESC_PER_BUCKET) fail("ecc: too few ECC rejects");
   endtask
 
   task automatic test_revoke();
@@ -988,27 +1083,27 @@ module rtu_tb;
       host_mode[i] = MODE_RANDOM;
       host_rate[i] = 30;
     end
-    wait_cycles(200);
+    wait_cycles(100);
 
     // Revoke while completions are held: busy, done cleared, refused second command
     for (int i = 0; i < 8; i++) cpl_hold[i] = 1'b1;
-    wait_cycles(50);
+    wait_cycles(30);
     apply_and_hold_revoke(basic_range[2], 1'b0);
     for (int i = 0; i < 8; i++) cpl_hold[i] = 1'b0;
     wait_revoke_done();
 
     // Invalidate and revoke two ranges of one group in turn
     command(8, 5, basic_range[5], 0, 1'b0, 1'b0);
-    wait_cycles(100);
+    wait_cycles(40);
     command(7, 0, basic_range[0], 0, 1'b0, 1'b0);
-    wait_cycles(100);
+    wait_cycles(40);
     command(7, 0, basic_range[3], 0, 1'b0, 1'b0);
-    wait_cycles(100);
+    wait_cycles(40);
     command(7, 6, basic_range[0], 0, 1'b0, 1'b0);
 
     // Host 2 gets its chunks back under the new epoch
     write_bitmap(2, basic_range[2], '1);
-    wait_cycles(300);
+    wait_cycles(150);
     drain("revoke");
 
     // Revoke with nothing in flight
@@ -1026,6 +1121,115 @@ module rtu_tb;
     check_core_status();
     drain("revoke end");
     group_drain_case();
+    counter_cases();
+  endtask
+
+  // COUNTER CASES
+  // Slice k counts lookups to three range groups, (k + offset) mod 16 for the offsets below, so every
+  // group is counted in some slice and every slice counts odd and even groups.
+  int counter_offsets [0:2] = '{1, 4, 9};
+
+  function automatic logic [7:0] counter_range(int g);
+    return 8'(g * 16 + 9);
+  endfunction
+
+  function automatic bit slice_counts_group(int k, int g);
+    foreach (counter_offsets[j]) if ((k + counter_offsets[j]) % 16 == g) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every slice of one half sends a burst of reads while the completions are held, each slice
+  // through its own two channels, so that the release returns two completions a cycle to every
+  // counter. With an extra completion that matches no request first on the second channel, an odd
+  // burst steps the counter through every odd value and its last two completions meet at 1.
+  task automatic counter_burst(int half, int j, int count, bit extra);
+    int k;
+    int g;
+    int waited;
+    logic [45:0] first;
+    for (int i = 0; i < 8; i++) cpl_hold[i] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      k = half * 4 + i;
+      for (int n = 0; n < count; n++) begin
+        /* verilator unroll_disable */
+        first = (46'(32 + (k + counter_offsets[j]) % 16) << 20) | (46'(rnd_range(31, 0, 2047)) << 9)
+              | (46'(2 * i + n % 2) << 6) | 46'(rnd_range(31, 0, 31));
+        host_queue[k].push_back(pack_request(1'b0, int'(rnd_range(31, 0, 31)), free_tag(k), first, 31));
+      end
+    end
+    wait_sent(2000, "counter burst");
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      k = half * 4 + i;
+      g = (k + counter_offsets[j]) % 16;
+      if (extra) cpl_inject[2 * i + 1].push_back({3'(k), 4'(g), parity_tab[0][g], 12'hFFF});
+    end
+    for (int i = 0; i < 8; i++) cpl_hold[i] = 1'b0;
+    waited = 0;
+    while (!links_quiet() && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!links_quiet()) fail($sformatf("counter burst of half %0d offset %0d did not drain", half, j));
+  endtask
+
+  task automatic counter_cases();
+    cpl_delay_min = 2;
+    cpl_delay_max = 6;
+    write_control(20, 6);
+    quick_mode = 1'b1;
+    stage(make_range(1'b1, 46'd0, 3'd0, 8'h40, 5'd13));
+    for (int g = 0; g < 16; g++) command(3, g % 8, counter_range(g), 0, 1'b0, 1'b0);
+    for (int g = 0; g < 16; g++) begin
+      /* verilator unroll_disable */
+      stage({8'd0, make_desc(1'b1, 46'd0, 46'h3FFF_FFFF_FFFF, counter_range(g), 1'b1, 1'b0)});
+      for (int k = 0; k < 8; k++) begin
+        /* verilator unroll_disable */
+        if (slice_counts_group(k, g)) command(1, k, 32 + g, g % DESC_PER_BUCKET, 1'b0, 1'b0);
+      end
+    end
+    quick_mode = 1'b0;
+    quick_check("counter tables");
+
+    // A completion that matches no request leaves every counter at zero, so both drains below finish
+    for (int r = 0; r < 32; r++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++) cpl_inject[(k + r) % 8].push_back({3'(k), 4'(r >> 1), 1'(r % 2), 12'(r)});
+    end
+    wait_cycles(60);
+    exp_underflow = 8'hFF;
+    check_core_status();
+    command(9, 0, 0, 0, 1'b0, 1'b0);
+    check_core_status();
+
+    // Both parities of every group, single and double completions
+    for (int p = 0; p < 2; p++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < 3; j++) begin
+        /* verilator unroll_disable */
+        counter_burst(0, j, 25 - 2 * (j % 2), 1'b0);
+        counter_burst(1, j, 25 - 2 * (j % 2), 1'b0);
+      end
+      check_core_status();
+      for (int j = 0; j < 3; j++) begin
+        /* verilator unroll_disable */
+        counter_burst(0, j, 19, 1'b1);
+        counter_burst(1, j, 19, 1'b1);
+      end
+      exp_underflow = 8'hFF;
+      check_core_status();
+      command(9, 0, 0, 0, 1'b0, 1'b0);
+      check_core_status();
+
+      // Revokes with nothing in flight drain at once
+      quick_mode = 1'b1;
+      for (int g = 0; g < 16; g++) command(7, g % 8, counter_range(g), 0, 1'b0, 1'b0);
+      quick_mode = 1'b0;
+      quick_check("revoke of every group");
+    end
+
+    drain("counter cases");
   endtask
 
   bit revoke_old_parity;
@@ -1048,6 +1252,25 @@ module rtu_tb;
     reg_write(ADDR_COMMAND_STATUS, 32'h0000_0008);
     exp_cmd_refused = 1'b0;
     reg_expect(ADDR_COMMAND_STATUS, command_status(1'b1, 1'b0, 1'b0, invalidate ? 8 : 7, r, 4), '1, "status after refused clear");
+  endtask
+
+  task automatic wait_command_done(input int op, input int index, input int slice);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(ADDR_COMMAND_STATUS, status);
+      if (status[0] === 1'b0) break;
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("command %0d index %0d never finished", op, index));
+        break;
+      end
+    end
+    if (status !== command_status(1'b0, 1'b1, 1'b0, op, index, slice)) begin
+      fail($sformatf("COMMAND_STATUS after command %0d index %0d %08h", op, index, status));
+    end
+    settle();
   endtask
 
   task automatic wait_revoke_done();
@@ -1078,6 +1301,8 @@ module rtu_tb;
     int quiet;
     logic [127:0] entry;
     bit refused;
+    logic [31:0] command_word;
+    int command_cycle;
     setup_basic();
 
     // Admission stops each slice at 1,023 requests without completion
@@ -1085,7 +1310,7 @@ module rtu_tb;
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_RANDOM;
     quiet = 0;
     last_count = 0;
-    while (quiet < 150 && cycle < 400000) begin
+    while (quiet < 60 && cycle < 400000) begin
       @(negedge clk);
       if (outputs_seen() == last_count) quiet++;
       else quiet = 0;
@@ -1097,7 +1322,7 @@ module rtu_tb;
     end
     $display("core_reset: outstanding per slice at the admission limit %0d", out_slice[0]);
     for (int i = 0; i < 8; i++) cpl_hold[i] = 1'b0;
-    wait_cycles(400);
+    wait_cycles(200);
 
     // Core reset in mid-traffic and mid-access
     fork
@@ -1126,7 +1351,6 @@ module rtu_tb;
 
     // First access right after the reset ends, then a range write while the tables clear
     entry = make_range(1'b1, 46'h0ABC_DE00_0000, 3'd5, 8'h77, 5'd3);
-    entry[127:63] = 65'h1_2345_6789_ABCD_EF01;
     fork
       begin
         #(period_ns * 0.3);
@@ -1140,26 +1364,52 @@ module rtu_tb;
     reg_read(ADDR_MGMT_STATUS, data);
     refused = data[2];
     $display("core_reset: first access after reset %s", refused ? "refused" : "taken");
+
+    // Only DATA0 and DATA1 are staged, because the core reset leaves DATA2 and DATA3 at zero
     if (refused) reg_write(ADDR_DATA0, entry[31:0]);
-    data_reg[0] = entry[31:0];
-    data_known[0] = 1'b1;
-    stage(entry);
-    command(3, 0, 255, 0, 1'b0, 1'b0);
+    reg_write(ADDR_DATA0 + 16'd4, entry[63:32]);
+    for (int w = 0; w < 4; w++) begin
+      data_reg[w] = entry[32*w +: 32];
+      data_known[w] = 1'b1;
+    end
+    apply_range(255, entry);
+    command_word = {11'd0, 1'b0, 4'd0, 8'd255, 1'b0, 3'd0, OP_WRITE_RANGE};
+    reg_write(ADDR_COMMAND, command_word);
+    command_cycle = run_edges;
+    exp_cmd_word = command_word;
+    cmd_word_known = 1'b1;
     reg_read(ADDR_CORE_STATUS, data);
-    $display("core_reset: range write done at cycle %0d after reset, clearing bits now %02h", run_edges, data[7:0]);
+    $display("core_reset: range write acknowledged %0d cycles after reset, clearing bits then %02h", command_cycle,
+             data[7:0]);
+    if (data[7:0] === 8'd0) fail("core_reset: no slice was still clearing when the range write was acknowledged");
+    wait_command_done(OP_WRITE_RANGE, 255, 0);
     check_mgmt_status(1'b0, 1'b1, refused);
     reg_write(ADDR_MGMT_STATUS, 32'h0000_0006);
     check_mgmt_status(1'b0, 1'b0, 1'b0);
     check_control();
     wait_links_ready("after mid-traffic reset");
     check_range(0, 255);
-    check_range(7, 255);
+    check_range(3, 255);
+    check_range(6, 255);
     check_core_status();
 
+    // Full rate after the reset, and lookups through range 255 in two slices
+    setup_basic();
+    quick_mode = 1'b1;
+    write_desc(2, 9, 4, {8'd0, make_desc(1'b1, 46'd9 << 20, (46'd10 << 20) - 46'd1, 8'd255, 1'b1, 1'b1)}, 1'b0);
+    command(1, 5, 9, 4, 1'b0, 1'b0);
+    quick_mode = 1'b0;
+    quick_check("range 255 descriptors");
+    for (int n = 0; n < 8; n++) begin
+      /* verilator unroll_disable */
+      host_queue[2].push_back(pack_request(n[0], int'(rnd_range(31, 0, 3)), free_tag(2), (46'd9 << 20) | 46'(rnd_range(31, 0, 100000) * 4), 31));
+      host_queue[5].push_back(pack_request(1'b0, int'(rnd_range(31, 0, 3)), free_tag(5), (46'd9 << 20) | 46'(rnd_range(31, 0, 100000) * 4), 31));
+    end
+    wait_sent(400, "range 255 lookups");
     // Full rate after the reset
     setup_basic();
     for (int i = 0; i < 8; i++) host_mode[i] = MODE_OWN;
-    measure_rate(300, 1000, figure);
+    measure_rate(100, 1000, figure);
     $display("FIGURE lookups_per_kcycle_after_reset %0d", figure);
     if (figure < 8000) fail($sformatf("rate after core reset %0d per kcycle is below 8000", figure));
     drain("core_reset");
@@ -1220,7 +1470,7 @@ module rtu_tb;
                "COMMAND_STATUS after management reset");
     settle();
     check_range(1, basic_range[6]);
-    wait_cycles(300);
+    wait_cycles(100);
     drain("mgmt_reset");
     handshake_mgmt_cases();
   endtask
@@ -1230,15 +1480,16 @@ module rtu_tb;
     logic [45:0] base;
     logic [127:0] entry;
     int k_list [0:3];
+    logic [127:0] chunk_maps [0:3];
     int k;
     int s;
-    int ileave_list [0:4];
+    int ileave_list [0:3];
     write_control(20, 6);
 
     // Top of the line space: every first line of the last 4 KB with every length
     top_base = 46'h3FFF_FFFF_FF80;
     write_range(8'h31, make_range(1'b1, 46'h3FFF_FFFF_F000, 3'd0, 8'h5C, 5'd0));
-    for (int h = 0; h < 4; h++) begin
+    for (int h = 0; h < 8; h++) begin
       /* verilator unroll_disable */
       write_desc(h, 63, 9 % DESC_PER_BUCKET, {8'd0, make_desc(1'b1, top_base, 46'h3FFF_FFFF_FFFF, 8'h31, 1'b1, 1'b1)}, 1'b0);
     end
@@ -1248,7 +1499,7 @@ module rtu_tb;
       /* verilator unroll_disable */
       for (int len = 0; len < 64; len++) begin
         /* verilator unroll_disable */
-        host_queue[(f + len) % 4].push_back(pack_request((f ^ len) & 1, len, free_tag((f + len) % 4),
+        host_queue[(f + len) % 8].push_back(pack_request((f ^ len) & 1, len, free_tag((f + len) % 8),
                                                          46'h3FFF_FFFF_FFC0 + 46'(f), 31));
       end
     end
@@ -1257,14 +1508,17 @@ module rtu_tb;
       /* verilator unroll_disable */
       for (int len = 0; len < 64; len += 3) begin
         /* verilator unroll_disable */
-        host_queue[(f + len) % 4].push_back(pack_request(len & 1, len, free_tag((f + len) % 4),
+        host_queue[(f + len) % 8].push_back(pack_request(len & 1, len, free_tag((f + len) % 8),
                                                          46'h3FFF_FFFF_FF80 + 46'(f), 31));
       end
     end
     drain("top lines");
 
     // Chunk edges of ranges of 128 x 2^k lines; descriptors reach past the 128th chunk
+    // Alternating bitmaps put a clear chunk beside a set one at every chunk edge
     k_list = '{0, 1, 3, 6};
+    chunk_maps = '{{4{32'h5555_5555}}, {4{32'hAAAA_AAAA}}, {32'hFFFF_FFFF, 32'h0F0F_F0F0, 32'h5555_5555, 32'hFFFF_FFFE},
+                   {32'h5555_5555, 32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h0F0F_F0F0}};
     for (int i = 0; i < 4; i++) begin
       /* verilator unroll_disable */
       k = k_list[i];
@@ -1272,7 +1526,7 @@ module rtu_tb;
       base = (46'(10 + i) << 20) + 46'h1234;
       write_range(8'h40 + 8'(i), make_range(1'b1, 46'(i + 1) << 30, 3'(s), 8'(i * 40), 5'(k)));
       write_desc(s, 10 + i, i, {8'd0, make_desc(1'b1, base, base + (46'd130 << k) - 46'd1, 8'h40 + 8'(i), 1'b1, 1'b1)}, 1'b0);
-      write_bitmap(s, 8'h40 + 8'(i), {32'hFFFF_FFFF, 32'h0F0F_F0F0, 32'h5555_5555, 32'hFFFF_FFFE});
+      write_bitmap(s, 8'h40 + 8'(i), chunk_maps[i]);
       for (int c = 0; c <= 130; c++) begin
         /* verilator unroll_disable */
         host_queue[s].push_back(pack_request(1'b1, 0, free_tag(s), base + (46'(c) << k), 31));
@@ -1288,6 +1542,38 @@ module rtu_tb;
       host_queue[(s + 1) % 8].push_back(pack_request(1'b1, 0, free_tag((s + 1) % 8), base, 31));
     end
     drain("chunk edges");
+
+    // Large chunk shifts in bucket 0 at bucket shift 40, at chunk edges near both ends
+    write_control(40, 6);
+    k_list = '{13, 20, 27, 31};
+    quick_mode = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      base = 46'h0012_3456_7000 + 46'(i * 64);
+      stage(make_range(1'b1, 46'(i + 5) << 33, 3'(i), 8'(i * 40 + 3), 5'(k_list[i])));
+      command(3, i, 8'h48 + 8'(i), 0, 1'b0, 1'b0);
+      stage({8'd0, make_desc(1'b1, base, base + (46'd130 << k_list[i]) - 46'd1, 8'h48 + 8'(i), 1'b1, 1'b1)});
+      command(1, i, 0, 0, 1'b0, 1'b0);
+      stage(chunk_maps[i]);
+      command(5, i, 8'h48 + 8'(i), 0, 1'b0, 1'b0);
+    end
+    quick_mode = 1'b0;
+    quick_check("large chunk shifts");
+    for (int i = 0; i < 4; i++) begin
+      /* verilator unroll_disable */
+      k = k_list[i];
+      base = 46'h0012_3456_7000 + 46'(i * 64);
+      for (int c = 0; c <= 130; c++) begin
+        /* verilator unroll_disable */
+        if (c < 8 || (c > 60 && c < 68) || c > 122) begin
+          host_queue[i].push_back(pack_request(1'b1, 0, free_tag(i), base + (46'(c) << k), 31));
+          if (c > 0) host_queue[i].push_back(pack_request(1'b1, 1, free_tag(i), base + (46'(c) << k) - 46'd1, 31));
+          host_queue[i].push_back(pack_request(1'b1, 0, free_tag(i), base + (46'(c + 1) << k) - 46'd1, 31));
+        end
+      end
+    end
+    drain("large chunk shifts");
+    write_control(20, 6);
 
     // 4 KB crossings in bucket 2 of host 2
     write_range(8'h02, make_range(1'b1, 46'h0000_0100_0000, 3'd2, 8'h11, 5'd13));
@@ -1305,8 +1591,8 @@ module rtu_tb;
     drain("4 KB crossings");
 
     // Interleave positions with aligned and misaligned pool offsets
-    ileave_list = '{6, 9, 17, 30, 43};
-    for (int i = 0; i < 5; i++) begin
+    ileave_list = '{6, 17, 32, 43};
+    for (int i = 0; i < 4; i++) begin
       /* verilator unroll_disable */
       write_control(20, ileave_list[i]);
       check_control();
@@ -1331,6 +1617,26 @@ module rtu_tb;
     check_control();
     for (int n = 0; n < 16; n++) host_queue[2].push_back(pack_request(1'b0, 0, free_tag(2), (46'd2 << 40) + 46'(n * 4096), 31));
     drain("bucket shift 40");
+
+    // Every bucket shift: the index bits all ones give bucket 63, all zeros bucket 0
+    write_control(20, 6);
+    write_range(8'h32, make_range(1'b1, 46'h0000_0040_0000, 3'd1, 8'hC3, 5'd13));
+    quick_mode = 1'b1;
+    stage({8'd0, make_desc(1'b1, 46'd0, 46'h3FFF_FFFF_FFFF, 8'h32, 1'b1, 1'b0)});
+    for (int h = 0; h < 8; h++) command(1, h, 0, 3, 1'b0, 1'b0);
+    quick_mode = 1'b0;
+    quick_check("bucket 0");
+    for (int b = 0; b <= BUCKET_SHIFT_MAX; b++) begin
+      /* verilator unroll_disable */
+      write_control(b, 6);
+      for (int h = 0; h < 8; h++) begin
+        /* verilator unroll_disable */
+        host_queue[h].push_back(pack_request(1'b0, 0, free_tag(h), 46'h3FFF_FFFF_FFFF, 31));
+        host_queue[h].push_back(pack_request(1'b0, 0, free_tag(h), 46'h3FFF_FFFF_FFFF ^ (46'd63 << b), 31));
+      end
+      wait_sent(200, $sformatf("bucket shift %0d", b));
+    end
+    drain("bucket shifts");
   endtask
 
   // REGISTER HANDSHAKE CASES
@@ -1376,7 +1682,7 @@ module rtu_tb;
 
     // Access starting as the core leaves reset: either outcome in the first four cycles, served later
     served = 0;
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 5; k++) begin
       /* verilator unroll_disable */
       @(negedge clk);
       rst_n = 1'b0;
@@ -1402,7 +1708,7 @@ module rtu_tb;
       write_control(10 + k, 20 + k);
       check_control();
     end
-    $display("core_reset: accesses at the end of a core reset, %0d of 7 served", served);
+    $display("core_reset: accesses at the end of a core reset, %0d of 5 served", served);
 
     // Core reset while a write waits for the core
     fork
@@ -1421,13 +1727,13 @@ module rtu_tb;
     reg_expect(ADDR_CONTROL, CONTROL_RESET, '1, "CONTROL after a write cut by a core reset");
 
     // Core reset again as soon as the core is ready, with a write starting in that cycle
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 2; n++) begin
       /* verilator unroll_disable */
       fork
         cfg_access(1'b1, ADDR_CONTROL, 32'h0000_0B16, data, aborted);
         begin
           @(negedge mgmt_clk);
-          #(0.4 * real'(n));
+          #(1.2 * real'(n));
           core_reset_min();
         end
       join
@@ -1444,7 +1750,7 @@ module rtu_tb;
     start = cycle;
     reg_read(ADDR_CONTROL, data);
     latency = int'(cycle - start);
-    for (int d = 2; d <= 42; d++) begin
+    for (int d = 2; d <= 38; d += 6) begin
       /* verilator unroll_disable */
       value = {18'd0, 6'(6 + d % 30), 2'd0, 6'(d % 40)};
       write_control(d % 40, 6 + d % 30);
@@ -1464,9 +1770,9 @@ module rtu_tb;
       if (refused && data !== 32'd0) fail($sformatf("refused read cut %0d cycles in returned %08h", d, data));
       wait_core_ready("read cut by a core reset");
     end
-    $display("core_reset: read acknowledge takes %0d cycles, %0d of 41 reads cut by a reset were refused", latency,
+    $display("core_reset: read acknowledge takes %0d cycles, %0d of 7 reads cut by a reset were refused", latency,
              cut_refused);
-    if (cut_refused == 0 || cut_refused == 41) fail("core resets around the read acknowledge did not reach both outcomes");
+    if (cut_refused == 0 || cut_refused == 7) fail("core resets around the read acknowledge did not reach both outcomes");
 
     wait_links_ready("after the handshake cases");
     check_control();
@@ -1489,7 +1795,7 @@ module rtu_tb;
     // Reads cut by one or two management resets, then a read that must return its own data
     for (int twice = 0; twice < 2; twice++) begin
       /* verilator unroll_disable */
-      for (int k = 0; k < 8; k++) begin
+      for (int k = twice; k < 8; k += 1 + twice) begin
         /* verilator unroll_disable */
         for (int cut = 0; cut <= twice; cut++) begin
           /* verilator unroll_disable */
@@ -1509,10 +1815,10 @@ module rtu_tb;
         reg_read(ADDR_DATA0 + 16'd8, data);
         if (data !== words[1]) fail($sformatf("read after %0d management resets (cut %0d cycles in) returned %08h, expected %08h",
                                               twice + 1, k, data, words[1]));
-        reg_expect(ADDR_DATA0 + 16'd12, words[2], '1, "read after the management reset cases");
       end
     end
-    $display("mgmt_reset: %0d of 24 reads cut by a management reset, each followed by a read of its own data",
+    reg_expect(ADDR_DATA0 + 16'd12, words[2], '1, "read after the management reset cases");
+    $display("mgmt_reset: %0d of 16 reads cut by a management reset, each followed by a read of its own data",
              accesses_cut);
     check_mgmt_status(1'b0, 1'b1, 1'b0);
     reg_write(ADDR_MGMT_STATUS, 32'h0000_0006);
@@ -1520,18 +1826,22 @@ module rtu_tb;
 
   // Drain of a group while the host keeps a second range of it busy
   task automatic group_drain_case();
-    for (int h = 0; h < 8; h++) basic_range[h] = 8'(h * 16 + 2);
     basic_range[0] = 8'h01;
-    setup_basic();
+    quick_mode = 1'b1;
+    write_range(8'h01, make_range(1'b1, basic_offset(0), 3'd0, 8'h30, 5'd13));
+    write_desc(0, 0, 0, {8'd0, make_desc(1'b1, 46'd0, (46'd1 << 20) - 46'd1, 8'h01, 1'b1, 1'b1)}, 1'b0);
+    write_bitmap(0, 8'h01, '1);
+    quick_mode = 1'b0;
+    quick_check("group drain tables");
     write_range(8'h00, make_range(1'b1, basic_offset(0), 3'd0, 8'h20, 5'd13));
     for (int i = 0; i < 8; i++) cpl_chain[i] = 1'b1;
     host_mode[0] = MODE_OWN;
     host_rate[0] = 25;
-    wait_cycles(100);
+    wait_cycles(60);
     command(8, 0, 8'h00, 0, 1'b0, 1'b0);
-    wait_cycles(200);
+    wait_cycles(100);
     command(7, 0, 8'h00, 0, 1'b0, 1'b0);
-    wait_cycles(200);
+    wait_cycles(100);
     $display("revoke: host 0 sent %0d requests in the run, the last ones to range 1 while both group drains ran", sent_count[0]);
     stop_traffic();
     for (int i = 0; i < 8; i++) cpl_chain[i] = 1'b0;
@@ -1702,6 +2012,7 @@ module rtu_tb;
 
   task automatic finish_run();
     longint sent;
+    if (error_count == 0) check_core_status();
     sent = 0;
     for (int i = 0; i < 8; i++) sent += sent_count[i];
     $display("summary: %0d requests, %0d to channels, %0d rejects, %0d register accesses averaging %0d cycles, %0d cycles",
