@@ -37,7 +37,7 @@ set outside [at_mean_arrival clk]
 
 # HOST REQUEST LINK
 set host_input_share 0.43
-set host_output_share 0.39
+set host_output_share 0.40
 set_input_delay {*}$outside -max [expr {$host_input_share * $clk_period}] [get_ports {req_valid req_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data*}]
 set_output_delay {*}$outside -max [expr {$host_output_share * $clk_period}] [get_ports req_credit]
@@ -51,7 +51,7 @@ set_input_delay {*}$outside -min 0 [get_ports rej_credit]
 
 # CROSSBAR LINK
 set crossbar_input_share 0.43
-set crossbar_output_share 0.39
+set crossbar_output_share 0.40
 set_output_delay {*}$outside -max [expr {$crossbar_output_share * $clk_period}] [get_ports {xreq_valid xreq_chan* xreq_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {xreq_valid xreq_chan* xreq_data*}]
 set_input_delay {*}$outside -max [expr {$crossbar_input_share * $clk_period}] [get_ports {xcredit_valid xcredit_chan*}]

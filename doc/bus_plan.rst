@@ -316,7 +316,10 @@ counted from the mean clock arrival at the slice's registers. For an input
 that is the skew, the station's derated launch and the derated flight with
 its ends. For an output it is the skew, the derated flight with its ends and
 the station's setup. Each share is rounded up to the next hundredth of the
-period and set in ``constraints/rtu_slice.func.sdc``.
+period and set in ``constraints/rtu_slice.func.sdc``. The sign-off command
+holds every port of a block whose limits give no port budget to at least 40%
+of the period, so the two output groups that came to 0.39 are set to 0.40,
+which is the tighter figure for the slice.
 
 .. list-table:: Slice port budgets (func)
    :header-rows: 1
@@ -335,13 +338,13 @@ period and set in ``constraints/rtu_slice.func.sdc``.
    * - ``req_credit``, ``rej_valid``, ``rej_data`` (out)
      - 30 + 1.05 x (178.2 + 20) + 22.8
      - 260.9
-     - 0.39
-     - 394.4
+     - 0.40
+     - 387.6
    * - ``xreq_valid``, ``xreq_chan``, ``xreq_data`` (out)
      - 30 + 1.05 x (178.2 + 20) + 22.8
      - 260.9
-     - 0.39
-     - 394.4
+     - 0.40
+     - 387.6
    * - ``xcredit_valid``, ``xcredit_chan`` (in)
      - 30 + 1.05 x (51.2 + 20 + 178.2)
      - 291.9
