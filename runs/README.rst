@@ -19,6 +19,8 @@ Stitched, bus budgets   rtu_slice  detailed placement  +12.1     0.0       not r
 Stitched, bus budgets   rtu_top    detailed placement  +21.9     0.0       not run  not run   not run  600.9 x 462.2
 Stations fenced         rtu_top    detailed placement  +4.9      0.0       not run  not run   not run  600.9 x 462.2
 `Mutants`_, first draw  both       bench               not run   not run   not run  not run   not run  not run
+CI trial                rtu_slice  detailed placement  +24.9     0.0       not run  not run   not run  112.1 x 198.7
+CI trial                rtu_top    detailed placement  +13.1     0.0       not run  not run   not run  600.9 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -30,6 +32,10 @@ The rows marked stitched are the placement at commit 456a34f in the working buil
 The slice then holds 31,499 placed cells (6.8% SLVT) and the top 96,700 (6.2% SLVT).
 
 The row marked fenced gives the top with each station's registers held by a placement region where the bus plan puts it (``doc/bus_plan.rst``); the bus-plan check then passes, against 21 faults before, for 17 ps of the top's slack.
+
+The CI trial rows come from a clean clone of commit 62b0748 through the flow, early sign-off, equivalence and the project's own checks (24 minutes at six threads on a shared machine), with the slice's output budgets at 0.40 of the period and every station fenced.
+The slice holds 31,497 placed cells (6.5% SLVT, 65.1% utilization) and the top 97,481 (8.1% SLVT), 349,457 in the unit.
+Early sign-off passed at both levels (SIGNOFF PARTIAL, nothing failed), and both placed netlists were proved equal to the RTL.
 
 .. _First placement: placement_first.rst
 .. _Mutants: mutants.rst

@@ -31,8 +31,16 @@ The bench now does the following, all at the ports:
 - Range 255 is read back from all eight slices.
 - The reference model no longer accepts the oldest table version it keeps for a request sent after later writes, which had let one mutant pass.
 
-A redraw at twelve descriptors per bucket, scored on the bench before its last two fixes, caught 21 of 30 over all modules and 19 of 20 in control logic at the top.
-The figures of the final bench are those of the CI run of the landing commit.
+Final runs (``signoff run ... --only lock,design,bench,mutants`` at commit ``c9b5162``, twelve descriptors per bucket):
+
+=========  ==================  ==================  =========================
+Level      All modules (26)    Control logic (14)  Verdict
+=========  ==================  ==================  =========================
+rtu_top    21 of 30            18 of 20            open (listed in pending)
+rtu_slice  26 of 30            19 of 20            passes
+=========  ==================  ==================  =========================
+
+Three of the top's catches are hangs, which count as caught.
 
 Survivors judged unobservable
 -----------------------------
@@ -49,4 +57,4 @@ Still open
 ----------
 
 - The count-of-one test of slice 3's counter 5 needs two completions in one cycle at a count of one. The bursts aim at it, but the completion router does not pair the last two completions there, and the bench still passes under that mutant.
-- Both levels stay under the bar of 26 over all modules. The misses stand in ``signoff/pending``.
+- The top stays under the bar of 26 over all modules, and its miss stands in ``signoff/pending``. The slice meets both bars.

@@ -17,24 +17,24 @@ What is still open is listed in `signoff/pending` and below.
 
 | Target (specification) | Measured | Run and commit |
 |---|---|---|
-| Host port to channel port, at most 20 cycles | 17 cycles on all 64 pairs | bench `latency`, CI trial at `ac58a17` |
-| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | bench `workload`, CI trial at `ac58a17` |
-| Uniformly random channels, 6,800 per 1,000 cycles or more | 7,049 | bench `random_channels`, CI trial at `ac58a17` |
-| Workload after a core reset in mid-traffic, 8,000 | 8,000 | bench `core_reset`, CI trial at `ac58a17` |
-| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized at 12; 350,326 placed (8 x 31,499 + 98,334) | `runs/sizing.rst`, placement at `b8ebc58` |
-| Core clock 680 ps at SS, placed WNS no worse than -34 ps | slice +12.1 ps, top +4.9 ps (placement, ideal clocks) | `runs/README.rst`, placement at `b8ebc58` |
-| Slice utilization 63% at RTL freeze | 63.0% at the floorplan, 65.0% placed | `runs/README.rst`, placement at `b8ebc58` |
-| SLVT at most 32% of cells | slice 6.8%, top 8.9% | `runs/README.rst`, placement at `b8ebc58` |
+| Host port to channel port, at most 20 cycles | 17 cycles | bench `latency`, sign-off bench subset at `c9b5162` |
+| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | bench `workload`, sign-off bench subset at `c9b5162` |
+| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | bench `random_channels`, sign-off bench subset at `c9b5162` |
+| Workload after a core reset in mid-traffic, 8,000 | 8,000 | bench `core_reset`, sign-off bench subset at `c9b5162` |
+| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized at 12; 349,457 placed (8 x 31,497 + 97,481) | `runs/sizing.rst`; CI trial at `62b0748` |
+| Core clock 680 ps at SS, placed WNS no worse than -34 ps | slice +24.9 ps, top +13.1 ps, TNS 0 (placement, ideal clocks) | `runs/README.rst`, CI trial at `62b0748` |
+| Slice utilization 63% at RTL freeze | 63.0% at the floorplan, 65.1% placed; slice 112.1 x 198.7 um | `runs/README.rst`, CI trial at `62b0748` |
+| SLVT at most 32% of cells | slice 6.5%, top 8.1% | CI trial at `62b0748` |
 | Channels between slices at most 10 um | 8.9 um | `make check-floorplan` |
 | Die about 1.3 wide to 1 tall | 600.9 x 462.2 um (1.30) | `make check-floorplan` |
-| Equivalence of the last netlist with the RTL | proved at both levels (placed netlist) | `make equiv`, CI trial at `b0fa048` |
-| Scan: 4 chains per slice, 36 at the top | stitched; shift passes through 2,255-flop slice chains and 14,885-flop top chains | `make scan-shift` at `948a4b9` |
-| Bus plan: stations, layers, repeater pitch | stations fenced; check passes | `doc/bus_plan.rst`, `make check-bus-plan` at `948a4b9` |
+| Equivalence of the last netlist with the RTL | proved at both levels (placed netlist) | `make equiv`, CI trial at `62b0748` |
+| Scan: 4 chains per slice, 36 at the top | stitched; the shift passes through every chain (slice chains of 2,255 flops, top chains of up to 14,821) | `make scan-shift`, CI trial at `62b0748` |
+| Bus plan: stations, layers, repeater pitch | stations fenced; check passes | `doc/bus_plan.rst`, `make check-bus-plan`, CI trial at `62b0748` |
 | Core skew within 120 ps, clock tree | not built | open |
 | Setup and hold at SS and FF with extracted parasitics | not run | open |
 | Static IR drop 0.7% slice, 2.3% top | not run | open |
 | DRC, LVS, antennas | not run | open |
-| Mutation bars (26 of 30, 14 of 20) | top: 17 of 30 and 17 of 20 | `runs/mutants.rst`, open |
+| Mutation bars (26 of 30, 14 of 20) | slice 26 of 30 and 19 of 20 (met); top 21 of 30 (missed) and 18 of 20 | `runs/mutants.rst`, at `c9b5162` |
 | Coverage 90% | not run (from RTL freeze) | open |
 
 ## Layout of the repository
