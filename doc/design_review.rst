@@ -46,9 +46,9 @@ by the first placement.
      - high
      - The request carries a toggle that the acknowledge echoes. Each side
        waits for the other to be idle on leaving reset. The held address and
-       data are not reset.
-     - core_reset and mgmt_reset, and a handshake model with a reset on
-       either side (not run yet)
+       data are not reset. Row C gives the rules as the model settled them.
+     - core_reset and mgmt_reset, and the handshake model with a reset on
+       either side (``make model``)
    * - R4
      - If the link partners stay up through a core reset, the unit waits
        forever for channel credits, and a host that keeps its old credits

@@ -6,8 +6,9 @@ slices placed inside it. These notes cover what the chip around it must
 provide. Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-Nothing has been laid out or signed off yet, and none of the hand-off views
-below exists.
+Both levels are placed at full size, but no clock tree, routing or sign-off
+run exists yet, so none of the hand-off views below exists. The latency from
+a host pin to a channel pin is 17 cycles without contention (bound 20).
 
 
 Clocks and resets

@@ -157,9 +157,10 @@ prevents.
 
 The protocol between the sequencer, the slices and the completions is
 model-checked in Murphi (``make model``) with one model of the messages and
-one of the slice pipeline slot by slot with its tables. The models have not
-been run yet. Their findings, and what each leaves out, will be recorded
-here.
+one of the slice pipeline slot by slot with its tables. Both pass, and a
+variant that counts by the range's own epoch bit instead of the group parity
+fails the drain's liveness as it should. The findings, the decisions they
+forced and what each model leaves out are in ``doc/model.rst``.
 
 
 Configuration and resets
