@@ -36,6 +36,7 @@ The row marked fenced gives the top with each station's registers held by a plac
 The CI trial rows come from a clean clone of commit 62b0748 through the flow, early sign-off, equivalence and the project's own checks (24 minutes at six threads on a shared machine), with the slice's output budgets at 0.40 of the period and every station fenced.
 The slice holds 31,497 placed cells (6.5% SLVT, 65.1% utilization) and the top 97,481 (8.1% SLVT), 349,457 in the unit.
 Early sign-off passed at both levels (SIGNOFF PARTIAL, nothing failed), and both placed netlists were proved equal to the RTL.
+The whole CI entry (``.ci/run``) then passed on a clean clone of commit da2b656 in 48 minutes at eight threads, with the same placed figures, the slice's mutation check passing and the top's open as listed.
 
 .. _First placement: placement_first.rst
 .. _Mutants: mutants.rst
