@@ -14,7 +14,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE_FILES  := $(call design_files,rtu_slice)
 TOP_FILES    := $(call design_files,rtu_top)
 
-STAGES       := 1_floorplan 2_tapcell 3_pdn 4_scan 5_global_place 5_scan_stitch 6_repair 7_detail_place
+STAGES       := 1_floorplan 2_tapcell 3_pdn 4_scan 5_global_place 5_scan_stitch 6_repair 7_detail_place \
+                8_cts 9_global_route 10_detail_route 11_finish
 CORNERS      := SS TT FF
 
 .PHONY: help synth-slice place-slice views-slice synth-top place-top scan-shift scan-shift-fault early early-slice early-top pictures FORCE
@@ -102,8 +103,46 @@ $(eval $(call pnr_stage,rtu_top,5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/5_glob
 $(eval $(call pnr_stage,rtu_top,6_repair,flow/repair.tcl,$(TOP)/5_scan_stitch.odb))
 $(eval $(call pnr_stage,rtu_top,7_detail_place,flow/detail_place.tcl,$(TOP)/6_repair.odb))
 
+$(eval $(call pnr_stage,rtu_slice,8_cts,flow/cts.tcl,$(SLICE)/7_detail_place.odb))
+$(eval $(call pnr_stage,rtu_slice,9_global_route,flow/global_route.tcl,$(SLICE)/8_cts.odb))
+$(eval $(call pnr_stage,rtu_slice,10_detail_route,flow/detail_route.tcl,$(SLICE)/9_global_route.odb))
+$(eval $(call pnr_stage,rtu_slice,11_finish,flow/finish.tcl,$(SLICE)/10_detail_route.odb))
+
+$(eval $(call pnr_stage,rtu_top,8_cts,flow/cts.tcl,$(TOP)/7_detail_place.odb))
+$(eval $(call pnr_stage,rtu_top,9_global_route,flow/global_route.tcl,$(TOP)/8_cts.odb))
+$(eval $(call pnr_stage,rtu_top,10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb))
+$(eval $(call pnr_stage,rtu_top,11_finish,flow/finish.tcl,$(TOP)/10_detail_route.odb))
+
 place-slice: $(SLICE)/7_detail_place.odb
 place-top: $(TOP)/7_detail_place.odb
+route-slice: $(SLICE)/11_finish.odb $(SLICE)/final.gds
+route-top: $(TOP)/11_finish.odb $(TOP)/final.gds
+
+# The finishing stage writes the final DEF and netlist.
+$(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/11_finish.odb
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/11_finish.odb
+
+# GDS
+# KLayout streams the final DEF with the cells' layouts. The fakeram macros have no drawn layout.
+ASAP7_GDS   := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+ASAP7_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PYTHON3     ?= python3
+
+define gds_merge
+	$(PYTHON3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(ASAP7_LEFS) $(2) --reference-dir $(@D) > $(@D)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(ASAP7_GDS) $(3)" -rd seal_file="" -rd out_file=$(basename $@).new.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/logs/gds.log 2>&1
+	mv $(basename $@).new.gds $@
+endef
+
+$(SLICE)/final.gds: $(SLICE)/final.def
+	$(call gds_merge,rtu_slice,,)
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE)/views/rtu_slice.lef
+	$(call gds_merge,rtu_top,$(abspath $(SLICE)/views/rtu_slice.lef),$(abspath $(SLICE)/final.gds))
 
 # SCAN SHIFT
 # Each level's netlist is written from its placed database and every chain is shifted through.
@@ -140,20 +179,20 @@ $(SLICE)/views/rtu_slice.views.sdc: constraints/rtu_slice.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE)/views/lef.sig: $(SLICE)/7_detail_place.odb flow/views.tcl flow/setup.tcl FORCE
+$(SLICE)/views/lef.sig: $(SLICE)/11_finish.odb flow/views.tcl flow/setup.tcl FORCE
 	$(call signature,lef)
 
 $(SLICE)/views/rtu_slice.lef: $(SLICE)/views/lef.sig
 	@mkdir -p $(SLICE)/logs
-	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/7_detail_place.odb VIEW=lef VIEW_OUT=$@ \
+	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/11_finish.odb VIEW=lef VIEW_OUT=$@ \
 	  $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_lef.log 2>&1
 
-$(SLICE)/views/lib_%.sig: $(SLICE)/7_detail_place.odb $(SLICE)/views/rtu_slice.views.sdc flow/views.tcl flow/setup.tcl FORCE
+$(SLICE)/views/lib_%.sig: $(SLICE)/11_finish.odb $(SLICE)/views/rtu_slice.views.sdc flow/views.tcl flow/setup.tcl FORCE
 	$(call signature,$*)
 
 $(SLICE)/views/rtu_slice_%.lib: $(SLICE)/views/lib_%.sig
 	@mkdir -p $(SLICE)/logs
-	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/7_detail_place.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
+	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/11_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
 	  VIEW_SDC=$(SLICE)/views/rtu_slice.views.sdc $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_$*.log 2>&1
 
 # EARLY SIGN-OFF
@@ -244,6 +283,32 @@ placed-timing: $(SLICE)/7_detail_place.odb $(TOP)/7_detail_place.odb
 	    echo "placed timing: $$level WNS $$wns ps"; \
 	  fi; \
 	done
+
+# ROUTED CHECKS
+# Each level's finishing stage leaves these figures. A violation, an unrouted net, an unsupplied pin, an
+# unconstrained endpoint or negative slack fails unless signoff/pending lists routed_LEVEL_FIGURE.
+# A constraint that matches nothing shows as a warning of the finishing session's SDC read.
+ROUTED_ZERO  := route_violations wiring_faults unrouted_nets unsupplied_pins unconstrained_paths
+ROUTED_SLACK := setup_wns_ps hold_wns_ps
+
+.PHONY: routed-checks
+routed-checks: $(SLICE)/11_finish.odb $(TOP)/11_finish.odb
+	@status=0; \
+	for level in rtu_slice rtu_top; do \
+	  summary=$(BUILD)/$$level/reports/final_summary.txt; \
+	  for key in $(ROUTED_ZERO) $(ROUTED_SLACK); do \
+	    value=$$(awk -v key=$$key '$$1 == key { print $$2 }' $$summary); \
+	    if [ -z "$$value" ]; then echo "routed: $$level has no $$key in $$summary"; status=1; continue; fi; \
+	    case " $(ROUTED_SLACK) " in *" $$key "*) bad=$$(awk -v v=$$value 'BEGIN { print (v < 0) }');; *) bad=$$(awk -v v=$$value 'BEGIN { print (v != 0) }');; esac; \
+	    if [ $$bad = 1 ]; then \
+	      if grep -q "^routed_$${level}_$$key[[:space:]]" signoff/pending; then echo "routed: $$level $$key $$value (pending)"; \
+	      else echo "routed: $$level $$key $$value FAIL"; status=1; fi; \
+	    else echo "routed: $$level $$key $$value"; fi; \
+	  done; \
+	  unmatched=$$(grep -c 'WARNING STA-.*\(not found\|matches nothing\|no objects\)' $(BUILD)/$$level/logs/11_finish.log); \
+	  if [ $$unmatched != 0 ]; then echo "routed: $$level $$unmatched constraints match nothing FAIL"; status=1; \
+	  else echo "routed: $$level constraints all match"; fi; \
+	done; exit $$status
 
 # BUS PLAN
 # Repeated-wire delay per layer and pitch at each corner, and the placed top held to the plan.

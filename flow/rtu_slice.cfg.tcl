@@ -10,7 +10,7 @@ set mode_sdc constraints/rtu_slice.func.sdc
 set grid_y 2.16
 set site_width 0.054
 set core_margin 2.16
-set cell_utilization 0.63
+set cell_utilization 0.56
 set macro_halo 2.16
 set bank_channel 4.32
 set least_translate_width 10.8
@@ -36,3 +36,14 @@ set grid_top_layer M6
 
 # PLACEMENT
 set place_density 0.72
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 25
+set clock_max_slew 45
+set early_clock_macros {fakeram7_64x256 fakeram_256x64}
+set hold_margin 10
+
+# ROUTING
+set layer_adjustments {M2 0.3 M3 0.2}

@@ -39,3 +39,16 @@ set grid_top_layer M9
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+# Each slice's clock pin is balanced by the insertion delay in its timing view.
+set clock_layers M4-M7
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 25
+set clock_max_slew 45
+set early_clock_macros {}
+set hold_margin 10
+
+# ROUTING
+set layer_adjustments {M2 0.3 M3 0.2}

@@ -7,20 +7,22 @@ set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source flow/$level.cfg.tcl
 
 # LIBRARIES
-proc read_libraries {corner} {
+# With a second argument the views load into that analysis corner.
+proc read_libraries {corner {scene ""}} {
   global platform vt_list macro_libs
   set dir $platform/lib/NLDM
   set first [lindex $vt_list 0]
+  set into [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $vt_list {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      read_liberty $dir/asap7sc7p5t_[format $group $vt $corner]
+      read_liberty {*}$into $dir/asap7sc7p5t_[format $group $vt $corner]
     }
     if {$vt eq $first || $vt eq "RVT"} {
-      read_liberty $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+      read_liberty {*}$into $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
   }
   foreach lib $macro_libs {
-    read_liberty [string map [list CORNER $corner] $lib]
+    read_liberty {*}$into [string map [list CORNER $corner] $lib]
   }
 }
 
@@ -37,12 +39,26 @@ proc read_physical {} {
 }
 
 # A stage after the first opens the database of the one before.
-proc open_stage {} {
+# From the clock tree on, a stage times the slow and the fast corner together, and once the tree is
+# built the clocks are propagated and the port delays count from the tree's mean arrival.
+proc open_stage {{corners one} {tree later}} {
   global platform corner mode_sdc
   read_db $::env(DB_IN)
-  read_libraries $corner
-  read_sdc $mode_sdc
+  if {$corners eq "both"} {
+    define_corners SS FF
+    read_libraries SS SS
+    read_libraries FF FF
+  } else {
+    read_libraries $corner
+  }
   source $platform/setRC.tcl
+  if {$tree eq "built"} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $mode_sdc
+  if {$tree eq "built"} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $::dont_use
   run_hook open
 }

@@ -1,0 +1,77 @@
+source flow/setup.tcl
+open_stage both
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The platform's clock wire value is M1-like (51 ohm/um); the tree runs on M5 and above.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The SRAM clock pins stay off the tree while it is built. Each then joins the net that feeds the leaf
+# buffer nearest to it, so it is clocked one leaf buffer ahead of the flops: the planned offset, which
+# the read path gains and which meets most of the SRAM's input hold without padding.
+set block [ord::get_db_block]
+set early_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $early_clock_macros} {
+    set pin [$inst findITerm clk]
+    lappend early_pins $pin
+    $pin disconnect
+  }
+}
+
+# TREE
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew \
+  -apply_ndr root_only
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach pin $early_pins {
+  set box [$pin getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  $pin connect [[$nearest findITerm A] getNet]
+}
+puts "macro clock pins one leaf ahead: [llength $early_pins]"
+
+# REPAIR
+# Port delays follow the tree's mean arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_clock_skew > $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.txt
+report_worst_slack -max > $reports/cts_summary.txt
+report_worst_slack -min >> $reports/cts_summary.txt
+report_tns >> $reports/cts_summary.txt
+
+save_stage

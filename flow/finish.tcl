@@ -1,0 +1,72 @@
+source flow/setup.tcl
+open_stage both built
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+global_connect
+check_placement
+
+# ROUTING CHECKS
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+set route_violations 0
+if {[file exists $reports/final_drc.rpt]} {
+  set drc [open $reports/final_drc.rpt]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr route_violations
+    }
+  }
+  close $drc
+}
+
+# Signal nets with two or more pins and no wire, and cells with a supply pin on no net.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set unsupplied 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      incr unsupplied
+    }
+  }
+}
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -corner SS > $reports/final_paths_SS.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -corner FF > $reports/final_hold_FF.txt
+report_clock_skew > $reports/final_skew.txt
+with_output_to_variable setup_text { check_setup -verbose }
+set check [open $reports/final_check_setup.txt w]
+puts $check $setup_text
+close $check
+set unconstrained 0
+regexp {(\d+) unconstrained endpoint} $setup_text -> unconstrained
+
+set summary [open $reports/final_summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $summary "route_violations $route_violations"
+puts $summary "wiring_faults $wiring_faults"
+puts $summary "unrouted_nets $unrouted"
+puts $summary "unsupplied_pins $unsupplied"
+puts $summary "unconstrained_paths $unconstrained"
+close $summary
+
+write_spef $build/final.spef
+write_def $build/final.def
+write_verilog $build/final.v
+save_stage
