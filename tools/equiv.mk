@@ -1,5 +1,5 @@
 # EQUIVALENCE
-# The last netlist of each level, written from its placed database, against the RTL.
+# The last netlist of each level, written from its routed database, against the RTL.
 # The slice is compared with its SRAMs at their pins, the top with the slice as a black box.
 # The checker refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real folder of build/LEVEL/equiv with its inputs in in/.
@@ -21,7 +21,7 @@ EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7
 define equiv_level
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
-	DB_IN=$(2)/7_detail_place.odb NET_OUT=$(2)/equiv/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl > $(2)/equiv/netlist.log 2>&1
+	DB_IN=$(2)/11_finish.odb NET_OUT=$(2)/equiv/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl > $(2)/equiv/netlist.log 2>&1
 	grep 'equiv netlist:' $(2)/equiv/netlist.log
 	cp -r $(2)/synth/stages $(2)/equiv/in/st
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(4)) --remove-port scan_out \
@@ -40,8 +40,8 @@ comma := ,
 
 equiv: equiv-slice equiv-top
 
-equiv-slice: $(SLICE)/7_detail_place.odb
+equiv-slice: $(SLICE)/11_finish.odb
 	$(call equiv_level,rtu_slice,$(SLICE),$(SLICE_FILES),)
 
-equiv-top: $(TOP)/7_detail_place.odb
+equiv-top: $(TOP)/11_finish.odb
 	$(call equiv_level,rtu_top,$(TOP),$(TOP_FILES),rtu_slice)
