@@ -15,7 +15,7 @@ SLICE_FILES  := $(call design_files,rtu_slice)
 TOP_FILES    := $(call design_files,rtu_top)
 
 STAGES       := 1_floorplan 2_tapcell 3_pdn 4_scan 5_global_place 5_scan_stitch 6_repair 7_detail_place \
-                8_cts 9_global_route 10_detail_route 11_finish
+                8_cts 9_global_route 10_detail_route 11_eco 12_finish
 CORNERS      := SS TT FF
 
 .PHONY: help synth-slice place-slice views-slice synth-top place-top scan-shift scan-shift-fault early early-slice early-top pictures FORCE
@@ -106,21 +106,23 @@ $(eval $(call pnr_stage,rtu_top,7_detail_place,flow/detail_place.tcl,$(TOP)/6_re
 $(eval $(call pnr_stage,rtu_slice,8_cts,flow/cts.tcl,$(SLICE)/7_detail_place.odb))
 $(eval $(call pnr_stage,rtu_slice,9_global_route,flow/global_route.tcl,$(SLICE)/8_cts.odb))
 $(eval $(call pnr_stage,rtu_slice,10_detail_route,flow/detail_route.tcl,$(SLICE)/9_global_route.odb))
-$(eval $(call pnr_stage,rtu_slice,11_finish,flow/finish.tcl,$(SLICE)/10_detail_route.odb))
+$(eval $(call pnr_stage,rtu_slice,11_eco,flow/eco.tcl,$(SLICE)/10_detail_route.odb))
+$(eval $(call pnr_stage,rtu_slice,12_finish,flow/finish.tcl,$(SLICE)/11_eco.odb))
 
 $(eval $(call pnr_stage,rtu_top,8_cts,flow/cts.tcl,$(TOP)/7_detail_place.odb))
 $(eval $(call pnr_stage,rtu_top,9_global_route,flow/global_route.tcl,$(TOP)/8_cts.odb))
 $(eval $(call pnr_stage,rtu_top,10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb))
-$(eval $(call pnr_stage,rtu_top,11_finish,flow/finish.tcl,$(TOP)/10_detail_route.odb))
+$(eval $(call pnr_stage,rtu_top,11_eco,flow/eco.tcl,$(TOP)/10_detail_route.odb))
+$(eval $(call pnr_stage,rtu_top,12_finish,flow/finish.tcl,$(TOP)/11_eco.odb))
 
 place-slice: $(SLICE)/7_detail_place.odb
 place-top: $(TOP)/7_detail_place.odb
-route-slice: $(SLICE)/11_finish.odb $(SLICE)/final.gds
-route-top: $(TOP)/11_finish.odb $(TOP)/final.gds
+route-slice: $(SLICE)/12_finish.odb $(SLICE)/final.gds
+route-top: $(TOP)/12_finish.odb $(TOP)/final.gds
 
 # The finishing stage writes the final DEF and netlist.
-$(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/11_finish.odb
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/11_finish.odb
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/12_finish.odb
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/12_finish.odb
 
 # GDS
 # KLayout streams the final DEF with the cells' layouts. The fakeram macros have no drawn layout.
@@ -145,14 +147,14 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE)/views/rtu_slice.l
 	$(call gds_merge,rtu_top,$(abspath $(SLICE)/views/rtu_slice.lef),$(abspath $(SLICE)/final.gds))
 
 # SCAN SHIFT
-# Each level's netlist is written from its placed database and every chain is shifted through.
+# Each level's netlist is written from its routed database and every chain is shifted through.
 # The top runs on the slices' own netlists, so chains 4 to 35 pass through all eight slices.
 scan_bench = scripts/scan_shift.sh scripts/scan_shift_driver.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SCAN_SIM)
 
 scan-shift: $(SLICE)/scan/shift.pass $(TOP)/scan/shift.pass
 scan-shift-fault: $(SLICE)/scan/fault.pass
 
-$(BUILD)/%/scan/netlist.v: $(BUILD)/%/7_detail_place.odb scripts/scan_netlist.tcl flow/setup.tcl flow/%.cfg.tcl
+$(BUILD)/%/scan/netlist.v: $(BUILD)/%/12_finish.odb scripts/scan_netlist.tcl flow/setup.tcl flow/%.cfg.tcl
 	@mkdir -p $(@D)
 	$(stage_env) LEVEL=$* STAGE=scan BUILD_DIR=$(BUILD)/$* DB_IN=$< SCAN_DIR=$(@D) \
 	  $(PNR_RUN) scripts/scan_netlist.tcl > $(@D)/netlist.log 2>&1
@@ -179,20 +181,20 @@ $(SLICE)/views/rtu_slice.views.sdc: constraints/rtu_slice.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE)/views/lef.sig: $(SLICE)/11_finish.odb flow/views.tcl flow/setup.tcl FORCE
+$(SLICE)/views/lef.sig: $(SLICE)/12_finish.odb flow/views.tcl flow/setup.tcl FORCE
 	$(call signature,lef)
 
 $(SLICE)/views/rtu_slice.lef: $(SLICE)/views/lef.sig
 	@mkdir -p $(SLICE)/logs
-	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/11_finish.odb VIEW=lef VIEW_OUT=$@ \
+	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/12_finish.odb VIEW=lef VIEW_OUT=$@ \
 	  $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_lef.log 2>&1
 
-$(SLICE)/views/lib_%.sig: $(SLICE)/11_finish.odb $(SLICE)/views/rtu_slice.views.sdc flow/views.tcl flow/setup.tcl FORCE
+$(SLICE)/views/lib_%.sig: $(SLICE)/12_finish.odb $(SLICE)/views/rtu_slice.views.sdc flow/views.tcl flow/setup.tcl FORCE
 	$(call signature,$*)
 
 $(SLICE)/views/rtu_slice_%.lib: $(SLICE)/views/lib_%.sig
 	@mkdir -p $(SLICE)/logs
-	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/11_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
+	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/12_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
 	  VIEW_SDC=$(SLICE)/views/rtu_slice.views.sdc $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_$*.log 2>&1
 
 # EARLY SIGN-OFF
@@ -222,6 +224,25 @@ readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE=doc/pictures/rtu_slice_placed.png PICTURE_WIDTH=320 \
 	  $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/readme_picture.log 2>&1
 
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each level in turn, and our own
+# checks. It runs outside CI; make -k goes on past a failed item so that every miss is seen.
+OWN_CHECKS := routed-checks equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
+              xcheck xcheck-read netlist-latency check-bus-plan-final final-figures
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+
+signoff:
+	$(MAKE) -k signoff-slice signoff-top own-checks
+
+signoff-slice: route-slice views-slice
+	signoff run signoff/rtu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/rtu_slice
+
+signoff-top: route-top signoff-slice
+	signoff run signoff/rtu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rtu_top
+
+own-checks: $(OWN_CHECKS)
+
 # CONTINUOUS INTEGRATION
 # Each step runs only after the one before has passed.
 include tools/equiv.mk
@@ -236,12 +257,13 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) check-floorplan check-floorplan-fault check-bus-plan check-bus-plan-fault scan-shift scan-shift-fault
 	$(MAKE) placed-timing
+	$(MAKE) routed-checks
 
 ci-bench:
-	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_slice_bench
-	signoff run signoff/rtu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_bench
+	signoff run signoff/rtu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
 
-ci-flow: synth-slice place-slice views-slice synth-top place-top
+ci-flow: synth-slice route-slice views-slice synth-top route-top
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(SLICE)/placed.def $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
@@ -262,6 +284,14 @@ check-floorplan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FAULT_DIR)/check.log 2>&1
 	grep '^FAIL slices 0 to 3' $(FAULT_DIR)/check.log
 	grep '^FLOORPLAN CHECK FAIL' $(FAULT_DIR)/check.log
+
+# Routed layouts: utilization at freeze, SLVT share, channels and the rest of the floorplan targets.
+.PHONY: final-figures
+final-figures: $(SLICE)/final.def $(TOP)/final.def $(SLICE)/views/rtu_slice.lef
+	LEVEL=rtu_slice DEF=$(SLICE)/final.def ROUTED=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=rtu_top DEF=$(TOP)/final.def ROUTED=1 SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # PLACED TIMING
 # Placed WNS may be at most 5% of the period negative before the clock tree is built.
@@ -292,7 +322,7 @@ ROUTED_ZERO  := route_violations wiring_faults unrouted_nets unsupplied_pins unc
 ROUTED_SLACK := setup_wns_ps hold_wns_ps
 
 .PHONY: routed-checks
-routed-checks: $(SLICE)/11_finish.odb $(TOP)/11_finish.odb
+routed-checks: $(SLICE)/12_finish.odb $(TOP)/12_finish.odb
 	@status=0; \
 	for level in rtu_slice rtu_top; do \
 	  summary=$(BUILD)/$$level/reports/final_summary.txt; \
@@ -305,17 +335,64 @@ routed-checks: $(SLICE)/11_finish.odb $(TOP)/11_finish.odb
 	      else echo "routed: $$level $$key $$value FAIL"; status=1; fi; \
 	    else echo "routed: $$level $$key $$value"; fi; \
 	  done; \
-	  unmatched=$$(grep -c 'WARNING STA-.*\(not found\|matches nothing\|no objects\)' $(BUILD)/$$level/logs/11_finish.log); \
+	  unmatched=$$(grep -c 'WARNING STA-.*\(not found\|matches nothing\|no objects\)' $(BUILD)/$$level/logs/12_finish.log); \
 	  if [ $$unmatched != 0 ]; then echo "routed: $$level $$unmatched constraints match nothing FAIL"; status=1; \
 	  else echo "routed: $$level constraints all match"; fi; \
 	done; exit $$status
+
+# FLAT TIMING
+# Both levels are timed as one design on the routed netlists and extracted parasitics, at each corner.
+# The fault makes slice 3's clock 150 ps late, and the check must then fail on the core skew.
+FLAT_DIR    := $(BUILD)/flat
+FLAT_INPUTS := $(TOP)/final.v $(SLICE)/final.v $(TOP)/final.spef $(SLICE)/final.spef
+flat_env     = TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v TOP_SPEF=$(TOP)/final.spef \
+               SLICE_SPEF=$(SLICE)/final.spef PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: flat-timing flat-timing-fault
+
+flat-timing: $(FLAT_DIR)/SS.pass $(FLAT_DIR)/FF.pass
+
+$(FLAT_DIR)/%.pass: scripts/flat_timing.tcl constraints/rtu_top.func.sdc constraints/rtu_slice.func.sdc $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	$(flat_env) CORNER=$* REPORT=$(@D)/$*.rpt $(PNR_RUN) $< > $(@D)/$*.log 2>&1; \
+	  status=$$?; grep '^FAIL\|^FIGURE\|^FLAT TIMING' $(@D)/$*.log; exit $$status
+	touch $@
+
+flat-timing-fault: scripts/flat_timing.tcl constraints/rtu_top.func.sdc constraints/rtu_slice.func.sdc $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/fault
+	! $(flat_env) CORNER=SS FAULT=skew REPORT=$(FLAT_DIR)/fault/SS.rpt $(PNR_RUN) $< > $(FLAT_DIR)/fault/SS.log 2>&1
+	grep '^FAULT skew: [0-9]* clock pins' $(FLAT_DIR)/fault/SS.log
+	grep '^FAIL core skew' $(FLAT_DIR)/fault/SS.log
+	grep '^FLAT TIMING FAIL' $(FLAT_DIR)/fault/SS.log
+
+# FOUR-STATE CHECK AND NETLIST LATENCY
+# No control output of the top may be unknown after reset, idle or with one lookup from every host.
+# The fault leaves one completion valid open, which must be named. The read run is a listed miss:
+# the bridge's request tag has no reset, so a four-state netlist never resolves it.
+XCHECK_DIR := $(BUILD)/xcheck
+xcheck_env  = SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME)
+final_netlists = $(TOP)/final.v $(SLICE)/final.v
+
+.PHONY: xcheck xcheck-read netlist-latency
+
+xcheck: $(final_netlists) scripts/xcheck.sh tb/rtu_xcheck_tb.sv
+	$(xcheck_env) scripts/xcheck.sh rtl $(XCHECK_DIR) check
+	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) check
+	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) lookup
+	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) fault
+
+xcheck-read: $(final_netlists) scripts/xcheck.sh tb/rtu_xcheck_tb.sv
+	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) read
+
+netlist-latency: $(final_netlists) scripts/netlist_latency.sh
+	$(xcheck_env) SIM_RANDOM_START="$(SIM_RANDOM_START)" scripts/netlist_latency.sh $(XCHECK_DIR) $(final_netlists)
 
 # BUS PLAN
 # Repeated-wire delay per layer and pitch at each corner, and the placed top held to the plan.
 # The fault moves one register of the configuration station out of the spine to the north-east.
 BUS_DIR := $(BUILD)/busplan
 
-.PHONY: wire-delay check-bus-plan check-bus-plan-fault
+.PHONY: wire-delay check-bus-plan check-bus-plan-final check-bus-plan-fault
 
 wire-delay: $(BUS_DIR)/wire_delay_SS.log $(BUS_DIR)/wire_delay_FF.log
 
@@ -330,6 +407,12 @@ check-bus-plan: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	DEF=$(TOP)/placed.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/check.log 2>&1; \
 	  status=$$?; grep '^FAIL\|^FIGURE\|^BUS PLAN' $(BUS_DIR)/check.log; exit $$status
+
+check-bus-plan-final: $(TOP)/final.def $(SLICE)/views/rtu_slice.lef
+	@mkdir -p $(BUS_DIR)/final
+	DEF=$(TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/final/check.log 2>&1; \
+	  status=$$?; grep '^FAIL\|^FIGURE\|^BUS PLAN' $(BUS_DIR)/final/check.log; exit $$status
 
 check-bus-plan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	@mkdir -p $(BUS_DIR)/fault

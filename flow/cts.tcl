@@ -28,9 +28,26 @@ clock_tree_synthesis \
   -max_slew $clock_max_slew \
   -apply_ndr root_only
 
+# Only leaves that the clock reaches through buffers alone qualify: a leaf behind a clock gate would
+# gate the SRAM's clock.
+proc ungated_leaf {leaf root} {
+  set net [[$leaf findITerm A] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set clock_root [$block findNet clk]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [ungated_leaf $inst $clock_root]} {
     lappend leaves $inst
   }
 }

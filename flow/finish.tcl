@@ -51,8 +51,23 @@ with_output_to_variable setup_text { check_setup -verbose }
 set check [open $reports/final_check_setup.txt w]
 puts $check $setup_text
 close $check
+# An input port that drives nothing (a reserved field bit) is listed as an unconstrained endpoint
+# too, and is not counted here; sign-off's structure check lists those ports by name.
 set unconstrained 0
-regexp {(\d+) unconstrained endpoint} $setup_text -> unconstrained
+set listing 0
+foreach line [split $setup_text "\n"] {
+  if {[regexp {unconstrained endpoint} $line]} {
+    set listing 1
+    continue
+  }
+  if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [[$port getNet] getITermCount] == 0} continue
+    incr unconstrained
+  } else {
+    set listing 0
+  }
+}
 
 set summary [open $reports/final_summary.txt w]
 puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]

@@ -47,3 +47,4 @@ set hold_margin 10
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2}
+set routed_hold_margin 5

@@ -52,3 +52,5 @@ set hold_margin 10
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2}
+set routed_hold_margin 5
+set routed_clock_skew 40

@@ -118,6 +118,8 @@ check {[llength $off_grid] == 0} "macros fixed on the site grid and the rows sha
 # Utilization is standard-cell area over the core less the macros, with taps and fill left out.
 set cell_area 0.0
 set macro_area 0.0
+set cells 0
+set slvt_cells 0
 set flops 0
 set scan_flops 0
 set sync_flops 0
@@ -131,6 +133,10 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
   set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt_cells
+  }
   if {[string match SDFH* $name]} {
     incr flops
     incr scan_flops
@@ -145,6 +151,9 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 puts [format "FIGURE utilization_pct %.1f" [expr {100.0 * $utilization}]]
 puts [format "FIGURE die_um %.2f x %.2f" $die_width $die_height]
+set slvt_share [expr {double($slvt_cells) / $cells}]
+puts [format "FIGURE slvt_pct %.1f" [expr {100.0 * $slvt_share}]]
+check {$slvt_share <= 0.32} [format "SLVT share %.3f at most 0.32 of %d cells" $slvt_share $cells]
 
 # SCAN
 # Every flop is a scan flop except the synchronizer stages, which have an asynchronous clear.
@@ -178,7 +187,12 @@ if {$level eq "rtu_slice"} {
   }
   check {[llength $wrong_face] == 0} "bank pins face the middle of the slice ($wrong_face)"
   check {[llength $table_low] == 0} "range and bitmap banks within 10 um of the north edge ($table_low)"
-  check {abs($utilization - $cell_utilization) <= 0.05} [format "utilization %.3f within 0.05 of the planned %.2f" $utilization $cell_utilization]
+  # A placed slice is held to the floorplan's utilization, a routed one to 63% at RTL freeze.
+  if {[info exists ::env(ROUTED)]} {
+    check {abs($utilization - 0.63) <= 0.02} [format "routed utilization %.3f within 0.02 of 0.63" $utilization]
+  } else {
+    check {abs($utilization - $cell_utilization) <= 0.05} [format "utilization %.3f within 0.05 of the planned %.2f" $utilization $cell_utilization]
+  }
 } else {
   # SLICE ROWS
   # Slices 0 to 3 stand west to east in R0 on the south row and k+4 above k in MX.

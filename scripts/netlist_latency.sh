@@ -1,0 +1,77 @@
+#!/bin/sh
+# Usage: netlist_latency.sh OUT_DIR TOP_NETLIST SLICE_NETLIST
+# SCAN_SIM is the simulator wrapper (tools/scan_sim.sh unless set), SIM_OPTIONS adds words to its sources,
+# SIM_RANDOM_START gives the words that start every flop at a random known value, and FLOW_HOME holds the
+# kit's cell models.
+set -e
+out=$1
+top_netlist=$2
+slice_netlist=$3
+if [ -z "$out" ] || [ -z "$slice_netlist" ]; then
+  echo "netlist latency: usage: netlist_latency.sh OUT_DIR TOP_NETLIST SLICE_NETLIST" >&2
+  exit 1
+fi
+for file in "$top_netlist" "$slice_netlist"; do
+  if [ ! -s "$file" ]; then
+    echo "netlist latency: netlist '$file' not found" >&2
+    exit 1
+  fi
+done
+
+# The register bridge's request tag has no reset, and an inverter keeps an unknown value unknown,
+# so from an all-unknown start the netlist never completes a register access. The flops start
+# from known random values instead, as in silicon.
+if [ -z "$SIM_RANDOM_START" ]; then
+  echo "netlist latency: SIM_RANDOM_START is not set" >&2
+  exit 1
+fi
+sim=${SCAN_SIM:-tools/scan_sim.sh}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+limit=20
+work=$out/latency
+rm -rf "$work"
+rm -f "$out/latency.pass"
+mkdir -p "$work"
+
+# CELL MODELS
+# The kit models RVT alone, and the other flavours share its functions, so the copies take RVT names.
+cells=$flow_home/platforms/asap7/verilog/stdcell
+libraries="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+  $cells/asap7sc7p5t_OA_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $cells/empty.v"
+for file in $libraries; do
+  if [ ! -f "$file" ]; then
+    echo "netlist latency: cell model $file not found" >&2
+    exit 1
+  fi
+done
+models="tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv"
+sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$top_netlist" > "$work/rtu_top.v"
+sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$slice_netlist" > "$work/rtu_slice.v"
+sha256sum "$top_netlist" "$slice_netlist" > "$work/netlists.txt"
+
+# LATENCY RUN
+# The wrapper's second argument names the scan bench's chain lengths, which this bench ignores.
+bench="tb/rtu_ref_model.sv tb/rtu_tb_traffic.sv tb/rtu_tb_host.sv tb/rtu_tb_channel.sv tb/rtu_tb.sv"
+status=0
+"$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START rtl/rtu_pkg.sv $models "$work/rtu_top.v" "$work/rtu_slice.v" \
+  $bench +test=latency -- $libraries > "$work/latency.log" 2>&1 || status=$?
+grep '^latency host \|^FIGURE max_latency_cycles \|^BENCH ' "$work/latency.log" || true
+
+# VERDICT
+# The bench must pass as a whole, so that every pair was measured on a netlist that works.
+latency=$(awk '$1 == "FIGURE" && $2 == "max_latency_cycles" { print $3 }' "$work/latency.log" | tail -1)
+if [ -z "$latency" ]; then
+  echo "netlist latency: no latency figure, see $work/latency.log" >&2
+  exit 1
+fi
+if [ $status != 0 ] || ! grep -q '^BENCH PASS' "$work/latency.log"; then
+  echo "netlist latency: the bench failed on the netlist ($latency cycles printed), see $work/latency.log" >&2
+  exit 1
+fi
+if [ "$latency" -gt $limit ]; then
+  echo "netlist latency: $latency cycles, over the limit of $limit" >&2
+  exit 1
+fi
+echo "netlist latency: $latency cycles, limit $limit"
+echo "$latency" > "$out/latency.pass"
