@@ -35,10 +35,16 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# CORE RESET
+# The reset also reaches the reset synchronizer's asynchronous pins in shift, so its wire is bounded to one
+# period and has no removal check, as in functional mode.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # FUNCTIONAL PORTS
-# The tester holds these steady while the chains shift, including rst_n, which test mode routes to every flop.
+# The tester holds these steady while the chains shift.
 set port_share 0.40
-set held_inputs [get_ports {rst_n slice_id* req_valid req_data* rej_credit xcredit_* cpl0_* cpl1_* cfg_valid cfg_op* cfg_all cfg_slice* cfg_index* cfg_slot* cfg_raw cfg_wdata* ctl_*}]
+set held_inputs [get_ports {slice_id* req_valid req_data* rej_credit xcredit_* cpl0_* cpl1_* cfg_valid cfg_op* cfg_all cfg_slice* cfg_index* cfg_slot* cfg_raw cfg_wdata* ctl_*}]
 set held_outputs [get_ports {req_credit rej_valid rej_data* xreq_* cfg_done cfg_rdata_valid cfg_rdata* stat_*}]
 set_input_delay {*}$outside -max [expr {$port_share * $clk_period}] $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
