@@ -21,7 +21,7 @@ EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7
 define equiv_level
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
-	DB_IN=$(2)/11_finish.odb NET_OUT=$(2)/equiv/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl > $(2)/equiv/netlist.log 2>&1
+	DB_IN=$(2)/12_finish.odb NET_OUT=$(2)/equiv/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl > $(2)/equiv/netlist.log 2>&1
 	grep 'equiv netlist:' $(2)/equiv/netlist.log
 	cp -r $(2)/synth/stages $(2)/equiv/in/st
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(4)) --remove-port scan_out \
@@ -40,8 +40,8 @@ comma := ,
 
 equiv: equiv-slice equiv-top
 
-equiv-slice: $(SLICE)/11_finish.odb
+equiv-slice: $(SLICE)/12_finish.odb
 	$(call equiv_level,rtu_slice,$(SLICE),$(SLICE_FILES),)
 
-equiv-top: $(TOP)/11_finish.odb
+equiv-top: $(TOP)/12_finish.odb
 	$(call equiv_level,rtu_top,$(TOP),$(TOP_FILES),rtu_slice)

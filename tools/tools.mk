@@ -24,3 +24,8 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_spl
 
 # Gate-level scan shift of a stitched netlist
 SCAN_SIM     = $(CURDIR)/tools/scan_sim.sh
+
+# Four-state and latency runs of the routed netlists. A random known start stands in for silicon's
+# power-up state where an unreset register would otherwise stay unknown.
+SIM_OPTIONS      = --threads 4 --build-threads 4
+SIM_RANDOM_START = -initreg random:1
