@@ -12,6 +12,7 @@ set grid_y 2.16
 set site_width 0.054
 set core_margin 2.16
 set aspect_ratio 1.3
+set least_east_width 122.0
 set slice_channel 8.64
 set spine_height 60.48
 set macro_halo 2.16

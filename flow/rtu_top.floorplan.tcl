@@ -35,12 +35,14 @@ set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
 # OUTLINE
-# Two rows of slices about the spine; the east region takes what the 1.3 aspect ratio leaves.
+# Two rows of slices about the spine; the east region takes what the 1.3 aspect ratio leaves, but no
+# less than the crossbar needs, which widens the die once the slices grow.
 set slice_pitch [snap_up [expr {$slice_width + $slice_channel}] $grid_x]
 set row_span [expr {3 * $slice_pitch + $slice_width}]
 set core_height [snap_up [expr {2 * $slice_height + $spine_height}] $grid_y]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [snap_up [expr {$aspect_ratio * $die_height}] $grid_x]
+set die_width [expr {max($aspect_ratio * $die_height, $row_span + $least_east_width + 2 * $core_margin)}]
+set die_width [snap_up $die_width $grid_x]
 set core_x $core_margin
 set core_y $core_margin
 set core_right [expr {$die_width - $core_margin}]
