@@ -197,6 +197,28 @@ $(SLICE)/views/rtu_slice_%.lib: $(SLICE)/views/lib_%.sig
 	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/12_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
 	  VIEW_SDC=$(SLICE)/views/rtu_slice.views.sdc $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_$*.log 2>&1
 
+# HAND-OFF VIEWS OF THE TOP
+# The same views for chip integration, from the routed top: LEF, Liberty a corner a session, and beside
+# them the GDS, routed netlist, SPEF and the SDC of both modes.
+top_views = $(TOP)/views/rtu_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/rtu_top_$(corner).lib)
+
+.PHONY: handoff
+
+handoff: $(top_views) $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(SLICE)/final.gds $(slice_views)
+
+$(TOP)/views/rtu_top.views.sdc: constraints/rtu_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP)/views/rtu_top.lef: $(TOP)/12_finish.odb flow/views.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(TOP) DB_IN=$(TOP)/12_finish.odb VIEW=lef VIEW_OUT=$@ \
+	  $(PNR_RUN) flow/views.tcl > $(TOP)/logs/views_lef.log 2>&1
+
+$(TOP)/views/rtu_top_%.lib: $(TOP)/12_finish.odb $(TOP)/views/rtu_top.views.sdc flow/views.tcl flow/setup.tcl
+	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(TOP) DB_IN=$(TOP)/12_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
+	  VIEW_SDC=$(TOP)/views/rtu_top.views.sdc $(PNR_RUN) flow/views.tcl > $(TOP)/logs/views_$*.log 2>&1
+
 # EARLY SIGN-OFF
 early: early-slice early-top
 
@@ -242,6 +264,15 @@ signoff-top: route-top signoff-slice
 	signoff run signoff/rtu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rtu_top
 
 own-checks: $(OWN_CHECKS)
+
+# The routed pictures for the README and the run records, from each level's final DEF.
+.PHONY: routed-pictures
+routed-pictures: $(TOP)/final.def $(SLICE)/final.def flow/picture.tcl
+	@mkdir -p doc/pictures
+	LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TOP)/final.def \
+	  PICTURE=doc/pictures/rtu_top_routed.png PICTURE_WIDTH=640 $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
+	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(SLICE)/final.def \
+	  PICTURE=doc/pictures/rtu_slice_routed.png PICTURE_WIDTH=320 $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/routed_picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
 # Each step runs only after the one before has passed.

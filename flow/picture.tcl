@@ -1,6 +1,8 @@
 source flow/setup.tcl
 read_physical
-read_def $build/placed.def
+# The placed DEF unless the caller names another, such as the routed one
+set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build/placed.def"}]
+read_def $def
 
 # The picture's width in pixels, 1600 unless the caller asks for another
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]

@@ -1,5 +1,7 @@
 include = ["signoff/rtu_top.limits.toml", "signoff/rtu_top.bumps.toml"]
 design = "designs/rtu_top.json"
+# The top holds about 160,000 cells beside its eight slices, so every tool gets three times its time-out.
+patience = 3
 
 [[mode]]
 name = "func"
