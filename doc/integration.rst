@@ -6,9 +6,10 @@ slices placed inside it. These notes cover what the chip around it must
 provide. Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-Both levels are placed at full size, but no clock tree, routing or sign-off
-run exists yet, so none of the hand-off views below exists. The latency from
-a host pin to a channel pin is 17 cycles without contention (bound 20).
+Both levels are routed to GDS and have each been through one whole
+sign-off run. What is still open is listed in ``signoff/pending`` and in the
+README. The latency from a host pin to a channel pin is 17 cycles without
+contention (bound 20), on the RTL and on the routed netlists.
 
 
 Clocks and resets
@@ -41,8 +42,11 @@ Test
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. In shift mode
 both are 1 and both clocks run at 5 ns from their own pins. The 36 chains of
-the top are listed with the ports in interface.rst. Scan has not been
-inserted yet, so chain lengths are estimates.
+the top are listed with the ports in interface.rst. In the routed netlists
+each slice chain holds 2,254 or 2,255 flops and the top's three core chains
+14,820 or 14,821, with 137 on ``mgmt_clk``
+(``make scan-shift``). ``scan_en`` reaches every scan flop through a buffer
+tree.
 
 
 Port budgets
@@ -105,13 +109,27 @@ grid. Its static IR-drop figures assume that the chip's bumps land on the
 M9 straps as pad footprints, with the bumps of each rail no more than 50 um
 apart over the whole die. Sparser bumps would push the top's drop past its
 share of the budget. The split between the levels and the macro power
-estimates are in spec.rst. No power or IR analysis has been run yet.
+estimates are in spec.rst.
+
+The model we sign off with is a regular array: each rail has a 16 um pad
+every 50 um in x and y, the two rails offset by half a pitch, and each pad
+feeds the M9 straps of its rail below it at its centre and 6 um to either
+side along the strap. ``scripts/bump_sources.py`` writes these feed points
+from the top's routed DEF into ``signoff/rtu_top.bumps.toml``, which the
+top's sign-off configuration includes. The chip's real bump sites replace
+them at integration. The slice is fed over its M6 strap pins. The slice's
+drop was 0.60% of the supply (4.2 mV, limit 0.7%) in its sign-off run of
+commit ``a974015``, at 60.6 mW on the workload run at TT, of which the
+SRAMs' estimate is 53.8 mW.
 
 
 Hand-off views
 --------------
 
-The Makefile will build each of these from a clean checkout. None exists yet.
+``make handoff`` builds each of these from a clean checkout, under
+``build/rtu_top`` and ``build/rtu_slice``. The Liberty views are written one
+corner a session from constraints without driving cells, with the clocks
+propagated on the routed tree.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +142,7 @@ The Makefile will build each of these from a clean checkout. None exists yet.
    * - LEF
      - Abstract of the top, and of the slice
    * - Liberty
-     - Timing views of the top and the slice at the slow and fast corners
+     - Timing views of the top and the slice at SS, TT and FF
    * - Netlist
      - Routed netlist of both levels
    * - SPEF

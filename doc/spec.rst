@@ -14,8 +14,11 @@ placed eight times as ``u_slice_0`` to ``u_slice_7``. What is seen at the
 ports and registers is specified in ``doc/interface.rst``, and this document
 does not repeat it.
 
-RTL freeze has not been declared. All sizes below are estimates from cell
-counts and the kit's macro and cell views, and trial synthesis will fix them.
+RTL freeze is declared with the RTL of commit ``ac58a17``: no file under
+``rtl/`` has changed since, and the first routed and signed-off runs
+(``runs/route_first.rst``) called for no change. From here an RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+with it. The sizes below come from trial synthesis and the routed layouts.
 
 
 Data flow
@@ -80,7 +83,16 @@ pipeline, so S10 never finds them full.
 The bank read in S2 is followed by a capture stage of its own because the
 macro's clock-to-output at SS is 218 ps, about a third of the period. The
 SRAM clock pins are driven ahead of the flops by a planned offset, which
-helps the read path and the SRAM input hold together.
+helps the read path and the SRAM input hold together. The offset is one
+leaf buffer of the ungated tree: each SRAM clock pin is kept off the tree
+while it is built and then joins the net that feeds the nearest leaf buffer
+that the clock reaches through buffers alone. In the routed slice of commit
+``a974015`` (the flow's own extraction) the
+bucket banks are clocked 68 to 79 ps ahead of the port registers' mean
+arrival at SS (224 ps), but bucket bank 2 is 13 ps behind it and the range
+and bitmap banks 4 to 36 ps behind, because their nearest leaves hang lower
+in the tree. Sign-off timing passes with these arrivals; an even offset is
+still open.
 
 The units are ``rtu_slice_ingress``, ``rtu_bucket_bank``, ``rtu_desc_check``
 (one per descriptor), ``rtu_hit_select``, ``rtu_range_bank``,
@@ -367,6 +379,14 @@ bucket banks, three in each column, and the unit 80 SRAMs. The placed slice
 is 112.0 x 198.7 um at 63% utilization on the floorplan (65.1% after
 repair), and the top is 600.9 x 462.2 um. The estimates that follow are the
 plan's, kept to show where the outline came from.
+
+Routing changed the outline. At 63% on the floorplan the slice did not
+route (about 5,000 router violations left after 30 minutes), while at 56%
+it routed in a minute with none. The clock tree, port and hold buffers and
+the routed repair then bring it to 63.2% at RTL freeze, which is the
+specification's 63%. The slice is 117.72 x 198.72 um (23,393 um2), and the
+top keeps a 122 um east region for the crossbar, so the die is 623.81 x
+462.24 um (288,347 um2, 1.35 wide to 1 tall).
 
 We estimate 38,000 cells per slice. About 7,300 of them are flops, counted
 from the stages and queues. At the kit's scan flop (``SDFHx1``, 1.35 x

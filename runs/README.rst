@@ -21,6 +21,12 @@ Stations fenced         rtu_top    detailed placement  +4.9      0.0       not r
 `Mutants`_, first draw  both       bench               not run   not run   not run  not run   not run  not run
 CI trial                rtu_slice  detailed placement  +24.9     0.0       not run  not run   not run  112.1 x 198.7
 CI trial                rtu_top    detailed placement  +13.1     0.0       not run  not run   not run  600.9 x 462.2
+`First route`_ at 0.63  rtu_slice  detailed route      -11.6     -86.4     +6.9     20%/130%  5,073    112.1 x 198.7
+`First route`_ at 0.56  rtu_slice  finished (GDS)      +1.2      0.0       +5.0     23%/145%  0        117.7 x 198.7
+Slice sign-off          rtu_slice  sign-off            +14.9     0.0       +4.4     not run   0        117.7 x 198.7
+Top, east 99 um         rtu_top    finished (GDS)      -41.1     -2955.1   -14.7    not kept  0        600.9 x 462.2
+Top, east 99 um, again  rtu_top    global route        -269.3    -44227.5  +1.6     not kept  not run  600.9 x 462.2
+Top, east 122 um        rtu_top    finished (GDS)      -4.7      -16.4     +5.5     not kept  0        623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -39,5 +45,6 @@ Early sign-off passed at both levels (SIGNOFF PARTIAL, nothing failed), and both
 The whole CI entry (``.ci/run``) then passed on a clean clone of commit da2b656 in 48 minutes at eight threads, with the same placed figures, the slice's mutation check passing and the top's open as listed.
 
 .. _First placement: placement_first.rst
+.. _First route: route_first.rst
 .. _Mutants: mutants.rst
 .. _Sizing: sizing.rst

@@ -55,3 +55,45 @@ Reset in shift mode
 The first whole sign-off run of the slice timed ``rst_n`` in shift mode as a held input, and removal at
 the reset synchronizer failed by 29 ps at SS. The reset is asynchronous in every mode, so the shift
 constraints now bound it as the functional ones do (one period, no removal check).
+
+Top and its east region
+-----------------------
+
+The first top route used the wider slice with the outline unchanged, so the 1.3 aspect left the east
+region 99 um wide instead of 122 um. It routed with no violation but ended at -41.1 ps (TNS -2,955 ps)
+and -14.7 ps of hold on the flow's own extraction. Placed again on the slice's final views it came out
+far worse::
+
+    placed   wns_ps -438.1
+    Startpoint: u_xbar.gen_slice[7].gen_chan[7].gen_entry[6].stored[24]$_DFF_P_
+    Endpoint: u_xbar.chan_data[591]$_DFF_P_
+
+Legalization moved cells up to 137 um, and global routing stood at -269.3 ps. The crossbar's queues
+(about 39,000 flops) need the east region's area. The floorplan now keeps the east region at 122 um at
+least and widens the die for it, to 623.81 x 462.24 um (1.35 wide to 1 tall, within the 0.05 that the
+floorplan check allows). The top then placed at +29.3 ps, reached +15.4 ps after the clock tree and
+-23.8 ps at global route, routed with no violation, and ended at -4.7 ps (TNS -16.4 ps) with +5.5 ps of
+hold after the routed ECO stage.
+
+=====================  =============  =============
+Figure                 East 99 um     East 122 um
+=====================  =============  =============
+Placed WNS (ps)        -438.1         +29.3
+After the tree (ps)    -140.7         +15.4
+Global route (ps)      -269.3         -23.8
+Finished, setup (ps)   not reached    -4.7
+Finished, hold (ps)    not reached    +5.5
+Router violations      not reached    0
+=====================  =============  =============
+
+Two things grow the top far beyond its synthesized 80,206 cells. Hold repair after the tree adds about
+24,000 buffers. The worst endpoints before repair were station hops and scan links between crossbar
+queue entries, where the clock paths of far-apart registers share little of the tree and the 5% derates
+on about 450 ps of insertion open the hold window; we have not counted the split. Global-route repair adds about 16,000 buffers on nets
+into or over the slices, which the router asks for sharper edges. The routed top holds 162,269 cells
+(taps and fill aside) and each slice 37,660, so the unit holds 463,549.
+
+The routed ECO stage evens out the top's tree on extracted wires first. On the top it changed about
+3,600 clock cells a round and kept the second round (skew 187.6 to 179.7 ps by its own measure, which
+counts the slices' clock pins). A trial of the same step on the slice, outside the committed flow, was
+undone by the tool, so the slice's flow leaves it out.
