@@ -21,12 +21,12 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# A hook may add the tool's own limits on skew and slew (tree_limits).
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
-  -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew \
-  -apply_ndr root_only
+  -apply_ndr root_only \
+  {*}$::tree_limits
 
 # Only leaves that the clock reaches through buffers alone qualify: a leaf behind a clock gate would
 # gate the SRAM's clock.

@@ -11,18 +11,9 @@ global_connect
 check_placement
 
 # ROUTING CHECKS
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $reports/final_drc.rpt
-set route_violations 0
-if {[file exists $reports/final_drc.rpt]} {
-  set drc [open $reports/final_drc.rpt]
-  foreach line [split [read $drc] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr route_violations
-    }
-  }
-  close $drc
-}
+# The router's own check of the finished wires runs in this stage's checks hook and leaves wiring_faults
+# and route_violations; without it they stay not_checked, which the routed checks count as a failure.
+run_hook checks
 
 # Signal nets with two or more pins and no wire, and cells with a supply pin on no net.
 set unrouted 0
@@ -43,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -corner SS > $reports/final_paths_SS.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -corner FF > $reports/final_hold_FF.txt
 report_clock_skew > $reports/final_skew.txt
@@ -74,8 +65,8 @@ puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
-puts $summary "route_violations $route_violations"
-puts $summary "wiring_faults $wiring_faults"
+puts $summary "route_violations $::route_violations"
+puts $summary "wiring_faults $::wiring_faults"
 puts $summary "unrouted_nets $unrouted"
 puts $summary "unsupplied_pins $unsupplied"
 puts $summary "unconstrained_paths $unconstrained"

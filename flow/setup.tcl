@@ -68,7 +68,12 @@ proc save_stage {} {
   write_db $::env(DB_OUT)
 }
 
-# Tool-specific settings for a stage stand in their own hook file, if any.
+# Tool-specific settings for a stage stand in their own hook file, if any. A hook may add options
+# to the clock tree command, and the routed checks that OpenROAD lacks leave their counts here.
+set tree_limits {}
+set wiring_faults not_checked
+set route_violations not_checked
+
 proc run_hook {point} {
   if {![info exists ::env(PNR_HOOKS)]} return
   set hook $::env(PNR_HOOKS)/$::env(STAGE).$point.tcl

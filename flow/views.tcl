@@ -14,7 +14,7 @@ switch $::env(VIEW) {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_timing_model -library_name ${level}_$corner $::env(VIEW_OUT)
   }
 }
