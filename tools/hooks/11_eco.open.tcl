@@ -1,0 +1,8 @@
+# Routed ECO with laypnr's own commands. The top's tree is evened out on extracted wires first; then
+# setup and hold are repaired, each round routed again and kept only if it gains.
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set rules [list -ext_model_file $::platform/rcx_patterns.rules]
+if {[info exists ::routed_clock_skew]} {
+  repair_clock_tree -max_skew $::routed_clock_skew -rounds 2 -extract_args $rules
+}
+repair_routed_timing -rounds 3 -more_rounds -hold_margin $::routed_hold_margin -extract_args $rules
