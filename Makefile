@@ -253,7 +253,7 @@ readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each level in turn, and our own
 # checks. It runs outside CI; make -k goes on past a failed item so that every miss is seen.
-OWN_CHECKS := routed-checks equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
+OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
               xcheck xcheck-read netlist-latency check-bus-plan-final final-figures
 
 .PHONY: signoff signoff-slice signoff-top own-checks
@@ -292,7 +292,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) check-floorplan check-floorplan-fault check-bus-plan check-bus-plan-fault scan-shift scan-shift-fault
 	$(MAKE) placed-timing
-	$(MAKE) routed-checks
+	$(MAKE) routed-checks routed-checks-fault
 
 ci-bench:
 	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_bench
@@ -351,29 +351,27 @@ placed-timing: $(SLICE)/7_detail_place.odb $(TOP)/7_detail_place.odb
 
 # ROUTED CHECKS
 # Each level's finishing stage leaves these figures. A violation, an unrouted net, an unsupplied pin, an
-# unconstrained endpoint or negative slack fails unless signoff/pending lists routed_LEVEL_FIGURE.
-# A constraint that matches nothing shows as a warning of the finishing session's SDC read.
-ROUTED_ZERO  := route_violations wiring_faults unrouted_nets unsupplied_pins unconstrained_paths
-ROUTED_SLACK := setup_wns_ps hold_wns_ps
+# unconstrained endpoint or negative slack fails unless signoff/pending lists routed_LEVEL_FIGURE,
+# and so does a constraint of the finishing session that matched nothing. The fault gives the slice one
+# router violation and one unmatched constraint, and the check must name both.
+ROUTED_FAULT_DIR := $(BUILD)/ci/routed_fault
 
-.PHONY: routed-checks
-routed-checks: $(SLICE)/12_finish.odb $(TOP)/12_finish.odb
-	@status=0; \
-	for level in rtu_slice rtu_top; do \
-	  summary=$(BUILD)/$$level/reports/final_summary.txt; \
-	  for key in $(ROUTED_ZERO) $(ROUTED_SLACK); do \
-	    value=$$(awk -v key=$$key '$$1 == key { print $$2 }' $$summary); \
-	    if [ -z "$$value" ]; then echo "routed: $$level has no $$key in $$summary"; status=1; continue; fi; \
-	    case " $(ROUTED_SLACK) " in *" $$key "*) bad=$$(awk -v v=$$value 'BEGIN { print (v < 0) }');; *) bad=$$(awk -v v=$$value 'BEGIN { print (v != 0) }');; esac; \
-	    if [ $$bad = 1 ]; then \
-	      if grep -q "^routed_$${level}_$$key[[:space:]]" signoff/pending; then echo "routed: $$level $$key $$value (pending)"; \
-	      else echo "routed: $$level $$key $$value FAIL"; status=1; fi; \
-	    else echo "routed: $$level $$key $$value"; fi; \
-	  done; \
-	  unmatched=$$(grep -c 'WARNING STA-.*\(not found\|matches nothing\|no objects\)' $(BUILD)/$$level/logs/12_finish.log); \
-	  if [ $$unmatched != 0 ]; then echo "routed: $$level $$unmatched constraints match nothing FAIL"; status=1; \
-	  else echo "routed: $$level constraints all match"; fi; \
+.PHONY: routed-checks routed-checks-fault
+
+routed-checks: $(SLICE)/12_finish.odb $(TOP)/12_finish.odb scripts/check_routed.sh
+	status=0; for level in rtu_slice rtu_top; do \
+	  scripts/check_routed.sh $$level $(BUILD)/$$level/reports/final_summary.txt \
+	    $(BUILD)/$$level/logs/12_finish.log signoff/pending || status=1; \
 	done; exit $$status
+
+routed-checks-fault: $(SLICE)/12_finish.odb scripts/check_routed.sh
+	@mkdir -p $(ROUTED_FAULT_DIR)
+	sed 's/^route_violations .*/route_violations 1/' $(SLICE)/reports/final_summary.txt > $(ROUTED_FAULT_DIR)/final_summary.txt
+	{ cat $(SLICE)/logs/12_finish.log; echo "[WARNING STA-0366] port 'req_nothing' not found."; } > $(ROUTED_FAULT_DIR)/12_finish.log
+	! scripts/check_routed.sh rtu_slice $(ROUTED_FAULT_DIR)/final_summary.txt $(ROUTED_FAULT_DIR)/12_finish.log \
+	  signoff/pending > $(ROUTED_FAULT_DIR)/check.log 2>&1
+	grep '^routed: rtu_slice route_violations 1 FAIL' $(ROUTED_FAULT_DIR)/check.log
+	grep '^routed: rtu_slice 1 constraints match nothing FAIL' $(ROUTED_FAULT_DIR)/check.log
 
 # FLAT TIMING
 # Both levels are timed as one design on the routed netlists and extracted parasitics, at each corner.
