@@ -185,7 +185,7 @@ $(SLICE)/views/rtu_slice.views.sdc: constraints/rtu_slice.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(SLICE)/views/lef.sig: $(SLICE)/12_finish.odb flow/views.tcl flow/setup.tcl FORCE
+$(SLICE)/views/lef.sig: $(SLICE)/12_finish.odb flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl) FORCE
 	$(call signature,lef)
 
 $(SLICE)/views/rtu_slice.lef: $(SLICE)/views/lef.sig
@@ -193,7 +193,7 @@ $(SLICE)/views/rtu_slice.lef: $(SLICE)/views/lef.sig
 	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/12_finish.odb VIEW=lef VIEW_OUT=$@ \
 	  $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_lef.log 2>&1
 
-$(SLICE)/views/lib_%.sig: $(SLICE)/12_finish.odb $(SLICE)/views/rtu_slice.views.sdc flow/views.tcl flow/setup.tcl FORCE
+$(SLICE)/views/lib_%.sig: $(SLICE)/12_finish.odb $(SLICE)/views/rtu_slice.views.sdc flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl) FORCE
 	$(call signature,$*)
 
 $(SLICE)/views/rtu_slice_%.lib: $(SLICE)/views/lib_%.sig
@@ -214,12 +214,12 @@ $(TOP)/views/rtu_top.views.sdc: constraints/rtu_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(TOP)/views/rtu_top.lef: $(TOP)/12_finish.odb flow/views.tcl flow/setup.tcl
+$(TOP)/views/rtu_top.lef: $(TOP)/12_finish.odb flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl)
 	@mkdir -p $(@D)
 	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(TOP) DB_IN=$(TOP)/12_finish.odb VIEW=lef VIEW_OUT=$@ \
 	  $(PNR_RUN) flow/views.tcl > $(TOP)/logs/views_lef.log 2>&1
 
-$(TOP)/views/rtu_top_%.lib: $(TOP)/12_finish.odb $(TOP)/views/rtu_top.views.sdc flow/views.tcl flow/setup.tcl
+$(TOP)/views/rtu_top_%.lib: $(TOP)/12_finish.odb $(TOP)/views/rtu_top.views.sdc flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl)
 	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(TOP) DB_IN=$(TOP)/12_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
 	  VIEW_SDC=$(TOP)/views/rtu_top.views.sdc $(PNR_RUN) flow/views.tcl > $(TOP)/logs/views_$*.log 2>&1
 

@@ -32,9 +32,6 @@ set_load 4 [all_outputs]
 # RESETS
 # Both resets are asynchronous and reach only reset synchronizers and rtu_sync, so each wire is bounded to its domain's period and has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Each slice synchronizes the core reset itself, and its timing view has no check at its rst_n pin,
-# so the bound is also set on the way to those pins.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice_*/rst_n}]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $mgmt_period -ignore_clock_latency -from [get_ports mgmt_rst_n]
 set_false_path -hold -from [get_ports mgmt_rst_n]

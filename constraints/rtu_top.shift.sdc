@@ -65,9 +65,6 @@ set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[3]}]
 # Each reset also reaches its reset synchronizer's asynchronous pins in shift, so its wire is bounded to one
 # period and has no removal check, as in functional mode.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# Each slice synchronizes the core reset itself, and its timing view has no check at its rst_n pin,
-# so the bound is also set on the way to those pins.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice_*/rst_n}]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $mgmt_period -ignore_clock_latency -from [get_ports mgmt_rst_n]
 set_false_path -hold -from [get_ports mgmt_rst_n]

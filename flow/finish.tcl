@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics {*}$::extract_options -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -corner SS > $reports/final_paths_SS.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -corner FF > $reports/final_hold_FF.txt
 report_clock_skew > $reports/final_skew.txt

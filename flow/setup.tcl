@@ -69,8 +69,10 @@ proc save_stage {} {
 }
 
 # Tool-specific settings for a stage stand in their own hook file, if any. A hook may add options
-# to the clock tree command, and the routed checks that OpenROAD lacks leave their counts here.
+# to the clock tree command or to extraction, and the routed checks that OpenROAD lacks leave their
+# counts here.
 set tree_limits {}
+set extract_options {}
 set wiring_faults not_checked
 set route_violations not_checked
 
