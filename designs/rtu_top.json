@@ -69,7 +69,9 @@
       "+test=revoke",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=edges"
+      "+test=edges",
+      "+test=count_of_one",
+      "+test=slot_errors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,3 +58,44 @@ Still open
 
 - The count-of-one test of slice 3's counter 5 needs two completions in one cycle at a count of one. The bursts aim at it, but the completion router does not pair the last two completions there, and the bench still passes under that mutant.
 - The top stays under the bar of 26 over all modules, and its miss stands in ``signoff/pending``. The slice meets both bars.
+
+Directed tests for the survivors
+--------------------------------
+
+The top's draw left four survivors beside the five traced above, and one more in control logic.
+Only the counter was listed before.
+Each sits in one slice and one slot, counter or table half that the earlier runs do not reach:
+
+- The count-of-one test of counter 5 (group 2, parity 1) in slice 3.
+- An inverted write-data bit (55) of bucket bank 5 in slice 7, which gives slot 10 a second error after every write.
+- The correction of descriptor bit 12 in slot 11 of slice 5, applied at the wrong syndromes.
+- The uncorrectable flag of slot 4 in slice 1, raised for single errors instead of double ones.
+- The high half of the range table in slice 5, written on range reads instead of range writes (control logic).
+
+We added two runs to the bench, at both levels:
+
+- ``count_of_one``: slice k counts reads to group k-1 mod 16, a group that the bursts of the revoke run leave out of that slice. Each slice holds one read in its channel, and the bench releases that completion in the same cycle as a completion for no request on the next channel. The router queues both in one cycle and hands them to the slice as a pair, so the counter takes two completions at a count of one. CORE_STATUS must then show an underflow in every slice (Requests that meet, in the interface specification), and a revoke of each group must finish at once. Both parities are run.
+- ``slot_errors``: every slot of every slice holds a descriptor with one single error, at twelve data positions rotated by slice, so that each slot sees eight of them. Reads and writes at the base and at the bound show a missed or a wrong correction. A range entry with its reserved bits set is written, and bits 127:64 are read back from every slice.
+
+Results (``signoff run signoff/rtu_top.toml -j 4 --only lock,design,bench,mutants``, and the same for ``signoff/rtu_slice.toml``); the draw did not move:
+
+=========  ======  ================  ==================  ========
+Level      Bench   All modules (26)  Control logic (14)  Verdict
+=========  ======  ================  ==================  ========
+rtu_top    before  21 of 30          18 of 20            open
+rtu_top    after   25 of 30          19 of 20            open
+rtu_slice  before  26 of 30          19 of 20            passes
+rtu_slice  after   27 of 30          19 of 20            passes
+=========  ======  ================  ==================  ========
+
+The mutation check took 24 minutes at the top and 11 at the slice, at four threads on a shared machine.
+The new runs take 3,484 and 8,402 cycles (1.4 s and 2.9 s), most of it in register accesses of about 46 cycles each.
+All twelve runs took 38.8 s together at the top and 39.8 s at the slice, close to the 40 s that keeps the mutation and netlist checks short, so the counter run tests one group in each slice rather than all sixteen.
+
+At the top, exactly the five survivors traced above remain over all modules (crossbar readiness, the bucket bank's capture and single-read enables, the bridge's CORE_ACCESS code and the crossbar entry clock), with the S4 gate in control logic.
+We confirmed the bridge's detour in simulation: register accesses average 50 cycles against 45, and every check passes.
+The top therefore stays one mutant under the bar, and its row in ``signoff/pending`` gives these figures.
+A further catch would need a stated register access time, which the interface specification does not give.
+
+At the slice, the correction of bit 84 in slot 1 is now also caught.
+The survivors left there are the compare gate of slot 11 (traced above), bit 4 of the slice's check-bit register stuck at 0, bit 26 of the pool offset in the translation and the reset of the outstanding counters; these were not looked into.

@@ -1848,6 +1848,140 @@ module rtu_tb;
     drain("group drain");
   endtask
 
+  // COUNT OF ONE
+  // Slice k counts reads to group k-1 mod 16, which the counter bursts of the revoke run leave out of
+  // that slice. Each slice holds one read, and its completion leaves channel k in the same cycle as a
+  // completion for no request leaves channel k+1, so both reach the counter while it reads 1.
+  function automatic int one_group(int k);
+    return (k + 15) % 16;
+  endfunction
+
+  task automatic count_of_one();
+    int waited;
+    for (int i = 0; i < 8; i++) cpl_hold[i] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      /* verilator unroll_disable */
+      host_queue[k].push_back(pack_request(1'b0, 0, free_tag(k),
+                                           (46'(rnd_range(31, 0, 1048575)) << 9) | (46'(k) << 6) | 46'(one_group(k)), 31));
+    end
+    wait_sent(200, "count of one");
+    wait_cycles(cpl_delay_max + 2);
+
+    // One slice a cycle: channel k releases the held completion of slice k while channel k+1 sends the
+    // completion for no request, which goes ahead of its own held one
+    for (int k = 0; k < 8; k++) begin
+      /* verilator unroll_disable */
+      @(negedge clk);
+      cpl_hold[k] = 1'b0;
+      cpl_inject[(k + 1) % 8].push_back({3'(k), 4'(one_group(k)), parity_tab[0][one_group(k)], 12'hFFF});
+    end
+    waited = 0;
+    while (!links_quiet() && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!links_quiet()) fail("count of one: completions did not drain");
+    wait_cycles(8);
+
+    // The second completion finds the counter at zero in every slice
+    exp_underflow = 8'hFF;
+    check_core_status();
+    quick_mode = 1'b1;
+    command(9, 0, 0, 0, 1'b0, 1'b0);
+    quick_mode = 1'b0;
+  endtask
+
+  task automatic test_count_of_one();
+    quick_mode = 1'b1;
+    stage(make_range(1'b1, 46'd0, 3'd0, 8'h52, 5'd13));
+    for (int k = 0; k < 8; k++) command(3, k, counter_range(one_group(k)), 0, 1'b0, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      /* verilator unroll_disable */
+      stage({8'd0, make_desc(1'b1, 46'd0, 46'h3FFF_FFFF_FFFF, counter_range(one_group(k)), 1'b1, 1'b0)});
+      command(1, k, one_group(k), k, 1'b0, 1'b0);
+    end
+    quick_mode = 1'b0;
+    quick_check("count of one tables");
+
+    // Both parities, each followed by revokes that drain at once because every counter is back at zero
+    for (int p = 0; p < 2; p++) begin
+      /* verilator unroll_disable */
+      count_of_one();
+      quick_mode = 1'b1;
+      for (int k = 0; k < 8; k++) command(7, k, counter_range(one_group(k)), 0, 1'b0, 1'b0);
+      quick_mode = 1'b0;
+      quick_check("revoke after count of one");
+    end
+    drain("count of one");
+  endtask
+
+  // SINGLE ERRORS IN EVERY SLOT
+  // Slot d of slice k holds one descriptor in bucket d with data bit error_bits[(d + k) mod 12] flipped,
+  // so each slot sees eight of the positions. These cover every high part and twelve low parts of the
+  // syndrome, and the requests touch the base and the bound in both directions, so a missed or a wrong
+  // correction changes an outcome.
+  localparam logic [7:0] SLOT_RANGE = 8'h5A;
+
+  task automatic test_slot_errors();
+    int error_bits [0:11];
+    logic [127:0] entry;
+    logic [127:0] word;
+    int d;
+    error_bits = '{0, 6, 14, 25, 27, 33, 48, 62, 84, 72, 93, 101};
+
+    // Reserved bits of the range entry are read back from every slice at the end
+    entry = make_range(1'b1, 46'd0, 3'd5, 8'h6E, 5'd13);
+    entry[127:63] = 65'(rnd64(31)) ^ (65'(rnd64(31)) << 30) ^ (65'd1 << 64);
+    quick_mode = 1'b1;
+    write_range(SLOT_RANGE, entry);
+
+    word = secded_encode(make_desc(1'b1, 46'd0, 46'h3FFF_FFFF_FFFF, SLOT_RANGE, 1'b1, 1'b1));
+    for (int e = 0; e < DESC_PER_BUCKET; e++) begin
+      /* verilator unroll_disable */
+      stage(word ^ (128'd1 << error_bits[e]));
+      for (int k = 0; k < 8; k++) begin
+        /* verilator unroll_disable */
+        d = (e - k + DESC_PER_BUCKET) % DESC_PER_BUCKET;
+        command(1, k, d, d, 1'b1, 1'b0);
+      end
+    end
+    quick_mode = 1'b0;
+    quick_check("slot errors");
+
+    // With bucket_shift 0 the bucket is first[5:0], so lines b and 2^46-64+b reach bucket b
+    for (int b = 0; b < DESC_PER_BUCKET; b++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++) begin
+        /* verilator unroll_disable */
+        host_queue[k].push_back(pack_request(1'b0, 0, free_tag(k), 46'(b), 31));
+        host_queue[k].push_back(pack_request(1'b1, 0, free_tag(k), 46'(b), 31));
+        host_queue[k].push_back(pack_request(1'b0, 63 - b, free_tag(k), 46'h3FFF_FFFF_FFC0 | 46'(b), 31));
+        host_queue[k].push_back(pack_request(1'b1, 63 - b, free_tag(k), 46'h3FFF_FFFF_FFC0 | 46'(b), 31));
+      end
+    end
+    drain("slot errors");
+    $display("slot_errors: rejects by reason ECC %0d miss %0d perm %0d, passed %0d", rej_reason[REASON_ECC],
+             rej_reason[REASON_MISS], rej_reason[REASON_PERMISSION], host_pass[0] + host_pass[1] + host_pass[2] +
+             host_pass[3] + host_pass[4] + host_pass[5] + host_pass[6] + host_pass[7]);
+    if (rej_reason[REASON_ECC] != 0 || rej_reason[REASON_MISS] != 0) fail("slot_errors: a single error was not corrected");
+    for (int k = 0; k < 8; k++) check_range_high(k, SLOT_RANGE);
+    quick_check("range reads");
+  endtask
+
+  // Bits 127:64 of a range entry are only seen through READ_RANGE. As with the quick table writes, the
+  // read is done before the next register access reaches the core, and quick_check confirms it.
+  task automatic check_range_high(input int slice, input int r);
+    logic [31:0] word;
+    word = {11'd0, 1'b0, 4'd0, 8'(r), 1'b0, 3'(slice), OP_READ_RANGE};
+    reg_write(ADDR_COMMAND, word);
+    exp_cmd_word = word;
+    cmd_word_known = 1'b1;
+    quick_expected = command_status(1'b0, 1'b1, 1'b0, 4, r, slice);
+    quick_pending = 1'b1;
+    reg_expect(ADDR_RDATA0 + 16'd8, range_tab[0][r][95:64], '1, $sformatf("READ_RANGE slice %0d word 2", slice));
+    reg_expect(ADDR_RDATA0 + 16'd12, range_tab[0][r][127:96], '1, $sformatf("READ_RANGE slice %0d word 3", slice));
+  endtask
+
   // RUN CONTROL
   bit tests_go = 1'b0;
   bit test_ended = 1'b0;
@@ -1915,8 +2049,8 @@ module rtu_tb;
   end
 
   // Each run body is its own process, so no one process holds every run
-  string run_names [0:9] = '{"workload", "latency", "random_channels", "hotspot", "mixed", "ecc", "revoke",
-                              "core_reset", "mgmt_reset", "edges"};
+  string run_names [0:11] = '{"workload", "latency", "random_channels", "hotspot", "mixed", "ecc", "revoke",
+                               "core_reset", "mgmt_reset", "edges", "count_of_one", "slot_errors"};
 
   initial begin
     bit known;
@@ -2005,6 +2139,22 @@ module rtu_tb;
     wait (tests_go);
     if (test_name == "edges") begin
       test_edges();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "count_of_one") begin
+      test_count_of_one();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "slot_errors") begin
+      test_slot_errors();
       test_ended = 1'b1;
     end
   end
