@@ -118,8 +118,8 @@ side along the strap. ``scripts/bump_sources.py`` writes these feed points
 from the top's routed DEF into ``signoff/rtu_top.bumps.toml``, which the
 top's sign-off configuration includes. The chip's real bump sites replace
 them at integration. The slice is fed over its M6 strap pins. The slice's
-drop was 0.60% of the supply (4.2 mV, limit 0.7%) in its sign-off run of
-commit ``a974015``, at 60.6 mW on the workload run at TT, of which the
+drop was 0.60% of the supply (4.2 mV, limit 0.7%) in its sign-off run at
+commit ``b154665``, at 60.6 mW on the workload run at TT, of which the
 SRAMs' estimate is 53.8 mW.
 
 

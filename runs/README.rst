@@ -44,6 +44,13 @@ The slice holds 31,497 placed cells (6.5% SLVT, 65.1% utilization) and the top 9
 Early sign-off passed at both levels (SIGNOFF PARTIAL, nothing failed), and both placed netlists were proved equal to the RTL.
 The whole CI entry (``.ci/run``) then passed on a clean clone of commit da2b656 in 48 minutes at eight threads, with the same placed figures, the slice's mutation check passing and the top's open as listed.
 
+From the first route on, timing in the table is the flow's own after the named stage: setup at SS and hold at FF, both with propagated clocks, on global-route estimates at global route and on extracted wires once finished.
+Overflow is the share of the die that global routing reports above what detailed routing can fill, and the highest demand.
+The sign-off rows give the sign-off command's own worst slacks over every mode and corner.
+The rows of the first route are described in ``route_first.rst``; the finished rows of commit ``a974015`` are the layouts that were signed off, and a clean clone of that commit through ``.ci/run`` reproduced the slice's global-route and ECO figures exactly.
+
+The whole CI entry (``.ci/run``), now through routing, the routed ECO and the routed checks, passed on a clean clone of commit ``7f37cb0`` in 57 minutes at eight threads on a shared machine. Its final DEFs of both levels are byte for byte those of the signed-off layouts, and both routed netlists were proved equal to the RTL (EQUIVALENT, exit 0).
+
 .. _First placement: placement_first.rst
 .. _First route: route_first.rst
 .. _Mutants: mutants.rst
