@@ -27,6 +27,7 @@ Slice sign-off          rtu_slice  sign-off            +14.9     0.0       +4.4 
 Top, east 99 um         rtu_top    finished (GDS)      -41.1     -2955.1   -14.7    not kept  0        600.9 x 462.2
 Top, east 99 um, again  rtu_top    global route        -269.3    -44227.5  +1.6     not kept  not run  600.9 x 462.2
 Top, east 122 um        rtu_top    finished (GDS)      -4.7      -16.4     +5.5     not kept  0        623.8 x 462.2
+Top sign-off            rtu_top    sign-off (part)     +6.4      0.0       +1.8     not run   running  623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.

@@ -26,8 +26,8 @@ that the specification sets at RTL freeze.
 =================  ================  ==============  ==================  ===================
 Floorplan          Slice (um)        GRT overflow    Detailed route      Routed utilization
 =================  ================  ==============  ==================  ===================
-0.63               112.05 x 198.72   20% at 130%     5,073 left, stopped  not reached
-0.56               117.72 x 198.72   22% at 141%     0 in 1 minute       63.2%
+0.63               112.05 x 198.72   20% at 130%     5,073 left          not reached
+0.56               117.72 x 198.72   23% at 145%     0 in 1 minute       63.2%
 =================  ================  ==============  ==================  ===================
 
 A first try with port buffers at 63% put 411 buffers at the north edge between the range and bitmap
@@ -97,3 +97,44 @@ The routed ECO stage evens out the top's tree on extracted wires first. On the t
 3,600 clock cells a round and kept the second round (skew 187.6 to 179.7 ps by its own measure, which
 counts the slices' clock pins). A trial of the same step on the slice, outside the committed flow, was
 undone by the tool, so the slice's flow leaves it out.
+
+Sign-off runs
+-------------
+
+The slice's whole run (``signoff run signoff/rtu_slice.toml``, commit ``b154665``, 46 minutes at six
+jobs) ended::
+
+    FAIL  clocks       8 of 10 items passed
+        fail port_skew/func/SS/clk: 0.051349 ns (at most 0.034), u_egress.return_chan[0]$_DFF_P_/CLK at 0.2753, mean 0.224; 4 of 458 port registers over
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed       (drop/VDD: 0.60229 % (at most 0.7))
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed       (26 of 30 caught, 19 of 20)
+    ERROR record       0 of 1 items passed       (runs/signoff.csv has no row for rtu_slice)
+    SIGNOFF FAIL rtu_slice (not signed off): 26 passed; failed: clocks, record
+
+Its worst slacks are +14.9 ps of setup at SS and +4.4 ps of hold at FF, and the workload draws 60.6 mW
+at TT, of which the SRAMs' estimate is 53.8 mW. The four late port registers sit behind the egress
+output gate; a routed repair of the slice's tree, tried outside the flow, was undone by the tool.
+
+The top's whole run (``signoff run signoff/rtu_top.toml -j 3 --record``, layout of ``a974015``,
+configuration of ``1e966d7``) reported these checks before the session ended::
+
+    PASS  slack        48 of 48 items passed     (setup +6.4 ps at SS, hold +1.8 ps at FF)
+    FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 184 pins over; worst u_slice_3/test_mode 0.3159 ns (at most 0.2532), ...
+    FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 4.3801 % (at most 2.3), 30.7 mV at u_slice_5 (187.596, 361.416)
+        fail drop/VSS: 3.8071 % (at most 2.3), 26.6 mV at u_slice_2 (314.202, 100.44)
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+
+Lock, size, design, structure, crossings, equivalence, placement, grid, the RTL check, macros, bench,
+coverage, parasitics, corners and power passed as well. The DRC deck runs in 593 windows and had done 58
+in 90 minutes, and the router's check had found 13 markers in its first tile, which it was checking
+again in finer tiles; neither had reported, nor had clocks, sdc, constrained, exceptions, mutants,
+levels or record, when the session's results were landed. They are open.
+
+The slew misses are on nets of ports under case analysis, which the repair leaves with all their loads:
+``test_mode`` into the slices and the ``scan_en`` tree. The drop comes from about 2 W/mm2 under a grid
+whose M7 to M9 straps were drawn for less. Both need a new top layout.
