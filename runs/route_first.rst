@@ -138,3 +138,36 @@ levels or record, when the session's results were landed. They are open.
 The slew misses are on nets of ports under case analysis, which the repair leaves with all their loads:
 ``test_mode`` into the slices and the ``scan_en`` tree. The drop comes from about 2 W/mm2 under a grid
 whose M7 to M9 straps were drawn for less. Both need a new top layout.
+
+Own checks on the routed build
+------------------------------
+
+All on the routed build of ``a974015`` (top) and ``b154665`` (slice), which are the signed-off layouts.
+
+=========================================  ==========================================  ===========================
+Check                                      Result                                      On a broken input
+=========================================  ==========================================  ===========================
+Flat timing, SS (``make flat-timing``)     setup -30.2 ps, core skew 100.9 ps          slice 3 150 ps late: skew
+                                                                                       238.7 ps, fails
+Flat timing, FF                            hold -9.2 ps, core skew 58.8 ps             not run
+Slice port budgets (flat)                  flat slack positive at every pin but        see left
+                                           rst_n; the top's side overruns most shares
+Routed floorplan targets                   pass (63.2%, SLVT 15.2% and 17.5%,          rotated slice fails (CI)
+                                           channels 8.86 um, aspect 1.350)
+Bus plan on the routed top                 pass, longest segment 388.1 um              moved station fails (CI)
+Four-state, idle and lookup                pass on the RTL and the routed netlists     open completion valid
+                                                                                       named, fails
+Four-state, register read                  fails: cfg_ack unknown (unreset tag)        listed miss
+Latency on the routed netlists             17 cycles                                   gated SRAM clocks of the
+                                                                                       first route: no figure
+Scan shift, routed netlists                40 chains pass                              opened link fails
+Routed checks                              slice clean, top 8 unconstrained and        one violation and one
+                                           -4.7 ps (both listed)                       unmatched constraint fail
+=========================================  ==========================================  ===========================
+
+The flat setup misses are the core reset's way into slice 7 (-30.2 ps at its rst_n pin and -1.6 ps at
+its synchronizer's recovery check) and the top's output ports (down to -23.7 ps at chan_req_data[319]),
+whose budgets count, in the flat run, from the mean clock arrival over the registers of both levels
+rather than of the top alone. Every slice pin but rst_n has positive flat slack. The top's sign-off,
+which times the slices by their views, sees neither: the views carry no check at rst_n that the top's
+reset bound reaches (the eight unconstrained endpoints in signoff/pending).
