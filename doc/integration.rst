@@ -6,8 +6,9 @@ slices placed inside it. These notes cover what the chip around it must
 provide. Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-Both levels are routed to GDS and have each been through one whole
-sign-off run. What is still open is listed in ``signoff/pending`` and in the
+Both levels are routed to GDS. The slice has been through one whole
+sign-off run, and the top's whole run had not finished when these notes were
+written. What is still open is listed in ``signoff/pending`` and in the
 README. The latency from a host pin to a channel pin is 17 cycles without
 contention (bound 20), on the RTL and on the routed netlists.
 

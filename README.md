@@ -11,7 +11,7 @@ The picture is the routed top: slices 0 to 3 in the south row and 4 to 7 mirrore
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size and have each been through one whole sign-off run in both modes (`func`, `shift`); neither says SIGNOFF PASS yet.
+The design is **not signed off**. Both levels are routed to GDS at full size. The slice has been through one whole sign-off run in both modes (`func`, `shift`); the top's whole run was started and had not finished when these results were landed. Neither level says SIGNOFF PASS yet.
 RTL freeze is declared with the RTL of commit `ac58a17` (see `doc/spec.rst`).
 Every miss is listed in `signoff/pending` and below, and the runs are recorded in `runs/` (`runs/route_first.rst`).
 
