@@ -128,11 +128,12 @@ configuration of ``1e966d7``) reported these checks before the session ended::
         fail drop/VSS: 3.8071 % (at most 2.3), 26.6 mV at u_slice_2 (314.202, 100.44)
     PASS  lvs          7 of 7 items passed
     PASS  gatesim      20 of 20 items passed
+    PASS  routing      6 of 6 items passed
 
 Lock, size, design, structure, crossings, equivalence, placement, grid, the RTL check, macros, bench,
-coverage, parasitics, corners and power passed as well. The DRC deck runs in 593 windows and had done 58
-in 90 minutes, and the router's check had found 13 markers in its first tile, which it was checking
-again in finer tiles; neither had reported, nor had clocks, sdc, constrained, exceptions, mutants,
+coverage, parasitics, corners and power passed as well. The router's check first found 13 markers in
+one tile, checked that tile again in finer tiles, and passed. The DRC deck runs in 593 windows and had
+done 67 in about two hours; it had not reported, nor had clocks, sdc, constrained, exceptions, mutants,
 levels or record, when the session's results were landed. They are open.
 
 The slew misses are on nets of ports under case analysis, which the repair leaves with all their loads:

@@ -16,7 +16,7 @@ RTL freeze is declared with the RTL of commit `ac58a17` (see `doc/spec.rst`).
 Every miss is listed in `signoff/pending` and below, and the runs are recorded in `runs/` (`runs/route_first.rst`).
 
 The slice's whole run (commit `b154665`) passed 26 checks, among them slack in both modes at SS, TT and FF, DRC, LVS, IR drop, power, gate simulation of the synthesized and routed netlists, equivalence, the RTL check, crossings, coverage and mutants. It failed the port-register skew (4 of 458 registers over the 34 ps allowed at SS and TT) and the record (no row yet).
-The top's whole run (layout of `a974015`, configuration of `1e966d7`) passed slack in both modes at every corner, equivalence, the RTL check, crossings, structure, grid, LVS, power and gate simulation, and failed electrical (slew on the `test_mode` and `scan_en` nets) and IR drop (4.38% against 2.3%). Its DRC deck, the router's check, the clock, constraint and exception checks, mutants, levels and record had not reported when this was written: the deck had done 58 of its 593 windows in 90 minutes, so the top's run does not finish in this session.
+The top's whole run (layout of `a974015`, configuration of `1e966d7`) passed slack in both modes at every corner, equivalence, the RTL check, crossings, structure, grid, routing, LVS, power and gate simulation, and failed electrical (slew on the `test_mode` and `scan_en` nets) and IR drop (4.38% against 2.3%). Its DRC deck, the clock, constraint and exception checks, mutants, levels and record had not reported when this was written: the deck had done 67 of its 593 windows in about two hours, so the top's run does not finish in this session.
 
 | Target (specification) | Measured | Run and commit |
 |---|---|---|
@@ -33,7 +33,7 @@ The top's whole run (layout of `a974015`, configuration of `1e966d7`) passed sla
 | Core skew within 120 ps across both levels | 100.9 ps at SS, 58.8 ps at FF (flat) | `make flat-timing`, build of `a974015` |
 | Flat timing across both levels with each slice's SPEF | setup -30.2 ps at SS, hold -9.2 ps at FF; the top's side of most slice ports uses more than its budget (listed) | `make flat-timing`, build of `a974015` |
 | Static IR drop 0.7% slice, 2.3% top | slice 0.60%; top 4.38% on VDD and 3.81% on VSS with the 50 um bump array (missed, listed) | slice sign-off run at `b154665`, top at `1e966d7` |
-| DRC, LVS, antennas | slice clean (ASAP7 has no antenna rules); top LVS clean, DRC and the router check not finished | slice sign-off run at `b154665`, top at `1e966d7` |
+| DRC, LVS, antennas | slice clean (ASAP7 has no antenna rules); top routing and LVS clean, DRC not finished | slice sign-off run at `b154665`, top at `1e966d7` |
 | Equivalence of the routed netlist with the RTL | proved by sign-off at both levels (`equiv` against the synthesized netlist, `rtl` against the RTL); `make equiv` in CI proves each routed netlist again | sign-off runs; CI trial of `7f37cb0` |
 | Coverage 90% of lines and branches | slice 99.8% and 98.9%, top 99.5% and 98.3% | sign-off `coverage` |
 | Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, bench of `e58731e` |
