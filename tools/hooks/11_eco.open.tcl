@@ -5,4 +5,6 @@ set rules [list -ext_model_file $::platform/rcx_patterns.rules]
 if {[info exists ::routed_clock_skew]} {
   repair_clock_tree -max_skew $::routed_clock_skew -rounds 2 -extract_args $rules
 }
-repair_routed_timing -rounds 3 -more_rounds -hold_margin $::routed_hold_margin -extract_args $rules
+set setup_margin [expr {[info exists ::routed_setup_margin] ? $::routed_setup_margin : 0}]
+repair_routed_timing -rounds 3 -more_rounds -setup_margin $setup_margin -hold_margin $::routed_hold_margin \
+  -extract_args $rules
