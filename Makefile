@@ -278,6 +278,27 @@ routed-pictures: $(TOP)/final.def $(SLICE)/final.def flow/picture.tcl
 	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(SLICE)/final.def \
 	  PICTURE=doc/pictures/rtu_slice_routed.png PICTURE_WIDTH=320 $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/routed_picture.log 2>&1
 
+# BUMP FEED POINTS
+# The top's sign-off reads its supply feed points from signoff/rtu_top.bumps.toml, which
+# scripts/bump_sources.py generates from the top's final DEF and which is committed. make bumps
+# writes it anew; check-bumps fails where the committed file differs from the build's, and
+# check-bumps-fault sees that comparison fail on a copy with one feed point moved.
+.PHONY: bumps check-bumps check-bumps-fault
+bumps: $(TOP)/final.def
+	python3 scripts/bump_sources.py $< signoff/rtu_top.bumps.toml
+
+check-bumps: $(TOP)/final.def
+	@mkdir -p $(BUILD)/ci/bumps
+	python3 scripts/bump_sources.py $< $(BUILD)/ci/bumps/rtu_top.bumps.toml
+	cmp $(BUILD)/ci/bumps/rtu_top.bumps.toml signoff/rtu_top.bumps.toml
+
+check-bumps-fault: $(TOP)/final.def
+	@mkdir -p $(BUILD)/ci/bumps_fault
+	python3 scripts/bump_sources.py $< $(BUILD)/ci/bumps_fault/generated.toml
+	sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' signoff/rtu_top.bumps.toml > $(BUILD)/ci/bumps_fault/moved.toml
+	! cmp -s $(BUILD)/ci/bumps_fault/moved.toml signoff/rtu_top.bumps.toml
+	! cmp $(BUILD)/ci/bumps_fault/generated.toml $(BUILD)/ci/bumps_fault/moved.toml
+
 # CONTINUOUS INTEGRATION
 # Each step runs only after the one before has passed.
 include tools/equiv.mk
@@ -292,7 +313,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) check-floorplan check-floorplan-fault check-bus-plan check-bus-plan-fault scan-shift scan-shift-fault
 	$(MAKE) placed-timing
-	$(MAKE) routed-checks routed-checks-fault
+	$(MAKE) routed-checks routed-checks-fault check-bumps check-bumps-fault
 
 ci-bench:
 	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_bench

@@ -65,9 +65,25 @@ foreach pin $early_pins {
       set nearest $leaf
     }
   }
-  $pin connect [[$nearest findITerm A] getNet]
+  set net [[$nearest findITerm A] getNet]
+  $pin connect $net
+  dict set hung_nets [$net getName] $net
 }
 puts "macro clock pins one leaf ahead: [llength $early_pins]"
+
+# The tree sized the buffer that drives such a net for its leaves alone. An SRAM's clock pin and
+# its wire can double that load, which made one such buffer 90 ps slower than its peers and every
+# register below it late. Each of these buffers takes the strongest clock buffer.
+set strongest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+if {[info exists hung_nets]} {
+  dict for {name net} $hung_nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster $strongest
+      puts "macro clock driver [[$driver getInst] getName] is now [$strongest getName]"
+    }
+  }
+}
 
 # REPAIR
 # Port delays follow the tree's mean arrival, so the constraints are read again on the built tree.
@@ -75,7 +91,7 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design_switching
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -4,12 +4,9 @@ open_stage
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# PORT BUFFERS
-# Every switching port gets a buffer of its own. Inputs held by case analysis (scan_en, test_mode) get none.
-buffer_ports -inputs -outputs
-
-# ELECTRICAL LIMITS
-repair_design
+# PORT BUFFERS AND ELECTRICAL LIMITS
+# Every port gets a buffer of its own, those that a mode holds by case analysis too.
+repair_design_switching ports
 
 # SETUP
 repair_timing -setup

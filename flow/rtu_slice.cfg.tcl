@@ -19,6 +19,10 @@ set least_translate_width 10.8
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
+# TEST PORTS
+# Held by case analysis in each mode, and repaired for slew and load like any other net.
+set held_ports {scan_en test_mode}
+
 # SCAN
 # Clock of each chain, chain j from scan_in[j] to scan_out[j].
 set scan_chain_clocks {clk clk clk clk}
@@ -48,3 +52,5 @@ set hold_margin 10
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2}
 set routed_hold_margin 5
+# Sign-off's extraction read the slice's worst input path 3.4 ps later than the flow's own (runs/route_first.rst).
+set routed_setup_margin 5

@@ -23,6 +23,10 @@ set pin_layer_vertical M5
 set register_pin_span 24.0
 set pin_layers_horizontal {M4 M6}
 
+# TEST PORTS
+# Held by case analysis in each mode, and repaired for slew and load like any other net.
+set held_ports {scan_en test_mode}
+
 # SCAN
 # Clock of each of the top's own chains. The slices' chains follow on the next ports, four a slice.
 set scan_chain_clocks {clk clk clk mgmt_clk}

@@ -63,6 +63,19 @@ proc open_stage {{corners one} {tree later}} {
   run_hook open
 }
 
+# Ports that each mode holds by case analysis (scan_en, test_mode) still change between modes, and
+# their nets have slew and load limits like any other. The repair leaves nets under case analysis
+# alone, so the case analysis is lifted around it, and with "ports" their ports get a buffer too.
+proc repair_design_switching {{buffer_ports no}} {
+  set held [get_ports -quiet $::held_ports]
+  unset_case_analysis $held
+  if {$buffer_ports eq "ports"} {
+    buffer_ports -inputs -outputs
+  }
+  repair_design
+  set_case_analysis 0 $held
+}
+
 proc save_stage {} {
   run_hook save
   write_db $::env(DB_OUT)
