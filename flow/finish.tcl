@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics {*}$::extract_options -ext_model_file $platform/rcx_patterns.rules
+# The port budgets count from the mean clock arrival, which the constraints take when they are read:
+# read them again on the extracted wires, as sign-off does, so that these figures are sign-off's.
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -corner SS > $reports/final_paths_SS.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -corner FF > $reports/final_hold_FF.txt
 report_clock_skew > $reports/final_skew.txt

@@ -16,7 +16,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 # The routes of the nets that the repair touches are redone at the end of the incremental session.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_switching
+repair_design_switching margin
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -22,6 +22,8 @@ set pin_layer_horizontal M4
 # TEST PORTS
 # Held by case analysis in each mode, and repaired for slew and load like any other net.
 set held_ports {scan_en test_mode}
+# Percent of each slew limit kept in hand by the repair on global routes.
+set slew_margin 5
 
 # SCAN
 # Clock of each chain, chain j from scan_in[j] to scan_out[j].
@@ -52,5 +54,5 @@ set hold_margin 10
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2}
 set routed_hold_margin 5
-# Sign-off's extraction read the slice's worst input path 3.4 ps later than the flow's own (runs/route_first.rst).
+# Setup slack in hand on extracted wires, for what sign-off reads differently from the flow.
 set routed_setup_margin 5

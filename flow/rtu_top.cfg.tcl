@@ -26,6 +26,8 @@ set pin_layers_horizontal {M4 M6}
 # TEST PORTS
 # Held by case analysis in each mode, and repaired for slew and load like any other net.
 set held_ports {scan_en test_mode}
+# Percent of each slew limit kept in hand by the repair on global routes.
+set slew_margin 5
 
 # SCAN
 # Clock of each of the top's own chains. The slices' chains follow on the next ports, four a slice.

@@ -66,13 +66,19 @@ proc open_stage {{corners one} {tree later}} {
 # Ports that each mode holds by case analysis (scan_en, test_mode) still change between modes, and
 # their nets have slew and load limits like any other. The repair leaves nets under case analysis
 # alone, so the case analysis is lifted around it, and with "ports" their ports get a buffer too.
-proc repair_design_switching {{buffer_ports no}} {
+# With "margin", the repair keeps slew_margin percent of each slew limit in hand: the test ports' trees
+# reach their limits once routed (scan_en at 322 ps against 320 ps in the slice).
+proc repair_design_switching {{step plain}} {
   set held [get_ports -quiet $::held_ports]
   unset_case_analysis $held
-  if {$buffer_ports eq "ports"} {
+  if {$step eq "ports"} {
     buffer_ports -inputs -outputs
   }
-  repair_design
+  if {$step eq "margin"} {
+    repair_design -slew_margin $::slew_margin
+  } else {
+    repair_design
+  }
   set_case_analysis 0 $held
 }
 
