@@ -254,7 +254,7 @@ readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 # Every level from a clean checkout to GDS, the sign-off command on each level in turn, and our own
 # checks. It runs outside CI; make -k goes on past a failed item so that every miss is seen.
 OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
-              xcheck xcheck-read netlist-latency check-bus-plan-final final-figures
+              xcheck xcheck-read netlist-latency check-bus-plan-final final-figures sram-offset
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
@@ -277,6 +277,15 @@ routed-pictures: $(TOP)/final.def $(SLICE)/final.def flow/picture.tcl
 	  PICTURE=doc/pictures/rtu_top_routed.png PICTURE_WIDTH=640 $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
 	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(SLICE)/final.def \
 	  PICTURE=doc/pictures/rtu_slice_routed.png PICTURE_WIDTH=320 $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/routed_picture.log 2>&1
+
+# SRAM CLOCK OFFSET
+# A figure, not a check: the clock arrival at each SRAM clock pin of the routed slice against the
+# mean arrival at its registers, at SS on the final SPEF.
+.PHONY: sram-offset
+sram-offset: $(SLICE)/12_finish.odb $(SLICE)/final.spef
+	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS \
+	  $(PNR_RUN) scripts/sram_clock_offset.tcl > $(SLICE)/logs/sram_offset.log 2>&1
+	grep '^FIGURE' $(SLICE)/logs/sram_offset.log
 
 # BUMP FEED POINTS
 # The top's sign-off reads its supply feed points from signoff/rtu_top.bumps.toml, which
