@@ -6,9 +6,9 @@ slices placed inside it. These notes cover what the chip around it must
 provide. Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-Both levels are routed to GDS. The slice has been through one whole
-sign-off run, and the top's whole run had not finished when these notes were
-written. What is still open is listed in ``signoff/pending`` and in the
+Both levels are routed to GDS. The slice's whole sign-off run on the
+layout of commit ``c692591`` says SIGNOFF PASS; the top's is recorded in
+``runs/route_second.rst``. What is still open is listed in ``signoff/pending`` and in the
 README. The latency from a host pin to a channel pin is 17 cycles without
 contention (bound 20), on the RTL and on the routed netlists.
 
@@ -106,7 +106,8 @@ Power
 -----
 
 The unit has one core supply and ground, with M8 and M9 carrying the top's
-grid. Its static IR-drop figures assume that the chip's bumps land on the
+grid: on each, 2 um straps of VDD and VSS, a pair every 7.2 um, over the
+whole die, slices included. Its static IR-drop figures assume that the chip's bumps land on the
 M9 straps as pad footprints, with the bumps of each rail no more than 50 um
 apart over the whole die. Sparser bumps would push the top's drop past its
 share of the budget. The split between the levels and the macro power
@@ -119,9 +120,9 @@ side along the strap. ``scripts/bump_sources.py`` writes these feed points
 from the top's routed DEF into ``signoff/rtu_top.bumps.toml``, which the
 top's sign-off configuration includes. The chip's real bump sites replace
 them at integration. The slice is fed over its M6 strap pins. The slice's
-drop was 0.60% of the supply (4.2 mV, limit 0.7%) in its sign-off run at
-commit ``b154665``, at 60.6 mW on the workload run at TT, of which the
-SRAMs' estimate is 53.8 mW.
+drop was 0.49% of the supply (3.4 mV on VSS, limit 0.7%) in its whole
+sign-off run on the layout of commit ``c692591``, at 60.6 mW on the
+workload run at TT, of which the SRAMs' estimate is 53.8 mW.
 
 
 Hand-off views

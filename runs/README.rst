@@ -28,6 +28,12 @@ Top, east 99 um         rtu_top    finished (GDS)      -41.1     -2955.1   -14.7
 Top, east 99 um, again  rtu_top    global route        -269.3    -44227.5  +1.6     not kept  not run  600.9 x 462.2
 Top, east 122 um        rtu_top    finished (GDS)      -4.7      -16.4     +5.5     not kept  0        623.8 x 462.2
 Top sign-off            rtu_top    sign-off (part)     +6.4      0.0       +1.8     not run   running  623.8 x 462.2
+`Second route`_         rtu_slice  finished (GDS)      +7.8      0.0       +5.3     not kept  0        117.7 x 198.7
+`Second route`_         rtu_top    finished (GDS)      +3.1      0.0       +9.0     not kept  0        623.8 x 462.2
+Slice sign-off (2)      rtu_slice  sign-off            -0.4      -0.4      +7.3     not run   0        117.7 x 198.7
+Budgets read on wires   rtu_slice  finished (GDS)      +5.3      0.0       +5.2     not kept  0        117.7 x 198.7
+Budgets read on wires   rtu_top    finished (GDS)      +0.7      0.0       +8.0     not kept  0        623.8 x 462.2
+Slice sign-off (3)      rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -53,6 +59,12 @@ The rows of the first route are described in ``route_first.rst``; the finished r
 The whole CI entry (``.ci/run``), now through routing, the routed ECO and the routed checks, passed on a clean clone of commit ``7f37cb0`` in 57 minutes at eight threads on a shared machine. Its final DEFs of both levels are byte for byte those of the signed-off layouts, and both routed netlists were proved equal to the RTL (EQUIVALENT, exit 0).
 
 .. _First placement: placement_first.rst
+The rows of the second route are described in ``route_second.rst``: the layouts of commit ``2d155bc``
+(SRAM clock drivers sized, the test ports' nets repaired, a dense M8 and M9 mesh at the top) and of
+commit ``c692591`` (constraints read again on extracted wires, slew margin on global routes). The
+slice's third sign-off row is its whole run on the layout of ``c692591``, which says SIGNOFF PASS.
+
 .. _First route: route_first.rst
+.. _Second route: route_second.rst
 .. _Mutants: mutants.rst
 .. _Sizing: sizing.rst

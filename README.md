@@ -7,39 +7,42 @@ The target is ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C).
 
 ![Top level after routing](doc/pictures/rtu_top_routed.png)
 
-The picture is the routed top: slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows, the crossbar and channel stations in the east region, and the southeast keep-out.
+The picture is the routed top of commit `e3cce86`: slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows, the crossbar and channel stations in the east region, and the southeast keep-out. The M8 and M9 supply mesh (2 um straps, a pair every 7.2 um) covers the whole die.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size. The slice has been through one whole sign-off run in both modes (`func`, `shift`); the top's whole run was started and had not finished when these results were landed. Neither level says SIGNOFF PASS yet.
-RTL freeze is declared with the RTL of commit `ac58a17` (see `doc/spec.rst`).
-Every miss is listed in `signoff/pending` and below, and the runs are recorded in `runs/` (`runs/route_first.rst`).
+The slice is **signed off**; the top is **not**.
 
-The slice's whole run (commit `b154665`) passed 26 checks, among them slack in both modes at SS, TT and FF, DRC, LVS, IR drop, power, gate simulation of the synthesized and routed netlists, equivalence, the RTL check, crossings, coverage and mutants. It failed the port-register skew (4 of 458 registers over the 34 ps allowed at SS and TT) and the record (no row yet).
-The top's whole run (layout of `a974015`, configuration of `1e966d7`) passed slack in both modes at every corner, equivalence, the RTL check, crossings, structure, grid, routing, LVS, power and gate simulation, and failed electrical (slew on the `test_mode` and `scan_en` nets) and IR drop (4.38% against 2.3%). Its DRC deck, the clock, constraint and exception checks, mutants, levels and record had not reported when this was written: the deck had done 67 of its 593 windows in about two hours, so the top's run does not finish in this session.
+- `rtu_slice`: the whole sign-off run on the layout of commit `c692591` (both modes, `--record`) says **SIGNOFF PASS**, 27 checks passed (`runs/route_second.rst`).
+- `rtu_top`: the whole run on the layout of commit `c692591` was killed after 67 minutes by the machine's out-of-memory killer, while other jobs ran beside it. By then it had passed lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check, grid, macros, electrical (the test ports' nets repaired), parasitics, gate simulation, corners, LVS, power and IR drop (1.88% against 2.3%), missed setup by 3.5 ps on three paths, and left mutants open as listed; DRC had done 181 of its 593 windows.
+- HEAD's top layout (the flow of `e3cce86`) differs from that one only by the routed repair's 5 ps setup target. Sign-off's slack check of it passes in both modes at every corner (setup +2.2 ps, hold +8.1 ps). Its whole run was started alone at 04:37 on this build and had not ended when this was written; the top has therefore still not been through one whole sign-off run that finished.
+
+RTL freeze is declared with the RTL of commit `ac58a17` (see `doc/spec.rst`); no RTL changed since.
+Every miss is listed in `signoff/pending` and below, and the runs are recorded in `runs/` (`runs/route_first.rst`, `runs/route_second.rst`); `runs/signoff.csv` holds the figures of each level's last recorded whole run.
 
 | Target (specification) | Measured | Run and commit |
 |---|---|---|
-| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency` on the routed build of `a974015` |
-| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, slice run at `b154665` |
-| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | sign-off bench, slice run at `b154665` |
-| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, slice run at `b154665` |
-| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized at 12; 463,549 routed (8 x 37,660 + 162,269), the growth being hold, port and repair buffers | `runs/sizing.rst`, `runs/route_first.rst` |
-| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +14.9 ps, hold +4.4 ps; top setup +6.4 ps, hold +1.8 ps (sign-off, timed by the slice views) | slice sign-off run at `b154665`, top at `1e966d7` |
-| Slice utilization 63% at RTL freeze | 63.2% routed (56% on the floorplan); slice 117.72 x 198.72 um | `make final-figures`, build of `a974015` |
-| SLVT at most 32% of cells | slice 15.2%, top 17.5% | `make final-figures`, build of `a974015` |
-| Channels between slices at most 10 um | 8.86 um | `make final-figures` |
-| Die about 1.3 wide to 1 tall | 623.81 x 462.24 um (1.35), 288,347 um2 | `make final-figures` |
-| Core skew within 120 ps across both levels | 100.9 ps at SS, 58.8 ps at FF (flat) | `make flat-timing`, build of `a974015` |
-| Flat timing across both levels with each slice's SPEF | setup -30.2 ps at SS, hold -9.2 ps at FF; the top's side of most slice ports uses more than its budget (listed) | `make flat-timing`, build of `a974015` |
-| Static IR drop 0.7% slice, 2.3% top | slice 0.60%; top 4.38% on VDD and 3.81% on VSS with the 50 um bump array (missed, listed) | slice sign-off run at `b154665`, top at `1e966d7` |
-| DRC, LVS, antennas | slice clean (ASAP7 has no antenna rules); top routing and LVS clean, DRC not finished | slice sign-off run at `b154665`, top at `1e966d7` |
-| Equivalence of the routed netlist with the RTL | proved by sign-off at both levels (`equiv` against the synthesized netlist, `rtl` against the RTL); `make equiv` in CI proves each routed netlist again | sign-off runs; CI trial of `7f37cb0` |
+| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency`, build of `e3cce86` |
+| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, slice run on `c692591` |
+| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | sign-off bench, slice run on `c692591` |
+| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, slice run on `c692591` |
+| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized at 12; 469,714 routed standard cells (8 x 38,134 + 164,642) and 80 SRAMs, the growth being hold, port and repair buffers | `runs/sizing.rst`; `make final-figures`, build of `e3cce86` |
+| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +13.4 ps, hold +4.7 ps; top +2.2 ps and +8.1 ps (layout of `e3cce86`; the layout of `c692591` missed setup by 3.5 ps) | slice run on `c692591`; top `--only slack` on `e3cce86` (timed by the slice's views) |
+| Slice utilization 63% at RTL freeze | 63.4% routed (56% on the floorplan); slice 117.72 x 198.72 um | `make final-figures`, build of `e3cce86` |
+| SLVT at most 32% of cells | slice 11.3%, top 16.2% | `make final-figures`, build of `e3cce86` |
+| Channels between slices at most 10 um | 8.86 um | `make final-figures`, build of `e3cce86` |
+| Die about 1.3 wide to 1 tall | 623.81 x 462.24 um (1.35), 288,347 um2 | `make final-figures`, build of `e3cce86` |
+| Core skew within 120 ps across both levels | 108.9 ps at SS, 65.4 ps at FF (flat) | `make flat-timing`, build of `e3cce86` |
+| Flat timing across both levels with each slice's SPEF | setup -80.1 ps at SS (the core reset into slices 7 and 3, and the top's host_rej_data outputs; listed), hold +5.2 ps at FF; the top's side of most slice ports uses more than its budget (listed) | `make flat-timing`, build of `e3cce86` |
+| Static IR drop 0.7% slice, 2.3% top | slice 0.49%; top 1.88% on VDD and 1.77% on VSS with the 50 um bump array | sign-off runs on `c692591` |
+| DRC, LVS, antennas | slice clean (ASAP7 has no antenna rules); top LVS clean; the top's DRC deck and router check have not finished a run on these layouts (181 of 593 windows done before the kill) | sign-off runs on `c692591` |
+| Equivalence of the routed netlist with the RTL | proved by sign-off at both levels (`equiv` against the synthesized netlist, `rtl` against the RTL); `make equiv` proves each routed netlist again (EQUIVALENT) | sign-off runs on `c692591`; `make equiv`, build of `e3cce86` |
 | Coverage 90% of lines and branches | slice 99.8% and 98.9%, top 99.5% and 98.3% | sign-off `coverage` |
-| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, bench of `e58731e` |
-| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists | `make scan-shift` |
-| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle and with a lookup from every host; a register read leaves `cfg_ack` unknown in a four-state netlist run (listed) | `make xcheck`, `make xcheck-read` |
-| Bus plan: stations, layers, repeater pitch | check passes on the routed top | `make check-bus-plan-final` |
+| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, runs on `c692591` |
+| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists | `make scan-shift`, build of `e3cce86` |
+| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle and with a lookup from every host; a register read leaves `cfg_ack` unknown in a four-state netlist run (listed) | `make xcheck`, `make xcheck-read`, build of `e3cce86` |
+| Bus plan: stations, layers, repeater pitch | check passes on the routed top (longest segment 387.5 um) | `make check-bus-plan-final`, build of `e3cce86` |
+| SRAM clock pins ahead of the flops | every SRAM ahead of the registers' mean at SS, by 23 to 109 ps (not one even offset; listed) | `make sram-offset`, build of `e3cce86` |
 
 ## Layout of the repository
 
