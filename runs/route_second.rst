@@ -119,7 +119,8 @@ Layout (flow of commit)   Level      Result
 ``c692591``               rtu_top    whole run at 14 jobs, killed after 67 min by the kernel's
                                      out-of-memory killer (see below)
 ``e3cce86``               rtu_top    slack alone: passes (setup +2.2 ps, hold +8.1 ps)
-``e3cce86``               rtu_top    whole run, started alone; see below
+``e3cce86``               rtu_top    whole run at 14 jobs, started alone; not finished when
+                                     landed (see below)
 ========================  =========  ===========================================================
 
 The slice's whole run on the layout of ``c692591`` (``signoff run signoff/rtu_slice.toml -j 12
@@ -167,7 +168,21 @@ counts them only at its end.
 The IR drop passes with the denser mesh: 1.88% against 4.38% on the first route's grid, with the top's
 own cells drawing their share besides the slices' 8 x 60.57 mW.
 
-The whole run of the top of ``e3cce86`` was then started alone on the machine.
+The whole run of the top of ``e3cce86`` was then started alone on the machine (``signoff run
+signoff/rtu_top.toml -j 14 --record``, at commit ``e3cce86``). When these results were landed it had
+reported::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed     (setup +2.2 ps at SS, hold +8.1 ps at FF)
+    OPEN  mutants      1 of 2 items passed       (25 of 30, listed)
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed       (VDD 1.88 %, VSS 1.77 %)
+
+with lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check,
+grid, macros, gate simulation, parasitics and corners passed as well. Its DRC deck had done 179 of its
+593 windows in 40 minutes; the clock, constraint and exception checks, routing, levels and record had
+not reported.
 
 DRC time at the top
 -------------------

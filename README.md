@@ -15,7 +15,7 @@ The slice is **signed off**; the top is **not**.
 
 - `rtu_slice`: the whole sign-off run on the layout of commit `c692591` (both modes, `--record`) says **SIGNOFF PASS**, 27 checks passed (`runs/route_second.rst`).
 - `rtu_top`: the whole run on the layout of commit `c692591` was killed after 67 minutes by the machine's out-of-memory killer, while other jobs ran beside it. By then it had passed lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check, grid, macros, electrical (the test ports' nets repaired), parasitics, gate simulation, corners, LVS, power and IR drop (1.88% against 2.3%), missed setup by 3.5 ps on three paths, and left mutants open as listed; DRC had done 181 of its 593 windows.
-- HEAD's top layout (the flow of `e3cce86`) differs from that one only by the routed repair's 5 ps setup target. Sign-off's slack check of it passes in both modes at every corner (setup +2.2 ps, hold +8.1 ps). Its whole run was started alone at 04:37 on this build and had not ended when this was written; the top has therefore still not been through one whole sign-off run that finished.
+- HEAD's top layout (the flow of `e3cce86`) differs from that one only by the routed repair's 5 ps setup target. Sign-off's slack check of it passes in both modes at every corner (setup +2.2 ps, hold +8.1 ps). Its whole run (`signoff run signoff/rtu_top.toml -j 14 --record`, started alone on this build) had, when this was written, passed lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check, grid, macros, gate simulation, parasitics, electrical, slack, corners, LVS, power and IR drop (1.88% on VDD, 1.77% on VSS), and left mutants open as listed; DRC (179 of 593 windows), the clock, constraint and exception checks, routing, levels and record had not reported. The top has therefore still not been through one whole sign-off run that finished.
 
 RTL freeze is declared with the RTL of commit `ac58a17` (see `doc/spec.rst`); no RTL changed since.
 Every miss is listed in `signoff/pending` and below, and the runs are recorded in `runs/` (`runs/route_first.rst`, `runs/route_second.rst`); `runs/signoff.csv` holds the figures of each level's last recorded whole run.
@@ -27,18 +27,18 @@ Every miss is listed in `signoff/pending` and below, and the runs are recorded i
 | Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | sign-off bench, slice run on `c692591` |
 | Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, slice run on `c692591` |
 | About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized at 12; 469,714 routed standard cells (8 x 38,134 + 164,642) and 80 SRAMs, the growth being hold, port and repair buffers | `runs/sizing.rst`; `make final-figures`, build of `e3cce86` |
-| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +13.4 ps, hold +4.7 ps; top +2.2 ps and +8.1 ps (layout of `e3cce86`; the layout of `c692591` missed setup by 3.5 ps) | slice run on `c692591`; top `--only slack` on `e3cce86` (timed by the slice's views) |
+| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +13.4 ps, hold +4.7 ps; top +2.2 ps and +8.1 ps (layout of `e3cce86`; the layout of `c692591` missed setup by 3.5 ps) | slice run on `c692591`; top's whole run on `e3cce86` (timed by the slice's views) |
 | Slice utilization 63% at RTL freeze | 63.4% routed (56% on the floorplan); slice 117.72 x 198.72 um | `make final-figures`, build of `e3cce86` |
 | SLVT at most 32% of cells | slice 11.3%, top 16.2% | `make final-figures`, build of `e3cce86` |
 | Channels between slices at most 10 um | 8.86 um | `make final-figures`, build of `e3cce86` |
 | Die about 1.3 wide to 1 tall | 623.81 x 462.24 um (1.35), 288,347 um2 | `make final-figures`, build of `e3cce86` |
 | Core skew within 120 ps across both levels | 108.9 ps at SS, 65.4 ps at FF (flat) | `make flat-timing`, build of `e3cce86` |
 | Flat timing across both levels with each slice's SPEF | setup -80.1 ps at SS (the core reset into slices 7 and 3, and the top's host_rej_data outputs; listed), hold +5.2 ps at FF; the top's side of most slice ports uses more than its budget (listed) | `make flat-timing`, build of `e3cce86` |
-| Static IR drop 0.7% slice, 2.3% top | slice 0.49%; top 1.88% on VDD and 1.77% on VSS with the 50 um bump array | sign-off runs on `c692591` |
+| Static IR drop 0.7% slice, 2.3% top | slice 0.49%; top 1.88% on VDD and 1.77% on VSS with the 50 um bump array | slice run on `c692591`; top runs on `c692591` and `e3cce86` |
 | DRC, LVS, antennas | slice clean (ASAP7 has no antenna rules); top LVS clean; the top's DRC deck and router check have not finished a run on these layouts (181 of 593 windows done before the kill) | sign-off runs on `c692591` |
 | Equivalence of the routed netlist with the RTL | proved by sign-off at both levels (`equiv` against the synthesized netlist, `rtl` against the RTL); `make equiv` proves each routed netlist again (EQUIVALENT) | sign-off runs on `c692591`; `make equiv`, build of `e3cce86` |
 | Coverage 90% of lines and branches | slice 99.8% and 98.9%, top 99.5% and 98.3% | sign-off `coverage` |
-| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, runs on `c692591` |
+| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, slice run on `c692591`, top run on `e3cce86` |
 | Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists | `make scan-shift`, build of `e3cce86` |
 | No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle and with a lookup from every host; a register read leaves `cfg_ack` unknown in a four-state netlist run (listed) | `make xcheck`, `make xcheck-read`, build of `e3cce86` |
 | Bus plan: stations, layers, repeater pitch | check passes on the routed top (longest segment 387.5 um) | `make check-bus-plan-final`, build of `e3cce86` |
