@@ -34,6 +34,8 @@ Slice sign-off (2)      rtu_slice  sign-off            -0.4      -0.4      +7.3 
 Budgets read on wires   rtu_slice  finished (GDS)      +5.3      0.0       +5.2     not kept  0        117.7 x 198.7
 Budgets read on wires   rtu_top    finished (GDS)      +0.7      0.0       +8.0     not kept  0        623.8 x 462.2
 Slice sign-off (3)      rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
+Top setup target        rtu_top    finished (GDS)      +6.0      0.0       +8.0     not kept  0        623.8 x 462.2
+Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -62,7 +64,9 @@ The whole CI entry (``.ci/run``), now through routing, the routed ECO and the ro
 The rows of the second route are described in ``route_second.rst``: the layouts of commit ``2d155bc``
 (SRAM clock drivers sized, the test ports' nets repaired, a dense M8 and M9 mesh at the top) and of
 commit ``c692591`` (constraints read again on extracted wires, slew margin on global routes). The
-slice's third sign-off row is its whole run on the layout of ``c692591``, which says SIGNOFF PASS.
+slice's third sign-off row is its whole run on the layout of ``c692591``, which says SIGNOFF PASS. The
+top's third sign-off row is its whole run on the layout of ``e3cce86`` (the routed repair's 5 ps setup
+target), which says SIGNOFF OPEN with only the mutation bar open.
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst

@@ -119,8 +119,8 @@ Layout (flow of commit)   Level      Result
 ``c692591``               rtu_top    whole run at 14 jobs, killed after 67 min by the kernel's
                                      out-of-memory killer (see below)
 ``e3cce86``               rtu_top    slack alone: passes (setup +2.2 ps, hold +8.1 ps)
-``e3cce86``               rtu_top    whole run at 14 jobs, started alone; not finished when
-                                     landed (see below)
+``e3cce86``               rtu_top    whole run at 14 jobs, alone, 134 min: SIGNOFF OPEN, 28
+                                     passed, mutants open as listed
 ========================  =========  ===========================================================
 
 The slice's whole run on the layout of ``c692591`` (``signoff run signoff/rtu_slice.toml -j 12
@@ -168,21 +168,28 @@ counts them only at its end.
 The IR drop passes with the denser mesh: 1.88% against 4.38% on the first route's grid, with the top's
 own cells drawing their share besides the slices' 8 x 60.57 mW.
 
+The top's whole run on the layout of ``e3cce86``
+------------------------------------------------
+
 The whole run of the top of ``e3cce86`` was then started alone on the machine (``signoff run
-signoff/rtu_top.toml -j 14 --record``, at commit ``e3cce86``). When these results were landed it had
-reported::
+signoff/rtu_top.toml -j 14 --record``, at commit ``e3cce86``, 134 minutes)::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        48 of 48 items passed     (setup +2.2 ps at SS, hold +8.1 ps at FF)
     OPEN  mutants      1 of 2 items passed       (25 of 30, listed)
     PASS  lvs          7 of 7 items passed
-    PASS  power        4 of 4 items passed
+    PASS  power        4 of 4 items passed       (525.55 mW)
     PASS  ir           2 of 2 items passed       (VDD 1.88 %, VSS 1.77 %)
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed       (593 of the die's 2961 windows)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN rtu_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
 
-with lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check,
-grid, macros, gate simulation, parasitics and corners passed as well. Its DRC deck had done 179 of its
-593 windows in 40 minutes; the clock, constraint and exception checks, routing, levels and record had
-not reported.
+Lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check, grid,
+macros, gate simulation, parasitics, corners, exceptions, constrained, sdc and goals passed as well. Its
+figures are in ``runs/signoff.csv``. The only open item is the mutation bar of the top (25 of 30 caught,
+26 needed), which ``signoff/pending`` lists.
 
 DRC time at the top
 -------------------
@@ -191,7 +198,7 @@ The top's deck runs in 593 windows of 10 um. One window alone took 1 min 18 s to
 core (465 MB); in the first top run, which shared the machine with three other jobs and the flow, the
 windows took 3 to 16 minutes each. In the run of ``c692591`` the deck did 181 windows in its first 50
 minutes and then waited, while the run's two constraint audits (about 80 minutes each, one thread)
-went on.
+went on. In the run of ``e3cce86``, alone on the machine, the deck ran from about 75 to 130 minutes.
 
 The top's routed setup target
 -----------------------------

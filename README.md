@@ -11,11 +11,11 @@ The picture is the routed top of commit `e3cce86`: slices 0 to 3 in the south ro
 
 ## Status
 
-The slice is **signed off**; the top is **not**.
+The slice is **signed off**. The top's whole run says **SIGNOFF OPEN**: everything passed but the mutation bar, which is listed.
 
 - `rtu_slice`: the whole sign-off run on the layout of commit `c692591` (both modes, `--record`) says **SIGNOFF PASS**, 27 checks passed (`runs/route_second.rst`).
-- `rtu_top`: the whole run on the layout of commit `c692591` was killed after 67 minutes by the machine's out-of-memory killer, while other jobs ran beside it. By then it had passed lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check, grid, macros, electrical (the test ports' nets repaired), parasitics, gate simulation, corners, LVS, power and IR drop (1.88% against 2.3%), missed setup by 3.5 ps on three paths, and left mutants open as listed; DRC had done 181 of its 593 windows.
-- HEAD's top layout (the flow of `e3cce86`) differs from that one only by the routed repair's 5 ps setup target. Sign-off's slack check of it passes in both modes at every corner (setup +2.2 ps, hold +8.1 ps). Its whole run (`signoff run signoff/rtu_top.toml -j 14 --record`, started alone on this build) had, when this was written, passed lock, size, structure, design, bench, placement, coverage, crossings, equivalence, the RTL check, grid, macros, gate simulation, parasitics, electrical, slack, corners, LVS, power and IR drop (1.88% on VDD, 1.77% on VSS), and left mutants open as listed; DRC (179 of 593 windows), the clock, constraint and exception checks, routing, levels and record had not reported. The top has therefore still not been through one whole sign-off run that finished.
+- `rtu_top`: the whole run on the layout of commit `e3cce86` (`signoff run signoff/rtu_top.toml -j 14 --record`, both modes, 134 minutes) says **SIGNOFF OPEN**, 28 checks passed: slack (setup +2.2 ps, hold +8.1 ps), electrical, clocks, DRC (593 windows), LVS, routing, IR drop (1.88% VDD, 1.77% VSS), power (525.6 mW), levels, equivalence, the RTL check, gate simulation, crossings, constraints and the rest. Open: mutants, 25 of 30 against a bar of 26 (listed). The top is therefore not signed off.
+- An earlier whole run of the top on the layout of `c692591` was killed after 67 minutes by the out-of-memory killer, while other jobs ran beside it; it had found a 3.5 ps setup miss, which the flow of `e3cce86` closes.
 
 RTL freeze is declared with the RTL of commit `ac58a17` (see `doc/spec.rst`); no RTL changed since.
 Every miss is listed in `signoff/pending` and below, and the runs are recorded in `runs/` (`runs/route_first.rst`, `runs/route_second.rst`); `runs/signoff.csv` holds the figures of each level's last recorded whole run.
@@ -36,7 +36,7 @@ Every miss is listed in `signoff/pending` and below, and the runs are recorded i
 | Flat timing across both levels with each slice's SPEF | setup -80.1 ps at SS (the core reset into slices 7 and 3, and the top's host_rej_data outputs; listed), hold +5.2 ps at FF; the top's side of most slice ports uses more than its budget (listed) | `make flat-timing`, build of `e3cce86` |
 | Static IR drop 0.7% slice, 2.3% top | slice 0.49%; top 1.88% on VDD and 1.77% on VSS with the 50 um bump array | slice run on `c692591`; top runs on `c692591` and `e3cce86` |
 | DRC, LVS, antennas | slice clean (ASAP7 has no antenna rules); top LVS clean; the top's DRC deck and router check have not finished a run on these layouts (181 of 593 windows done before the kill) | sign-off runs on `c692591` |
-| Equivalence of the routed netlist with the RTL | proved by sign-off at both levels (`equiv` against the synthesized netlist, `rtl` against the RTL); `make equiv` proves each routed netlist again (EQUIVALENT) | sign-off runs on `c692591`; `make equiv`, build of `e3cce86` |
+| Equivalence of the routed netlist with the RTL | proved by sign-off at both levels (`equiv` against the synthesized netlist, `rtl` against the RTL); `make equiv` proves each routed netlist again (EQUIVALENT) | sign-off runs (slice on `c692591`, top on `e3cce86`); `make equiv`, build of `e3cce86` |
 | Coverage 90% of lines and branches | slice 99.8% and 98.9%, top 99.5% and 98.3% | sign-off `coverage` |
 | Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, slice run on `c692591`, top run on `e3cce86` |
 | Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists | `make scan-shift`, build of `e3cce86` |
