@@ -258,14 +258,19 @@ OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-faul
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
+# The sign-off runs take their own job count: the flow's THREADS is part of every stage's
+# signature, so raising it for the sign-off would rebuild the layouts.  Run alone, the top's
+# whole run holds about 30 GB at -j 14.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff:
 	$(MAKE) -k signoff-slice signoff-top own-checks
 
 signoff-slice: route-slice views-slice
-	signoff run signoff/rtu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/rtu_slice
+	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtu_slice
 
 signoff-top: route-top signoff-slice
-	signoff run signoff/rtu_top.toml -j $(THREADS) --out $(BUILD)/signoff/rtu_top
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtu_top
 
 own-checks: $(OWN_CHECKS)
 
