@@ -99,3 +99,17 @@ A further catch would need a stated register access time, which the interface sp
 
 At the slice, the correction of bit 84 in slot 1 is now also caught.
 The survivors left there are the compare gate of slot 11 (traced above), bit 4 of the slice's check-bit register stuck at 0, bit 26 of the pool offset in the translation and the reset of the outstanding counters; these were not looked into.
+
+Survivors probed again
+----------------------
+
+The draw on a fresh build (``signoff run signoff/rtu_top.toml -j 6 --only lock,design,bench,coverage,mutants``, commit ``83d9166``) is the same: 25 of 30 and 19 of 20, with the six survivors above.
+We probed them once more before accepting the miss.
+
+- Port traces. We made five copies of the RTL with one survivor's change written in each: the crossbar's readiness compare at ``>= 0`` in the default arm, the inverted clock on the gate of entry 5 of the queue from slice 3 to channel 0, and, in all eight slices rather than one, the bucket bank's capture enable at 1, its single-read enable at 1 and the S4 gate's enable at 1. Each copy and the unmodified RTL ran all twelve bench runs in Verilator with every signal of the bench's top traced, which includes every port of ``rtu_top``. All 60 traces of the copies are identical to the unmodified ones, byte for byte, and every run passes. A copy with a caught mutant written in (slice egress ``return_valid`` inverted) differs from the first traced cycle of its effect and fails nine of the twelve runs, so the comparison does see a change at the ports. No stimulus of the twelve runs reaches a port through these five changes, in line with the readings above.
+- Crossbar entry clock. An entry that loads half a cycle early could only be seen if it were written in the cycle its old content is read. That needs one more request in the queue than the slice holds credits for, because the credit of the entry being read is still out. The link rules make it unreachable.
+- Bridge state code. At the stated clock periods the request leaves the management side two ``mgmt_clk`` cycles after ``cfg_req`` is sampled, the core answers within five ``clk`` cycles (3.4 ns), and the acknowledge is back before the third ``mgmt_clk`` edge, so ``cfg_ack`` rises at the fifth edge in simulation (measured on the traces above: every core access of the revoke, workload and core_reset runs outside the first eight edges after a reset, 590 in all, at the fifth edge, and ID and MGMT_STATUS at the first). The mutant's detour adds six ``clk`` cycles, so it answers at the sixth. In silicon the crossing is bounded to one ``clk`` period each way and the request's synchronizer may resolve a cycle late, so the sixth edge is also a correct answer of the unmodified design. An access time that silicon is sure to meet therefore does not separate the mutant, and one that did would state a simulation artefact as a port property. We left the register port's wording as it is (no time limit).
+- Proof time. The tool replaces a mutant that it proves changes no output. A run with the top's ``patience`` raised from 3 to 10 (a scratch copy of the configuration, not committed) kept the same limits of 20 s and 127 s of CPU on its proofs and gave the same 25 of 30, so the proofs stay undecided on a design of this size.
+
+The top's miss therefore stands: 25 of 30 against 26.
+A catch would need a change to the design or the draw, which we do not make.
