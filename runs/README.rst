@@ -36,6 +36,8 @@ Budgets read on wires   rtu_top    finished (GDS)      +0.7      0.0       +8.0 
 Slice sign-off (3)      rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
 Top setup target        rtu_top    finished (GDS)      +6.0      0.0       +8.0     not kept  0        623.8 x 462.2
 Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
+`make signoff`_          rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
+`make signoff`_          rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -68,7 +70,11 @@ slice's third sign-off row is its whole run on the layout of ``c692591``, which 
 top's third sign-off row is its whole run on the layout of ``e3cce86`` (the routed repair's 5 ps setup
 target), which says SIGNOFF OPEN with only the mutation bar open.
 
+The ``make signoff`` rows come from a clean clone of commit ``5e67651`` on a fresh machine (``make signoff SIGNOFF_JOBS=14`` after the flow), described in ``make_signoff.rst``.
+The slice says SIGNOFF PASS and the top SIGNOFF OPEN with only the mutation bar open, and every figure equals the earlier runs on the layouts of ``c692591`` and ``e3cce86``.
+
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
 .. _Mutants: mutants.rst
+.. _make signoff: make_signoff.rst
 .. _Sizing: sizing.rst
