@@ -9,8 +9,10 @@ provide. Port-level rules are stated in ``doc/interface.rst`` and sizes in
 Both levels are routed to GDS. The slice's whole sign-off run on the
 layout of commit ``c692591`` says SIGNOFF PASS, and the top's on the layout
 of commit ``e3cce86`` says SIGNOFF OPEN, with only its mutation bar open
-(``runs/route_second.rst``). What is still open is listed in ``signoff/pending`` and in the
-README. The latency from a host pin to a channel pin is 17 cycles without
+(``runs/route_second.rst``). ``make signoff`` from a clean checkout of commit
+``5e67651`` rebuilt the same layouts and gave the same verdicts and figures
+(``runs/make_signoff.rst``). What is still open is listed in
+``signoff/pending`` and in the README. The latency from a host pin to a channel pin is 17 cycles without
 contention (bound 20), on the RTL and on the routed netlists.
 
 
