@@ -48,4 +48,7 @@ Passed: the routed checks (slice +5.3/+5.2 ps, top +6.0/+8.0 ps, the top's eight
 One figure of the flat run had not been held against the plan before: the arrival gap between a slice's port registers and the top's registers across the same pin.
 The plan asks for 30 ps; the flat run gives 41.6 to 65.9 ps at SS over the eight slices (worst ``u_slice_7`` at ``cpl1_data[4]``) and 44.6 ps at FF.
 The slices' registers are clocked 34 to 48 ps ahead of the top's on average (means 404.7 to 418.7 ps against 452.4 ps at SS), so the top's tree drives the slice clock pins earlier than the slices' own insertion calls for.
+The slice's SS view gives its clock tree paths as 84 ps at least and 241 ps at most, and its registers spread over 56.8 ps in the flat run.
+A likely cause, not checked yet, is that the top's tree balances each slice clock pin against the longest of those paths rather than the registers' mean, which would put the slice's registers about 40 ps early.
+The fix needs a new top layout and a whole run of the top, so it is left for the next layout.
 This is now listed as ``boundary_clock_spread``; sign-off's port-register skew at the slice (15.8 ps, limit 34) measures only the slice's side and passes.
