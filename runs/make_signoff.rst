@@ -49,6 +49,7 @@ One figure of the flat run had not been held against the plan before: the arriva
 The plan asks for 30 ps; the flat run gives 41.6 to 65.9 ps at SS over the eight slices (worst ``u_slice_7`` at ``cpl1_data[4]``) and 44.6 ps at FF.
 The slices' registers are clocked 34 to 48 ps ahead of the top's on average (means 404.7 to 418.7 ps against 452.4 ps at SS), so the top's tree drives the slice clock pins earlier than the slices' own insertion calls for.
 The slice's SS view gives its clock tree paths as 84 ps at least and 241 ps at most, and its registers spread over 56.8 ps in the flat run.
-A likely cause, not checked yet, is that the top's tree balances each slice clock pin against the longest of those paths rather than the registers' mean, which would put the slice's registers about 40 ps early.
+The slice's registers sit 218.6 ps behind its clock pin on average at SS (``make sram-offset``), so the flat means put the slice pins at 186 to 200 ps, and a pin plus the view's longest path (241 ps and up) lands at 427 to 441 ps, near the top's mean of 452.4 ps.
+This is consistent with the top's tree balancing each slice clock pin against the longest clock tree path of the view rather than the registers' mean, which puts the slice's registers 23 ps or more early before the tree's own spread; we have not confirmed it in the tree's reports.
 The fix needs a new top layout and a whole run of the top, so it is left for the next layout.
 This is now listed as ``boundary_clock_spread``; sign-off's port-register skew at the slice (15.8 ps, limit 34) measures only the slice's side and passes.
