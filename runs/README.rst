@@ -72,6 +72,7 @@ target), which says SIGNOFF OPEN with only the mutation bar open.
 
 The ``make signoff`` rows come from a clean clone of commit ``5e67651`` on a fresh machine (``make signoff SIGNOFF_JOBS=14`` after the flow), described in ``make_signoff.rst``.
 The slice says SIGNOFF PASS and the top SIGNOFF OPEN with only the mutation bar open, and every figure equals the earlier runs on the layouts of ``c692591`` and ``e3cce86``.
+The whole CI entry (``.ci/run``, with an empty ``HOME`` and a bare environment) then passed on a clean clone of commit ``18f5f60`` in 32 minutes at eight threads on the same machine, with both routed netlists proved equal to the RTL (EQUIVALENT).
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst

@@ -16,6 +16,7 @@ The slice is **signed off**. The top's whole run says **SIGNOFF OPEN**: everythi
 - `rtu_slice`: the whole sign-off run on the layout of commit `c692591` (both modes, `--record`) says **SIGNOFF PASS**, 27 checks passed (`runs/route_second.rst`).
 - `rtu_top`: the whole run on the layout of commit `e3cce86` (`signoff run signoff/rtu_top.toml -j 14 --record`, both modes, 134 minutes) says **SIGNOFF OPEN**, 28 checks passed: slack (setup +2.2 ps, hold +8.1 ps), electrical, clocks, DRC (593 windows), LVS, routing, IR drop (1.88% VDD, 1.77% VSS), power (525.6 mW), levels, equivalence, the RTL check, gate simulation, crossings, constraints and the rest. Open: mutants, 25 of 30 against a bar of 26 (listed). The top is therefore not signed off.
 - `make signoff` ran end to end from a clean clone of commit `5e67651` on a fresh machine (`runs/make_signoff.rst`): the slice says **SIGNOFF PASS** (28 checks, the lock check included) and the top **SIGNOFF OPEN** (29 checks passed, mutants open) in 61 minutes at 14 jobs, with every figure equal to the runs above; of the project's own checks, only the listed misses failed (flat timing at SS and FF, the four-state register read).
+- The whole CI entry (`.ci/run`) passed on a clean clone of commit `18f5f60` in 32 minutes at eight threads, with an empty `HOME`.
 - The top's five surviving mutants were probed again (`runs/mutants.rst`): four give port traces identical to the unmodified RTL in all twelve runs, and the bridge's adds one `mgmt_clk` cycle of access time that the unmodified design may also take in silicon. A catch would need a change to the design or the draw, so the miss stands.
 - An earlier whole run of the top on the layout of `c692591` was killed after 67 minutes by the out-of-memory killer, while other jobs ran beside it; it had found a 3.5 ps setup miss, which the flow of `e3cce86` closes.
 
