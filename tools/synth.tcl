@@ -32,7 +32,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 # CELLS
 # Plain flops must have a scan twin (DFFHQN to SDFH), so DFFHQx4 and the falling-edge flops stay out.
 # Scan flops and clock gates are placed by the flow, never inferred.
-# The asynchronous-clear flop stays for the two synchronizer modules, which scan leaves out.
+# The asynchronous-clear flop stays for the synchronizer and reset stage modules, which scan leaves out.
 set first_tag [string map {VT ""} $first_vt]
 set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL*}
 foreach vt $vt_list {
