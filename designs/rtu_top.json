@@ -7,6 +7,7 @@
     "rtl/rtu_clock_gate.sv",
     "rtl/rtu_sync.sv",
     "rtl/rtu_reset_sync.sv",
+    "rtl/rtu_reset_stage.sv",
     "rtl/rtu_slice_ingress.sv",
     "rtl/rtu_bucket_bank.sv",
     "rtl/rtu_desc_check.sv",

@@ -151,6 +151,57 @@ by the first placement.
      - medium
      - Seven entries per queue.
      - workload
+   * - F1
+     - Found in the review of the changed reset plan (rows F1 to F4): with
+       the request tag reset by the management reset, access A is the first
+       after that reset and carries tag 1. The core samples A, the
+       management reset drops the request, and with ``clk`` slow enough the
+       management side flushes and launches B, also with tag 1, before the
+       core side, two edges after its sample, raises A's acknowledge. B
+       completes with A's acknowledge and was never executed. The handshake
+       model missed it because it acknowledged in the sampling edge.
+     - medium
+     - The core side ends an access without an acknowledge when the
+       synchronized request falls before it raises the acknowledge. The
+       model now has the RTL's two states between sample and acknowledge.
+       At the specified clocks the case cannot occur, since the core
+       finishes within about 8 ``clk`` cycles and the management side
+       waits at least 6 ``mgmt_clk`` cycles.
+     - the handshake model (``make model``), and its variant without the
+       fix, which fails; mgmt_reset runs only at the specified clocks
+   * - F2
+     - The slice's shift constraints kept the raw-pin bound on ``rst_n``.
+       Without an input delay in shift, the synchronizer's recovery and
+       removal checks would be unconstrained endpoints.
+     - low
+     - ``rst_n`` is a held input in the slice's shift constraints, with
+       the other held ports.
+     - the constrained and sdc checks of sign-off in both modes
+   * - F3
+     - With the test bypass removed, a slice's reset is constant only five
+       clocks after ``rst_n`` rises, not two, and four texts still
+       described the bypass.
+     - low
+     - The specification, the interface and the shift constraints state
+       the five clocks and no bypass.
+     - scan shift of the routed netlists (``make scan-shift``)
+   * - F4
+     - The stage register was written inline in the top, so an
+       asynchronous-clear flop stood outside the synchronizer wrappers.
+     - low
+     - ``rtu_reset_stage``, a wrapper of its own, kept off the scan chains
+       like the synchronizers.
+     - the crossings and structure checks of sign-off
+
+The changed reset plan (a stage register beside each slice's ``rst_n`` pin, no
+test bypass in the synchronizers, the bridge's tag reset) was worked through
+these cases and found sound apart from rows F1 to F4: the staggered release
+of the top and the slices (no credit, completion or configuration operation
+can reach a slice before it leaves reset), a reset shorter than the stage
+and synchronizer delays, a reset asserted with the clock stopped, initial
+credits at the unit's ports, scan shift with the bypass removed, the static
+timing of every reset path at both levels and flat, and the bridge with its
+tag reset at the specified clocks.
 
 The following were worked through and found sound: the sequencer's two-slot
 order against lookups with the group-parity drain, the read and write of one

@@ -87,7 +87,10 @@ one rule, so the two clocks run at any ratio. The signals across are these:
    * - ``req``
      - management side
      - two flops on ``clk``, reset by ``rst_n``
-   * - ``tag``, held address, data and write enable
+   * - ``tag``
+     - management side
+     - none, stable while ``req`` is high, reset with ``req``
+   * - held address, data and write enable
      - management side
      - none, stable while ``req`` is high, never reset
    * - ``ack``, ``ack_tag``, ``core_ready``
@@ -104,7 +107,9 @@ refuses the access at once, and it abandons a waiting access as refused when it 
 ``core_ready`` fall. It completes only on the synchronized ``ack`` with a matching
 ``ack_tag``. The core side keeps ``core_ready`` low in reset, waits three ``clk`` edges
 and then for the synchronized ``req`` low before raising it, serves each request once,
-echoes the tag and drops ``ack`` when ``req`` falls. Where an acknowledge and
+echoes the tag and drops ``ack`` when ``req`` falls. As in the RTL, the core side raises
+``ack`` two ``clk`` edges after it samples the request, and ends the access without
+``ack`` if ``req`` falls in between. Where an acknowledge and
 ``core_ready`` low arrive at the same edge, the access is refused.
 
 Each synchronizer is modelled as its two flops. Because ``ack``, ``ack_tag`` and
@@ -164,19 +169,33 @@ is the make target's run under ``build/model/``.
      - fails as required (liveness)
    * - ``cfg_handshake``
      - ``IDS`` 3, ``FLUSH`` 3
-     - 2,168,016
-     - 16 s
+     - 1,744,440
+     - 7 s
      - pass
 
 A first revoke model with epoch mod 4 and three requests in flight took 31 minutes
-(3.1 million states), so it was cut to the size above. ``cfg_handshake`` with ``IDS`` 4
-also passes (13,928,992 states, 133 s), which is too close to the limit for ``make
-model``. Three numbers suffice because the one-bit tag aliases accesses two apart, and a
+(3.1 million states), so it was cut to the size above. An earlier ``cfg_handshake``, in
+which the core side acknowledged in the edge that sampled the request and the tag was not
+reset, also passed with ``IDS`` 4 (13,928,992 states, 133 s), which is too close to the
+limit for ``make model``; the present model has not been run at that size. Three numbers suffice because the one-bit tag aliases accesses two apart, and a
 number that is reused has its record cleared, so a stale completion under a reused
 number still fails the execution check.
 
 We also ran variants of ``cfg_handshake.m`` with one rule of the protocol changed, to see
-which rules the checks depend on. They are not part of ``make model``.
+which rules the checks depend on. They are not part of ``make model``. The first two rows
+were run on the present model; the rest on the earlier one, which acknowledged at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - core does not end an access whose ``req`` fell before ``ack`` (tag reset)
+     - access acknowledged but not executed (case 3), after 470,863 states
+   * - as above, with the tag not reset
+     - access acknowledged but not executed, after 10,447 states
+
+Variants on the earlier model:
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +240,12 @@ Each of these is a testbench case, written as events at the ports.
    the request, and ``mgmt_rst_n`` falls for three ``mgmt_clk`` cycles. After it rises the
    master starts read B in the first cycle it may. B must complete with B's data, and A
    is never acknowledged.
-3. Stale acknowledge after a management reset. As case 2, with two management resets in
-   a row and a new access after each, so that B has the same tag as A. B must complete
-   with its own data.
+3. Stale acknowledge after a management reset. As case 2, but A is the first access
+   after a management reset, so that A and B both carry tag 1 (the tag is reset with the
+   request). B must complete with its own data. With a slow ``clk`` this case needs the
+   core side to end an access whose request fell before it raised ``ack``; without
+   that, the model finds B acknowledged by A's ``ack`` (an access completed that was not
+   executed).
 4. Core leaving reset while an access starts. ``rst_n`` rises, and the master raises
    ``cfg_req`` for a write to CONTROL while MGMT_STATUS still shows core_in_reset, and
    again in the first ``mgmt_clk`` cycle after it clears. Each access is either refused

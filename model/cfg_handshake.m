@@ -10,7 +10,7 @@ type
 
   master_state_t : enum { MASTER_IDLE, MASTER_REQUEST, MASTER_RELEASE };
   mgmt_state_t   : enum { MGMT_RESET, MGMT_FLUSH, MGMT_WAIT_IDLE, MGMT_IDLE, MGMT_WAIT, MGMT_ACK };
-  core_state_t   : enum { CORE_RESET, CORE_FLUSH, CORE_WAIT_IDLE, CORE_IDLE, CORE_ACK };
+  core_state_t   : enum { CORE_RESET, CORE_FLUSH, CORE_WAIT_IDLE, CORE_IDLE, CORE_ACCESS, CORE_READ, CORE_ACK };
   outcome_t      : enum { PENDING, REFUSED_WRITE, FINISHED };   -- finished: completed, refused read or abandoned
 
   -- read data as the check sees it: the access whose read produced it, or zero
@@ -31,7 +31,7 @@ var
   mgmt_flush   : flush_t;
   request      : boolean;
   cfg_ack      : boolean;
-  tag          : boolean;       -- held with address and data, not reset
+  tag          : boolean;       -- reset with the request
   held_id      : id_t;          -- held address, data and write enable, not reset
   held_read    : boolean;
 
@@ -70,6 +70,7 @@ begin
   mgmt := MGMT_RESET;
   undefine mgmt_flush;
   request := false;
+  tag := false;
   cfg_ack := false;
   for i : 1..2 do
     ack_sync[i] := false;
@@ -234,10 +235,13 @@ begin
         rdata.zero := false;
         rdata.id := held_id;
       end;
-      ack := true;
       ack_tag := tag;
-      core := CORE_ACK;
+      core := CORE_ACCESS;
     end;
+  case CORE_ACCESS:
+    if request_sync[2] then core := CORE_READ; else core := CORE_IDLE; end;
+  case CORE_READ:
+    if request_sync[2] then ack := true; core := CORE_ACK; else core := CORE_IDLE; end;
   case CORE_ACK:
     if !request_sync[2] then
       ack := false;

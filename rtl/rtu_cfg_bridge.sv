@@ -26,7 +26,7 @@ module rtu_cfg_bridge
 
   // CROSSING SIGNALS
   logic        request;                 // management to core
-  logic        request_tag;             // not reset
+  logic        request_tag;
   logic        acknowledge;             // core to management
   logic        acknowledge_tag;
   logic        core_ready;
@@ -112,19 +112,21 @@ module rtu_cfg_bridge
   end
 
   // held access
-  // The tag changes a cycle before the request rises, so the core side samples a settled tag.
-  // It is written as a branch so that the unreset tag becomes known at its first toggle in a
-  // four-state simulation; the logic is an inverter.
   always_ff @(posedge mgmt_clk) begin
     if (launch) begin
       held_we <= we_pin;
       held_addr <= addr_pin;
       held_wdata <= wdata_pin;
-      if (request_tag) begin
-        request_tag <= 1'b0;
-      end else begin
-        request_tag <= 1'b1;
-      end
+    end
+  end
+
+  // The tag changes a cycle before the request rises, so the core side samples a settled tag.
+  // It is reset with the request, so that no control output is unknown after a register read.
+  always_ff @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n) begin
+      request_tag <= 1'b0;
+    end else if (launch) begin
+      request_tag <= !request_tag;
     end
   end
 
@@ -286,14 +288,24 @@ module rtu_cfg_bridge
           end
         end
 
+        // A request dropped by a management reset ends the access without an acknowledge, so that
+        // the acknowledge never meets the next access, which may carry the same tag after that reset.
         CORE_ACCESS: begin
           reg_valid <= 1'b0;
-          core_state <= CORE_READ;
+          if (req_sync) begin
+            core_state <= CORE_READ;
+          end else begin
+            core_state <= CORE_IDLE;
+          end
         end
 
         CORE_READ: begin
-          acknowledge <= 1'b1;
-          core_state <= CORE_ACK;
+          if (req_sync) begin
+            acknowledge <= 1'b1;
+            core_state <= CORE_ACK;
+          end else begin
+            core_state <= CORE_IDLE;
+          end
         end
 
         CORE_ACK: begin

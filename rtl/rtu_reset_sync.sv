@@ -2,7 +2,6 @@
 module rtu_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
@@ -19,7 +18,8 @@ module rtu_reset_sync (
     end
   end
 
-  // Scan controls the reset directly from the pin so that shift and capture are repeatable.
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // The pin reaches only the clears of the two flops, never a combinational path, so every reset
+  // path beyond this module starts at a register of its clock.
+  assign rst_n_out = second_stage;
 
 endmodule

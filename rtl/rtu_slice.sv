@@ -69,7 +69,6 @@ module rtu_slice
   rtu_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (reset_n)
   );
 

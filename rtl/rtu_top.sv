@@ -47,16 +47,28 @@ module rtu_top
   rtu_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );
 
   rtu_reset_sync u_mgmt_reset_sync (
     .clk       (mgmt_clk),
     .rst_n_in  (mgmt_rst_n),
-    .test_mode (test_mode),
     .rst_n_out (mgmt_reset_n)
   );
+
+  // SLICE RESETS
+  // Each slice's rst_n is driven by a stage register of its own beside the slice's pin, so the reset
+  // into a slice is timed from a register like any other slice port. The assertion passes through
+  // the register's clear; the release reaches the slice one cycle after the top's own.
+  logic [S-1:0] slice_reset_n;
+
+  for (genvar k = 0; k < S; k++) begin : g_slice_reset
+    rtu_reset_stage u_stage (
+      .clk       (clk),
+      .rst_n_in  (core_reset_n),
+      .rst_n_out (slice_reset_n[k])
+    );
+  end
 
   // The chains of the top itself are stitched after placement, so they are tied off here.
   assign scan_out[3:0] = '0;
@@ -346,7 +358,7 @@ module rtu_top
   // SLICES
   rtu_slice u_slice_0 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[0]),
     .slice_id         (3'd0),
     .req_valid        (slice_req_valid[0]),
     .req_data         (slice_req_data[0]),
@@ -386,7 +398,7 @@ module rtu_top
 
   rtu_slice u_slice_1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[1]),
     .slice_id         (3'd1),
     .req_valid        (slice_req_valid[1]),
     .req_data         (slice_req_data[1]),
@@ -426,7 +438,7 @@ module rtu_top
 
   rtu_slice u_slice_2 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[2]),
     .slice_id         (3'd2),
     .req_valid        (slice_req_valid[2]),
     .req_data         (slice_req_data[2]),
@@ -466,7 +478,7 @@ module rtu_top
 
   rtu_slice u_slice_3 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[3]),
     .slice_id         (3'd3),
     .req_valid        (slice_req_valid[3]),
     .req_data         (slice_req_data[3]),
@@ -506,7 +518,7 @@ module rtu_top
 
   rtu_slice u_slice_4 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[4]),
     .slice_id         (3'd4),
     .req_valid        (slice_req_valid[4]),
     .req_data         (slice_req_data[4]),
@@ -546,7 +558,7 @@ module rtu_top
 
   rtu_slice u_slice_5 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[5]),
     .slice_id         (3'd5),
     .req_valid        (slice_req_valid[5]),
     .req_data         (slice_req_data[5]),
@@ -586,7 +598,7 @@ module rtu_top
 
   rtu_slice u_slice_6 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[6]),
     .slice_id         (3'd6),
     .req_valid        (slice_req_valid[6]),
     .req_data         (slice_req_data[6]),
@@ -626,7 +638,7 @@ module rtu_top
 
   rtu_slice u_slice_7 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_reset_n[7]),
     .slice_id         (3'd7),
     .req_valid        (slice_req_valid[7]),
     .req_data         (slice_req_data[7]),
