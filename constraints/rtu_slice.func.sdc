@@ -26,14 +26,17 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# CORE RESET
-# The reset is asynchronous and reaches only the reset synchronizer, so its wire is bounded to one period and has no hold check.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
 # Every slice port is registered inside, so each interface below takes a share of the period from outside.
 # The shares are the outside parts of the station hops derived in doc/bus_plan.rst (slice port budgets).
 set outside [at_mean_arrival clk]
+
+# CORE RESET
+# The top drives rst_n from a stage register beside the pin, and the pin reaches only the reset
+# synchronizer's clears, so its release is timed like data: recovery against the maximum, removal
+# against the minimum.
+set reset_input_share 0.40
+set_input_delay {*}$outside -max [expr {$reset_input_share * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # HOST REQUEST LINK
 set host_input_share 0.43

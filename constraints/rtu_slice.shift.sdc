@@ -19,7 +19,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 # TEST CONTROLS
 # Every scan flop takes its scan input while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode opens the clock gates and hands the flops' reset to the rst_n pin.
+# Test mode opens the clock gates.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
@@ -35,16 +35,10 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# CORE RESET
-# The reset also reaches the reset synchronizer's asynchronous pins in shift, so its wire is bounded to one
-# period and has no removal check, as in functional mode.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
 # FUNCTIONAL PORTS
 # The tester holds these steady while the chains shift.
 set port_share 0.40
-set held_inputs [get_ports {slice_id* req_valid req_data* rej_credit xcredit_* cpl0_* cpl1_* cfg_valid cfg_op* cfg_all cfg_slice* cfg_index* cfg_slot* cfg_raw cfg_wdata* ctl_*}]
+set held_inputs [get_ports {rst_n slice_id* req_valid req_data* rej_credit xcredit_* cpl0_* cpl1_* cfg_valid cfg_op* cfg_all cfg_slice* cfg_index* cfg_slot* cfg_raw cfg_wdata* ctl_*}]
 set held_outputs [get_ports {req_credit rej_valid rej_data* xreq_* cfg_done cfg_rdata_valid cfg_rdata* stat_*}]
 set_input_delay {*}$outside -max [expr {$port_share * $clk_period}] $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs

@@ -30,7 +30,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # RESETS
-# Both resets are asynchronous and reach only reset synchronizers and rtu_sync, so each wire is bounded to its domain's period and has no hold check.
+# Both reset pins are asynchronous and reach only the clears of their own reset synchronizers, so each
+# wire is bounded to its domain's period and has no hold check. The slices' resets start at the
+# top's stage registers and are timed against the slice's view like any other slice port.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $mgmt_period -ignore_clock_latency -from [get_ports mgmt_rst_n]

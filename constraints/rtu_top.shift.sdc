@@ -21,7 +21,7 @@ set_timing_derate -late -net_delay 1.05
 # TEST CONTROLS
 # Every scan flop takes its scan input while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode opens the clock gates and hands the flops' resets to the rst_n and mgmt_rst_n pins.
+# Test mode opens the clock gates.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
@@ -62,8 +62,8 @@ set_output_delay {*}$mgmt_outside -max [expr {$scan_share * $mgmt_period}] [get_
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[3]}]
 
 # RESETS
-# Each reset also reaches its reset synchronizer's asynchronous pins in shift, so its wire is bounded to one
-# period and has no removal check, as in functional mode.
+# Each reset pin reaches only its reset synchronizer's clears, as in functional mode, so its wire is
+# bounded to one period and has no removal check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $mgmt_period -ignore_clock_latency -from [get_ports mgmt_rst_n]

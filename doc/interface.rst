@@ -179,8 +179,7 @@ the partner needs it. All minimum delays are zero.
      - 1
      - static
      -
-     - 1 in scan: opens the clock gates and passes ``rst_n`` and
-       ``mgmt_rst_n`` straight to the flops, 0 in functional operation
+     - 1 in scan: opens the clock gates, 0 in functional operation
    * - ``scan_in``
      - in
      - 36

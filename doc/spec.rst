@@ -202,7 +202,7 @@ make a one-sided reset safe are these:
 Because core-ready rises only after the core has seen the request low, the
 core never serves a request from before its reset, and a request held
 across a short core reset keeps core-ready low until the management side has
-seen it. The held address, data, write enable and tag are not reset. A
+seen it. The held address, data and write enable are not reset, and the tag is reset with the request. A
 status register in the ``mgmt_clk`` domain always answers, so software can
 tell a core reset and a refused access from data. The protocol is checked in
 the handshake model (``doc/model.rst``).
@@ -239,11 +239,36 @@ within 30 ps of each other. The top's tree achieves this by driving each
 slice's ``clk`` pin earlier by the slice's own insertion delay.
 
 Each level has its own ``rtu_reset_sync`` per clock: two flops with
-asynchronous assertion and synchronous release, whose output follows the raw
-reset pin while ``test_mode`` is 1. All other flops take a synchronous
-reset from that output, because the kit's scan flops have no asynchronous
-reset. Clock gates are ``rtu_clock_gate`` cells, with the test enable on
-``test_mode``.
+asynchronous assertion and synchronous release. The reset pin reaches only
+the clears of those two flops, never a combinational path, so every reset
+path beyond a synchronizer starts at a register and is timed like data. All
+other flops take a synchronous reset from the synchronizer's output, because
+the kit's scan flops have no asynchronous reset. In scan test the
+synchronizers and the slices' reset stages are not on chains. With the reset
+pins held high the top's resets are released from the second clock on and the
+slices' from the fifth, so a test starts with at least six clocks at
+``rst_n`` high, and shift and capture then repeat exactly. Clock
+gates are ``rtu_clock_gate`` cells, with the test enable on ``test_mode``.
+
+The core reset reaches the slices through the top. The top's synchronized
+core reset clears a stage register beside each slice's ``rst_n`` pin, whose
+data input is 1, and that register drives the pin. An assertion therefore
+passes through the stage's clear and the slice's synchronizer without a
+clock, and the slice's flops reset at the first ``clk`` edge after ``rst_n``
+falls, as the top's do. On release the top's logic leaves reset two cycles
+after ``rst_n`` rises and each slice's five cycles after it (two in the top's
+synchronizer, one in the stage and two in the slice's). Inside the unit
+nothing depends on the slices leaving reset with the top: credit counters
+towards a slice start at its buffer depth, and no configuration operation can
+reach a slice that early, since the register bridge's core side waits three
+cycles after its reset and the management side needs several ``mgmt_clk``
+cycles more before the first access.
+
+The slice's ``rst_n`` pin is therefore a registered input of the slice, with
+a port budget like the others (``doc/bus_plan.rst``), and both its recovery
+and its removal check appear in the slice's timing view. The top times the
+stage register to the pin against that view, and the flat run times the same
+path with both levels' wires, so one constraint holds at both levels.
 
 The only crossings are in the bridge. The request and acknowledge toggles and
 the core-in-reset level pass through ``rtu_sync``. Address, data and read
@@ -253,8 +278,8 @@ data are held stable while their toggle crosses.
 Scan
 ----
 
-All flops are scan flops. Each clock domain has its own chains, so no chain
-needs a lockup latch.
+All flops but the synchronizers and the slices' reset stages are scan flops.
+Each clock domain has its own chains, so no chain needs a lockup latch.
 
 .. list-table::
    :header-rows: 1

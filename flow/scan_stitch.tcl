@@ -68,10 +68,11 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend flops_of_clock $clock [list $inst $x $y]
 }
-# Every flop left without a scan twin must be a synchronizer stage.
+# Every flop left without a scan twin must be a synchronizer or reset stage.
 foreach name $unscanned {
-  if {![string match *first_stage* $name] && ![string match *_sync.q* $name] && ![string match *reset_sync.second_stage* $name]} {
-    error "scan_stitch: $name is neither a scan flop nor a synchronizer stage"
+  if {![string match *first_stage* $name] && ![string match *_sync.q* $name] && ![string match *reset_sync.second_stage* $name]
+      && ![string match *u_stage.rst_n_out* $name]} {
+    error "scan_stitch: $name is neither a scan flop nor a synchronizer or reset stage"
   }
 }
 dict for {clock flops} $flops_of_clock {

@@ -49,14 +49,14 @@ to = ["u_mgmt_reset_sync.first_stage", "u_mgmt_reset_sync.second_stage", "u_cfg_
 modes = ["func"]
 reason = "asynchronous reset pin into the management reset synchronizer and the bridge's management-side synchronizers"
 
-# Synthesis maps each reset synchronizer's test bypass (test_mode ? pin : second stage) with a redundant
-# consensus term (pin OR second stage). With test_mode at 0 the output equals the second stage, which the
-# equivalence check proves, but the term leaves a structural path from the raw pin to the core registers.
+# Each synchronizer asserts its output through the flops' clears, so the assertion reaches the
+# synchronous resets of the registers behind it without a clock, and they take it at their next edge.
+# The release is synchronous, and no register leaves reset on an asynchronous edge.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "mgmt_rst_n"]
 modes = ["func"]
-reason = "consensus term of the reset bypass; logically the registers see only the synchronized reset while test_mode is 0"
+reason = "asynchronous assertion through the reset synchronizers' clears into the synchronous resets; the release is synchronous"
 
 # REGISTER BRIDGE
 # Request, tag, ready, acknowledge and acknowledge tag cross through two-flop synchronizers.
