@@ -245,24 +245,27 @@ path beyond a synchronizer starts at a register and is timed like data. All
 other flops take a synchronous reset from the synchronizer's output, because
 the kit's scan flops have no asynchronous reset. In scan test the
 synchronizers and the slices' reset stages are not on chains. With the reset
-pins held high the top's resets are released from the second clock on and the
+pins held high the top's resets are released from the third clock on and the
 slices' from the fifth, so a test starts with at least six clocks at
 ``rst_n`` high, and shift and capture then repeat exactly. Clock
 gates are ``rtu_clock_gate`` cells, with the test enable on ``test_mode``.
 
-The core reset reaches the slices through the top. The top's synchronized
-core reset clears a stage register beside each slice's ``rst_n`` pin, whose
-data input is 1, and that register drives the pin. An assertion therefore
-passes through the stage's clear and the slice's synchronizer without a
-clock, and the slice's flops reset at the first ``clk`` edge after ``rst_n``
-falls, as the top's do. On release the top's logic leaves reset two cycles
-after ``rst_n`` rises and each slice's five cycles after it (two in the top's
-synchronizer, one in the stage and two in the slice's). Inside the unit
-nothing depends on the slices leaving reset with the top: credit counters
-towards a slice start at its buffer depth, and no configuration operation can
-reach a slice that early, since the register bridge's core side waits three
-cycles after its reset and the management side needs several ``mgmt_clk``
-cycles more before the first access.
+The synchronized core reset never drives logic directly. It clears a stage
+register for each unit of the top (each bus station holds one, and the
+crossbar, the completion router, the sequencer and the bridge's core side
+have one each) and one beside each slice's ``rst_n`` pin. Each stage's data
+input is 1, and each is placed by its loads, so no reset path crosses the die
+in one cycle with a large fanout. An assertion passes through the stages'
+clears and the slices' synchronizers without a clock, and every flop resets
+at the first ``clk`` edge after ``rst_n`` falls. On release every unit of the
+top leaves reset three cycles after ``rst_n`` rises (two in the synchronizer,
+one in its stage) and each slice's logic five cycles after it (two more in
+the slice's synchronizer). Inside the unit nothing depends on the slices
+leaving reset with the top: credit counters towards a slice start at its
+buffer depth, and no configuration operation can reach a slice that early,
+since the register bridge's core side waits three cycles after its reset and
+the management side needs several ``mgmt_clk`` cycles more before the first
+access.
 
 The slice's ``rst_n`` pin is therefore a registered input of the slice, with
 a port budget like the others (``doc/bus_plan.rst``), and both its recovery

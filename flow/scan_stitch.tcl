@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 # Every flop left without a scan twin must be a synchronizer or reset stage.
 foreach name $unscanned {
   if {![string match *first_stage* $name] && ![string match *_sync.q* $name] && ![string match *reset_sync.second_stage* $name]
-      && ![string match *u_stage.rst_n_out* $name]} {
+      && ![string match *reset_stage.rst_n_out* $name]} {
     error "scan_stitch: $name is neither a scan flop nor a synchronizer or reset stage"
   }
 }

@@ -19,9 +19,19 @@ module rtu_bus_station #(
   output logic [REV_DATA_W-1:0]  rev_data_out
 );
 
+  // RESET
+  // A station lies far from the reset synchronizer, so it takes the reset through a stage of its own.
+  logic reset_n;
+
+  rtu_reset_stage u_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (reset_n)
+  );
+
   // PULSES
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fwd_valid_out <= '0;
       rev_valid_out <= '0;
     end else begin

@@ -56,19 +56,48 @@ module rtu_top
     .rst_n_out (mgmt_reset_n)
   );
 
-  // SLICE RESETS
-  // Each slice's rst_n is driven by a stage register of its own beside the slice's pin, so the reset
-  // into a slice is timed from a register like any other slice port. The assertion passes through
-  // the register's clear; the release reaches the slice one cycle after the top's own.
+  // RESET STAGES
+  // The synchronized core reset reaches every unit of the top and every slice through a stage register
+  // of its own, placed by its loads, so that no reset path crosses the die in one cycle with a large
+  // fanout. The assertion passes through the stages' clears; every unit and every slice's rst_n pin is
+  // released one cycle after the synchronizer. The bus stations hold their stages inside.
   logic [S-1:0] slice_reset_n;
+  logic         xbar_reset_n;
+  logic         router_reset_n;
+  logic         sequencer_reset_n;
+  logic         bridge_reset_n;
 
   for (genvar k = 0; k < S; k++) begin : g_slice_reset
-    rtu_reset_stage u_stage (
+    rtu_reset_stage u_reset_stage (
       .clk       (clk),
       .rst_n_in  (core_reset_n),
       .rst_n_out (slice_reset_n[k])
     );
   end
+
+  rtu_reset_stage u_xbar_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_reset_n),
+    .rst_n_out (xbar_reset_n)
+  );
+
+  rtu_reset_stage u_router_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_reset_n),
+    .rst_n_out (router_reset_n)
+  );
+
+  rtu_reset_stage u_sequencer_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_reset_n),
+    .rst_n_out (sequencer_reset_n)
+  );
+
+  rtu_reset_stage u_bridge_reset_stage (
+    .clk       (clk),
+    .rst_n_in  (core_reset_n),
+    .rst_n_out (bridge_reset_n)
+  );
 
   // The chains of the top itself are stitched after placement, so they are tied off here.
   assign scan_out[3:0] = '0;
@@ -200,7 +229,7 @@ module rtu_top
 
   rtu_xbar u_xbar (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (xbar_reset_n),
     .test_mode    (test_mode),
     .req_valid    (xbar_req_valid),
     .req_chan     (xbar_req_chan),
@@ -220,7 +249,7 @@ module rtu_top
 
   rtu_cpl_router u_cpl_router (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (router_reset_n),
     .test_mode    (test_mode),
     .cpl_valid    (router_cpl_valid),
     .cpl_slice    (router_cpl_slice),
@@ -294,7 +323,7 @@ module rtu_top
     .cfg_ack    (cfg_ack),
     .cfg_rdata  (cfg_rdata),
     .clk        (clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (bridge_reset_n),
     .reg_valid  (reg_valid),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -304,7 +333,7 @@ module rtu_top
 
   rtu_sequencer u_sequencer (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (sequencer_reset_n),
     .reg_valid        (reg_valid),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),

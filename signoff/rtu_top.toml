@@ -33,30 +33,22 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # RESETS
-# Each reset pin enters its own two-flop reset synchronizer, and the core reset also the bridge's
-# synchronizers on the core side. The slices synchronize the core reset themselves.
+# Each reset pin enters its own two-flop reset synchronizer and nothing else. The synchronized core
+# reset reaches the top's units and the slices' pins through stage registers, and the slices
+# synchronize it again themselves.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_cfg_bridge.u_req_sync.first_stage", "u_cfg_bridge.u_req_sync.q", "u_cfg_bridge.u_req_tag_sync.first_stage", "u_cfg_bridge.u_req_tag_sync.q"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "asynchronous reset pin into the core reset synchronizer and the bridge's core-side synchronizers"
+reason = "asynchronous reset pin into the core reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["mgmt_rst_n"]
-to = ["u_mgmt_reset_sync.first_stage", "u_mgmt_reset_sync.second_stage", "u_cfg_bridge.u_ack_sync.first_stage", "u_cfg_bridge.u_ack_sync.q", "u_cfg_bridge.u_ack_tag_sync.first_stage", "u_cfg_bridge.u_ack_tag_sync.q", "u_cfg_bridge.u_ready_sync.first_stage", "u_cfg_bridge.u_ready_sync.q"]
+to = ["u_mgmt_reset_sync.first_stage", "u_mgmt_reset_sync.second_stage"]
 modes = ["func"]
-reason = "asynchronous reset pin into the management reset synchronizer and the bridge's management-side synchronizers"
-
-# Each synchronizer asserts its output through the flops' clears, so the assertion reaches the
-# synchronous resets of the registers behind it without a clock, and they take it at their next edge.
-# The release is synchronous, and no register leaves reset on an asynchronous edge.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "mgmt_rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion through the reset synchronizers' clears into the synchronous resets; the release is synchronous"
+reason = "asynchronous reset pin into the management reset synchronizer"
 
 # REGISTER BRIDGE
 # Request, tag, ready, acknowledge and acknowledge tag cross through two-flop synchronizers.
