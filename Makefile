@@ -31,7 +31,7 @@ help:
 	@echo "make place-top     the same stages for rtu_top, on the slice's views"
 	@echo "make route-top     the routed stages and GDS of rtu_top with the slices merged in"
 	@echo "make signoff       both levels from a clean checkout, sign-off on each, then the project's own checks"
-	@echo "make handoff       GDS, LEF, Liberty per corner, netlist and SPEF for chip integration"
+	@echo "make handoff       the views, resolved constraints, port budgets and bus plan for chip integration ($(BUILD)/handoff)"
 	@echo "make scan-shift    shift a pattern through every scan chain of both routed levels"
 	@echo "make scan-shift-fault  the same check on a slice netlist with one chain link opened, which must fail"
 	@echo "make early         sign-off constraint and tap checks on each level's placed DEF"
@@ -201,14 +201,9 @@ $(SLICE)/views/rtu_slice_%.lib: $(SLICE)/views/lib_%.sig
 	$(stage_env) LEVEL=rtu_slice STAGE=views BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/12_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
 	  VIEW_SDC=$(SLICE)/views/rtu_slice.views.sdc $(PNR_RUN) flow/views.tcl > $(SLICE)/logs/views_$*.log 2>&1
 
-# HAND-OFF VIEWS OF THE TOP
-# The same views for chip integration, from the routed top: LEF, Liberty a corner a session, and beside
-# them the GDS, routed netlist, SPEF and the SDC of both modes.
+# VIEWS OF THE TOP
+# The top's abstract and its Liberty a corner a session, written as the slice's are.
 top_views = $(TOP)/views/rtu_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/rtu_top_$(corner).lib)
-
-.PHONY: handoff
-
-handoff: $(top_views) $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(SLICE)/final.gds $(slice_views)
 
 $(TOP)/views/rtu_top.views.sdc: constraints/rtu_top.func.sdc
 	@mkdir -p $(@D)
@@ -491,3 +486,101 @@ check-bus-plan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/fault/check.log 2>&1
 	grep '^FAIL CFG u_cfg_station ' $(BUS_DIR)/fault/check.log
 	grep '^BUS PLAN CHECK FAIL' $(BUS_DIR)/fault/check.log
+
+# HAND-OFF
+# Everything chip integration takes, in one folder with a manifest: the routed top (GDS with the slices and
+# cells merged in, DEF, netlist, SPEF, abstract and Liberty), the slice's netlist, SPEF, abstract and Liberty,
+# the constraints of each level and mode written out resolved, the slice port budgets and the bus plan.
+# Every file is written from the routed databases of this build.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+MODES        := func shift
+
+handoff_copies = rtu_top.gds rtu_top.def rtu_top.v rtu_top.spef rtu_top.lef rtu_slice.v rtu_slice.spef rtu_slice.lef bus_plan.rst
+handoff_files  = $(handoff_copies) $(foreach level,rtu_top rtu_slice,$(foreach corner,$(CORNERS),$(level)_$(corner).lib)) \
+                 $(foreach level,rtu_top rtu_slice,$(foreach mode,$(MODES),$(level).$(mode).sdc)) \
+                 rtu_slice.budgets.txt rtu_top.bus_plan_check.txt
+
+.PHONY: handoff handoff-sdc-fault
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(handoff_files)) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(SLICE)/12_finish.odb $(TOP)/12_finish.odb > $(HANDOFF_WORK)/MANIFEST.txt
+	cp $(HANDOFF_WORK)/MANIFEST.txt $@
+
+# Copies of what the flow and the view sessions wrote
+$(HANDOFF)/rtu_top.gds: $(TOP)/final.gds
+$(HANDOFF)/rtu_top.def: $(TOP)/final.def
+$(HANDOFF)/rtu_top.v: $(TOP)/final.v
+$(HANDOFF)/rtu_top.spef: $(TOP)/final.spef
+$(HANDOFF)/rtu_slice.v: $(SLICE)/final.v
+$(HANDOFF)/rtu_slice.spef: $(SLICE)/final.spef
+$(HANDOFF)/rtu_top.lef: $(TOP)/views/rtu_top.lef
+$(HANDOFF)/rtu_slice.lef: $(SLICE)/views/rtu_slice.lef
+$(HANDOFF)/bus_plan.rst: doc/bus_plan.rst
+
+$(addprefix $(HANDOFF)/,$(handoff_copies)):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/rtu_top_%.lib: $(TOP)/views/rtu_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The slice's Liberty must carry its clock tree paths, which the top balances against.
+$(HANDOFF)/rtu_slice_%.lib: $(SLICE)/views/rtu_slice_%.lib
+	@mkdir -p $(@D)
+	grep -q 'timing_type : min_clock_tree_path' $<
+	grep -q 'timing_type : max_clock_tree_path' $<
+	cp $< $@
+
+# RESOLVED CONSTRAINTS
+# Each mode's constraints are read on the routed database and written out with the port delays as numbers,
+# then read back in a session of their own (flow/handoff_sdc.tcl). The fault adds a source line to a copy,
+# which the read-back must refuse.
+sdc_env = $(stage_env) STAGE=views SDC_OUT=$@ SDC_FIGURES=$(HANDOFF_WORK)/$(basename $(@F)).slack
+
+$(HANDOFF)/rtu_slice.%.sdc: $(SLICE)/12_finish.odb constraints/rtu_slice.%.sdc flow/handoff_sdc.tcl flow/setup.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(sdc_env) LEVEL=rtu_slice BUILD_DIR=$(SLICE) DB_IN=$< MODE_SDC=constraints/rtu_slice.$*.sdc SDC_STEP=write \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/rtu_slice.$*.write.log 2>&1
+	$(sdc_env) LEVEL=rtu_slice BUILD_DIR=$(SLICE) DB_IN=$< SDC_STEP=check \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/rtu_slice.$*.check.log 2>&1; \
+	  status=$$?; grep '^PORT\|^FAIL\|^RESOLVED' $(HANDOFF_WORK)/rtu_slice.$*.check.log; exit $$status
+
+$(HANDOFF)/rtu_top.%.sdc: $(TOP)/12_finish.odb constraints/rtu_top.%.sdc flow/handoff_sdc.tcl flow/setup.tcl $(slice_views)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(sdc_env) LEVEL=rtu_top BUILD_DIR=$(TOP) DB_IN=$< MODE_SDC=constraints/rtu_top.$*.sdc SDC_STEP=write \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/rtu_top.$*.write.log 2>&1
+	$(sdc_env) LEVEL=rtu_top BUILD_DIR=$(TOP) DB_IN=$< SDC_STEP=check \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/rtu_top.$*.check.log 2>&1; \
+	  status=$$?; grep '^PORT\|^FAIL\|^RESOLVED' $(HANDOFF_WORK)/rtu_top.$*.check.log; exit $$status
+
+handoff-sdc-fault: $(HANDOFF)/rtu_slice.func.sdc
+	@mkdir -p $(HANDOFF_WORK)/fault
+	{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_WORK)/fault/rtu_slice.func.sdc
+	! $(stage_env) STAGE=views LEVEL=rtu_slice BUILD_DIR=$(SLICE) DB_IN=$(SLICE)/12_finish.odb SDC_STEP=check \
+	  SDC_OUT=$(HANDOFF_WORK)/fault/rtu_slice.func.sdc SDC_FIGURES=$(HANDOFF_WORK)/rtu_slice.func.slack $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/fault/check.log 2>&1
+	grep "^FAIL the file still holds 'source " $(HANDOFF_WORK)/fault/check.log
+	grep '^RESOLVED SDC FAIL' $(HANDOFF_WORK)/fault/check.log
+
+# PORT BUDGETS AND BUS PLAN
+# The flat runs are the project's own check, which fails on the listed budget misses; the table only needs
+# each run to reach its verdict, and it carries the verdict with it.
+$(HANDOFF_WORK)/flat_%.rpt: scripts/flat_timing.tcl constraints/rtu_top.func.sdc constraints/rtu_slice.func.sdc $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	-$(flat_env) CORNER=$* REPORT=$@.new $(PNR_RUN) $< > $(@D)/flat_$*.log 2>&1
+	grep -q '^FLAT TIMING \(PASS\|FAIL\)$$' $@.new
+	mv $@.new $@
+
+$(HANDOFF)/rtu_slice.budgets.txt: $(HANDOFF_WORK)/flat_SS.rpt $(HANDOFF_WORK)/flat_FF.rpt scripts/port_budgets.py
+	@mkdir -p $(@D)
+	python3 scripts/port_budgets.py $(HANDOFF_WORK)/flat_SS.rpt $(HANDOFF_WORK)/flat_FF.rpt $@
+
+$(HANDOFF)/rtu_top.bus_plan_check.txt: $(TOP)/final.def $(SLICE)/views/rtu_slice.lef scripts/check_bus_plan.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	DEF=$(TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(HANDOFF_WORK)/bus_plan_check.log 2>&1
+	grep '^BUS PLAN CHECK PASS' $(HANDOFF_WORK)/bus_plan_check.log
+	cp $(HANDOFF_WORK)/bus_plan_check.log $@
