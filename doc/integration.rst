@@ -2,26 +2,293 @@ Integration notes
 =================
 
 Waratah-RTU is delivered as one hard block, ``rtu_top``, with the eight
-slices placed inside it. These notes cover what the chip around it must
-provide. Port-level rules are stated in ``doc/interface.rst`` and sizes in
+slices placed inside it as instances of the hardened ``rtu_slice``. These
+notes cover what the chip around it must provide and how to take the block.
+Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-Both levels are routed to GDS. The slice's whole sign-off run on the
-layout of commit ``c692591`` says SIGNOFF PASS, and the top's on the layout
-of commit ``e3cce86`` says SIGNOFF OPEN, with only its mutation bar open
-(``runs/route_second.rst``). ``make signoff`` from a clean checkout of commit
-``5e67651`` rebuilt the same layouts and gave the same verdicts and figures
-(``runs/make_signoff.rst``). What is still open is listed in
-``signoff/pending`` and in the README. The latency from a host pin to a channel pin is 17 cycles without
-contention (bound 20), on the RTL and on the routed netlists.
+The layouts described here are those of commit ``e3cce86``, which
+``make signoff`` rebuilt unchanged from a clean checkout of commit
+``5e67651`` (``runs/make_signoff.rst``). On them the slice says SIGNOFF PASS
+and the top SIGNOFF OPEN, with only its mutation bar open, so the block is
+not signed off. The latency from a host pin to a channel pin is 17 cycles
+without contention (bound 20), on the RTL and on the routed netlists. Every
+figure below names the run that made it. Figures that rest on the SRAMs'
+typical-only timing views or on their estimated power are marked as
+estimates, because the kit's ``fakeram`` macros have no slow or fast view
+and no measured power. The rest of what is open is listed in
+``signoff/pending`` and in the README.
+
+The views are rebuilt with the layouts: ``make handoff`` writes every file
+of the hand-off from the routed databases of the build it runs in, and none
+of them is kept in the repository (see `Hand-off views`_).
 
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-* ``clk`` (680 ps) enters on the west edge and ``mgmt_clk`` (4 ns) on the
-  north edge. They are asynchronous to each other, and the only crossings are
-  inside the configuration bridge.
+The block is a rectangle of 623.808 x 462.240 um (288,347 um2, 1.35 wide to
+1 tall), with its origin at the southwest corner. Signal pins are on M4 and
+M6 on the west and east edges and on M5 on the north edge. The south edge
+has no pin. Positions below are the pin centres along the edge in the
+block's abstract (``rtu_top.lef`` from ``make handoff`` on the layout of
+``e3cce86``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 14 40
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - West
+     - ``host_req_valid``, ``host_req_data``, ``host_req_credit``,
+       ``host_rej_valid``, ``host_rej_data``, ``host_rej_credit``
+       (992 pins)
+     - M4, M6
+     - y = 203.1 to 259.1, the spine's height
+   * - West
+     - ``clk`` at y = 243.9, ``rst_n`` at y = 213.3
+     - M4
+     -
+   * - East
+     - ``chan_req_valid``, ``chan_req_data``, ``chan_req_credit``
+       (720 pins)
+     - M4, M6
+     - y = 162.7 to 299.3
+   * - East
+     - ``chan_cpl_valid``, ``chan_cpl_data``, ``chan_cpl_credit``
+       (208 pins)
+     - M4, M6
+     - y = 42.3 to 460.2, above the keep-out
+   * - North
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+       ``cfg_rdata``, ``mgmt_clk``, ``mgmt_rst_n``
+     - M5
+     - x = 239.1 to 253.1, by the channel between slices 5 and 6
+   * - North
+     - ``scan_in``, ``scan_out`` (36 each), ``scan_en``, ``test_mode``
+     - M5
+     - x = 2.0 to 464.7
+   * - South
+     - none
+     -
+     -
+
+A credit pin sits beside the link that it belongs to. The supply pins are
+the M9 straps (see `Power`_). The abstract closes M1 to M9 over the whole
+outline, so the chip routes nothing across the block and reaches it only at
+its pins and its M9 straps.
+
+
+Keep-out
+--------
+
+A 40 x 40 um area at the southeast corner (x = 583.808 to 623.808 um,
+y = 0 to 40 um) is left to the die's process monitor and fuse bank. The block
+places no cell there, its rows stop short of it, and the floorplan puts a
+placement blockage and routing obstructions on M1 to M7 over it. In the
+routed top of ``e3cce86`` no supply or signal shape on M1 to M7 enters it
+(the M7 straps above it start at y = 40.072 um). The M8 and M9 straps pass
+over it. The chip's own wiring to the monitor and fuse bank must therefore
+stay on M7 and below, and reach them from the south or the east, since the
+block's abstract is closed above.
+
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - Cell rails, both levels
+   * - M2 to M6
+     - Signal routing inside a slice, which closes M1 to M6 over its outline
+   * - M2 to M7
+     - Signal routing of the top, over the slices on M7 only
+   * - M5, M6, M7
+     - Supply straps of the top and the slices
+   * - M8, M9
+     - Supply only, over the whole die, the keep-out included
+
+
+Power
+-----
+
+The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins
+are the M9 straps: 2 um wide, a ``VDD`` and ``VSS`` pair every 7.2 um, running
+north to south over the whole die (87 straps a rail). The straps of each
+level are these (``flow/rtu_top.pdn.tcl``, ``flow/rtu_slice.pdn.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Layer
+     - Width, pair pitch
+     - Level
+     - Note
+   * - M1, M2
+     - 0.018 um, 0.54 um
+     - both
+     - Rails on the cell rows
+   * - M5
+     - 0.12 um, 4.32 um
+     - both
+     - Cross the SRAMs' M4 supply bars in the slice
+   * - M6
+     - 0.288 um, 4.32 um
+     - both
+     - The slice's supply pins, crossed by the top's M7
+   * - M7
+     - 0.544 um, 10.8 um
+     - top
+     - Stop at the keep-out
+   * - M8, M9
+     - 2.0 um, 7.2 um
+     - top
+     - The densest mesh the kit's rules allow. M9 is the bump layer
+
+The static IR-drop budget of 3% of the supply per rail is split between the
+levels, because their drops add: 0.7% (4.4 mV at 0.63 V) inside a slice, from
+its M6 pins down, and 2.3% (14.5 mV) in the top, from the bumps to the slice
+pins and the top's own cells. The chip's share, from its supply to the bumps,
+is outside these figures.
+
+The top's drop is computed from a bump model rather than from whole straps.
+Each rail has a 16 um pad every 50 um in x and y, the two rails offset by
+half a pitch, which gives 108 bumps a rail. A pad feeds the M9 straps of its
+rail that lie under it, at its centre and 6 um to either side along each
+strap. ``scripts/bump_sources.py`` writes these feed points from the top's
+routed DEF into ``signoff/rtu_top.bumps.toml`` (756 points a rail), which
+the top's sign-off configuration includes, and ``make check-bumps`` holds the
+committed file to the build. The chip's bump sites must be at least this
+dense for the figures below to hold: with the pads fed as whole straps, or
+sparser, the top's share would be exceeded. The real sites replace the model
+at integration.
+
+.. list-table:: Static IR drop (estimates: SRAM power is the specification's 1.5 and 1.0 mW a macro)
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Level
+     - Drop
+     - Limit
+     - Run
+   * - ``rtu_slice``
+     - 0.49% (3.4 mV on VSS) at 60.6 mW, of which 53.8 mW is SRAM
+     - 0.7%
+     - slice sign-off on the layout of ``c692591``, again in ``make signoff``
+       on ``5e67651``
+   * - ``rtu_top``
+     - 1.88% on VDD (13.2 mV), 1.77% on VSS (12.4 mV) at 525.6 mW
+     - 2.3%
+     - top sign-off on the layout of ``e3cce86``, again in ``make signoff``
+       on ``5e67651``
+
+The power is that of the sign-off workload at TT, each slice counted with
+its own run's 60.6 mW.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 58
+
+   * - Clock pin
+     - Period
+     - Edge
+     - Reaches
+   * - ``clk``
+     - 680 ps
+     - west
+     - Every core register of the top and, through each slice's ``clk``
+       pin, the slices
+   * - ``mgmt_clk``
+     - 4 ns
+     - north
+     - The bridge's management side only
+   * - both, shift
+     - 5 ns
+     - as above
+     - Each from its own pin, with ``scan_en`` and ``test_mode`` at 1
+
+The two clocks are asynchronous to each other, and the only crossings are
+inside the configuration bridge. The chip must balance its own tree against
+the block's insertion, which the Liberty views give as clock tree path arcs
+at each clock pin. The table gives the arcs at the smallest input transition
+and the mean arrival at the registers, from ``make handoff`` on the layout of
+``e3cce86`` and from the flat runs of ``scripts/flat_timing.tcl`` on the same
+layout. The slice's figures, and the top's arrivals that pass through the
+slices, rest on typical-only SRAM views and are estimates.
+
+.. list-table:: Clock insertion (ps)
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+     - What
+   * - ``rtu_top`` ``clk``
+     - 280 to 492
+     - 225 to 377
+     - 195 to 315
+     - Liberty clock tree paths, least to most
+   * - ``rtu_top`` ``clk``
+     - 452.4
+     -
+     - 293.7
+     - Mean arrival at the top's 44,468 registers
+   * - ``rtu_top`` ``mgmt_clk``
+     - 118 to 127
+     - 92 to 100
+     - 77 to 85
+     - Liberty clock tree paths
+   * - ``rtu_slice`` ``clk``
+     - 84 to 241
+     - 69 to 189
+     - 62 to 163
+     - Liberty clock tree paths of the slice alone
+   * - ``rtu_slice`` ``clk``
+     - 218.6
+     -
+     - 134.7
+     - Mean arrival at the slice's 9,020 registers, from its pin
+   * - ``u_slice_0`` to ``_7`` ``clk`` in the top
+     - 186 to 200
+     -
+     - 130 to 144
+     - Arrival at the slice pins, from the top's ``clk`` pin (slice
+       register means 404.7 to 418.7 at SS, 264.6 to 278.9 at FF, less the
+       slice's own mean)
+
+Inside the block, skew over all core registers of both levels is 108.9 ps at
+SS and 65.4 ps at FF (limit 120 ps). The gap between a slice's port registers
+and the top's registers across the same pin is 41.6 to 65.9 ps at SS against
+the plan's 30 ps, a listed miss (``boundary_clock_spread``).
+
+**Clock tree and reset distribution, under revision.** Both are being
+reworked for the next layouts, so the insertion figures above and the reset
+timing below describe the layout of ``e3cce86`` only. This section will be
+brought to the new layouts once they are signed off. Until then the chip
+should take the clock insertion and the reset timing from the Liberty views
+and the resolved constraints of the build it receives, not from this text.
+
+
+Resets
+------
+
+* ``rst_n`` enters on the west edge and ``mgmt_rst_n`` on the north edge.
+  Both are asynchronous and active low.
 * ``rst_n`` must also reset every host port and memory channel attached to
   the unit. Both ends of every link then restart together, and transfers in
   flight are abandoned. A partner that stays up through a core reset can
@@ -40,27 +307,66 @@ Clocks and resets
 * A core reset alone leaves the register port answering, and a management
   reset alone leaves lookups running.
 
+The constraints bound each reset's wire to its synchronizers to one period of
+its clock and check no removal, since the assertion is asynchronous. In the
+flat run of both levels at SS the core reset misses that bound into slices 3
+and 7 (-80.1 ps, listed as ``flat_timing_setup``).
+
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` are 0 in functional operation. In shift mode
-both are 1 and both clocks run at 5 ns from their own pins. The 36 chains of
-the top are listed with the ports in interface.rst. In the routed netlists
-each slice chain holds 2,254 or 2,255 flops and the top's three core chains
-14,820 or 14,821, with 137 on ``mgmt_clk``
-(``make scan-shift``). ``scan_en`` reaches every scan flop through a buffer
-tree.
+``scan_en`` and ``test_mode`` are 0 in functional operation and are held by
+case analysis in the functional constraints. In shift mode both are 1 and
+both clocks run at 5 ns from their own pins. ``test_mode`` opens every clock
+gate and passes ``rst_n`` and ``mgmt_rst_n`` straight to the flops, so the
+tester controls the resets while it shifts.
+
+.. list-table:: Scan chains in the routed netlists of ``e3cce86`` (``make scan-shift``)
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0, 1, 2
+     - ``clk``
+     - 14,821, 14,821 and 14,820 flops of the top's own logic
+   * - 3
+     - ``mgmt_clk``
+     - 137 flops of the bridge's management side
+   * - 4 + 4k + j
+     - ``clk``
+     - chain j of slice k, 2,255 flops for j = 0, 1 and 2,254 for j = 2, 3
+
+The 14 synchronizer stages of the top and two of each slice are on no chain.
+No chain crosses between the clocks, so none needs a lockup latch. The top's
+chains set the shift time: 14,821 cycles at 5 ns, 74.1 us a load. ``scan_en``
+reaches every scan flop through a buffer tree (three levels and 1,941 cells
+in the top, two and 392 in each slice). The shift passes through every chain
+of both routed netlists (``make scan-shift``, build of ``e3cce86``).
 
 
 Port budgets
 ------------
 
 The input and output budgets in the port table of interface.rst are the part
-of each period that belongs to the chip outside the unit. The partner logic
-and the chip-level wiring to each pin must fit within them at SS. The
-register port budget is on ``mgmt_clk``. The slice ports are internal and
-their budgets are set by the bus plan.
+of each period that belongs to the chip outside the unit, counted from the
+mean clock arrival at the top's registers. The partner logic and the chip's
+wiring to each pin must fit within them at SS, and every minimum delay is
+zero. The register port budget is on ``mgmt_clk``. In the top's sign-off on
+the layout of ``e3cce86`` every port path meets its budget (setup +2.2 ps
+over all paths, hold +8.1 ps).
+
+The slice ports are internal. The bus plan gives each a share of the period
+outside the slice, and ``build/handoff/rtu_slice.budgets.txt`` lists every
+slice port with its budget, the margin left on the top's side and on the
+slice's side, at SS for setup and at FF for hold. The flat run of the layout
+of ``e3cce86`` shows that the top's side of most slice ports takes more than
+its share (up to 152 ps at SS on ``cfg_wdata``, 49 ps of hold at FF on
+``xreq_data``), while the flat slack at every slice pin but ``rst_n`` stays
+positive, because the slices' registered ports leave their part unused. This
+is listed as ``flat_timing_budgets``.
 
 
 Register port
@@ -74,86 +380,110 @@ Software should read MGMT_STATUS after any core reset and clear its sticky
 bits.
 
 
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Edge
-     - Pins
-   * - West
-     - Host links and their credits, ``clk``, ``rst_n``
-   * - East
-     - Channel requests, completions and their credits, along the edge above
-       the keep-out
-   * - North
-     - Register port, ``mgmt_clk``, ``mgmt_rst_n``, scan and test pins
-   * - South
-     - None
-
-A credit pin sits beside the link that it belongs to. Pin positions and
-layers come with the LEF once the floorplan is built.
-
-
-Keep-out
---------
-
-A 40 x 40 um area at the unit's southeast corner is reserved for the die's
-process monitor and fuse bank. The unit places no cell there and draws no
-signal or supply shape on M1 to M7. Its M8 and M9 power straps pass over it.
-
-
-Power
------
-
-The unit has one core supply and ground, with M8 and M9 carrying the top's
-grid: on each, 2 um straps of VDD and VSS, a pair every 7.2 um, over the
-whole die, slices included. Its static IR-drop figures assume that the chip's bumps land on the
-M9 straps as pad footprints, with the bumps of each rail no more than 50 um
-apart over the whole die. Sparser bumps would push the top's drop past its
-share of the budget. The split between the levels and the macro power
-estimates are in spec.rst.
-
-The model we sign off with is a regular array: each rail has a 16 um pad
-every 50 um in x and y, the two rails offset by half a pitch, and each pad
-feeds the M9 straps of its rail below it at its centre and 6 um to either
-side along the strap. ``scripts/bump_sources.py`` writes these feed points
-from the top's routed DEF into ``signoff/rtu_top.bumps.toml``, which the
-top's sign-off configuration includes. The chip's real bump sites replace
-them at integration. The slice is fed over its M6 strap pins. The slice's
-drop was 0.49% of the supply (3.4 mV on VSS, limit 0.7%) in its whole
-sign-off run on the layout of commit ``c692591``, at 60.6 mW on the
-workload run at TT, of which the SRAMs' estimate is 53.8 mW.
-
-
 Hand-off views
 --------------
 
-``make handoff`` builds each of these from a clean checkout, under
-``build/rtu_top`` and ``build/rtu_slice``. The Liberty views are written one
-corner a session from constraints without driving cells, with the clocks
-propagated on the routed tree.
+``make handoff`` writes every view from the routed databases of the build,
+from a clean checkout once the layouts are built, into ``build/handoff/``
+with a manifest (``MANIFEST.txt``) that gives each file's size, checksum and
+the script that wrote it, and the checksums of the two routed databases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 74
 
-   * - View
-     - Content
-   * - GDS
-     - Top layout with the slices merged in
-   * - LEF
-     - Abstract of the top, and of the slice
-   * - Liberty
-     - Timing views of the top and the slice at SS, TT and FF
-   * - Netlist
-     - Routed netlist of both levels
-   * - SPEF
-     - Extracted parasitics of both levels
-   * - SDC
-     - Constraints of the top for the functional and shift modes
+   * - File
+     - Content and use
+   * - ``rtu_top.gds``
+     - The layout for tape-out: the top's routed DEF merged with the kit's
+       cell layouts and the slice's GDS. The SRAM macros are empty cells
+       (the kit has no layout for them) and must be replaced by the real
+       macros' layouts, cell for cell.
+   * - ``rtu_top.def``
+     - The routed top with its placement, wires and supply straps, for the
+       chip's floorplan, bump planning and a chip-level drop analysis
+   * - ``rtu_top.v``, ``rtu_slice.v``
+     - Routed netlists. The top instantiates ``rtu_slice`` eight times, so
+       both are read together for gate-level simulation, equivalence and
+       flat timing.
+   * - ``rtu_top.spef``, ``rtu_slice.spef``
+     - Extracted parasitics of each level. The kit has one RC corner, so one
+       file serves SS, TT and FF. The slice's file is read once into each
+       instance (``read_spef -path u_slice_k``), as ``scripts/flat_timing.tcl``
+       does.
+   * - ``rtu_top.lef``
+     - Abstract of the block: outline, signal pins, M9 supply straps, and
+       M1 to M9 closed, for placing and routing the chip
+   * - ``rtu_top_SS.lib``, ``_TT``, ``_FF``
+     - Timing models of the block on its routed tree and extracted wires, a
+       corner a session, with clock tree path arcs, for chip timing without
+       the block's netlist
+   * - ``rtu_slice.lef``, ``rtu_slice_SS.lib``, ``_TT``, ``_FF``
+     - The slice's abstract (pins on M5 along its north edge, M1 to M6
+       closed) and timing models with clock tree path arcs, which the top's
+       build reads. They are handed over for an ECO of the top and for the
+       slice budgets. The slice's Liberty rests on typical-only SRAM views,
+       so its arcs are estimates.
+   * - ``rtu_top.func.sdc``, ``rtu_top.shift.sdc``,
+       ``rtu_slice.func.sdc``, ``rtu_slice.shift.sdc``
+     - The constraints of each level and mode, resolved (see below), for
+       timing the block alone with its netlist and SPEF, and as the record of
+       its port budgets
+   * - ``rtu_slice.budgets.txt``
+     - Every slice port with its budget and the margins on the top's and the
+       slice's side, with the verdicts of the flat runs
+   * - ``bus_plan.rst``, ``rtu_top.bus_plan_check.txt``
+     - The bus plan, and the routed top held to it: stations, hop lengths
+       and repeaters as placed
 
-The bus plan and the port budgets that the placed design meets come with
-these views.
+The source constraints take their port delays from a helper of the sign-off
+installation, which refers each delay to the clock arrival at the register
+nearest the mean. ``flow/handoff_sdc.tcl`` reads each mode's constraints on
+the routed database with both sign-off corners loaded and writes them out
+with each port delay as a number: the budget plus that register's clock
+arrival as the check takes it, at SS for the maximum delays and at FF for
+the minimum. The file sources nothing and names no corner's library. A
+second session reads it back and fails on a message, a ``source`` line, a
+reference pin left over, an endpoint that the source constrained and it
+does not, or a port path that it times better than the source does
+(``make handoff-sdc-fault`` sees that check fail on a copy with a ``source``
+line). A number cannot carry the credit that the timer gives the common part
+of the reference register's clock path, so output paths read tighter than in
+sign-off, inputs the same. On the layout of ``e3cce86``:
+
+.. list-table:: Worst port slack, source constraints against the resolved file (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level and mode
+     - Inputs, setup SS
+     - Outputs, setup SS
+     - Inputs, hold FF
+     - Outputs, hold FF
+   * - ``rtu_top`` func
+     - 6.0, 6.0
+     - 8.2, -4.8
+     - 14.5, 14.5
+     - 22.4, 13.9
+   * - ``rtu_slice`` func
+     - 12.9, 12.9
+     - 77.5, 69.1
+     - 12.8, 12.8
+     - 46.2, 30.1
+
+The top's outputs therefore read 4.8 ps short of setup at SS on the resolved
+file, where sign-off reads +8.2 ps on the source constraints. The chip should
+take the source constraints' result for the block, and the resolved file's
+budgets for its own side.
+
+
+What was not checked
+--------------------
+
+* The GDS has not been checked against the chip's rules or with real SRAM
+  layouts, and the block's DRC ran on 593 of the top's 2,961 windows.
+* The bump model is ours. No drop has been computed with the chip's own bump
+  sites or package.
+* The resolved constraints were read back in the same tools that wrote them,
+  not in the chip's timer.
+* The SRAM timing and power are the kit's typical-only estimates.
