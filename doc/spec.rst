@@ -300,6 +300,42 @@ spine height. A 40 x 40 um keep-out at the southeast corner holds the die's
 process monitor and fuse bank. It takes no cell and no signal or supply shape
 on M1 to M7. Channel pins are spread along the east edge above it.
 
+The routed top of commit ``e3cce86`` (``make final-figures`` and the top's
+final DEF, again in ``make signoff`` on ``5e67651``) is laid out as below.
+All coordinates are in um from the die's southwest corner.
+
+.. list-table:: Routed floorplan of the top
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Place
+   * - Die
+     - 623.808 x 462.240, with a 2.16 margin on every side
+   * - Slices 0 to 3 (R0)
+     - x = 2.160, 128.736, 255.312 and 381.888, y = 2.160
+   * - Slices 4 to 7 (MX)
+     - same x, y = 261.360
+   * - Channels between slices
+     - 8.856 wide
+   * - Spine
+     - y = 200.88 to 261.36, 60.48 high
+   * - East region
+     - x = 499.608 to 621.648, 122.0 wide inside the margin
+   * - Keep-out
+     - x = 583.808 to 623.808, y = 0 to 40. The M7 straps start at
+       y = 40.072
+   * - Host pins, ``clk``, ``rst_n``
+     - west edge, y = 203.1 to 259.1, M4 and M6
+   * - Channel request pins
+     - east edge, y = 162.7 to 299.3, M4 and M6
+   * - Completion pins
+     - east edge, y = 42.3 to 460.2, M4 and M6
+   * - Register port, ``mgmt_clk``, ``mgmt_rst_n``
+     - north edge, x = 239.1 to 253.1, M5
+   * - Scan and test pins
+     - north edge, x = 2.0 to 464.7, M5
+
 .. list-table:: Pin sides
    :header-rows: 1
    :widths: 15 85
@@ -317,7 +353,10 @@ on M1 to M7. Channel pins are spread along the east edge above it.
      - None
 
 A credit pin sits beside the link that it belongs to. Slices route up to M6
-and the top up to M7. M8 and M9 carry power only.
+and the top up to M7. M8 and M9 carry power only. The bus plan's check on the
+routed top (``make check-bus-plan-final``, build of ``e3cce86``) finds every
+station in its band, the longest hop 387.5 um (C0 to the completion router's
+queues, allowed 400 um) and every other hop at most 245.6 um.
 
 Inside a slice the bucket banks stand in two columns along the west and east
 sides, the west one mirrored so that both face inward, with the descriptor
@@ -326,6 +365,8 @@ each column holds three banks. The range and bitmap
 banks sit in a row near the north edge beside the translate logic, facing
 it. Macros use R0, MY, MX or R180 only, sit on the placement grid and on the
 M4 track grid (their pins are M4 on the macro's west edge), and carry halos.
+The routed slice is 117.72 x 198.72 um with a 2.16 um core margin, and its
+447 pins lie on M5 along the north edge.
 
 
 Power
@@ -336,10 +377,48 @@ straps stop at the keep-out while M8 and M9 pass over it. The static IR-drop
 budget of 3% per rail is split 0.7% inside the slice and 2.3% at the top,
 because the two drops add. At 0.63 V these are 4.4 mV and 14.5 mV.
 
+.. list-table:: Supply straps (``flow/rtu_slice.pdn.tcl``, ``flow/rtu_top.pdn.tcl``)
+   :header-rows: 1
+   :widths: 14 20 16 50
+
+   * - Layer
+     - Width (um)
+     - Pair pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails, both levels
+   * - M5
+     - 0.12
+     - 4.32
+     - Both levels, crossing the SRAMs' M4 supply bars in the slice
+   * - M6
+     - 0.288
+     - 4.32
+     - Both levels, the slice's supply pins
+   * - M7
+     - 0.544
+     - 10.8
+     - Top, crossing the slices' M6 pins
+   * - M8, M9
+     - 2.0
+     - 7.2
+     - Top, over the whole die, M9 the bump layer
+
 The top's drop is computed with sources at bump sites over the die. Each bump
 is modelled as its pad footprint on the M9 straps it lands on, never as a
 whole strap, and each rail's bumps are at most 50 um apart. Until chip
-integration gives the sites we use a regular grid at that pitch.
+integration gives the sites we use a regular array: a 16 um pad every 50 um
+per rail, the rails offset by half a pitch, 108 bumps a rail, each feeding
+the straps under it at its centre and 6 um to either side
+(``signoff/rtu_top.bumps.toml``, written by ``scripts/bump_sources.py``).
+
+The M8 and M9 mesh is sized from the slices' current. A slice draws 60.6 mW
+on 23,393 um2, about 2.6 W/mm2. With 1.6 um straps a pair every 21.6 um the
+first route read 3.29% on VDD, because the current spread from each pad as a
+sheet of few straps. At 2.0 um (the widest the kit's rules allow) a pair
+every 7.2 um it reads 0.85% from the mesh alone (``runs/route_second.rst``).
 
 .. list-table:: Macro power (estimates)
    :header-rows: 1
@@ -359,9 +438,28 @@ integration gives the sites we use a regular grid at that pitch.
      - 32 mW
 
 The slice's share is the smaller one because its straps are short, while the
-top's current comes down from the bumps through M9 to M7. The workload run
-gives the activity for both levels. It has not run yet, and no power figure
-for the logic exists.
+top's current comes down from the bumps through M9 to M7. The figures below
+rest on the SRAM power above and are therefore estimates.
+
+.. list-table:: Power and static IR drop (workload at TT; estimates)
+   :header-rows: 1
+   :widths: 16 22 38 24
+
+   * - Level
+     - Power
+     - Drop (limit)
+     - Run
+   * - ``rtu_slice``
+     - 60.6 mW, of which 53.8 mW is SRAM
+     - 0.49% on VSS, 3.4 mV (0.7%)
+     - sign-off on the layout of ``c692591``; ``make signoff`` on ``5e67651``
+   * - ``rtu_top``
+     - 525.6 mW, the slices at 60.6 mW each
+     - 1.88% on VDD, 13.2 mV; 1.77% on VSS, 12.4 mV (2.3%)
+     - sign-off on the layout of ``e3cce86``; ``make signoff`` on ``5e67651``
+
+Both levels keep margin to their share, 0.21% in the slice and 0.42% in the
+top, and together they read 2.37% on the worst rail against 3%.
 
 
 Sizes and margins
@@ -370,63 +468,52 @@ Sizes and margins
 Slice area
 ~~~~~~~~~~
 
-Trial synthesis replaced the estimates below (``runs/sizing.rst``). At ten
+Trial synthesis replaced the plan's estimates (``runs/sizing.rst``). At ten
 descriptors a slice synthesized to 26,927 cells and the top to 79,321, so
 the unit came to 294,737 cells against the 340,000 planned. Twelve
 descriptors, the top of the accepted range, give 29,184 cells a slice and
 313,678 in all, the nearest, and we build with 12. The slice then holds six
-bucket banks, three in each column, and the unit 80 SRAMs. The placed slice
-is 112.0 x 198.7 um at 63% utilization on the floorplan (65.1% after
-repair), and the top is 600.9 x 462.2 um. The estimates that follow are the
-plan's, kept to show where the outline came from.
+bucket banks, three in each column, and four range and bitmap banks, and the
+unit 80 SRAMs.
 
-Routing changed the outline. At 63% on the floorplan the slice did not
-route (about 5,000 router violations left after 30 minutes), while at 56%
-it routed in a minute with none. The clock tree, port and hold buffers and
-the routed repair then bring it to 63.2% at RTL freeze, which is the
-specification's 63%. The slice is 117.72 x 198.72 um (23,393 um2), and the
-top keeps a 122 um east region for the crossbar, so the die is 623.81 x
-462.24 um (288,347 um2, 1.35 wide to 1 tall).
-
-We estimate 38,000 cells per slice. About 7,300 of them are flops, counted
-from the stages and queues. At the kit's scan flop (``SDFHx1``, 1.35 x
-0.27 um) and an average of 0.09 um2 for the other cells, the standard-cell
-area is about 5,400 um2.
-
-.. list-table:: Flops per slice (estimate)
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Group
-     - Flops
-   * - Ingress queue, 16 x 96
-     - 1,536
-   * - Bucket row capture at S3
-     - 1,280
-   * - Row and syndromes at S4
-     - 1,360
-   * - Request and hit state, S5 to S10
-     - 600
-   * - Egress queues, 16 x 91 and 16 x 24
-     - 1,840
-   * - Counters and parities
-     - 336
-   * - Configuration, credits, clearing
-     - 350
+The macros take 12,146 um2 of a slice: six ``fakeram7_64x256`` at 33.25 x
+46.8 um and four ``fakeram_256x64`` at 16.72 x 42.0 um. The width follows
+from two bank columns (2 x 33.25 um), their halos and the 4.32 um channels,
+and the descriptor checkers between them. The height follows from the three
+stacked banks of a column (3 x 46.8 = 140.4 um plus halos and channels) and
+the range and bitmap row above them.
 
 Utilization is standard-cell area over core area less macro area, and the
-slice outline is set for 63% at RTL freeze. The cells then need 8,600 um2.
-The macros take 10,590 um2: five ``fakeram7_64x256`` at 33.25 x 46.8 um and
-four ``fakeram_256x64`` at 16.72 x 42.0 um. The slice comes to about
-19,200 um2.
+outline is set for 63% at RTL freeze. At 63% on the floorplan the slice did
+not route (about 5,000 router violations left after 30 minutes), while at
+56% it routed in a minute with none (``runs/route_first.rst``). The clock
+tree, port and hold buffers and the routed repair then add the rest, so the
+outline is sized at 56% before placement and reaches the specification's
+63% routed. The routed slice of commit ``e3cce86`` (``make final-figures``)
+is:
 
-The width follows from two bank columns (2 x 33.25 um) and the checkers
-between them, about 110 um. The area then gives a height of 175 um, and the
-three stacked banks of the west column need at least 140.4 um plus halos. We
-plan 110 x 180 um, which is 59% on these estimates, until trial synthesis
-sets the outline. The sign-off limits plan for up to 76,000 cells per slice.
-If synthesis comes near that, the outline grows by about 230 um2 per 1,000
-cells.
+.. list-table:: Routed slice
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Outline
+     - 117.72 x 198.72 um (23,393 um2)
+   * - Core, inside the 2.16 um margin
+     - 113.40 x 194.40 um (22,045 um2)
+   * - Core less macros
+     - 9,899 um2
+   * - Standard cells (without taps and fill)
+     - 38,134 cells, 63.4% of the core less macros (6,276 um2)
+   * - SLVT share of cells
+     - 11.3% (limit 32%)
+
+The plan estimated 38,000 cells and about 7,300 flops per slice. The routed
+slice holds 9,020 registers on ``clk`` (flat run, build of ``e3cce86``),
+more than estimated because twelve descriptors widen the bucket row capture
+and the syndromes by a fifth, and the clock tree, hold and repair buffers
+bring the cell count from 29,184 synthesized to 38,134.
 
 Spine
 ~~~~~
@@ -439,7 +526,7 @@ each column the spine carries the host links of that column and those east
 of it, the crossbar links of that column and those west of it, the
 configuration bus, and the returns on the far side of the bridge.
 
-.. list-table:: Wires across the spine (estimate)
+.. list-table:: Wires across the spine (from the port widths)
    :header-rows: 1
    :widths: 22 15 15 15 15 18
 
@@ -487,26 +574,36 @@ configuration bus, and the returns on the far side of the bridge.
      - 864
 
 M4 runs east-west at a 48 nm pitch and M6 at 64 nm (the kit's technology
-LEF). A 60 um spine gives 1,250 M4 tracks and 937 M6 tracks, 2,187 in all.
-The peak of 1,482 wires uses about two thirds of them, which leaves the rest
-for the stations' own wiring, repeaters and the grid's vias. Trial placement
-sets the final width.
+LEF). The routed spine is 60.48 um high (28 rows of the 2.16 um grid that
+the slice rows and M4 tracks share), which gives 1,260 M4 tracks and 945 M6
+tracks, 2,205 in all. The peak of 1,482 wires uses two thirds of them, and
+the rest serves the stations' own wiring, the grid's vias and the 22,274
+buffers and 2,797 inverters of the top's repair, 21,226 of them in the spine
+band (``make check-bus-plan-final``, build of ``e3cce86``). The west end's
+992 host pins fit in 56 um of the west edge on M4 and M6.
 
 Die
 ~~~
 
-The die height is two slice rows and the spine, 2 x 180 + 60 = 420 um, plus
-a 5 um margin on each side, 430 um. At 1.3:1 the width is 560 um. The slice
-rows take 4 x 110 + 3 x 10 = 470 um, which leaves an east region of about
-80 um after the margins.
+The die follows from the slices, the channels, the spine and the east
+region, as routed in commit ``e3cce86``:
 
-The crossbar queues dominate the east region. At six entries per slice and
-channel they hold 384 entries of 78 bits (the slice is known from the
-queue), about 30,000 flops. With the completion queues, the output registers,
-the channel stations and the matcher, the east region needs about
-13,800 um2 of cells, about 43% of its 32,000 um2 outside the keep-out. The
-top as a whole comes to about 68,000 cells, twice the first estimate of
-34,000 and equal to the planned count in the sign-off limits.
+* height: margin 2.16 + slice 198.72 + spine 60.48 + slice 198.72 +
+  margin 2.16 = 462.24 um;
+* width: margin 2.16 + four slices 4 x 117.72 + three channels 3 x 8.856 +
+  east region 122.0 + margin 2.16 = 623.808 um.
+
+That is 288,347 um2 and 1.35 wide to 1 tall, against the plan's 1.3 and
+within the 0.05 that the floorplan check allows. The east region binds the
+width. Its crossbar queues hold 448 entries (seven per slice and channel) of
+78 bits, about 35,000 flops, and with the completion queues, the output
+registers, the channel stations and the matcher the top's own logic came to
+164,642 routed cells (28.9% of the core that the slices and the keep-out
+leave). At 1.3:1 the region would be 99 um wide, and there the first route
+placed at -438.1 ps because legalization moved the queues up to 137 um, while
+at 122 um it placed at +29.3 ps (``runs/route_first.rst``). The floorplan
+therefore keeps the east region at 122 um at least and widens the die by
+about 23 um for it.
 
 Flight budget
 ~~~~~~~~~~~~~
@@ -520,7 +617,11 @@ maximum flight. On chip the launch window is the flop's clock-to-output, the
 clock terms are the local skew, and the unit interval drops out of the hold
 margin because hold is checked against the launching edge.
 
-.. list-table:: Setup budget of one station hop at SS (estimate)
+The plan's estimate took the kit's ``SDFHx1`` at 91 ps clock-to-output and
+40 ps setup. The bus plan's wire runs (``make wire-delay``, SS) measured
+51.2 ps and 22.8 ps, and the budget of one hop then comes to:
+
+.. list-table:: Setup budget of one station hop at SS
    :header-rows: 1
    :widths: 70 30
 
@@ -528,30 +629,44 @@ margin because hold is checked against the launching edge.
      - ps
    * - Period
      - 680
-   * - Setup uncertainty
+   * - Setup uncertainty (3%)
      - -20.4
    * - Setup of the capturing ``SDFHx1``
-     - -40
-   * - Local skew between neighbouring stations
+     - -22.8
+   * - Skew between neighbouring stations, as planned
      - -30
-   * - Clock-to-output of ``SDFHx1`` (91 ps), 5% late derate
-     - -95.6
+   * - Clock-to-output of ``SDFHx1`` (51.2 ps), 5% late derate
+     - -53.8
    * - Left for the derated flight
-     - 494.0
+     - 553.0
    * - Flight before derate
-     - 470
+     - 526.7
 
-Repeated M4 costs about 0.63 ps/um at SS (an estimate that the bus plan
-replaces with its own measured repeated-wire delay). We plan stations no more
-than 300 um apart on M4 and M6, which uses about 190 ps of the flight and
-leaves the rest for the logic at either end and for detours. Hold is checked
-at the fast corner with 8 ps uncertainty. Short hops between neighbouring
-stations may need hold buffers, which the bus plan places.
+Repeated M4 costs 0.594 ps/um at SS with ``BUFx6f`` every 125 um, and M6
+0.466 ps/um every 150 um (``doc/bus_plan.rst``). We place stations no more
+than 300 um apart on M4 and M6, which takes 178.2 ps of the flight and
+leaves about 350 ps for the gates at either end and for detours. The one
+longer hop, from C0 to the completion router's queues, is allowed 400 um
+(237.6 ps). Hold is checked at the fast corner with 8 ps uncertainty: a hop
+needs at least 15 ps of early flight at FF, which repeated M4 gives from
+40 um on, and the hold repair gives the shorter hops.
 
-The bus plan (``doc/bus_plan.rst``, written with the first placement) lists
-each bus's stations, layers and repeater pitch, and a script holds the placed
-design to it. Flat timing with extracted parasitics across both levels
-confirms the budget of each slice port.
+On the routed top of ``e3cce86`` the longest hop is 387.5 um (230 ps of
+repeated M4) and every other at most 245.6 um, and the top's sign-off reads
++2.2 ps of setup and +8.1 ps of hold over all paths. The skew term is the
+one that the layout does not hold: flat timing over both levels
+(``make flat-timing`` in ``make signoff`` on ``5e67651``) finds a slice's
+port registers and the top's registers across the same pin 41.6 to 65.9 ps
+apart at SS against the 30 ps planned, and the top's side of most slice
+ports over its share (``boundary_clock_spread``, ``flat_timing_budgets`` in
+``signoff/pending``). The flat slack at those pins stays positive because
+the slice's side leaves its share unused.
+
+The bus plan (``doc/bus_plan.rst``) lists each bus's stations, layers and
+repeater pitch, and a script holds the placed and the routed design to it.
+Flat timing with extracted parasitics across both levels measures the budget
+of each slice port, and ``make handoff`` lists them in
+``build/handoff/rtu_slice.budgets.txt``.
 
 Latency
 ~~~~~~~
