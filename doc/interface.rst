@@ -538,10 +538,12 @@ The port is a four-phase handshake on ``mgmt_clk``:
 
 A new access may start in the cycle after ``cfg_ack`` is seen low. Each
 access gets exactly one ``cfg_ack``, and a read returns the data of its own
-address. The port sets no time limit on an access.
+address. ``cfg_rdata`` is 0 while ``cfg_ack`` answers a write or a refused
+access. The port sets no time limit on an access.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
-An unmapped address reads 0 and ignores writes. ID and MGMT_STATUS live in the
+An unmapped address reads 0 and ignores writes, and so do the read-only
+registers and fields. ID and MGMT_STATUS live in the
 ``mgmt_clk`` domain and always answer. All other addresses, unmapped ones
 included, are served by the core and are refused while the core is in reset
 (see `Resets`_).
@@ -724,9 +726,10 @@ changes neither field.
      - raw
      - 0
      - W
-     - Write the descriptor's check bits as given
+     - Write the descriptor's check bits as given (WRITE_DESC only)
 
-A read of COMMAND returns these fields of the last accepted command.
+A read of COMMAND returns these fields of the last command that was accepted
+and valid. An invalid command and a refused one leave them as they were.
 
 .. list-table:: COMMAND_STATUS (0x0034)
    :header-rows: 1
@@ -859,7 +862,9 @@ for done.
 
 Accepting a command sets busy, clears done and error, and records op, index
 and slice in COMMAND_STATUS. Done is set, and busy cleared, once every
-addressed slice has finished. RDATA holds a read's result once done is set.
+addressed slice has finished. RDATA holds a read's result once done is set,
+and only the three read commands change RDATA. The slice field is ignored by
+the commands that address all slices.
 For REVOKE and INVALIDATE, done means that every request counted under the
 group's old parity, in all eight slices, has had its completion.
 
@@ -894,10 +899,19 @@ Requests that meet
        order of the two hosts' requests at a channel is free.
    * - A lookup and a table write in one slice
      - Decided by slot order in the slice. A lookup in an earlier slot sees
-       the old contents, a lookup in a later slot the new ones. For a
-       descriptor write the lookups between its two slots see the old row.
-       A request that reaches a host port after software has read done sees
-       the new contents.
+       the old contents, a lookup in a later slot the new ones. A request
+       that reaches a host port after software has read done sees the new
+       contents.
+   * - A lookup and a configuration slot wanting the first stage in one
+       cycle
+     - The configuration slot takes it, and the lookup waits in the ingress
+       queue. The two slots of one operation (a descriptor write, REVOKE,
+       INVALIDATE) are consecutive, so no lookup falls between them.
+   * - A DATA or CONTROL write while a command runs
+     - The running command keeps the DATA it was accepted with. A CONTROL
+       write acts as stated under CONTROL changes, and the pool offset of a
+       WRITE_RANGE was checked against the interleave when it was
+       accepted.
    * - A broadcast write seen by two slices
      - Each slice performs the operation in its own slot order, so for a
        short time one slice may use the new entry while another still uses
