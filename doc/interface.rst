@@ -948,6 +948,13 @@ Requests that meet
      - An underflow in the same cycle as the clear may leave its bit set.
    * - Two requests for one channel
      - Served in round-robin order between slices, so no slice is starved.
+   * - Completions for one slice from several channels
+     - The slice takes two a cycle, picked in round-robin order over the
+       channels, and the rest wait in their queues. Completions from one
+       channel to one slice are taken in arrival order. Since a completion
+       only decrements a counter, the order between channels is free.
+       Entries freed from one channel's queues in the same cycle return as
+       ``chan_cpl_credit`` pulses on successive cycles.
 
 
 Resets
