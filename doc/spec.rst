@@ -574,7 +574,7 @@ configuration bus, and the returns on the far side of the bridge.
      - 864
 
 M4 runs east-west at a 48 nm pitch and M6 at 64 nm (the kit's technology
-LEF). The routed spine is 60.48 um high (28 rows of the 2.16 um grid that
+LEF). The routed spine is 60.48 um high (28 steps of the 2.16 um grid that
 the slice rows and M4 tracks share), which gives 1,260 M4 tracks and 945 M6
 tracks, 2,205 in all. The peak of 1,482 wires uses two thirds of them, and
 the rest serves the stations' own wiring, the grid's vias and the 22,274
