@@ -2,6 +2,71 @@ source flow/setup.tcl
 read_db $::env(DB_IN)
 run_hook open
 
+# CLOCK TREE PATH
+# The top's tree builder balances a block's clock pin by the block's max_clock_tree_path arc, which
+# the timing model writes as the latest register. The boundary registers of both levels are to be
+# clocked together on average, so the arc is rewritten to the mean insertion of the registers
+# (midway between early and late, as the flat check takes it), each table shifted by the same
+# amount at every input slew. The min_clock_tree_path arc, the SRAM clock pins, stays as written.
+# A rising register's clock pin, with the clock's rise (^, r) or its fall (v, f).
+proc mean_insertion {clock clock_edge} {
+  set name [get_name $clock]
+  set pattern [dict get [list ^ "\\($name \\^\\) r (\\S+):(\\S+)" v "\\($name v\\) r \\S+ f (\\S+):(\\S+)"] $clock_edge]
+  set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$clock_edge eq "v"}]]]
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp $pattern $text -> early late] && [string is double -strict $early] && [string is double -strict $late]} {
+      lappend times [expr {($early + $late) / 2 - $edge_time}]
+    }
+  }
+  if {[llength $times] == 0} {
+    error "views: no register arrival of $name"
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc set_tree_path_to_mean {file} {
+  set means {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set means [get_name $source] [dict create cell_rise [mean_insertion $clock ^] cell_fall [mean_insertion $clock v]]
+    }
+  }
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pin ""
+  set tree_path 0
+  set table ""
+  set changed 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set tree_path 0
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+      set tree_path [expr {$type eq "max_clock_tree_path" && [dict exists $means $pin]}]
+    } elseif {$tree_path && [regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {$tree_path && $table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> front values back]} {
+      set values [split $values ,]
+      set shift [expr {[dict get $means $pin $table] - [lindex $values 0]}]
+      set line $front[join [lmap value $values { format %.2f [expr {$value + $shift}] }] ,]$back
+      puts [format "views: %s %s max_clock_tree_path set to the registers' mean, %+.1f ps" $pin $table $shift]
+      set table ""
+      incr changed
+    }
+    lappend out $line
+  }
+  if {$changed != 2 * [dict size $means]} {
+    error "views: $changed clock tree path tables rewritten in $file, [expr {2 * [dict size $means]}] expected"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+}
+
 # PARTITION VIEWS
 # The LEF closes every layer that the slice routes on. The Liberty is one corner, timed on the built
 # tree with extracted wires, so each arc carries the slice's own clock insertion.
@@ -17,5 +82,6 @@ switch $::env(VIEW) {
     set_propagated_clock [all_clocks]
     extract_parasitics {*}$::extract_options -ext_model_file $platform/rcx_patterns.rules
     write_timing_model -library_name ${level}_$corner $::env(VIEW_OUT)
+    set_tree_path_to_mean $::env(VIEW_OUT)
   }
 }
