@@ -28,6 +28,11 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   {*}$::tree_limits
 
+# The top's own trunk to the slice clock pins
+if {$level eq "rtu_top"} {
+  source flow/rtu_top.clock.tcl
+}
+
 # Only leaves that the clock reaches through buffers alone qualify: a leaf behind a clock gate would
 # gate the SRAM's clock.
 proc ungated_leaf {leaf root} {
