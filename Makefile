@@ -355,13 +355,16 @@ check-floorplan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	grep '^FAIL slices 0 to 3' $(FAULT_DIR)/check.log
 	grep '^FLOORPLAN CHECK FAIL' $(FAULT_DIR)/check.log
 
-# Routed layouts: utilization at freeze, SLVT share, channels and the rest of the floorplan targets.
+# Routed layouts: utilization at freeze, SLVT share, channels and the rest of the floorplan targets,
+# and the top's cells by kind (hold and repair buffers told by the names that the repairs give them).
 .PHONY: final-figures
 final-figures: $(SLICE)/final.def $(TOP)/final.def $(SLICE)/views/rtu_slice.lef
 	LEVEL=rtu_slice DEF=$(SLICE)/final.def ROUTED=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	LEVEL=rtu_top DEF=$(TOP)/final.def ROUTED=1 SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=rtu_top DEF=$(TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/cell_kinds.tcl
 
 # PLACED TIMING
 # Placed WNS may be at most 5% of the period negative before the clock tree is built.
