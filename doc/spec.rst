@@ -238,6 +238,42 @@ slice boundary the top's station and the slice's port register are clocked
 within 30 ps of each other. The top's tree achieves this by driving each
 slice's ``clk`` pin earlier by the slice's own insertion delay.
 
+The top's tree has two parts below one root buffer, which stands at the
+``clk`` pin on the west edge. The tree builder clocks the top's registers
+and clock gates with its default tree under a skew bound of 25 ps, and the
+eight slice ``clk`` pins are kept off that tree. They get a trunk of their
+own (``flow/rtu_top.clock.tcl``): a leg from the root along the middle of
+the spine to the centre of the slice columns, then halved at each branch
+point to one buffer between the two pins of each column, so that every pin
+sees the same cells and the same wire. The trunk runs on M6 and M7 with
+twice the width and spacing. Its buffers are found and placed by query from
+the pins' positions.
+
+The insertion of a slice is the mean arrival at its registers from its
+``clk`` pin, 194 ps at SS in the routed slice without a driving cell at the
+pin. The slice's timing view carries it as ``max_clock_tree_path``
+(``flow/views.tcl`` rewrites that arc from the latest register, 241 ps, to
+the mean), and the trunk is timed so that the pins are reached that much
+before the mean arrival at the top's registers. The targets follow from the
+layout:
+
+- The slice pins cannot be reached much before 190 ps at SS, since the far
+  column lies about 460 um of trunk from the root (root, leg repeater and
+  three branch levels). The top's registers can therefore not be clocked
+  before about 190 + 194 = 384 ps on average. The builder's tree reaches
+  them at about 460 ps when placed and 436 ps when routed, which sets the
+  insertion target at 440 ps or less at SS, about two thirds of the period.
+  The trunk takes delay stages at the root until its pins come within 4 ps
+  of the registers' mean less 194 ps.
+- Of the 30 ps allowed at a slice boundary, we give 5 ps to the balance of
+  the eight pins, 4 ps to the trunk's timing against its target, 10 ps to
+  the difference that routing makes between the trunk and the builder's
+  tree, and 11 ps to the spread of the port registers of both levels about
+  their means.
+- Core skew is the top's spread (25 ps bound when placed, up to 65 ps
+  routed), the slice's own spread (57 ps at SS) and the boundary offset,
+  within the 120 ps limit.
+
 Each level has its own ``rtu_reset_sync`` per clock: two flops with
 asynchronous assertion and synchronous release, whose output follows the raw
 reset pin while ``test_mode`` is 1. All other flops take a synchronous
