@@ -38,6 +38,7 @@ Top setup target        rtu_top    finished (GDS)      +6.0      0.0       +8.0 
 Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
 `make signoff`_          rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
 `make signoff`_          rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
+`Top clock`_             rtu_top    finished (GDS)      +0.5      0.0       +9.2     not kept  0        623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -74,8 +75,14 @@ The ``make signoff`` rows come from a clean clone of commit ``5e67651`` on a fre
 The slice says SIGNOFF PASS and the top SIGNOFF OPEN with only the mutation bar open, and every figure equals the earlier runs on the layouts of ``c692591`` and ``e3cce86``.
 The whole CI entry (``.ci/run``, with an empty ``HOME`` and a bare environment) then passed on a clean clone of commit ``18f5f60`` in 32 minutes at eight threads on the same machine, with both routed netlists proved equal to the RTL (EQUIVALENT).
 
+The top clock row is the top routed again on the slice views and flow of commit ``7ba4a61``: the views'
+clock tree path arcs at the slice registers' mean insertion and the slice clock pins on a trunk of their
+own (``top_clock.rst``). Flat timing then meets setup at SS (+1.1 ps) and hold at FF (+5.2 ps), and the
+boundary spread falls from 65.9 to 35.2 ps at SS.
+
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
 .. _Mutants: mutants.rst
 .. _make signoff: make_signoff.rst
+.. _Top clock: top_clock.rst
 .. _Sizing: sizing.rst
