@@ -92,7 +92,9 @@ Open and unchecked
 - The boundary spread meets the plan at FF and for slices 0, 1, 4 and 5 at SS (20.7 to 21.0 ps), but not for
   slices 2, 3, 6 and 7 (31.7 to 35.2 ps). The trunk's east half routes slower than its west half: the east
   branch buffer's output is 6 ps and its column buffers' 11 ps later than their west twins on extracted
-  wires, where they were within 1 ps when placed. Listed as ``boundary_clock_spread``.
+  wires, where they were within 1 ps when placed. The wire is not the cause: both halves run 126.6 um on M6
+  and 60.2 um on M7 to each column, within 4 um of each other. The likely cause, not yet confirmed, is
+  coupling to the denser link buses in the east part of the spine. Listed as ``boundary_clock_spread``.
 - The top's registers are clocked 16 ps earlier, far from the 384 ps that the trunk would allow: the
   register tree is still the builder's. Hold buffers at the tree stage are unchanged, since they pad scan
   paths between neighbours that the trunk does not touch.
