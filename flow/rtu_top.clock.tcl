@@ -94,13 +94,15 @@ set trunk_source [[$root_buffer findITerm Y] getNet]
 set trunk_insts {}
 set trunk_nets {}
 
+# Buffers are clkbuf_trunk_*, their nets clknet_trunk_*: a net named as an instance breaks the
+# reading of its parasitics, whose inner nodes (net:N) are then taken for pins of the instance.
 proc trunk_buffer {name x y input_net} {
   global block dbu trunk_master trunk_insts trunk_nets
   set inst [odb::dbInst_create $block $trunk_master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   lappend trunk_insts $inst
@@ -139,11 +141,11 @@ set count 0
 proc build_branch {node input_net} {
   global count
   lassign $node x y - below
-  set net [trunk_buffer clk_trunk_[incr count] $x $y $input_net]
+  set net [trunk_buffer clkbuf_trunk_[incr count] $x $y $input_net]
   foreach child $below {
     lassign $child child_x child_y kind pins
     if {$kind eq "column"} {
-      set column_net [trunk_buffer clk_trunk_[incr count] $child_x $child_y $net]
+      set column_net [trunk_buffer clkbuf_trunk_[incr count] $child_x $child_y $net]
       foreach pin $pins {
         $pin connect $column_net
       }
@@ -164,7 +166,7 @@ set repeaters [expr {int(ceil($leg / $trunk_segment)) - 1}]
 set leg_net $trunk_source
 for {set i 1} {$i <= $repeaters} {incr i} {
   set share [expr {double($i) / ($repeaters + 1)}]
-  set leg_net [trunk_buffer clk_trunk_leg_$i [expr {$root_x + $share * ($center_x - $root_x)}] \
+  set leg_net [trunk_buffer clkbuf_trunk_leg_$i [expr {$root_x + $share * ($center_x - $root_x)}] \
     [expr {$root_y + $share * ($center_y - $root_y)}] $leg_net]
 }
 build_branch $center $leg_net
@@ -182,10 +184,10 @@ set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set stages 0
 while {$pin_mean < $pin_target - $trunk_tolerance && $stages < 8} {
   set first_net [[[lindex $trunk_insts 0] findITerm A] getNet]
-  set stage [odb::dbInst_create $block $delay_master clk_trunk_delay_[incr stages]]
+  set stage [odb::dbInst_create $block $delay_master clkbuf_trunk_delay_[incr stages]]
   $stage setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
   $stage setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_trunk_delay_$stages]
+  set net [odb::dbNet_create $block clknet_trunk_delay_$stages]
   $net setSigType CLOCK
   [[lindex $trunk_insts 0] findITerm A] disconnect
   [$stage findITerm A] connect $first_net
