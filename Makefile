@@ -113,7 +113,7 @@ $(eval $(call pnr_stage,rtu_slice,10_detail_route,flow/detail_route.tcl,$(SLICE)
 $(eval $(call pnr_stage,rtu_slice,11_eco,flow/eco.tcl,$(SLICE)/10_detail_route.odb))
 $(eval $(call pnr_stage,rtu_slice,12_finish,flow/finish.tcl,$(SLICE)/11_eco.odb))
 
-$(eval $(call pnr_stage,rtu_top,8_cts,flow/cts.tcl,$(TOP)/7_detail_place.odb))
+$(eval $(call pnr_stage,rtu_top,8_cts,flow/cts.tcl,$(TOP)/7_detail_place.odb,flow/rtu_top.clock.tcl $(slice_views)))
 $(eval $(call pnr_stage,rtu_top,9_global_route,flow/global_route.tcl,$(TOP)/8_cts.odb))
 $(eval $(call pnr_stage,rtu_top,10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb))
 $(eval $(call pnr_stage,rtu_top,11_eco,flow/eco.tcl,$(TOP)/10_detail_route.odb))
@@ -350,13 +350,16 @@ check-floorplan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	grep '^FAIL slices 0 to 3' $(FAULT_DIR)/check.log
 	grep '^FLOORPLAN CHECK FAIL' $(FAULT_DIR)/check.log
 
-# Routed layouts: utilization at freeze, SLVT share, channels and the rest of the floorplan targets.
+# Routed layouts: utilization at freeze, SLVT share, channels and the rest of the floorplan targets,
+# and the top's cells by kind (hold and repair buffers told by the names that the repairs give them).
 .PHONY: final-figures
 final-figures: $(SLICE)/final.def $(TOP)/final.def $(SLICE)/views/rtu_slice.lef
 	LEVEL=rtu_slice DEF=$(SLICE)/final.def ROUTED=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	LEVEL=rtu_top DEF=$(TOP)/final.def ROUTED=1 SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=rtu_top DEF=$(TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/cell_kinds.tcl
 
 # PLACED TIMING
 # Placed WNS may be at most 5% of the period negative before the clock tree is built.
