@@ -7,9 +7,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS
-# The SRAM clock pins stay off the tree while it is built. Each then joins the net that feeds the leaf
-# buffer nearest to it, so it is clocked one leaf buffer ahead of the flops: the planned offset, which
-# the read path gains and which meets most of the SRAM's input hold without padding.
+# The SRAM clock pins stay off the tree while it is built, and get their planned offset after it.
 set block [ord::get_db_block]
 set early_pins {}
 foreach inst [$block getInsts] {
@@ -28,61 +26,9 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   {*}$::tree_limits
 
-# Only leaves that the clock reaches through buffers alone qualify: a leaf behind a clock gate would
-# gate the SRAM's clock.
-proc ungated_leaf {leaf root} {
-  set net [[$leaf findITerm A] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq $root} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-set clock_root [$block findNet clk]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]] && [ungated_leaf $inst $clock_root]} {
-    lappend leaves $inst
-  }
-}
-foreach pin $early_pins {
-  set box [$pin getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  set nearest ""
-  set best 1e30
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  set net [[$nearest findITerm A] getNet]
-  $pin connect $net
-  dict set hung_nets [$net getName] $net
-}
-puts "macro clock pins one leaf ahead: [llength $early_pins]"
-
-# The tree sized the buffer that drives such a net for its leaves alone. An SRAM's clock pin and
-# its wire can double that load, which made one such buffer 90 ps slower than its peers and every
-# register below it late. Each of these buffers takes the strongest clock buffer.
-set strongest [[ord::get_db] findMaster [lindex $clock_buffers end]]
-if {[info exists hung_nets]} {
-  dict for {name net} $hung_nets {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      [$driver getInst] swapMaster $strongest
-      puts "macro clock driver [[$driver getInst] getName] is now [$strongest getName]"
-    }
-  }
+# SRAM CLOCK BRANCHES
+if {$level eq "rtu_slice"} {
+  source flow/rtu_slice.clock.tcl
 }
 
 # REPAIR

@@ -49,6 +49,12 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_max_skew 25
 set clock_max_slew 45
 set early_clock_macros {fakeram7_64x256 fakeram_256x64}
+# Bank class, its macro and its planned clock arrival ahead of the registers' mean at SS in ps
+set sram_clock_classes {
+  bucket {fakeram7_64x256 30}
+  table  {fakeram_256x64 30}
+}
+set sram_clock_tolerance 10
 set hold_margin 10
 
 # ROUTING
