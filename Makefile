@@ -254,7 +254,7 @@ readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 # Every level from a clean checkout to GDS, the sign-off command on each level in turn, and our own
 # checks. It runs outside CI; make -k goes on past a failed item so that every miss is seen.
 OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
-              xcheck xcheck-read netlist-latency check-bus-plan-final final-figures sram-offset
+              xcheck xcheck-read netlist-latency check-bus-plan-final final-figures sram-offset sram-offset-fault
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
@@ -284,13 +284,25 @@ routed-pictures: $(TOP)/final.def $(SLICE)/final.def flow/picture.tcl
 	  PICTURE=doc/pictures/rtu_slice_routed.png PICTURE_WIDTH=320 $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/routed_picture.log 2>&1
 
 # SRAM CLOCK OFFSET
-# A figure, not a check: the clock arrival at each SRAM clock pin of the routed slice against the
-# mean arrival at its registers, at SS on the final SPEF.
-.PHONY: sram-offset
-sram-offset: $(SLICE)/12_finish.odb $(SLICE)/final.spef
-	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS \
-	  $(PNR_RUN) scripts/sram_clock_offset.tcl > $(SLICE)/logs/sram_offset.log 2>&1
-	grep '^FIGURE' $(SLICE)/logs/sram_offset.log
+# Each SRAM clock pin of the routed slice against the mean arrival at its registers, at SS on the final
+# SPEF: every bank must stand its class's planned offset ahead, within the tolerance of the slice's
+# settings. The fault moves the first bucket bank's clock pin onto the latest register leaf net in the
+# check's own session, and the check must then fail on that bank.
+SRAM_OFFSET_DIR := $(SLICE)/sram_offset
+sram_offset_env  = LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS
+
+.PHONY: sram-offset sram-offset-fault
+sram-offset: $(SLICE)/12_finish.odb $(SLICE)/final.spef scripts/sram_clock_offset.tcl flow/rtu_slice.cfg.tcl
+	@mkdir -p $(SRAM_OFFSET_DIR)
+	$(sram_offset_env) $(PNR_RUN) scripts/sram_clock_offset.tcl > $(SRAM_OFFSET_DIR)/check.log 2>&1; \
+	  status=$$?; grep '^FIGURE\|^FAIL\|^SRAM CLOCK OFFSET' $(SRAM_OFFSET_DIR)/check.log; exit $$status
+
+sram-offset-fault: $(SLICE)/12_finish.odb $(SLICE)/final.spef scripts/sram_clock_offset.tcl flow/rtu_slice.cfg.tcl
+	@mkdir -p $(SRAM_OFFSET_DIR)
+	! $(sram_offset_env) FAULT=late_leaf $(PNR_RUN) scripts/sram_clock_offset.tcl > $(SRAM_OFFSET_DIR)/fault.log 2>&1
+	grep '^FAULT late_leaf: u_bucket_bank' $(SRAM_OFFSET_DIR)/fault.log
+	grep '^FAIL bucket u_bucket_bank' $(SRAM_OFFSET_DIR)/fault.log
+	grep '^SRAM CLOCK OFFSET FAIL' $(SRAM_OFFSET_DIR)/fault.log
 
 # BUMP FEED POINTS
 # The top's sign-off reads its supply feed points from signoff/rtu_top.bumps.toml, which
