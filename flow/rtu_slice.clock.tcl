@@ -42,6 +42,8 @@ proc new_buffer {name master x y} {
   return $inst
 }
 
+# The nets take names of their own: sign-off's parasitics read a net node named like an instance as
+# that instance's pin, and lose the net's wire.
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
@@ -66,7 +68,7 @@ foreach {class setting} $sram_clock_classes {
 # the nearest row where the halo leaves none.
 set step [expr {round(($macro_halo + 0.5) * $dbu)}]
 foreach {class setting} $sram_clock_classes {
-  set driver_net [new_net sram_clock_${class}_driver]
+  set driver_net [new_net sram_clknet_${class}_driver]
   set sum_x 0
   set sum_y 0
   set index 0
@@ -80,20 +82,20 @@ foreach {class setting} $sram_clock_classes {
     } else {
       set x [expr {[$macro xMax] + $step}]
     }
-    set leaf [new_buffer sram_clock_${class}_leaf_$index $leaf_master $x $y]
-    set leaf_net [new_net sram_clock_${class}_leaf_$index]
+    set leaf [new_buffer sram_clkbuf_${class}_leaf_$index $leaf_master $x $y]
+    set leaf_net [new_net sram_clknet_${class}_leaf_$index]
     [$leaf findITerm A] connect $driver_net
     [$leaf findITerm Y] connect $leaf_net
     $pin connect $leaf_net
     lappend class_leaves($class) $leaf
-    lappend class_loads($class) [get_pins -of_objects [get_nets sram_clock_${class}_leaf_$index] -filter "direction == input"]
+    lappend class_loads($class) [get_pins -of_objects [get_nets sram_clknet_${class}_leaf_$index] -filter "direction == input"]
     incr sum_x $x
     incr sum_y $y
     incr index
   }
   set center_x [expr {$sum_x / $index}]
   set center_y [expr {$sum_y / $index}]
-  set driver [new_buffer sram_clock_${class}_driver $driver_master $center_x $center_y]
+  set driver [new_buffer sram_clkbuf_${class}_driver $driver_master $center_x $center_y]
   [$driver findITerm Y] connect $driver_net
 
   # The chain starts beside the tree's root buffer, the one cell on the root net, so that the branches
@@ -102,8 +104,8 @@ foreach {class setting} $sram_clock_classes {
   set tap_x [$box xCenter]
   set tap_y [$box yCenter]
   set class_tap($class) [list $tap_x $tap_y $center_x $center_y]
-  set first [new_buffer sram_clock_${class}_chain_0 $chain_master $tap_x $tap_y]
-  set first_net [new_net sram_clock_${class}_chain_0]
+  set first [new_buffer sram_clkbuf_${class}_chain_0 $chain_master $tap_x $tap_y]
+  set first_net [new_net sram_clknet_${class}_chain_0]
   [$first findITerm A] connect $root_net
   [$first findITerm Y] connect $first_net
   [$driver findITerm A] connect $first_net
@@ -128,8 +130,8 @@ proc grow_chain {class} {
   set driver_in [$::class_driver($class) findITerm A]
   set feed [$driver_in getNet]
   set index [llength $::class_chain($class)]
-  set inst [new_buffer sram_clock_${class}_chain_$index $::chain_master 0 0]
-  set net [new_net sram_clock_${class}_chain_$index]
+  set inst [new_buffer sram_clkbuf_${class}_chain_$index $::chain_master 0 0]
+  set net [new_net sram_clknet_${class}_chain_$index]
   $driver_in disconnect
   [$inst findITerm A] connect $feed
   [$inst findITerm Y] connect $net
