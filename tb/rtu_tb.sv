@@ -420,6 +420,7 @@ module rtu_tb;
         default: ;
       endcase
     end
+    if (!bad) note_operation(cmd_op, cmd_slice, cmd_slot);
     reg_write(ADDR_COMMAND, word);
 
     // A table write finishes within one register access, so a batch of them is checked once at its end
@@ -556,6 +557,165 @@ module rtu_tb;
     reg_expect(ADDR_MGMT_STATUS, {29'd0, refused, seen, in_reset}, 32'h0000_0007, "MGMT_STATUS");
   endtask
 
+  // ACTIVITY
+  // Each memory and each clock gate that follows the lookups counts its enabled cycles at the cell.
+  // A window runs from one quiet point to the next, and one with a core reset in it is not judged.
+  bind fakeram7_64x256 rtu_tb_memory_monitor u_activity (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+  bind fakeram_256x64 rtu_tb_memory_monitor u_activity (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+  bind ICGx1_ASAP7_75t_R rtu_tb_gate_monitor u_activity (.GCLK(GCLK));
+
+  bit     window_open = 1'b0;
+  bit     window_reset = 1'b0;
+  int     windows_checked = 0;
+  bit     units_checked = 1'b0;
+  longint window_pass [0:7];
+  longint window_rej  [0:7];
+  int     op_total;
+  int     op_count    [0:7][1:9];
+  int     desc_reads  [0:7][0:BUCKET_BANKS-1];
+  int     desc_writes [0:7][0:BUCKET_BANKS-1];
+
+  always @(negedge rst_n) window_reset = 1'b1;
+
+  // Called for every operation that the sequencer accepts
+  function automatic void note_operation(int op, int slice, int slot);
+    bit broadcast;
+    broadcast = op == OP_WRITE_RANGE || op == OP_REVOKE || op == OP_INVALIDATE || op == OP_CLEAR_STATUS;
+    op_total++;
+    for (int s = 0; s < 8; s++) begin
+      if (broadcast || s == slice) begin
+        op_count[s][op]++;
+        if (op == OP_WRITE_DESC) desc_writes[s][slot / 2]++;
+        if (op == OP_READ_DESC) desc_reads[s][slot / 2]++;
+      end
+    end
+  endfunction
+
+  function automatic void open_window();
+    rtu_tb_activity::clear_counts();
+    for (int s = 0; s < 8; s++) begin
+      window_pass[s] = host_pass[s];
+      window_rej[s] = rej_count[s];
+      for (int op = 1; op <= 9; op++) op_count[s][op] = 0;
+      for (int b = 0; b < BUCKET_BANKS; b++) begin
+        desc_reads[s][b] = 0;
+        desc_writes[s][b] = 0;
+      end
+    end
+    op_total = 0;
+    window_open = 1'b1;
+    window_reset = 1'b0;
+  endfunction
+
+  // Enabled cycles and writes that the window's lookups and operations ask of one cell
+  function automatic void expected_activity(int unit, output longint enables, output longint writes);
+    int s;
+    int b;
+    longint passed;
+    longint rejected;
+    longint lookups;
+    longint reads;
+    s = rtu_tb_activity::unit_slice[unit];
+    b = rtu_tb_activity::unit_index[unit];
+    passed = host_pass[s] - window_pass[s];
+    rejected = rej_count[s] - window_rej[s];
+    lookups = passed + rejected;
+    reads = op_count[s][OP_READ_DESC] + op_count[s][OP_READ_RANGE] + op_count[s][OP_READ_BITMAP];
+    enables = lookups;
+    writes = 0;
+    case (rtu_tb_activity::unit_role[unit])
+      rtu_tb_activity::BUCKET_BANK: begin
+        enables = lookups + desc_reads[s][b] + 2 * desc_writes[s][b];
+        writes = desc_writes[s][b];
+      end
+      rtu_tb_activity::RANGE_LOW: begin
+        enables = lookups + op_count[s][OP_READ_RANGE] + op_count[s][OP_WRITE_RANGE]
+                + 2 * (op_count[s][OP_REVOKE] + op_count[s][OP_INVALIDATE]);
+        writes = op_count[s][OP_WRITE_RANGE] + op_count[s][OP_REVOKE] + op_count[s][OP_INVALIDATE];
+      end
+      rtu_tb_activity::RANGE_HIGH: begin
+        enables = op_count[s][OP_READ_RANGE] + op_count[s][OP_WRITE_RANGE];
+        writes = op_count[s][OP_WRITE_RANGE];
+      end
+      rtu_tb_activity::BITMAP_LOW, rtu_tb_activity::BITMAP_HIGH: begin
+        enables = lookups + op_count[s][OP_READ_BITMAP] + op_count[s][OP_WRITE_BITMAP] + op_count[s][OP_REVOKE];
+        writes = op_count[s][OP_WRITE_BITMAP] + op_count[s][OP_REVOKE];
+      end
+      rtu_tb_activity::ROW_CAPTURE_GATE: enables = lookups + op_count[s][OP_READ_DESC];
+      rtu_tb_activity::REQUEST_OUT_GATE: enables = passed;
+      rtu_tb_activity::REJECT_OUT_GATE: enables = rejected;
+      rtu_tb_activity::OPERATION_GATE: enables = op_total;
+      rtu_tb_activity::READ_GATE: enables = reads;
+      rtu_tb_activity::BEAT_GATE: enables = 4 * reads;
+      default: ;
+    endcase
+  endfunction
+
+  // Each slice must show every counted cell once, so that a renamed cell cannot drop out of the check
+  function automatic void check_units();
+    int     found [0:7][0:31];
+    longint marks [0:7][0:31];
+    int     slice;
+    int     role;
+    int     wanted;
+    longint wanted_marks;
+    rtu_tb_activity::role_t kind;
+    for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) begin
+      slice = rtu_tb_activity::unit_slice[unit];
+      role = int'(rtu_tb_activity::unit_role[unit]);
+      if (slice < 0 || slice > 7 || rtu_tb_activity::unit_role[unit] == rtu_tb_activity::UNKNOWN_MEMORY
+          || rtu_tb_activity::unit_index[unit] < 0 || rtu_tb_activity::unit_index[unit] > 31) begin
+        fail($sformatf("activity: cell %s is not in a known place", rtu_tb_activity::unit_name[unit]));
+      end else begin
+        found[slice][role]++;
+        marks[slice][role] |= longint'(1) << rtu_tb_activity::unit_index[unit];
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      for (int r = 0; r < int'(rtu_tb_activity::UNKNOWN_MEMORY); r++) begin
+        kind = rtu_tb_activity::role_t'(r);
+        case (kind)
+          rtu_tb_activity::BUCKET_BANK, rtu_tb_activity::ROW_CAPTURE_GATE: wanted = BUCKET_BANKS;
+          rtu_tb_activity::SYNDROME_GATE, rtu_tb_activity::COMPARE_GATE: wanted = DESC_PER_BUCKET;
+          rtu_tb_activity::STAGE_GATE: wanted = 8;
+          default: wanted = 1;
+        endcase
+        wanted_marks = (kind == rtu_tb_activity::STAGE_GATE) ? 64'h3FC : (longint'(1) << wanted) - 1;
+        if (found[s][r] != wanted || marks[s][r] != wanted_marks) begin
+          fail($sformatf("activity: slice %0d has %0d cells counted as %s, expected %0d", s, found[s][r], kind.name(), wanted));
+        end
+      end
+    end
+  endfunction
+
+  // Judges the window that ends here and opens the next; the unit must be idle
+  function automatic void activity_checkpoint(string where);
+    longint enables;
+    longint writes;
+    int misses;
+    if (!units_checked) begin
+      check_units();
+      units_checked = 1'b1;
+    end
+    if (window_open && !window_reset) begin
+      misses = 0;
+      for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) begin
+        expected_activity(unit, enables, writes);
+        if (rtu_tb_activity::enabled[unit] != enables || rtu_tb_activity::written[unit] != writes) begin
+          misses++;
+          if (misses <= 6) begin
+            fail($sformatf("activity at %s: %s enabled in %0d cycles with %0d writes, expected %0d with %0d",
+                           where, rtu_tb_activity::unit_name[unit], rtu_tb_activity::enabled[unit],
+                           rtu_tb_activity::written[unit], enables, writes));
+          end
+        end
+      end
+      if (misses > 6) fail($sformatf("activity at %s: %0d cells in all differ", where, misses));
+      windows_checked++;
+    end
+    open_window();
+  endfunction
+
   // TRAFFIC HELPERS
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
@@ -606,6 +766,7 @@ module rtu_tb;
       if (cpl_credit_now[i] != CPL_DEPTH) fail($sformatf("%s: channel %0d holds %0d completion credits when idle", where, i, cpl_credit_now[i]));
       if (out_slice[i] != 0) fail($sformatf("%s: slice %0d has %0d requests without completion", where, i, out_slice[i]));
     end
+    activity_checkpoint(where);
   endtask
 
   task automatic wait_links_ready_body(input string where);
@@ -623,6 +784,7 @@ module rtu_tb;
       end
     end
     if (!ready) fail($sformatf("%s: initial credits incomplete after %0d cycles", where, waited));
+    activity_checkpoint(where);
   endtask
 
   task automatic core_reset_pulse(input int cycles);
@@ -1241,6 +1403,7 @@ module rtu_tb;
     revoke_range = r;
     revoke_old_parity = apply_revoke(r, invalidate);
     word = {11'd0, 1'b0, 4'd0, 8'(r), 1'b0, 3'd4, invalidate ? OP_INVALIDATE : OP_REVOKE};
+    note_operation(invalidate ? OP_INVALIDATE : OP_REVOKE, 4, 0);
     reg_write(ADDR_COMMAND, word);
     exp_cmd_word = word;
     cmd_word_known = 1'b1;
@@ -1374,6 +1537,7 @@ module rtu_tb;
     end
     apply_range(255, entry);
     command_word = {11'd0, 1'b0, 4'd0, 8'd255, 1'b0, 3'd0, OP_WRITE_RANGE};
+    note_operation(OP_WRITE_RANGE, 0, 0);
     reg_write(ADDR_COMMAND, command_word);
     command_cycle = run_edges;
     exp_cmd_word = command_word;
@@ -1459,6 +1623,7 @@ module rtu_tb;
     // Reset while a command polls, then the command status is still right
     stage(make_range(1'b1, basic_offset(6), 3'd6, 8'h99, 5'd13));
     apply_range(basic_range[6], staged());
+    note_operation(OP_WRITE_RANGE, 2, 0);
     reg_write(ADDR_COMMAND, {11'd0, 1'b0, 4'd0, basic_range[6], 1'b0, 3'd2, OP_WRITE_RANGE});
     exp_cmd_word = {11'd0, 1'b0, 4'd0, basic_range[6], 1'b0, 3'd2, OP_WRITE_RANGE};
     @(posedge mgmt_clk);
@@ -1973,6 +2138,7 @@ module rtu_tb;
   task automatic check_range_high(input int slice, input int r);
     logic [31:0] word;
     word = {11'd0, 1'b0, 4'd0, 8'(r), 1'b0, 3'(slice), OP_READ_RANGE};
+    note_operation(OP_READ_RANGE, slice, 0);
     reg_write(ADDR_COMMAND, word);
     exp_cmd_word = word;
     cmd_word_known = 1'b1;
@@ -2163,6 +2329,11 @@ module rtu_tb;
   task automatic finish_run();
     longint sent;
     if (error_count == 0) check_core_status();
+    if (links_quiet()) activity_checkpoint("end of run");
+    else fail("activity: the run ended with requests in flight");
+    if (windows_checked == 0) fail("activity: no window was judged");
+    $display("activity: %0d windows judged over %0d memories and clock gates", windows_checked,
+             rtu_tb_activity::unit_count);
     sent = 0;
     for (int i = 0; i < 8; i++) sent += sent_count[i];
     $display("summary: %0d requests, %0d to channels, %0d rejects, %0d register accesses averaging %0d cycles, %0d cycles",
