@@ -41,7 +41,6 @@
       "rtl/rtu_cfg_bridge.sv",
       "rtl/rtu_sequencer.sv",
       "rtl/rtu_top.sv",
-      "tb/rtu_tb_activity.sv",
       "tb/rtu_ref_model.sv",
       "tb/rtu_tb_traffic.sv",
       "tb/rtu_tb_host.sv",

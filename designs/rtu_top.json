@@ -52,7 +52,6 @@
   "bench": {
     "top": "rtu_tb",
     "files": [
-      "tb/rtu_tb_activity.sv",
       "tb/rtu_ref_model.sv",
       "tb/rtu_tb_traffic.sv",
       "tb/rtu_tb_host.sv",

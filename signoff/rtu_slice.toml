@@ -17,6 +17,10 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The clock gate's own model counts its pulses for the bench's activity check; its function is the kit cell's.
+[sim]
+models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
+
 # Bits 95:65 of the host request are reserved and ignored by the slice.
 [[allow]]
 what = "unread_input"

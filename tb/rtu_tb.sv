@@ -558,11 +558,8 @@ module rtu_tb;
   endtask
 
   // ACTIVITY
-  // Each memory and each clock gate that follows the lookups counts its enabled cycles at the cell.
-  // A window runs from one quiet point to the next, and one with a core reset in it is not judged.
-  bind fakeram7_64x256 rtu_tb_memory_monitor u_activity (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-  bind fakeram_256x64 rtu_tb_memory_monitor u_activity (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-  bind ICGx1_ASAP7_75t_R rtu_tb_gate_monitor u_activity (.GCLK(GCLK));
+  // The memory and clock gate models count their enabled cycles. A window runs from one quiet point
+  // to the next, and one with a core reset in it is not judged.
 
   bit     window_open = 1'b0;
   bit     window_reset = 1'b0;

@@ -1,3 +1,5 @@
+`include "tb/models/rtu_activity.svh"
+
 // Behavioural model of the kit's integrated clock gate for RTL simulation.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
@@ -15,5 +17,14 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+  // ACTIVITY
+  int unit = -1;
+
+  initial unit = rtu_tb_activity::enrol_gate($sformatf("%m"));
+
+  always @(posedge GCLK) begin
+    if (unit >= 0) rtu_tb_activity::enabled[unit]++;
+  end
 
 endmodule

@@ -1,3 +1,5 @@
+`include "tb/models/rtu_activity.svh"
+
 // Simulation model of the 64x256 single-port SRAM macro.
 module fakeram7_64x256 (
   input  logic         clk,
@@ -18,6 +20,19 @@ module fakeram7_64x256 (
       end else begin
         rd_out <= memory[addr_in];
       end
+    end
+  end
+
+  // ACTIVITY
+  // An unknown enable counts as enabled.
+  int unit = -1;
+
+  initial unit = rtu_tb_activity::enrol_memory($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (unit >= 0 && ce_in !== 1'b0) begin
+      rtu_tb_activity::enabled[unit]++;
+      if (we_in !== 1'b0) rtu_tb_activity::written[unit]++;
     end
   end
 

@@ -1,3 +1,7 @@
+`ifndef RTU_ACTIVITY_SVH
+`define RTU_ACTIVITY_SVH
+
+// Enabled cycles of the slices' memories and clock gates, counted by their simulation models
 package rtu_tb_activity;
 
   // Cells are told apart by their instance paths, which keep the RTL's names in the netlists too.
@@ -116,37 +120,4 @@ package rtu_tb_activity;
 
 endpackage
 
-// Bound to each SRAM macro. An unknown enable counts as enabled.
-module rtu_tb_memory_monitor (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-
-  int unit = -1;
-
-  initial unit = rtu_tb_activity::enrol_memory($sformatf("%m"));
-
-  always @(posedge clk) begin
-    if (unit >= 0 && ce_in !== 1'b0) begin
-      rtu_tb_activity::enabled[unit]++;
-      if (we_in !== 1'b0) rtu_tb_activity::written[unit]++;
-    end
-  end
-
-endmodule
-
-// Bound to each clock gate cell; counts the pulses on its gated clock
-module rtu_tb_gate_monitor (
-  input logic GCLK
-);
-
-  int unit = -1;
-
-  initial unit = rtu_tb_activity::enrol_gate($sformatf("%m"));
-
-  always @(posedge GCLK) begin
-    if (unit >= 0) rtu_tb_activity::enabled[unit]++;
-  end
-
-endmodule
+`endif
