@@ -364,6 +364,63 @@ gives the activity for both levels. It has not run yet, and no power figure
 for the logic exists.
 
 
+Activity
+--------
+
+Most of the slice's power is in its memories, so we state when each bank
+and clock gate may be enabled. A bank is enabled only in a cycle in which a
+lookup or a configuration operation reads or writes it, or in which the
+clearing after reset writes it. The slot kinds that enable each bank of a
+slice are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Bank
+     - Read
+     - Write
+   * - Bucket bank b (S2)
+     - every lookup, in all banks; descriptor read and the fetch slot of a
+       descriptor write, in bank slot/2 only
+     - clearing, in all banks; descriptor write, in bank slot/2 only
+   * - Range table, bits 63:0 (S7)
+     - every lookup; range read; the epoch read slot of revoke and
+       invalidate
+     - clearing; range write; revoke and invalidate (epoch update)
+   * - Range table, bits 127:64
+     - range read
+     - clearing; range write
+   * - Bitmap, both halves
+     - every lookup; bitmap read
+     - clearing; bitmap write; revoke (the bitmap row is zeroed)
+
+The registers of a stage are clocked only in a cycle in which a lookup moves
+into that stage. This holds for the input register (a request arrives), S2
+to S9, the syndrome and compare registers of each descriptor check, the hit
+select, the range and bitmap capture and the two output registers of S10
+(a channel request or a reject leaves). The row capture of every bucket bank
+is clocked for each lookup and each descriptor read. A lookup queue or
+egress queue entry is clocked only when it is written, and the slice's read
+data register once per read operation, with four beats after it.
+
+Note these cases, which the design does by choice:
+
+* A lookup reads the range and bitmap banks at the hit select's range number
+  even when it missed or found an uncorrectable error. The entry is then
+  not used.
+* The clearing takes 256 slots. The bucket banks have 64 rows, so each of
+  their rows is written four times.
+* While the slice's synchronized reset is asserted, the clearing slot of row
+  0 is presented in every cycle, so all bucket banks write row 0 in every
+  cycle of a core reset. The range and bitmap banks are not enabled then.
+* Every operation on the configuration bus clocks the operation register of
+  all eight slices, also those it does not address.
+* While ``test_mode`` is 1 every clock gate is open.
+
+The testbench checks this rule at the SRAM and clock gate models, which
+count their enabled cycles (``runs/mutants.rst``, Activity check).
+
 Sizes and margins
 -----------------
 
