@@ -192,6 +192,42 @@ by the first placement.
      - ``rtu_reset_stage``, a wrapper of its own, kept off the scan chains
        like the synchronizers.
      - the crossings and structure checks of sign-off
+   * - G1
+     - Found in the review of the reset stages for every unit of the top
+       (rows G1 to G4), a change that followed the first layout with
+       stages for the slices alone, where the synchronizer's output still
+       reached about 44,000 synchronous resets in one cycle (-145 ps at
+       placement). Nothing placed the core reset synchronizer, and the
+       placer would pull it to the ``rst_n`` pin on the west edge, about
+       780 um from the farthest channel station: some 585 ps of arrival
+       against about 595 ps allowed.
+     - medium
+     - The synchronizer is fenced with the configuration station in the
+       middle of the spine (about 540 um from the farthest stage).
+     - the top's routed timing and the sign-off slack check
+   * - G2
+     - core_in_reset can fall four ``mgmt_clk`` cycles after ``rst_n``
+       rises, not three at most, since core-ready now rises a cycle later.
+     - low
+     - The interface says three or four. The bench's rule that an access
+       after four cycles is served still holds at the worst phase; the
+       bench tries only one phase of the clocks (listed as open).
+     - core_reset
+   * - G3
+     - The assertion through the stages' clears is not timed, so a far
+       unit can enter reset one ``clk`` edge after the others, and a
+       credit pulse can leave in that cycle.
+     - low
+     - The specification and the interface say the first or second edge,
+       and that a transfer in that cycle is abandoned with the partners,
+       which are reset with ``rst_n``.
+     - core_reset (mid-traffic)
+   * - G4
+     - The specification still said that flops take their reset from the
+       synchronizer and that only the slices' stages are off the chains.
+     - low
+     - Corrected.
+     - scan shift of the routed netlists
 
 The changed reset plan (a stage register beside each slice's ``rst_n`` pin, no
 test bypass in the synchronizers, the bridge's tag reset) was worked through

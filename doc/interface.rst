@@ -242,7 +242,8 @@ request is admitted to its first pipeline stage, directly or from the queue.
 ``rst_n`` resets the link partners together with the unit, so both ends of
 every link restart and transfers in flight are abandoned. Apart from the
 synchronizers, the unit's flops have a synchronous reset, so outputs go idle
-at the first ``clk`` edge after ``rst_n`` falls. No port accepts a
+at the first or second ``clk`` edge after ``rst_n`` falls, and a transfer in
+that cycle is abandoned. No port accepts a
 transfer or returns a credit while the logic behind it is in reset. A
 transfer that arrives then is dropped, which a partner that keeps the rules
 above never causes.
@@ -980,8 +981,9 @@ Core reset alone
 * An access already waiting for the core when the core enters reset completes
   in the same way, or normally if its acknowledge had already left the core.
   It gets exactly one ``cfg_ack`` either way.
-* core_in_reset falls two or three ``mgmt_clk`` cycles after ``rst_n``
-  rises. An access that starts before it falls is refused, and one that
+* core_in_reset falls three or four ``mgmt_clk`` cycles after ``rst_n``
+  rises, depending on the phase of the clocks and on when each synchronizer
+  resolves. An access that starts before it falls is refused, and one that
   starts after is served. The testbench accepts either outcome for an access
   in the first four ``mgmt_clk`` cycles after ``rst_n`` rises, and checks
   that refused_access agrees with it.

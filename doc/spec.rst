@@ -277,10 +277,10 @@ layout:
 Each level has its own ``rtu_reset_sync`` per clock: two flops with
 asynchronous assertion and synchronous release. The reset pin reaches only
 the clears of those two flops, never a combinational path, so every reset
-path beyond a synchronizer starts at a register and is timed like data. All
-other flops take a synchronous reset from the synchronizer's output, because
+path beyond a synchronizer starts at a register and is timed like data.
+Every other flop takes a synchronous reset from a reset stage (below), because
 the kit's scan flops have no asynchronous reset. In scan test the
-synchronizers and the slices' reset stages are not on chains. With the reset
+synchronizers and all reset stages are not on chains. With the reset
 pins held high the top's resets are released from the third clock on and the
 slices' from the fifth, so a test starts with at least six clocks at
 ``rst_n`` high, and shift and capture then repeat exactly. Clock
@@ -293,7 +293,10 @@ have one each) and one beside each slice's ``rst_n`` pin. Each stage's data
 input is 1, and each is placed by its loads, so no reset path crosses the die
 in one cycle with a large fanout. An assertion passes through the stages'
 clears and the slices' synchronizers without a clock, and every flop resets
-at the first ``clk`` edge after ``rst_n`` falls. On release every unit of the
+at the first or second ``clk`` edge after ``rst_n`` falls. The assertion
+through the clears is not timed, so units far from the synchronizer may enter
+reset one edge after the others; a transfer in that cycle is abandoned with
+the rest, since every link partner is reset with ``rst_n``. On release every unit of the
 top leaves reset three cycles after ``rst_n`` rises (two in the synchronizer,
 one in its stage) and each slice's logic five cycles after it (two more in
 the slice's synchronizer). Inside the unit nothing depends on the slices

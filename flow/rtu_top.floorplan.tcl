@@ -117,7 +117,7 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical \
 set station_cells [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^(gen_host\[\d+\]\.u_h0|gen_host\[\d+\]\.gen_h1\.u_h1|gen_cross\[\d+\]\.u_x0|gen_chan\[\d+\]\.u_c0|u_cfg_station)\.} \
+  if {[regexp {^(gen_host\[\d+\]\.u_h0|gen_host\[\d+\]\.gen_h1\.u_h1|gen_cross\[\d+\]\.u_x0|gen_chan\[\d+\]\.u_c0|u_cfg_station|u_core_reset_sync)\.} \
       $name -> station]} {
     dict lappend station_cells $station $inst
   }
@@ -204,7 +204,9 @@ fence channel_output [cells_of {gen_chan*.u_c0}] [expr {$core_right - $east_band
 # columns 1 and 2 that brings the register port down.
 set gap [expr {2 * $macro_halo}]
 set configuration_height [expr {2 * $station_height}]
-fence_station configuration [cells_of u_cfg_station] $register_middle \
+# The core reset synchronizer stands with it, in the middle of the spine, since its output reaches a
+# stage register in every unit and beside every slice, from the west edge to the east band.
+fence_station configuration [concat [cells_of u_cfg_station] [cells_of u_core_reset_sync]] $register_middle \
   [expr {($spine_bottom + $spine_top - $configuration_height) / 2}] $configuration_height
 foreach {k y0} [list 2 $south_strip 6 $north_strip] {
   set cells [cells_of "gen_host\\\[$k\\\].gen_h1.u_h1"]
