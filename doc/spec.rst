@@ -238,6 +238,56 @@ slice boundary the top's station and the slice's port register are clocked
 within 30 ps of each other. The top's tree achieves this by driving each
 slice's ``clk`` pin earlier by the slice's own insertion delay.
 
+Inside the slice each SRAM clock pin is clocked ahead of the registers by a
+planned offset for its bank class. Each class has a branch of its own from
+the tree's root buffer: a delay chain, a class driver and a leaf buffer beside
+each clock pin, sized at the clock tree stage until every bank of the class
+arrives its offset ahead of the registers' mean arrival at SS. The SRAM views
+give 218 ps from clock to output (239.8 ps with their 10% derate) and 50 ps of
+setup and hold at every corner. An offset adds its full amount to the read
+path and to the hold into the SRAM's inputs, and takes it from the setup of
+those inputs from the registers that drive them. Each class's offset is
+chosen inside that window, from the routed slice of commit ``c692591``, where
+the offsets were still uneven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 16 12
+
+   * - Bank class
+     - Read path
+     - Inputs (address, enables, write data)
+     - Window at SS
+     - Plan at SS
+   * - Bucket banks, 64x256
+     - 239.8 ps into the S3 capture registers beside the pins, about 300 ps
+       to spare with no offset, so it needs none
+     - Hold at FF: 50 ps and 8 ps of uncertainty against a register's
+       42 ps clock to output leave 16 ps, about 27 ps at SS. Setup: the
+       write merge and the address, fanned out to every bank, leave 62 ps
+     - 27 to 62 ps
+     - 30 ps
+   * - Range and bitmap banks, 256x64
+     - 239.8 ps and about 380 ps of chunk-index logic into the S8
+       registers, 10 ps short with no offset
+     - Setup: the S6 slot decode into the range bank's write-data select
+       leaves 44 ps. Hold as for the bucket banks
+     - 27 to 44 ps
+     - 30 ps
+
+Both classes therefore take 30 ps. The range and bitmap read path gains
+those 30 ps and spends 10 ps of them; the bucket read path gains 30 ps that
+it does not need, and there the offset serves the input hold. ``make
+sram-offset`` holds every bank of the routed slice within 10 ps of its
+class's plan at SS on the final SPEF. The 10 ps cover the spread inside a
+class (under 3 ps) and the change from the clock tree stage's wire estimates
+to extraction (up to 5 ps). They keep each class below its inputs' setup
+limit and above its read path's need; below 27 ps the input hold takes a few
+hold buffers at FF. In the
+routed slice of commit ``316dce5`` the bucket banks stand 27.8 to 29.1 ps
+ahead at SS and the range and bitmap banks 31.2 to 33.6 ps, and 16 to 22 ps
+at FF (``runs/sram_offset.rst``).
+
 Each level has its own ``rtu_reset_sync`` per clock: two flops with
 asynchronous assertion and synchronous release, whose output follows the raw
 reset pin while ``test_mode`` is 1. All other flops take a synchronous
