@@ -36,8 +36,9 @@ Budgets read on wires   rtu_top    finished (GDS)      +0.7      0.0       +8.0 
 Slice sign-off (3)      rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
 Top setup target        rtu_top    finished (GDS)      +6.0      0.0       +8.0     not kept  0        623.8 x 462.2
 Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
-`make signoff`_          rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
-`make signoff`_          rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
+`make signoff`_         rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
+`make signoff`_         rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
+`SRAM offset`_          rtu_slice  finished (GDS)      +4.0      0.0       +5.2     not kept  0        117.7 x 198.7
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -74,8 +75,12 @@ The ``make signoff`` rows come from a clean clone of commit ``5e67651`` on a fre
 The slice says SIGNOFF PASS and the top SIGNOFF OPEN with only the mutation bar open, and every figure equals the earlier runs on the layouts of ``c692591`` and ``e3cce86``.
 The whole CI entry (``.ci/run``, with an empty ``HOME`` and a bare environment) then passed on a clean clone of commit ``18f5f60`` in 32 minutes at eight threads on the same machine, with both routed netlists proved equal to the RTL (EQUIVALENT).
 
+The SRAM offset row is the slice of commit ``316dce5`` at four threads, whose SRAM clock pins hang on branches of their own, 30 ps ahead of the registers' mean by plan, described in ``sram_offset.rst``.
+Global route ended at -9.3 ps on a path without an SRAM, and the finished slice passes ``make sram-offset`` and sign-off's slack, electrical and clocks checks (setup +11.2 ps, hold +4.7 ps).
+
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
 .. _Mutants: mutants.rst
 .. _make signoff: make_signoff.rst
 .. _Sizing: sizing.rst
+.. _SRAM offset: sram_offset.rst
