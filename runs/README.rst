@@ -36,9 +36,10 @@ Budgets read on wires   rtu_top    finished (GDS)      +0.7      0.0       +8.0 
 Slice sign-off (3)      rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
 Top setup target        rtu_top    finished (GDS)      +6.0      0.0       +8.0     not kept  0        623.8 x 462.2
 Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
-`make signoff`_          rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
-`make signoff`_          rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
-`Top clock`_             rtu_top    finished (GDS)      +0.5      0.0       +9.2     not kept  0        623.8 x 462.2
+`make signoff`_         rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
+`make signoff`_         rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
+`Top clock`_            rtu_top    finished (GDS)      +0.5      0.0       +9.2     not kept  0        623.8 x 462.2
+`SRAM offset`_          rtu_slice  finished (GDS)      +4.0      0.0       +5.2     not kept  0        117.7 x 198.7
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -79,6 +80,8 @@ The top clock row is the top routed again on the slice views and flow of commit 
 clock tree path arcs at the slice registers' mean insertion and the slice clock pins on a trunk of their
 own (``top_clock.rst``). Flat timing then meets setup at SS (+1.1 ps) and hold at FF (+5.2 ps), and the
 boundary spread falls from 65.9 to 35.2 ps at SS.
+The SRAM offset row is the slice of commit ``316dce5`` at four threads, whose SRAM clock pins hang on branches of their own, 30 ps ahead of the registers' mean by plan, described in ``sram_offset.rst``.
+Global route ended at -9.3 ps on a path without an SRAM, and the finished slice passes ``make sram-offset`` and sign-off's slack, electrical and clocks checks (setup +11.2 ps, hold +4.7 ps).
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
@@ -86,3 +89,4 @@ boundary spread falls from 65.9 to 35.2 ps at SS.
 .. _make signoff: make_signoff.rst
 .. _Top clock: top_clock.rst
 .. _Sizing: sizing.rst
+.. _SRAM offset: sram_offset.rst
