@@ -65,6 +65,7 @@ The rows of the first route are described in ``route_first.rst``; the finished r
 The whole CI entry (``.ci/run``), now through routing, the routed ECO and the routed checks, passed on a clean clone of commit ``7f37cb0`` in 57 minutes at eight threads on a shared machine. Its final DEFs of both levels are byte for byte those of the signed-off layouts, and both routed netlists were proved equal to the RTL (EQUIVALENT, exit 0).
 
 .. _First placement: placement_first.rst
+
 The rows of the second route are described in ``route_second.rst``: the layouts of commit ``2d155bc``
 (SRAM clock drivers sized, the test ports' nets repaired, a dense M8 and M9 mesh at the top) and of
 commit ``c692591`` (constraints read again on extracted wires, slew margin on global routes). The
