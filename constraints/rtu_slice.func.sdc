@@ -26,54 +26,92 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Every slice port is registered inside, so each interface below takes a share of the period from outside.
-# The shares are the outside parts of the station hops derived in doc/bus_plan.rst (slice port budgets).
+# Every slice port is registered inside, so each port takes a share of the period from outside, counted
+# from the mean arrival at the slice's registers. Each share is the top's need at that pin in the flat
+# run of both routed levels plus 10 ps, limited so that the slice keeps 10 ps over its own need; the
+# derivation and the ports where the two needs exceed the period are in doc/bus_plan.rst.
 set outside [at_mean_arrival clk]
 
 # CORE RESET
 # The top drives rst_n from a stage register beside the pin, and the pin reaches only the reset
 # synchronizer's clears, so its release is timed like data: recovery against the maximum, removal
 # against the minimum.
-set reset_input_share 0.40
-set_input_delay {*}$outside -max [expr {$reset_input_share * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # HOST REQUEST LINK
-set host_input_share 0.43
-set host_output_share 0.40
-set_input_delay {*}$outside -max [expr {$host_input_share * $clk_period}] [get_ports {req_valid req_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data*}]
-set_output_delay {*}$outside -max [expr {$host_output_share * $clk_period}] [get_ports req_credit]
+set_input_delay {*}$outside -max [expr {0.47 * $clk_period}] [get_ports req_valid]
+set_input_delay {*}$outside -min 0 [get_ports req_valid]
+set_input_delay {*}$outside -max [expr {0.63 * $clk_period}] [get_ports req_data*]
+set_input_delay {*}$outside -min 0 [get_ports req_data*]
+set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # REJECT LINK
-set_output_delay {*}$outside -max [expr {$host_output_share * $clk_period}] [get_ports {rej_valid rej_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {rej_valid rej_data*}]
-set_input_delay {*}$outside -max [expr {$host_input_share * $clk_period}] [get_ports rej_credit]
+set_output_delay {*}$outside -max [expr {0.51 * $clk_period}] [get_ports rej_valid]
+set_output_delay {*}$outside -min 0 [get_ports rej_valid]
+set_output_delay {*}$outside -max [expr {0.61 * $clk_period}] [get_ports rej_data*]
+set_output_delay {*}$outside -min 0 [get_ports rej_data*]
+set_input_delay {*}$outside -max [expr {0.54 * $clk_period}] [get_ports rej_credit]
 set_input_delay {*}$outside -min 0 [get_ports rej_credit]
 
 # CROSSBAR LINK
-set crossbar_input_share 0.43
-set crossbar_output_share 0.40
-set_output_delay {*}$outside -max [expr {$crossbar_output_share * $clk_period}] [get_ports {xreq_valid xreq_chan* xreq_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {xreq_valid xreq_chan* xreq_data*}]
-set_input_delay {*}$outside -max [expr {$crossbar_input_share * $clk_period}] [get_ports {xcredit_valid xcredit_chan*}]
-set_input_delay {*}$outside -min 0 [get_ports {xcredit_valid xcredit_chan*}]
+set_output_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports xreq_valid]
+set_output_delay {*}$outside -min 0 [get_ports xreq_valid]
+set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports xreq_chan*]
+set_output_delay {*}$outside -min 0 [get_ports xreq_chan*]
+set_output_delay {*}$outside -max [expr {0.49 * $clk_period}] [get_ports xreq_data*]
+set_output_delay {*}$outside -min 0 [get_ports xreq_data*]
+set_input_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports xcredit_valid]
+set_input_delay {*}$outside -min 0 [get_ports xcredit_valid]
+set_input_delay {*}$outside -max [expr {0.63 * $clk_period}] [get_ports xcredit_chan*]
+set_input_delay {*}$outside -min 0 [get_ports xcredit_chan*]
 
 # COMPLETIONS
-set completion_input_share 0.43
-set_input_delay {*}$outside -max [expr {$completion_input_share * $clk_period}] [get_ports {cpl0_* cpl1_*}]
-set_input_delay {*}$outside -min 0 [get_ports {cpl0_* cpl1_*}]
+set_input_delay {*}$outside -max [expr {0.57 * $clk_period}] [get_ports cpl0_valid]
+set_input_delay {*}$outside -min 0 [get_ports cpl0_valid]
+set_input_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports cpl0_data*]
+set_input_delay {*}$outside -min 0 [get_ports cpl0_data*]
+set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports cpl1_valid]
+set_input_delay {*}$outside -min 0 [get_ports cpl1_valid]
+set_input_delay {*}$outside -max [expr {0.64 * $clk_period}] [get_ports cpl1_data*]
+set_input_delay {*}$outside -min 0 [get_ports cpl1_data*]
 
 # CONFIGURATION BUS AND STATUS
-set config_input_share 0.47
-set config_output_share 0.45
-set config_inputs [get_ports {slice_id* cfg_valid cfg_op* cfg_all cfg_slice* cfg_index* cfg_slot* cfg_raw cfg_wdata* ctl_bucket_shift* ctl_interleave*}]
-set config_outputs [get_ports {cfg_done cfg_rdata_valid cfg_rdata* stat_clearing stat_underflow}]
-set_input_delay {*}$outside -max [expr {$config_input_share * $clk_period}] $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
-set_output_delay {*}$outside -max [expr {$config_output_share * $clk_period}] $config_outputs
-set_output_delay {*}$outside -min 0 $config_outputs
+# slice_id is tied at the top; it keeps the configuration bus's former share.
+set_input_delay {*}$outside -max [expr {0.47 * $clk_period}] [get_ports slice_id*]
+set_input_delay {*}$outside -min 0 [get_ports slice_id*]
+set_input_delay {*}$outside -max [expr {0.51 * $clk_period}] [get_ports cfg_valid]
+set_input_delay {*}$outside -min 0 [get_ports cfg_valid]
+set_input_delay {*}$outside -max [expr {0.55 * $clk_period}] [get_ports cfg_op*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_op*]
+set_input_delay {*}$outside -max [expr {0.58 * $clk_period}] [get_ports cfg_all]
+set_input_delay {*}$outside -min 0 [get_ports cfg_all]
+set_input_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports cfg_slice*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_slice*]
+set_input_delay {*}$outside -max [expr {0.61 * $clk_period}] [get_ports cfg_index*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_index*]
+set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports cfg_slot*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_slot*]
+set_input_delay {*}$outside -max [expr {0.60 * $clk_period}] [get_ports cfg_raw]
+set_input_delay {*}$outside -min 0 [get_ports cfg_raw]
+set_input_delay {*}$outside -max [expr {0.66 * $clk_period}] [get_ports cfg_wdata*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_wdata*]
+set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports ctl_bucket_shift*]
+set_input_delay {*}$outside -min 0 [get_ports ctl_bucket_shift*]
+set_input_delay {*}$outside -max [expr {0.52 * $clk_period}] [get_ports ctl_interleave*]
+set_input_delay {*}$outside -min 0 [get_ports ctl_interleave*]
+set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports cfg_done]
+set_output_delay {*}$outside -min 0 [get_ports cfg_done]
+set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports cfg_rdata_valid]
+set_output_delay {*}$outside -min 0 [get_ports cfg_rdata_valid]
+set_output_delay {*}$outside -max [expr {0.57 * $clk_period}] [get_ports cfg_rdata*]
+set_output_delay {*}$outside -min 0 [get_ports cfg_rdata*]
+# The top's register of stat_clearing needs 8.8 ps more hold at FF than a zero minimum leaves it.
+set_output_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports stat_clearing]
+set_output_delay {*}$outside -min -10 [get_ports stat_clearing]
+set_output_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports stat_underflow]
+set_output_delay {*}$outside -min 0 [get_ports stat_underflow]
 
 # SCAN PORTS
 set scan_share 0.40
