@@ -313,7 +313,14 @@ the offsets were still uneven.
 
 Both classes therefore take 30 ps. The range and bitmap read path gains
 those 30 ps and spends 10 ps of them; the bucket read path gains 30 ps that
-it does not need, and there the offset serves the input hold. ``make
+it does not need. The hold floor of the window leaves out the 5% derates:
+each branch starts at the clock port and shares no cell with the register
+tree, so at FF the early derate on the registers' clock (about 135 ps) and
+the late one on the branch take most of the offset back, and a register next
+to an SRAM input would miss its hold by about 15 ps on the offset alone. The
+input hold is therefore bought with hold buffers, as for any other path
+(routed hold of the slice +5.2 ps), and the offset is set for the read path
+and the input setup only. ``make
 sram-offset`` holds every bank of the routed slice within 10 ps of its
 class's plan at SS on the final SPEF. The 10 ps cover the spread inside a
 class (under 3 ps) and the change from the clock tree stage's wire estimates

@@ -203,9 +203,33 @@ while {$pin_mean < $pin_target - $trunk_tolerance && $stages < 8} {
     puts [format "clock trunk: delay stage %d overshoots (%.1f ps)" $stages $pin_mean]
   }
 }
+
+# The last stage takes the clock buffer size that brings the pins nearest the target, and the trunk
+# must end within its tolerance: a slice whose insertion no longer fits the trunk stops the flow here.
+if {$stages > 0} {
+  set last [lindex $trunk_insts 0]
+  set best_master [$last getMaster]
+  set best_error [expr {abs($pin_mean - $pin_target)}]
+  foreach name $clock_buffers {
+    $last swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set trial [pin_mean]
+    if {abs($trial - $pin_target) < $best_error} {
+      set best_error [expr {abs($trial - $pin_target)}]
+      set best_master [$last getMaster]
+    }
+  }
+  $last swapMaster $best_master
+  estimate_parasitics -placement
+  set pin_mean [pin_mean]
+}
 set pin_times [lmap iterm $slice_pins { clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] SS }]
-puts [format "clock trunk: %d buffers, %d delay stages; slice pins at %.1f to %.1f ps against %.1f ps (SS)" \
-  [llength $trunk_insts] $stages [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $pin_target]
+puts [format "clock trunk: %d buffers, %d delay stages; slice pins at %.1f to %.1f ps, mean %.1f ps against %.1f ps (SS)" \
+  [llength $trunk_insts] $stages [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $pin_mean $pin_target]
+if {abs($pin_mean - $pin_target) > $trunk_tolerance} {
+  error [format "clock trunk: slice pins' mean %.1f ps is %.1f ps from its target, beyond the %.1f ps tolerance" \
+    $pin_mean [expr {$pin_mean - $pin_target}] $trunk_tolerance]
+}
 
 # RULES
 # Double width and spacing on the trunk, and the repairs leave it as built.
