@@ -228,6 +228,50 @@ by the first placement.
      - low
      - Corrected.
      - scan shift of the routed netlists
+   * - K1
+     - Found in the review of the changed clock plan (rows K1 to K4): the
+       30 ps boundary budget gave 11 ps to the spread of both levels' port
+       registers about their means, but the slice's own port-register skew
+       is 21.9 ps, and in the flat run slice 3's gap holds at least 29 ps
+       of spread about the means, so even a perfect trunk leaves the east
+       slices at about 29 ps.
+     - medium
+     - None yet. The boundary spread stays listed with this cause; a split
+       on measured figures or a branch of its own for the port registers
+       is open.
+     - ``make flat-timing`` (boundary spread)
+   * - K2
+     - The trunk's delay loop added whole stages only, overshot its target
+       by 4.2 ps against a 4 ps share, and passed without a word when the
+       pins came late, as after a slice re-layout.
+     - medium
+     - The last stage takes the clock buffer size nearest the target, and
+       the flow stops when the pins' mean ends beyond the tolerance.
+     - the top's clock tree stage
+   * - K3
+     - The slice view's ``max_clock_tree_path`` now gives the registers'
+       mean, not the latest register, so the hand-off Liberty no longer
+       brackets the insertion, and a chip tool that reads the arcs for
+       latency would under-read by 26 to 47 ps.
+     - low
+     - The integration notes say that the arc is the mean and give the
+       latest register's arrival beside it. A private copy for the tree
+       builder is open.
+     - ``make handoff`` (read, not checked by a tool)
+   * - K4
+     - The SRAM input-hold floor left out the 5% derates on clock paths
+       that share no cell; at FF they take most of the offset back.
+     - low
+     - The specification states it: the offset is set for the read path
+       and the input setup, and the input hold is bought with hold buffers.
+     - the slice's routed hold and sign-off slack at FF
+
+The changed clock plan (the top's slice clock trunk and the slice's SRAM clock
+branches) was worked through these cases and found sound apart from rows K1
+to K4: slice ports timed at the top, in the slice's view and flat with the
+pins balanced to the registers' mean, which readers take the rewritten arcs,
+the shift mode on the same trees, the trunk at FF, the boundary derates, and
+a slice re-layout, which the top follows through its views.
 
 The changed reset plan (a stage register beside each slice's ``rst_n`` pin, no
 test bypass in the synchronizers, the bridge's tag reset) was worked through
