@@ -28,8 +28,9 @@ set_load 4 [all_outputs]
 
 # Every slice port is registered inside, so each port takes a share of the period from outside, counted
 # from the mean arrival at the slice's registers. Each share is the top's need at that pin in the flat
-# run of both routed levels plus 10 ps, limited so that the slice keeps 10 ps over its own need; the
-# derivation and the ports where the two needs exceed the period are in doc/bus_plan.rst.
+# runs of both routed levels plus 10 ps, the larger of two successive layouts, limited so that the slice
+# keeps 10 ps over its own need; the derivation and the ports where the two needs exceed the period are
+# in doc/bus_plan.rst.
 set outside [at_mean_arrival clk]
 
 # CORE RESET
@@ -42,39 +43,39 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # HOST REQUEST LINK
 set_input_delay {*}$outside -max [expr {0.47 * $clk_period}] [get_ports req_valid]
 set_input_delay {*}$outside -min 0 [get_ports req_valid]
-set_input_delay {*}$outside -max [expr {0.63 * $clk_period}] [get_ports req_data*]
+set_input_delay {*}$outside -max [expr {0.64 * $clk_period}] [get_ports req_data*]
 set_input_delay {*}$outside -min 0 [get_ports req_data*]
-set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports req_credit]
+set_output_delay {*}$outside -max [expr {0.65 * $clk_period}] [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # REJECT LINK
-set_output_delay {*}$outside -max [expr {0.51 * $clk_period}] [get_ports rej_valid]
+set_output_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports rej_valid]
 set_output_delay {*}$outside -min 0 [get_ports rej_valid]
-set_output_delay {*}$outside -max [expr {0.61 * $clk_period}] [get_ports rej_data*]
+set_output_delay {*}$outside -max [expr {0.63 * $clk_period}] [get_ports rej_data*]
 set_output_delay {*}$outside -min 0 [get_ports rej_data*]
 set_input_delay {*}$outside -max [expr {0.54 * $clk_period}] [get_ports rej_credit]
 set_input_delay {*}$outside -min 0 [get_ports rej_credit]
 
 # CROSSBAR LINK
-set_output_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports xreq_valid]
+set_output_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports xreq_valid]
 set_output_delay {*}$outside -min 0 [get_ports xreq_valid]
 set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports xreq_chan*]
 set_output_delay {*}$outside -min 0 [get_ports xreq_chan*]
-set_output_delay {*}$outside -max [expr {0.49 * $clk_period}] [get_ports xreq_data*]
+set_output_delay {*}$outside -max [expr {0.53 * $clk_period}] [get_ports xreq_data*]
 set_output_delay {*}$outside -min 0 [get_ports xreq_data*]
-set_input_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports xcredit_valid]
+set_input_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports xcredit_valid]
 set_input_delay {*}$outside -min 0 [get_ports xcredit_valid]
 set_input_delay {*}$outside -max [expr {0.63 * $clk_period}] [get_ports xcredit_chan*]
 set_input_delay {*}$outside -min 0 [get_ports xcredit_chan*]
 
 # COMPLETIONS
-set_input_delay {*}$outside -max [expr {0.57 * $clk_period}] [get_ports cpl0_valid]
+set_input_delay {*}$outside -max [expr {0.58 * $clk_period}] [get_ports cpl0_valid]
 set_input_delay {*}$outside -min 0 [get_ports cpl0_valid]
-set_input_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports cpl0_data*]
+set_input_delay {*}$outside -max [expr {0.65 * $clk_period}] [get_ports cpl0_data*]
 set_input_delay {*}$outside -min 0 [get_ports cpl0_data*]
-set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports cpl1_valid]
+set_input_delay {*}$outside -max [expr {0.57 * $clk_period}] [get_ports cpl1_valid]
 set_input_delay {*}$outside -min 0 [get_ports cpl1_valid]
-set_input_delay {*}$outside -max [expr {0.64 * $clk_period}] [get_ports cpl1_data*]
+set_input_delay {*}$outside -max [expr {0.65 * $clk_period}] [get_ports cpl1_data*]
 set_input_delay {*}$outside -min 0 [get_ports cpl1_data*]
 
 # CONFIGURATION BUS AND STATUS
@@ -83,13 +84,13 @@ set_input_delay {*}$outside -max [expr {0.47 * $clk_period}] [get_ports slice_id
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 set_input_delay {*}$outside -max [expr {0.51 * $clk_period}] [get_ports cfg_valid]
 set_input_delay {*}$outside -min 0 [get_ports cfg_valid]
-set_input_delay {*}$outside -max [expr {0.55 * $clk_period}] [get_ports cfg_op*]
+set_input_delay {*}$outside -max [expr {0.58 * $clk_period}] [get_ports cfg_op*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_op*]
 set_input_delay {*}$outside -max [expr {0.58 * $clk_period}] [get_ports cfg_all]
 set_input_delay {*}$outside -min 0 [get_ports cfg_all]
 set_input_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports cfg_slice*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_slice*]
-set_input_delay {*}$outside -max [expr {0.61 * $clk_period}] [get_ports cfg_index*]
+set_input_delay {*}$outside -max [expr {0.63 * $clk_period}] [get_ports cfg_index*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_index*]
 set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports cfg_slot*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_slot*]
@@ -97,20 +98,20 @@ set_input_delay {*}$outside -max [expr {0.60 * $clk_period}] [get_ports cfg_raw]
 set_input_delay {*}$outside -min 0 [get_ports cfg_raw]
 set_input_delay {*}$outside -max [expr {0.66 * $clk_period}] [get_ports cfg_wdata*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_wdata*]
-set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports ctl_bucket_shift*]
+set_input_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports ctl_bucket_shift*]
 set_input_delay {*}$outside -min 0 [get_ports ctl_bucket_shift*]
-set_input_delay {*}$outside -max [expr {0.52 * $clk_period}] [get_ports ctl_interleave*]
+set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports ctl_interleave*]
 set_input_delay {*}$outside -min 0 [get_ports ctl_interleave*]
-set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports cfg_done]
+set_output_delay {*}$outside -max [expr {0.61 * $clk_period}] [get_ports cfg_done]
 set_output_delay {*}$outside -min 0 [get_ports cfg_done]
-set_output_delay {*}$outside -max [expr {0.59 * $clk_period}] [get_ports cfg_rdata_valid]
+set_output_delay {*}$outside -max [expr {0.64 * $clk_period}] [get_ports cfg_rdata_valid]
 set_output_delay {*}$outside -min 0 [get_ports cfg_rdata_valid]
-set_output_delay {*}$outside -max [expr {0.57 * $clk_period}] [get_ports cfg_rdata*]
+set_output_delay {*}$outside -max [expr {0.61 * $clk_period}] [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0 [get_ports cfg_rdata*]
 # The top's register of stat_clearing needs 8.8 ps more hold at FF than a zero minimum leaves it.
-set_output_delay {*}$outside -max [expr {0.56 * $clk_period}] [get_ports stat_clearing]
+set_output_delay {*}$outside -max [expr {0.58 * $clk_period}] [get_ports stat_clearing]
 set_output_delay {*}$outside -min -10 [get_ports stat_clearing]
-set_output_delay {*}$outside -max [expr {0.62 * $clk_period}] [get_ports stat_underflow]
+set_output_delay {*}$outside -max [expr {0.69 * $clk_period}] [get_ports stat_underflow]
 set_output_delay {*}$outside -min 0 [get_ports stat_underflow]
 
 # SCAN PORTS

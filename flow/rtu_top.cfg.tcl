@@ -61,5 +61,5 @@ set hold_margin 10
 set layer_adjustments {M2 0.3 M3 0.2}
 set routed_hold_margin 5
 # Setup slack in hand on extracted wires, for what sign-off reads differently from the flow.
-set routed_setup_margin 5
+set routed_setup_margin 10
 set routed_clock_skew 40
