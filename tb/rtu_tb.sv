@@ -657,7 +657,10 @@ module rtu_tb;
     int     wanted;
     longint wanted_marks;
     rtu_tb_activity::role_t kind;
+    if (rtu_tb_activity::unit_count >= rtu_tb_activity::UNITS) fail("activity: more cells than the count holds");
+    for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) rtu_tb_activity::classify(unit);
     for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) begin
+      if (rtu_tb_activity::unit_role[unit] == rtu_tb_activity::OTHER_GATE) continue;
       slice = rtu_tb_activity::unit_slice[unit];
       role = int'(rtu_tb_activity::unit_role[unit]);
       if (slice < 0 || slice > 7 || rtu_tb_activity::unit_role[unit] == rtu_tb_activity::UNKNOWN_MEMORY
@@ -685,6 +688,15 @@ module rtu_tb;
     end
   endfunction
 
+  function automatic int judged_units();
+    int count;
+    count = 0;
+    for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) begin
+      if (rtu_tb_activity::unit_role[unit] != rtu_tb_activity::OTHER_GATE) count++;
+    end
+    return count;
+  endfunction
+
   // Judges the window that ends here and opens the next; the unit must be idle
   function automatic void activity_checkpoint(string where);
     longint enables;
@@ -697,6 +709,7 @@ module rtu_tb;
     if (window_open && !window_reset) begin
       misses = 0;
       for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) begin
+        if (rtu_tb_activity::unit_role[unit] == rtu_tb_activity::OTHER_GATE) continue;
         expected_activity(unit, enables, writes);
         if (rtu_tb_activity::enabled[unit] != enables || rtu_tb_activity::written[unit] != writes) begin
           misses++;
@@ -2330,7 +2343,7 @@ module rtu_tb;
     else fail("activity: the run ended with requests in flight");
     if (windows_checked == 0) fail("activity: no window was judged");
     $display("activity: %0d windows judged over %0d memories and clock gates", windows_checked,
-             rtu_tb_activity::unit_count);
+             judged_units());
     sent = 0;
     for (int i = 0; i < 8; i++) sent += sent_count[i];
     $display("summary: %0d requests, %0d to channels, %0d rejects, %0d register accesses averaging %0d cycles, %0d cycles",

@@ -21,7 +21,7 @@ module ICGx1_ASAP7_75t_R (
   // ACTIVITY
   int unit = -1;
 
-  initial unit = rtu_tb_activity::enrol_gate($sformatf("%m"));
+  initial unit = rtu_tb_activity::enrol($sformatf("%m"), 1'b0);
 
   always @(posedge GCLK) begin
     if (unit >= 0) rtu_tb_activity::enabled[unit]++;

@@ -27,7 +27,7 @@ module fakeram7_64x256 (
   // An unknown enable counts as enabled.
   int unit = -1;
 
-  initial unit = rtu_tb_activity::enrol_memory($sformatf("%m"));
+  initial unit = rtu_tb_activity::enrol($sformatf("%m"), 1'b1);
 
   always @(posedge clk) begin
     if (unit >= 0 && ce_in !== 1'b0) begin

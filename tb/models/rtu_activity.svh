@@ -23,12 +23,14 @@ package rtu_tb_activity;
     OPERATION_GATE,
     READ_GATE,
     BEAT_GATE,
-    UNKNOWN_MEMORY
+    UNKNOWN_MEMORY,
+    OTHER_GATE
   } role_t;
 
-  localparam int UNITS = 1024;
+  localparam int UNITS = 4096;
 
   int     unit_count = 0;
+  bit     unit_memory [UNITS];
   string  unit_name  [UNITS];
   int     unit_slice [UNITS];
   role_t  unit_role  [UNITS];
@@ -61,54 +63,66 @@ package rtu_tb_activity;
     return value;
   endfunction
 
-  function automatic int enrol(string name, int slice, role_t role, int index);
-    int unit;
-    if (unit_count >= UNITS) begin
-      $display("ERROR activity: more than %0d cells to count", UNITS);
-      return -1;
-    end
-    unit = unit_count++;
-    unit_name[unit] = name;
-    unit_slice[unit] = slice;
-    unit_role[unit] = role;
-    unit_index[unit] = index;
-    enabled[unit] = 0;
-    written[unit] = 0;
-    return unit;
+  // Each cell only files its name here, so that little code is repeated for every instance
+  function automatic int enrol(string name, bit memory);
+    if (unit_count >= UNITS) return -1;
+    unit_name[unit_count] = name;
+    unit_memory[unit_count] = memory;
+    enabled[unit_count] = 0;
+    written[unit_count] = 0;
+    unit_count++;
+    return unit_count - 1;
   endfunction
 
-  // Every memory is counted; one whose place is not recognised fails the check later
-  function automatic int enrol_memory(string name);
-    int slice;
-    slice = number_after(name, "u_slice_");
-    if (has(name, "u_bucket_bank")) return enrol(name, slice, BUCKET_BANK, number_after(name, "g_bank["));
-    if (has(name, "u_range_low")) return enrol(name, slice, RANGE_LOW, 0);
-    if (has(name, "u_range_high")) return enrol(name, slice, RANGE_HIGH, 0);
-    if (has(name, "u_bitmap_low")) return enrol(name, slice, BITMAP_LOW, 0);
-    if (has(name, "u_bitmap_high")) return enrol(name, slice, BITMAP_HIGH, 0);
-    return enrol(name, slice, UNKNOWN_MEMORY, 0);
-  endfunction
-
-  // Only the gates whose pulses follow from the lookups and operations are counted
-  function automatic int enrol_gate(string name);
-    int slice;
-    slice = number_after(name, "u_slice_");
-    if (slice < 0) return -1;
-    if (has(name, "u_bucket_bank") && has(name, "u_capture_gate")) return enrol(name, slice, ROW_CAPTURE_GATE, number_after(name, "g_bank["));
-    if (has(name, "u_range_bank") && has(name, "u_capture_gate")) return enrol(name, slice, ENTRY_CAPTURE_GATE, 0);
-    if (has(name, "u_in_gate")) return enrol(name, slice, INPUT_GATE, 0);
-    for (int s = 2; s <= 9; s++) begin
-      if (has(name, $sformatf("u_s%0d_gate", s))) return enrol(name, slice, STAGE_GATE, s);
+  // Every memory is judged, and one whose place is not recognised fails the check. Only the gates
+  // whose pulses follow from the lookups and operations are judged.
+  function automatic void classify(int unit);
+    string name;
+    name = unit_name[unit];
+    unit_slice[unit] = number_after(name, "u_slice_");
+    unit_index[unit] = 0;
+    if (unit_memory[unit]) begin
+      unit_role[unit] = UNKNOWN_MEMORY;
+      if (has(name, "u_bucket_bank")) begin
+        unit_role[unit] = BUCKET_BANK;
+        unit_index[unit] = number_after(name, "g_bank[");
+      end
+      else if (has(name, "u_range_low")) unit_role[unit] = RANGE_LOW;
+      else if (has(name, "u_range_high")) unit_role[unit] = RANGE_HIGH;
+      else if (has(name, "u_bitmap_low")) unit_role[unit] = BITMAP_LOW;
+      else if (has(name, "u_bitmap_high")) unit_role[unit] = BITMAP_HIGH;
+      return;
     end
-    if (has(name, "u_syndrome_gate")) return enrol(name, slice, SYNDROME_GATE, number_after(name, "g_desc["));
-    if (has(name, "u_compare_gate")) return enrol(name, slice, COMPARE_GATE, number_after(name, "g_desc["));
-    if (has(name, "u_select_gate")) return enrol(name, slice, SELECT_GATE, 0);
-    if (has(name, "u_x_out_gate")) return enrol(name, slice, REQUEST_OUT_GATE, 0);
-    if (has(name, "u_r_out_gate")) return enrol(name, slice, REJECT_OUT_GATE, 0);
-    if (has(name, "u_op_gate")) return enrol(name, slice, OPERATION_GATE, 0);
-    if (has(name, "u_read_gate")) return enrol(name, slice, READ_GATE, 0);
-    if (has(name, "u_beat_gate")) return enrol(name, slice, BEAT_GATE, 0);
-    return -1;
+    unit_role[unit] = OTHER_GATE;
+    if (unit_slice[unit] < 0) return;
+    if (has(name, "u_bucket_bank") && has(name, "u_capture_gate")) begin
+      unit_role[unit] = ROW_CAPTURE_GATE;
+      unit_index[unit] = number_after(name, "g_bank[");
+    end
+    else if (has(name, "u_range_bank") && has(name, "u_capture_gate")) unit_role[unit] = ENTRY_CAPTURE_GATE;
+    else if (has(name, "u_in_gate")) unit_role[unit] = INPUT_GATE;
+    else if (has(name, "u_syndrome_gate")) begin
+      unit_role[unit] = SYNDROME_GATE;
+      unit_index[unit] = number_after(name, "g_desc[");
+    end
+    else if (has(name, "u_compare_gate")) begin
+      unit_role[unit] = COMPARE_GATE;
+      unit_index[unit] = number_after(name, "g_desc[");
+    end
+    else if (has(name, "u_select_gate")) unit_role[unit] = SELECT_GATE;
+    else if (has(name, "u_x_out_gate")) unit_role[unit] = REQUEST_OUT_GATE;
+    else if (has(name, "u_r_out_gate")) unit_role[unit] = REJECT_OUT_GATE;
+    else if (has(name, "u_op_gate")) unit_role[unit] = OPERATION_GATE;
+    else if (has(name, "u_read_gate")) unit_role[unit] = READ_GATE;
+    else if (has(name, "u_beat_gate")) unit_role[unit] = BEAT_GATE;
+    else begin
+      for (int s = 2; s <= 9; s++) begin
+        if (has(name, $sformatf("u_s%0d_gate", s))) begin
+          unit_role[unit] = STAGE_GATE;
+          unit_index[unit] = s;
+        end
+      end
+    end
   endfunction
 
   function automatic void clear_counts();
