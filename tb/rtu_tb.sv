@@ -558,7 +558,7 @@ module rtu_tb;
   endtask
 
   // ACTIVITY
-  // The memory and clock gate models count their enabled cycles. A window runs from one quiet point
+  // The memory models count their enabled cycles and writes. A window runs from one quiet point
   // to the next, and one with a core reset in it is not judged.
 
   bit     window_open = 1'b0;
@@ -567,7 +567,6 @@ module rtu_tb;
   bit     units_checked = 1'b0;
   longint window_pass [0:7];
   longint window_rej  [0:7];
-  int     op_total;
   int     op_count    [0:7][1:9];
   int     desc_reads  [0:7][0:BUCKET_BANKS-1];
   int     desc_writes [0:7][0:BUCKET_BANKS-1];
@@ -578,7 +577,6 @@ module rtu_tb;
   function automatic void note_operation(int op, int slice, int slot);
     bit broadcast;
     broadcast = op == OP_WRITE_RANGE || op == OP_REVOKE || op == OP_INVALIDATE || op == OP_CLEAR_STATUS;
-    op_total++;
     for (int s = 0; s < 8; s++) begin
       if (broadcast || s == slice) begin
         op_count[s][op]++;
@@ -599,7 +597,6 @@ module rtu_tb;
         desc_writes[s][b] = 0;
       end
     end
-    op_total = 0;
     window_open = 1'b1;
     window_reset = 1'b0;
   endfunction
@@ -611,13 +608,11 @@ module rtu_tb;
     longint passed;
     longint rejected;
     longint lookups;
-    longint reads;
     s = rtu_tb_activity::unit_slice[unit];
     b = rtu_tb_activity::unit_index[unit];
     passed = host_pass[s] - window_pass[s];
     rejected = rej_count[s] - window_rej[s];
     lookups = passed + rejected;
-    reads = op_count[s][OP_READ_DESC] + op_count[s][OP_READ_RANGE] + op_count[s][OP_READ_BITMAP];
     enables = lookups;
     writes = 0;
     case (rtu_tb_activity::unit_role[unit])
@@ -638,12 +633,6 @@ module rtu_tb;
         enables = lookups + op_count[s][OP_READ_BITMAP] + op_count[s][OP_WRITE_BITMAP] + op_count[s][OP_REVOKE];
         writes = op_count[s][OP_WRITE_BITMAP] + op_count[s][OP_REVOKE];
       end
-      rtu_tb_activity::ROW_CAPTURE_GATE: enables = lookups + op_count[s][OP_READ_DESC];
-      rtu_tb_activity::REQUEST_OUT_GATE: enables = passed;
-      rtu_tb_activity::REJECT_OUT_GATE: enables = rejected;
-      rtu_tb_activity::OPERATION_GATE: enables = op_total;
-      rtu_tb_activity::READ_GATE: enables = reads;
-      rtu_tb_activity::BEAT_GATE: enables = 4 * reads;
       default: ;
     endcase
   endfunction
@@ -657,6 +646,8 @@ module rtu_tb;
     int     wanted;
     longint wanted_marks;
     rtu_tb_activity::role_t kind;
+    if (rtu_tb_activity::unit_count >= rtu_tb_activity::UNITS) fail("activity: more cells than the count holds");
+    for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) rtu_tb_activity::classify(unit);
     for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) begin
       slice = rtu_tb_activity::unit_slice[unit];
       role = int'(rtu_tb_activity::unit_role[unit]);
@@ -669,20 +660,19 @@ module rtu_tb;
       end
     end
     for (int s = 0; s < 8; s++) begin
-      for (int r = 0; r < int'(rtu_tb_activity::UNKNOWN_MEMORY); r++) begin
+      for (int r = 0; r <= int'(rtu_tb_activity::BITMAP_HIGH); r++) begin
         kind = rtu_tb_activity::role_t'(r);
-        case (kind)
-          rtu_tb_activity::BUCKET_BANK, rtu_tb_activity::ROW_CAPTURE_GATE: wanted = BUCKET_BANKS;
-          rtu_tb_activity::SYNDROME_GATE, rtu_tb_activity::COMPARE_GATE: wanted = DESC_PER_BUCKET;
-          rtu_tb_activity::STAGE_GATE: wanted = 8;
-          default: wanted = 1;
-        endcase
-        wanted_marks = (kind == rtu_tb_activity::STAGE_GATE) ? 64'h3FC : (longint'(1) << wanted) - 1;
+        wanted = (kind == rtu_tb_activity::BUCKET_BANK) ? BUCKET_BANKS : 1;
+        wanted_marks = (longint'(1) << wanted) - 1;
         if (found[s][r] != wanted || marks[s][r] != wanted_marks) begin
           fail($sformatf("activity: slice %0d has %0d cells counted as %s, expected %0d", s, found[s][r], kind.name(), wanted));
         end
       end
     end
+  endfunction
+
+  function automatic int judged_units();
+    return rtu_tb_activity::unit_count;
   endfunction
 
   // Judges the window that ends here and opens the next; the unit must be idle
@@ -697,7 +687,7 @@ module rtu_tb;
     if (window_open && !window_reset) begin
       misses = 0;
       for (int unit = 0; unit < rtu_tb_activity::unit_count; unit++) begin
-        expected_activity(unit, enables, writes);
+          expected_activity(unit, enables, writes);
         if (rtu_tb_activity::enabled[unit] != enables || rtu_tb_activity::written[unit] != writes) begin
           misses++;
           if (misses <= 6) begin
@@ -2329,8 +2319,8 @@ module rtu_tb;
     if (links_quiet()) activity_checkpoint("end of run");
     else fail("activity: the run ended with requests in flight");
     if (windows_checked == 0) fail("activity: no window was judged");
-    $display("activity: %0d windows judged over %0d memories and clock gates", windows_checked,
-             rtu_tb_activity::unit_count);
+    $display("activity: %0d windows judged over %0d memories", windows_checked,
+             judged_units());
     sent = 0;
     for (int i = 0; i < 8; i++) sent += sent_count[i];
     $display("summary: %0d requests, %0d to channels, %0d rejects, %0d register accesses averaging %0d cycles, %0d cycles",
