@@ -75,7 +75,7 @@ The ``make signoff`` rows come from a clean clone of commit ``5e67651`` on a fre
 The slice says SIGNOFF PASS and the top SIGNOFF OPEN with only the mutation bar open, and every figure equals the earlier runs on the layouts of ``c692591`` and ``e3cce86``.
 The whole CI entry (``.ci/run``, with an empty ``HOME`` and a bare environment) then passed on a clean clone of commit ``18f5f60`` in 32 minutes at eight threads on the same machine, with both routed netlists proved equal to the RTL (EQUIVALENT).
 
-The top clock row is the top routed again on the slice views and flow of commit ``7ba4a61``: the views'
+The top clock row is the top routed again on the slice views and flow of commit ``661527a``: the views'
 clock tree path arcs at the slice registers' mean insertion and the slice clock pins on a trunk of their
 own (``top_clock.rst``). Flat timing then meets setup at SS (+1.1 ps) and hold at FF (+5.2 ps), and the
 boundary spread falls from 65.9 to 35.2 ps at SS.

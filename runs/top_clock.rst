@@ -4,7 +4,7 @@ Top clock tree
 The routed layouts of ``make signoff`` (clean clone of ``5e67651``, layout of ``e3cce86``) clocked the
 slices' registers 34 to 48 ps ahead of the top's across the same slice pin, against the 30 ps of the plan.
 We traced the cause, took the slice clock pins off the tree builder's tree onto a trunk of our own, and
-routed the top again through the finishing stage on the views and layout of commit ``7ba4a61`` (branch
+routed the top again through the finishing stage on the views and flow of commit ``661527a`` (branch
 ``wip-topcts``). The slice was not rebuilt; only its timing views were written again.
 
 Cause
@@ -58,7 +58,7 @@ Flow figures are the stage reports; flat figures are ``make flat-timing`` on eac
 SPEF. Cells are ``make final-figures`` (``scripts/cell_kinds.tcl``).
 
 ===========================================  ====================  ====================
-Figure                                       before (``e3cce86``)  after (``7ba4a61``)
+Figure                                       before (``e3cce86``)  after (``661527a``)
 ===========================================  ====================  ====================
 Top registers' mean insertion, SS / FF       452.4 / 293.7 ps      435.8 / 287.8 ps
 Slice registers' means, SS                   404.7 to 418.7 ps     430.1 to 441.7 ps
@@ -67,6 +67,7 @@ Boundary spread, SS / FF (plan 30)           65.9 / 44.6 ps        35.2 / 25.4 p
 Core skew, SS / FF (limit 120)               108.9 / 65.4 ps       84.3 / 61.6 ps
 Flat setup at SS / hold at FF                -80.1 / +5.2 ps       +1.1 / +5.2 ps
 Top setup / hold, finishing stage            +6.0 / +8.0 ps        +0.5 / +9.2 ps
+Top setup / hold, sign-off slack             +2.2 / +8.1 ps        +0.0 / +8.6 ps
 Top setup / hold, global route               -39.1 / +10.0 ps      -26.3 / +9.9 ps
 Hold buffers: tree, global route, ECO        24,313 / 19,599 / 2,306  24,313 / 15,159 / 2,941
 Logic                                        35,042                35,132
@@ -99,7 +100,17 @@ Open and unchecked
   register tree is still the builder's. Hold buffers at the tree stage are unchanged, since they pad scan
   paths between neighbours that the trunk does not touch.
 - At the tree stage the setup repair was taken back (``RSZ-9487``), leaving -137.3 ps (the core reset into
-  the bridge) for the global route's repair, which closed it. The routed setup of +0.5 ps is less than the
-  +6.0 ps before, still non-negative.
-- ``signoff run signoff/rtu_top.toml -j 8 --only slack,electrical,clocks`` on this layout: see below.
+  the bridge) for the global route's repair, which closed it. The routed setup of +0.5 ps (sign-off +0.0 ps)
+  is less than before (+6.0 and +2.2 ps): still non-negative, but with nothing in hand.
+- The first layout of the trunk (commit ``7ba4a61``) named each trunk net as its buffer. Sign-off's timer then
+  took the nets' inner nodes for pins of the buffers (``STA-1652 ... pin clk_trunk_delay_1:22 not found``)
+  and timed the trunk without wire, so the slice pins came 115 ps early and slack failed (setup -70.5 ps
+  into ``u_slice_3/cfg_wdata``, hold -39.5 ps at FF out of ``u_slice_7/xreq_data``; electrical passed).
+  The nets are now ``clknet_trunk_*``; the layout of ``661527a`` is otherwise the same, with the same flow
+  and flat figures.
+- ``signoff run signoff/rtu_top.toml -j 8 --only slack,electrical,clocks`` on the layout of ``661527a``:
+  slack passed (48 of 48 items) and electrical passed (13 of 13). Setup is +0.0 ps at SS (``host_req_data``
+  into a host input register, ``gen_host[2].u_h0``), against +2.2 ps on the layout of ``e3cce86``, and
+  hold +8.6 ps at FF. The clocks check had not finished after 50 minutes, while another project's sign-off
+  run shared the machine, and was stopped: it is not judged here.
 - The whole sign-off of the top, the other own checks and CI were not run on this layout.
