@@ -257,10 +257,10 @@ the mean), and the trunk is timed so that the pins are reached that much
 before the mean arrival at the top's registers. The targets follow from the
 layout:
 
-- The slice pins cannot be reached much before 190 ps at SS, since the far
-  column lies about 460 um of trunk from the root (root, leg repeater and
-  three branch levels). The top's registers can therefore not be clocked
-  before about 190 + 194 = 384 ps on average. The builder's tree reaches
+- The slice pins cannot be reached much before 200 ps at SS once routed,
+  since the far column lies about 460 um of trunk from the root (root, leg
+  repeater and three branch levels). The top's registers can therefore not
+  be clocked before about 200 + 194 = 394 ps on average. The builder's tree reaches
   them at about 460 ps when placed and 436 ps when routed, which sets the
   insertion target at 440 ps or less at SS, about two thirds of the period.
   The trunk takes delay stages at the root until its pins come within 4 ps

@@ -96,7 +96,7 @@ Open and unchecked
   wires, where they were within 1 ps when placed. The wire is not the cause: both halves run 126.6 um on M6
   and 60.2 um on M7 to each column, within 4 um of each other. The likely cause, not yet confirmed, is
   coupling to the denser link buses in the east part of the spine. Listed as ``boundary_clock_spread``.
-- The top's registers are clocked 16 ps earlier, far from the 384 ps that the trunk would allow: the
+- The top's registers are clocked 16 ps earlier, far from the 394 ps that the trunk would allow: the
   register tree is still the builder's. Hold buffers at the tree stage are unchanged, since they pad scan
   paths between neighbours that the trunk does not touch.
 - At the tree stage the setup repair was taken back (``RSZ-9487``), leaving -137.3 ps (the core reset into
