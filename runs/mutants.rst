@@ -118,15 +118,14 @@ Activity check
 --------------
 
 Three of the top's survivors change only activity: the bucket bank's single-read enable held at 1, its capture enable held at 1 and the S4 gate's enable held at 1.
-The bucket banks' reads are most of the slice's power, so we stated when each bank and clock gate may be enabled (Activity, in the specification) and made the bench check it.
+The bucket banks' reads are most of the slice's power, so we stated when each bank and clock gate may be enabled (Activity, in the specification) and made the bench check the banks.
 
-- The SRAM models and the clock gate model count their enabled cycles (chip enable set, or a pulse on the gated clock) and their writes under the cell's instance path, which the netlists keep. The bench may not bind monitors inside the design, so the counts live in the models, and the clock gate's own model replaces the kit cell's in the sign-off simulations (``[sim]`` in both configurations) with the same function.
+- The SRAM models (the macros' own models, which sign-off simulates) count their enabled cycles and their writes under the cell's instance path, which the netlists keep. The bench may not bind monitors inside the design, so the counts live in the models.
 - The bench counts, for each slice, the lookups that ended (channel requests and rejects) and the operations that the sequencer took, by kind and, for descriptors, by bank. At every quiet point (the end of each drain, once the links are ready after a reset, and the end of the run) it compares every count with what these ask for and opens a new window. A window with a core reset in it is not judged.
-- Each slice must show its ten memories and the 46 clock gates that the check counts, so a renamed cell fails the run rather than dropping out of the check. The gates of the lookup and egress queues are not counted, because their pulses depend on the queue's state.
+- Each slice must show its ten memories, so a renamed cell fails the run rather than dropping out of the check.
+- Clock gates are not counted. A first version counted their pulses in an own model of the kit's clock gate, which sign-off would then have simulated in place of the kit's model; sign-off's ``[sim]`` models are for delay lines, oscillators and own cells, so that part was taken out, and the capture-enable and S4-gate survivors are not caught.
 
-All twelve runs pass on the unmodified RTL in Verilator (the sign-off ``bench`` check below) and in the simulator, with 2 to 11 windows judged per run over 448 cells.
-
-We wrote each survivor's change into a copy of the RTL outside the repository, in all eight slices, and ran the bench in the simulator (top ``rtu_tb``, the three models, the design's and the bench's files of ``designs/rtu_top.json``, ``+test=workload`` and ``+test=mixed``):
+We wrote each survivor's change into a copy of the RTL outside the repository, in all eight slices, and ran the bench in the simulator (top ``rtu_tb``, the models, the design's and the bench's files of ``designs/rtu_top.json``, ``+test=workload`` and ``+test=mixed``) with the first version of the check:
 
 =====================================================  ========  =====  =====================================================================================================================
 Copy                                                   workload  mixed  First message (workload)
@@ -137,23 +136,9 @@ unmodified                                             pass      pass
 ``u_s4_gate`` enable ``1'b1``                          fail      fail   ``u_slice_0.u_s4_gate.u_icg enabled in 4881 cycles with 0 writes, expected 1100 with 0``
 =====================================================  ========  =====  =====================================================================================================================
 
-Each failing run ends with ``$error`` and exit code 1.
+Each failing run ends with ``$error`` and exit code 1. Of the three, only the single-read copy changes a memory's count, so only it is caught by the check as it stands.
 
-Results with the activity check (``signoff run signoff/rtu_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/top_mut``, bench of commit ``0d9c216``, and the same for ``signoff/rtu_slice.toml``); the draw did not move:
-
-=========  ======  ================  ==================  ========  ======================
-Level      Bench   All modules (26)  Control logic (14)  Verdict   Lines and branches
-=========  ======  ================  ==================  ========  ======================
-rtu_top    before  25 of 30          19 of 20            open      99.5% and 98.3%
-rtu_top    after   27 of 30          20 of 20            passes    99.5% and 98.3%
-rtu_slice  before  27 of 30          19 of 20            passes    99.8% and 98.9%
-rtu_slice  after   28 of 30          19 of 20            passes    99.8% and 98.9%
-=========  ======  ================  ==================  ========  ======================
-
-At the top the three activity survivors are now caught, each by the count_of_one run (mutants 9, 28 and 90 of the draw), and the bar of 26 is met, so the top's row in ``signoff/pending`` is removed.
-The survivors left at the top are the crossbar's readiness compare, the bridge's CORE_ACCESS code and the inverted clock of a crossbar entry, all traced above.
-Coverage at the top is 99.5% of lines and 98.3% of branches, as before.
-At the slice the compare gate of slot 11 held open, traced above as unobservable at the ports, is now also caught by its activity. The survivors left there are bit 4 of the check-bit register stuck at 0, bit 26 of the pool offset and the reset of the outstanding counters (control logic), as before.
-The mutation check took 10 minutes at the top and 4 at the slice, at six threads, and the twelve runs took 15.2 s and 18.0 s of simulation together.
-
-The first version of the check placed its monitors with ``bind``, which the sign-off design check refuses as reaching inside the design, and a second version filed and classified each cell's name in every model instance, which made the generated C++ about five times larger (284 MB against 55 MB) and its build far longer; the models now only file their names.
+The mutation check with the memory check alone (``signoff run signoff/rtu_top.toml -j 10 --only design,bench,mutants --out build/signoff/mut_top``, commit ``0379d04``, which also holds the bridge's changed core side): 27 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14), so the top's row in ``signoff/pending`` is removed.
+The survivors left are the crossbar's readiness compare (2), the bucket bank's capture enable (9), the inverted clock of a crossbar entry (14) and, in control logic, the S4 gate (90).
+The bridge's CORE_ACCESS survivor of the earlier draws is caught now, since the core side leaves CORE_ACCESS for CORE_IDLE when the request has fallen.
+With the first version of the check (clock gates counted), the top caught 27 of 30 and 20 of 20 and the slice 28 of 30 and 19 of 20; the slice's figures with the memory check alone come from the whole run in ``make signoff``.
