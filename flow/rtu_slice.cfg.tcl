@@ -11,6 +11,8 @@ set grid_y 2.16
 set site_width 0.054
 set core_margin 2.16
 set cell_utilization 0.56
+# Core width of the outline at RTL freeze (117.72 x 198.72 um die)
+set frozen_core_width 113.40
 set macro_halo 2.16
 set bank_channel 4.32
 set least_translate_width 10.8

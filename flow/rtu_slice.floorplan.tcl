@@ -81,9 +81,15 @@ set band_y [expr {$west_count * $bucket_pitch}]
 set core_height [snap_up [expr {$band_y + $table_height + $macro_halo}] $grid_y]
 
 # Standard-cell area over the core less the macros gives the width, unless the north band needs more.
+# Since RTL freeze the outline is fixed, and the width from the area only has to fit inside it.
 set band_width [expr {4 * $table_width + 2 * $bank_channel + $least_translate_width + 2 * $macro_halo}]
-set core_width [expr {($macro_area + $cell_area / $cell_utilization) / $core_height}]
-set core_width [snap_up [expr {max($core_width, $band_width)}] $site_width]
+set area_width [expr {($macro_area + $cell_area / $cell_utilization) / $core_height}]
+set area_width [snap_up [expr {max($area_width, $band_width)}] $site_width]
+if {$area_width > 1.01 * $frozen_core_width} {
+  error [format "floorplan: the cells need a core %.2f um wide at %.2f utilization, over the frozen %.2f um" \
+    $area_width $cell_utilization $frozen_core_width]
+}
+set core_width $frozen_core_width
 
 set core_x $core_margin
 set core_y $core_margin
