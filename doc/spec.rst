@@ -82,17 +82,9 @@ pipeline, so S10 never finds them full.
 
 The bank read in S2 is followed by a capture stage of its own because the
 macro's clock-to-output at SS is 218 ps, about a third of the period. The
-SRAM clock pins are driven ahead of the flops by a planned offset, which
-helps the read path and the SRAM input hold together. The offset is one
-leaf buffer of the ungated tree: each SRAM clock pin is kept off the tree
-while it is built and then joins the net that feeds the nearest leaf buffer
-that the clock reaches through buffers alone, and the buffer that drives
-that net takes the strongest clock buffer, since the SRAM pin and its wire
-load it beyond what the tree sized it for. In the routed slice of commit
-``c692591`` (``make sram-offset``, SS, final SPEF) every SRAM clock pin is
-ahead of the mean arrival at the slice's registers (218.6 ps): the bucket
-banks by 38 to 109 ps and the range and bitmap banks by 23 to 31 ps. Sign-off
-timing passes with these arrivals; an even offset is still open.
+SRAM clock pins are driven 30 ps ahead of the registers' mean arrival at SS
+by a clock branch for each bank class, which gives the range and bitmap read
+path the time it lacks; the plan and its derivation are under Clocking.
 
 The units are ``rtu_slice_ingress``, ``rtu_bucket_bank``, ``rtu_desc_check``
 (one per descriptor), ``rtu_hit_select``, ``rtu_range_bank``,

@@ -40,6 +40,13 @@ Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1 
 `make signoff`_         rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
 `Top clock`_            rtu_top    finished (GDS)      +0.5      0.0       +9.2     not kept  0        623.8 x 462.2
 `SRAM offset`_          rtu_slice  finished (GDS)      +4.0      0.0       +5.2     not kept  0        117.7 x 198.7
+`Reset and budgets`_    rtu_top    finished (GDS)      -68.1     -17084.0  +1.3     not kept  0        623.8 x 462.2
+`Reset and budgets`_    rtu_slice  finished (GDS)      +14.8     0.0       +9.4     not kept  0        117.7 x 198.7
+`Reset and budgets`_    rtu_top    finished (GDS)      +6.4      0.0       +8.8     not kept  0        623.8 x 462.2
+`Reset and budgets`_    rtu_slice  finished (GDS)      +5.5      0.0       +5.8     not kept  0        117.7 x 198.7
+`Reset and budgets`_    rtu_top    finished (GDS)      +2.9      0.0       +8.6     not kept  0        623.8 x 462.2
+`Reset and budgets`_    rtu_slice  finished (GDS)      +1.2      0.0       +2.1     not kept  0        117.8 x 198.7
+`Reset and budgets`_    rtu_top    finished (GDS)      +1.4      0.0       +5.8     not kept  0        624.2 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -84,6 +91,9 @@ boundary spread falls from 65.9 to 35.2 ps at SS.
 The SRAM offset row is the slice of commit ``316dce5`` at four threads, whose SRAM clock pins hang on branches of their own, 30 ps ahead of the registers' mean by plan, described in ``sram_offset.rst``.
 Global route ended at -9.3 ps on a path without an SRAM, and the finished slice passes ``make sram-offset`` and sign-off's slack, electrical and clocks checks (setup +11.2 ps, hold +4.7 ps).
 
+The reset and budget rows are, in order, the top of ``fd5f0c2`` (reset stages for the slices alone), both levels of ``11d6058`` (a stage for every unit, the clock trunk and the SRAM branches), of ``7873df6`` (first pass of the slice port shares) and of ``20c7aa0`` (second pass), described in ``closure_reset_budgets.rst``.
+The last slice grew by one site, past the outline of RTL freeze, which commit ``2cb9802`` fixes.
+
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
 .. _Mutants: mutants.rst
@@ -91,3 +101,4 @@ Global route ended at -9.3 ps on a path without an SRAM, and the finished slice 
 .. _Top clock: top_clock.rst
 .. _Sizing: sizing.rst
 .. _SRAM offset: sram_offset.rst
+.. _Reset and budgets: closure_reset_budgets.rst
