@@ -264,7 +264,7 @@ signoff:
 signoff-slice: route-slice views-slice
 	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtu_slice
 
-signoff-top: route-top signoff-slice
+signoff-top: route-top views-slice
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtu_top
 
 own-checks: $(OWN_CHECKS)
