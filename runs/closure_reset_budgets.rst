@@ -55,21 +55,21 @@ the first pass, where ``stat_clearing``'s minimum moved 10 ps towards the slice.
 Results
 -------
 
-===============================  ==================  ==================  ==================  ==================  ==================
-Figure                           before (``e3cce86``)  ``11d6058``         ``7873df6``         ``20c7aa0``         ``2cb9802``
-===============================  ==================  ==================  ==================  ==================  ==================
-Budget shares                    bus plan            bus plan            first pass          second pass         second pass
-Slice setup / hold, routed       +5.3 / +5.2         +14.8 / +9.4        +5.5 / +5.8         +1.2 / +2.1         +6.0 / +9.3
-Top setup / hold, routed         +6.0 / +8.0         +6.4 / +8.8         +2.9 / +8.6         +1.4 / +5.8         +8.3 / +9.4
-Top placed WNS                   -8.0                +32.6               not read            not read            not read
-Top unconstrained endpoints      8                   0                   0                   0                   0
-Flat setup at SS                 -80.1               +5.2                -12.8               +1.2                +6.0
-Flat hold at FF                  +5.2                +8.8                +8.6                +2.1                +9.3
-Core skew SS / FF                108.9 / 65.4        69.6 / 52.3         81.0 / 59.0         73.6 / 44.9         72.8 / 41.9
-Boundary spread SS / FF          65.9 / 44.6         46.9 / 35.2         51.8 / 41.2         45.7 / 27.6         46.5 / 32.9
-Port groups short at SS          30                  30                  19                  17                  15
-Worst short side at SS           152.0 (cfg_wdata)   167.1 (rej_data)    79.0 (xreq_data)    60.6 (cfg_rdata)    58.9 (cfg_rdata)
-===============================  ==================  ==================  ==================  ==================  ==================
+===========================  ====================  ================  ================  ================  ================
+Figure                       before (``e3cce86``)  ``11d6058``       ``7873df6``       ``20c7aa0``       ``2cb9802``
+===========================  ====================  ================  ================  ================  ================
+Budget shares                bus plan              bus plan          first pass        second pass       second pass
+Slice setup / hold, routed   +5.3 / +5.2           +14.8 / +9.4      +5.5 / +5.8       +1.2 / +2.1       +6.0 / +9.3
+Top setup / hold, routed     +6.0 / +8.0           +6.4 / +8.8       +2.9 / +8.6       +1.4 / +5.8       +8.3 / +9.4
+Top placed WNS               -8.0                  +32.6             not read          not read          not read
+Top unconstrained endpoints  8                     0                 0                 0                 0
+Flat setup at SS             -80.1                 +5.2              -12.8             +1.2              +6.0
+Flat hold at FF              +5.2                  +8.8              +8.6              +2.1              +9.3
+Core skew SS / FF            108.9 / 65.4          69.6 / 52.3       81.0 / 59.0       73.6 / 44.9       72.8 / 41.9
+Boundary spread SS / FF      65.9 / 44.6           46.9 / 35.2       51.8 / 41.2       45.7 / 27.6       46.5 / 32.9
+Port groups short at SS      30                    30                19                17                15
+Worst short side at SS       152.0 (cfg_wdata)     167.1 (rej_data)  79.0 (xreq_data)  60.6 (cfg_rdata)  58.9 (cfg_rdata)
+===========================  ====================  ================  ================  ================  ================
 
 The last column is the layout of ``make signoff`` on a clean clone of ``2cb9802``, whose slice keeps the
 outline of RTL freeze (the second pass had widened it by one site, past the die-area goal); its figures
