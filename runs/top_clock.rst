@@ -57,27 +57,27 @@ Results
 Flow figures are the stage reports; flat figures are ``make flat-timing`` on each layout with the slice's
 SPEF. Cells are ``make final-figures`` (``scripts/cell_kinds.tcl``).
 
-===========================================  ====================  ====================
-Figure                                       before (``e3cce86``)  after (``661527a``)
-===========================================  ====================  ====================
-Top registers' mean insertion, SS / FF       452.4 / 293.7 ps      435.8 / 287.8 ps
-Slice registers' means, SS                   404.7 to 418.7 ps     430.1 to 441.7 ps
-Slice clock pins, routed, SS                 209 to 223 ps         231 to 243 ps
-Boundary spread, SS / FF (plan 30)           65.9 / 44.6 ps        35.2 / 25.4 ps
-Core skew, SS / FF (limit 120)               108.9 / 65.4 ps       84.3 / 61.6 ps
-Flat setup at SS / hold at FF                -80.1 / +5.2 ps       +1.1 / +5.2 ps
-Top setup / hold, finishing stage            +6.0 / +8.0 ps        +0.5 / +9.2 ps
-Top setup / hold, sign-off slack             +2.2 / +8.1 ps        +0.0 / +8.6 ps
-Top setup / hold, global route               -39.1 / +10.0 ps      -26.3 / +9.9 ps
-Hold buffers: tree, global route, ECO        24,313 / 19,599 / 2,306  24,313 / 15,159 / 2,941
-Logic                                        35,042                35,132
-Flops (all scan but the synchronizers)       44,613                44,613
-Clock buffers / clock gates                  5,693 / 960           5,697 / 960
-Hold buffers                                 46,202                42,421
-Repeaters and repair buffers                 32,132                32,576
-Taps / fill                                  17,751 / 304,271      17,751 / 301,109
-Placed cells without taps and fill           164,642               161,399
-===========================================  ====================  ====================
+======================================  =======================  =======================
+Figure                                  before (``e3cce86``)     after (``661527a``)
+======================================  =======================  =======================
+Top registers' mean insertion, SS / FF  452.4 / 293.7 ps         435.8 / 287.8 ps
+Slice registers' means, SS              404.7 to 418.7 ps        430.1 to 441.7 ps
+Slice clock pins, routed, SS            209 to 223 ps            231 to 243 ps
+Boundary spread, SS / FF (plan 30)      65.9 / 44.6 ps           35.2 / 25.4 ps
+Core skew, SS / FF (limit 120)          108.9 / 65.4 ps          84.3 / 61.6 ps
+Flat setup at SS / hold at FF           -80.1 / +5.2 ps          +1.1 / +5.2 ps
+Top setup / hold, finishing stage       +6.0 / +8.0 ps           +0.5 / +9.2 ps
+Top setup / hold, sign-off slack        +2.2 / +8.1 ps           +0.0 / +8.6 ps
+Top setup / hold, global route          -39.1 / +10.0 ps         -26.3 / +9.9 ps
+Hold buffers: tree, global route, ECO   24,313 / 19,599 / 2,306  24,313 / 15,159 / 2,941
+Logic                                   35,042                   35,132
+Flops (all scan but the synchronizers)  44,613                   44,613
+Clock buffers / clock gates             5,693 / 960              5,697 / 960
+Hold buffers                            46,202                   42,421
+Repeaters and repair buffers            32,132                   32,576
+Taps / fill                             17,751 / 304,271         17,751 / 301,109
+Placed cells without taps and fill      164,642                  161,399
+======================================  =======================  =======================
 
 The flat setup miss at SS is gone: the core reset into slices 7 and 3 now meets with 11.5 ps (it had missed
 by 80.1 ps), and no ``host_rej_data`` output is among the ten worst endpoints of ``clk`` (each +5.3 ps or
