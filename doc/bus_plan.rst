@@ -312,66 +312,79 @@ Slice port budgets
 ------------------
 
 A slice port sees the top's part of its hop as an input or output delay,
-counted from the mean clock arrival at the slice's registers. For an input
-that is the skew, the station's derated launch and the derated flight with
-its ends. For an output it is the skew, the derated flight with its ends and
-the station's setup. Each share is rounded up to the next hundredth of the
-period and set in ``constraints/rtu_slice.func.sdc``. The sign-off command
-holds every port of a block whose limits give no port budget to at least 40%
-of the period, so the two output groups that came to 0.39 are set to 0.40,
-which is the tighter figure for the slice.
+counted from the mean clock arrival at the slice's registers. The first
+budgets came from this plan: for an input the skew, the station's derated
+launch and the derated flight with its ends; for an output the skew, the
+derated flight with its ends and the station's setup (0.40 to 0.47 of the
+period). The flat runs of the routed layouts showed that the top's side of
+most ports needs far more than that (up to 167 ps more at SS), while the
+slice's side used much less than its part, because the repair buffers,
+fanout and clock arrival of the routed top were not in the estimate.
 
-.. list-table:: Slice port budgets (func)
+The shares are therefore taken from the flat runs (``make flat-timing``),
+port by port, in ``constraints/rtu_slice.func.sdc``:
+
+- the top's need at a port is its share less the top's margin at its worst
+  pin over the eight slices at SS, and the slice's need the rest of the
+  period less the slice's margin;
+- the share is the top's need plus 10 ps, but no more than leaves the slice
+  10 ps over its own need, in the flat run and in its own timing;
+- the second pass took the larger of two top layouts' needs, since the
+  top's need at some ports moved by up to 74 ps between layouts;
+- every share stays at 0.40 of the period or more, since sign-off holds every
+  port of a block without a port budget in its limits to at least that.
+
+.. list-table:: Slice port shares of the period (func, from the second pass)
    :header-rows: 1
-   :widths: 30 34 12 12 12
+   :widths: 40 12 48
 
    * - Ports
-     - Outside part
-     - Delay
      - Share
-     - Left inside
-   * - ``req_valid``, ``req_data``, ``rej_credit`` (in)
-     - 30 + 1.05 x (51.2 + 20 + 178.2)
-     - 291.9
-     - 0.43
-     - 344.4
-   * - ``req_credit``, ``rej_valid``, ``rej_data`` (out)
-     - 30 + 1.05 x (178.2 + 20) + 22.8
-     - 260.9
+     - Note
+   * - ``rst_n``
      - 0.40
-     - 387.6
-   * - ``xreq_valid``, ``xreq_chan``, ``xreq_data`` (out)
-     - 30 + 1.05 x (178.2 + 20) + 22.8
-     - 260.9
-     - 0.40
-     - 387.6
-   * - ``xcredit_valid``, ``xcredit_chan`` (in)
-     - 30 + 1.05 x (51.2 + 20 + 178.2)
-     - 291.9
-     - 0.43
-     - 344.4
-   * - ``cpl0_*``, ``cpl1_*`` (in)
-     - 30 + 1.05 x (51.2 + 20 + 178.2)
-     - 291.9
-     - 0.43
-     - 344.4
-   * - ``cfg_*`` from the station, ``ctl_*``, ``slice_id`` (in)
-     - 30 + 1.05 x (51.2 + 40 + 178.2)
-     - 312.9
-     - 0.47
-     - 317.2
-   * - ``cfg_done``, ``cfg_rdata_valid``, ``cfg_rdata``, ``stat_*`` (out)
-     - 30 + 1.05 x (178.2 + 60) + 22.8
-     - 302.9
-     - 0.45
-     - 353.6
+     - stage register beside the pin; recovery and removal
+   * - ``req_valid``, ``req_data``, ``req_credit``
+     - 0.47, 0.64, 0.65
+     -
+   * - ``rej_valid``, ``rej_data``, ``rej_credit``
+     - 0.62, 0.63, 0.54
+     -
+   * - ``xreq_valid``, ``xreq_chan``, ``xreq_data``
+     - 0.62, 0.59, 0.53
+     - ``xreq_data`` limited by the slice's need
+   * - ``xcredit_valid``, ``xcredit_chan``
+     - 0.62, 0.63
+     -
+   * - ``cpl0_valid``, ``cpl0_data``, ``cpl1_valid``, ``cpl1_data``
+     - 0.58, 0.65, 0.57, 0.65
+     -
+   * - ``cfg_valid``, ``cfg_op``, ``cfg_all``, ``cfg_slice``
+     - 0.51, 0.58, 0.58, 0.62
+     -
+   * - ``cfg_index``, ``cfg_slot``, ``cfg_raw``, ``cfg_wdata``
+     - 0.63, 0.56, 0.60, 0.66
+     - ``cfg_wdata`` limited by the slice's need
+   * - ``ctl_bucket_shift``, ``ctl_interleave``, ``slice_id``
+     - 0.62, 0.56, 0.47
+     - ``slice_id`` is tied at the top
+   * - ``cfg_done``, ``cfg_rdata_valid``, ``cfg_rdata``
+     - 0.61, 0.64, 0.61
+     - ``cfg_rdata`` limited by the slice's need
+   * - ``stat_clearing``, ``stat_underflow``
+     - 0.58, 0.69
+     - ``stat_clearing`` has a minimum of -10 ps, since the top's register
+       needed 8.8 ps more hold at FF than a zero minimum leaves it
 
-"Left inside" is what the slice keeps for its own wire from pin to port
-register and that register's setup (inputs), or its clock-to-output and wire
-to the pin (outputs), after the 20.4 ps setup uncertainty. Minimum delays
-stay at zero, since the top's hold repair gives every hop its minimum flight.
-The scan ports keep their own share, because they are not timed for setup in
-the functional mode.
+Minimum delays are otherwise zero, since the top's hold repair gives every
+hop its minimum flight. The scan ports keep their own share of 0.40, because
+they are not timed for setup in the functional mode. Where the two sides'
+needs together exceed the period, the slice keeps its 10 ps and the top's
+side stays short: on the layout of ``2cb9802`` that is 13 port groups on the
+top's side (up to 58.9 ps on ``cfg_rdata``) and two on the slice's
+(``cpl0_data`` 11.0 ps, ``req_data`` 0.4 ps), with positive flat slack at
+every pin (``doc/integration.rst``, port budgets; listed as
+``flat_timing_budgets``).
 
 
 Check on the placed top

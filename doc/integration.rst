@@ -222,14 +222,14 @@ Clocks
 
 The two clocks are asynchronous to each other, and the only crossings are
 inside the configuration bridge. The chip must balance its own tree against
-the block's insertion, which the Liberty views give as clock tree path arcs
-at each clock pin. The table gives the arcs at the smallest input transition
-and the mean arrival at the registers, from ``make handoff`` on the layout of
-``e3cce86`` and from the flat runs of ``scripts/flat_timing.tcl`` on the same
-layout. The slice's figures, and the top's arrivals that pass through the
-slices, rest on typical-only SRAM views and are estimates.
+the block's insertion. The table gives the mean arrival at the registers of
+each level from the flat runs of ``scripts/flat_timing.tcl`` in ``make
+signoff`` on a clean clone of ``2cb9802``, and the slice view's clock tree
+path arcs at the smallest input transition. The slice's figures, and the
+top's arrivals that pass through the slices, rest on typical-only SRAM views
+and are estimates.
 
-.. list-table:: Clock insertion (ps)
+.. list-table:: Clock insertion, layout of ``2cb9802`` (ps)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -239,49 +239,51 @@ slices, rest on typical-only SRAM views and are estimates.
      - FF
      - What
    * - ``rtu_top`` ``clk``
-     - 280 to 492
-     - 225 to 377
-     - 195 to 315
-     - Liberty clock tree paths, least to most
-   * - ``rtu_top`` ``clk``
-     - 452.4
+     - 464.6
      -
-     - 293.7
-     - Mean arrival at the top's 44,468 registers
-   * - ``rtu_top`` ``mgmt_clk``
-     - 118 to 127
-     - 92 to 100
-     - 77 to 85
-     - Liberty clock tree paths
+     - 307.8
+     - Mean arrival at the top's 44,509 registers (earliest 422.9 and
+       290.3, latest 495.7 and 326.8)
+   * - ``u_slice_0`` to ``_7`` registers
+     - 442.2 to 465.2
+     -
+     - 292.9 to 311.4
+     - Mean arrival at each slice's 9,020 registers, from the top's pin;
+       slices 2, 3, 6 and 7 are the later ones
    * - ``rtu_slice`` ``clk``
-     - 84 to 241
-     - 69 to 189
-     - 62 to 163
-     - Liberty clock tree paths of the slice alone
+     - 149.5 to 185.7
+     -
+     - 95.0 to 119.9
+     - The slice view's ``min_clock_tree_path`` and
+       ``max_clock_tree_path``
    * - ``rtu_slice`` ``clk``
-     - 218.6
-     -
-     - 134.7
-     - Mean arrival at the slice's 9,020 registers, from its pin
-   * - ``u_slice_0`` to ``_7`` ``clk`` in the top
-     - 186 to 200
-     -
-     - 130 to 144
-     - Arrival at the slice pins, from the top's ``clk`` pin (slice
-       register means 404.7 to 418.7 at SS, 264.6 to 278.9 at FF, less the
-       slice's own mean)
+     - 204.6
+     - 158.0
+     - 133.8
+     - Latest register of the slice, from its pin
 
-Inside the block, skew over all core registers of both levels is 108.9 ps at
-SS and 65.4 ps at FF (limit 120 ps). The gap between a slice's port registers
-and the top's registers across the same pin is 41.6 to 65.9 ps at SS against
-the plan's 30 ps, a listed miss (``boundary_clock_spread``).
+The slice view's ``max_clock_tree_path`` is not the latest register but the
+mean arrival at the slice's registers (185.7 ps at SS), because the top's tree
+builder balances a block's clock pin by that arc (``flow/views.tcl`` rewrites
+it, 18.9 ps below the latest register at SS, 15.0 at TT and 13.9 at FF). A
+tool that reads the arc as the slice's latest insertion must add those
+figures; the delay and check arcs of the view are as extracted and carry the
+real clock paths.
 
-**Clock tree and reset distribution, under revision.** Both are being
-reworked for the next layouts, so the insertion figures above and the reset
-timing below describe the layout of ``e3cce86`` only. This section will be
-brought to the new layouts once they are signed off. Until then the chip
-should take the clock insertion and the reset timing from the Liberty views
-and the resolved constraints of the build it receives, not from this text.
+The top's tree has two parts below one root buffer at the ``clk`` pin: the
+tree builder's tree to the top's registers and clock gates, and a trunk of
+its own to the eight slice pins (``flow/rtu_top.clock.tcl``), timed so that
+the pins are reached the slice's mean insertion before the top's registers.
+Inside the block, skew over all core registers of both levels is 72.8 ps at
+SS and 41.9 ps at FF (limit 120 ps). The gap between a slice's port registers
+and the top's registers across the same pin is up to 46.5 ps at SS and
+32.9 ps at FF against the plan's 30 ps, a listed miss
+(``boundary_clock_spread``): the trunk's east half routes about 30 ps slower
+than its west half.
+
+Each slice's SRAM clock pins are on branches of their own, 30 ps ahead of
+the slice's register mean at SS by plan (27.4 to 32.8 ps on this layout,
+``make sram-offset``).
 
 
 Resets
@@ -307,10 +309,16 @@ Resets
 * A core reset alone leaves the register port answering, and a management
   reset alone leaves lookups running.
 
-The constraints bound each reset's wire to its synchronizers to one period of
-its clock and check no removal, since the assertion is asynchronous. In the
-flat run of both levels at SS the core reset misses that bound into slices 3
-and 7 (-80.1 ps, listed as ``flat_timing_setup``).
+Inside the block, ``rst_n`` reaches only the top's core reset synchronizer,
+which stands with the configuration station in the middle of the spine. Its
+output clears a stage register in every unit of the top and one beside each
+slice's ``rst_n`` pin, and the slice synchronizes it again. An assertion
+passes through the clears without a clock; the top's units leave reset three
+``clk`` cycles after ``rst_n`` rises and the slices' logic five. The top's
+constraints bound the pin's wire to its synchronizer to one period of its
+clock and check no removal, since the assertion is asynchronous; every path
+beyond a synchronizer starts at a register and is timed as data, and a
+slice's ``rst_n`` has a port budget like its other ports.
 
 
 Test
@@ -319,10 +327,11 @@ Test
 ``scan_en`` and ``test_mode`` are 0 in functional operation and are held by
 case analysis in the functional constraints. In shift mode both are 1 and
 both clocks run at 5 ns from their own pins. ``test_mode`` opens every clock
-gate and passes ``rst_n`` and ``mgmt_rst_n`` straight to the flops, so the
-tester controls the resets while it shifts.
+gate. The reset synchronizers have no test bypass, so the tester holds
+``rst_n`` and ``mgmt_rst_n`` high for at least six clocks before it shifts,
+and the resets then stay released.
 
-.. list-table:: Scan chains in the routed netlists of ``e3cce86`` (``make scan-shift``)
+.. list-table:: Scan chains in the routed netlists of ``2cb9802`` (``make scan-shift``)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -339,12 +348,14 @@ tester controls the resets while it shifts.
      - ``clk``
      - chain j of slice k, 2,255 flops for j = 0, 1 and 2,254 for j = 2, 3
 
-The 14 synchronizer stages of the top and two of each slice are on no chain.
+The 14 synchronizer flops and 41 reset stages of the top, and the two synchronizer
+flops of each slice, are on no chain.
 No chain crosses between the clocks, so none needs a lockup latch. The top's
 chains set the shift time: 14,821 cycles at 5 ns, 74.1 us a load. ``scan_en``
 reaches every scan flop through a buffer tree (three levels and 1,941 cells
 in the top, two and 392 in each slice). The shift passes through every chain
-of both routed netlists (``make scan-shift``, build of ``e3cce86``).
+of both routed netlists (``make scan-shift`` in ``make signoff`` on a clean
+clone of ``2cb9802``).
 
 
 Port budgets
@@ -354,19 +365,81 @@ The input and output budgets in the port table of interface.rst are the part
 of each period that belongs to the chip outside the unit, counted from the
 mean clock arrival at the top's registers. The partner logic and the chip's
 wiring to each pin must fit within them at SS, and every minimum delay is
-zero. The register port budget is on ``mgmt_clk``. In the top's sign-off on
-the layout of ``e3cce86`` every port path meets its budget (setup +2.2 ps
-over all paths, hold +8.1 ps).
+zero. The register port budget is on ``mgmt_clk``. The top's own routed
+timing on the layout of ``2cb9802`` meets every port budget (setup +8.3 ps,
+hold +9.4 ps in the flow's finishing stage).
 
-The slice ports are internal. The bus plan gives each a share of the period
-outside the slice, and ``build/handoff/rtu_slice.budgets.txt`` lists every
-slice port with its budget, the margin left on the top's side and on the
-slice's side, at SS for setup and at FF for hold. The flat run of the layout
-of ``e3cce86`` shows that the top's side of most slice ports takes more than
-its share (up to 152 ps at SS on ``cfg_wdata``, 49 ps of hold at FF on
-``xreq_data``), while the flat slack at every slice pin but ``rst_n`` stays
-positive, because the slices' registered ports leave their part unused. This
-is listed as ``flat_timing_budgets``.
+The slice ports are internal. Each takes a share of the period outside the
+slice, derived from what the top and the slice need at that pin in the flat
+runs (``doc/bus_plan.rst``, slice port budgets). The table below is the
+output of ``scripts/port_budgets.py`` on the flat runs of ``make signoff`` on
+a clean clone of ``2cb9802`` (``make handoff`` writes the same table as
+``rtu_slice.budgets.txt``): every slice port with its budget, its flat slack,
+and the slack split at the budget point into the top's margin and the
+slice's margin, worst over the eight slices, at SS for setup and at FF for
+hold. Flat slack is positive at every slice pin, and every hold margin is,
+but at 13 port groups the top's side misses its setup share and at two the
+slice's side does, because at those ports the worst pins of the two sides
+are different bits and their needs together exceed the period. This is
+listed as ``flat_timing_budgets``.
+
+::
+
+                                 |  budget         |    setup    at SS          |     hold    at FF          | 
+   port                 dir bits |     top   slice |    slack      top    slice |    slack      top    slice | worst pin at SS; at FF
+   cfg_all              inp    1 |   394.4   285.6 |     75.5      0.8     66.3 |     97.9     69.8     26.8 | u_slice_7/cfg_all; u_slice_2/cfg_all
+   cfg_done             out    1 |   414.8   265.2 |     46.7     -0.9     37.8 |     68.3     21.3     42.8 | u_slice_7/cfg_done; u_slice_1/cfg_done
+   cfg_index[*]         inp    8 |   428.4   251.6 |     51.4      6.8     32.3 |     75.1     47.3     27.1 | u_slice_3/cfg_index[6]; u_slice_2/cfg_index[0]
+   cfg_op[*]            inp    4 |   394.4   285.6 |     82.7     31.9     44.9 |    101.0     60.7     35.3 | u_slice_7/cfg_op[2]; u_slice_2/cfg_op[1]
+   cfg_raw              inp    1 |   408.0   272.0 |     74.2      8.3     63.1 |     91.4     62.5     23.2 | u_slice_0/cfg_raw; u_slice_6/cfg_raw
+   cfg_rdata[*]         out   32 |   414.8   265.2 |     15.4    -58.9     30.1 |     59.2     18.8     26.5 | u_slice_3/cfg_rdata[19]; u_slice_1/cfg_rdata[19]
+   cfg_rdata_valid      out    1 |   414.8   265.2 |     15.2    -53.8     43.2 |     81.9     35.7     38.0 | u_slice_3/cfg_rdata_valid; u_slice_1/cfg_rdata_valid
+   cfg_slice[*]         inp    3 |   421.6   258.4 |     78.3     21.8     45.0 |     85.5     61.8     20.7 | u_slice_7/cfg_slice[1]; u_slice_1/cfg_slice[0]
+   cfg_slot[*]          inp    4 |   380.8   299.2 |     50.6     12.4     38.2 |    103.2     51.7     50.3 | u_slice_3/cfg_slot[1]; u_slice_6/cfg_slot[1]
+   cfg_valid            inp    1 |   346.8   333.2 |     52.3     21.0     31.3 |     93.1     62.3     29.0 | u_slice_7/cfg_valid; u_slice_2/cfg_valid
+   cfg_wdata[*]         inp  128 |   448.8   231.2 |     14.4    -35.3      9.3 |     77.6     53.6     13.8 | u_slice_3/cfg_wdata[23]; u_slice_5/cfg_wdata[105]
+   cpl0_data[*]         inp    5 |   442.0   238.0 |     13.9    -18.1    -11.0 |     69.7     45.4     20.3 | u_slice_4/cpl0_data[3]; u_slice_7/cpl0_data[2]
+   cpl0_valid           inp    1 |   394.4   285.6 |     38.1     -4.1     34.3 |     88.6     52.8     35.5 | u_slice_4/cpl0_valid; u_slice_3/cpl0_valid
+   cpl1_data[*]         inp    5 |   442.0   238.0 |     24.0     -3.2      6.2 |     66.0     36.9     19.3 | u_slice_0/cpl1_data[4]; u_slice_3/cpl1_data[1]
+   cpl1_valid           inp    1 |   387.6   292.4 |     26.9    -49.0     66.1 |     66.6     46.0     20.2 | u_slice_4/cpl1_valid; u_slice_7/cpl1_valid
+   ctl_bucket_shift[*]  inp    6 |   421.6   258.4 |     85.1     46.1      7.6 |     76.3     44.7     20.1 | u_slice_0/ctl_bucket_shift[4]; u_slice_1/ctl_bucket_shift[5]
+   ctl_interleave[*]    inp    6 |   380.8   299.2 |     55.4    -12.6     65.3 |     79.8     46.7     30.1 | u_slice_3/ctl_interleave[0]; u_slice_5/ctl_interleave[2]
+   rej_credit           inp    1 |   367.2   312.8 |    111.0     28.6     73.1 |     53.1     16.3     31.3 | u_slice_7/rej_credit; u_slice_2/rej_credit
+   rej_data[*]          out   24 |   428.4   251.6 |     32.9    -28.5     38.1 |     68.4     37.7     23.3 | u_slice_3/rej_data[4]; u_slice_0/rej_data[16]
+   rej_valid            out    1 |   421.6   258.4 |     83.8     27.9     43.6 |     81.9     39.2     38.5 | u_slice_7/rej_valid; u_slice_6/rej_valid
+   req_credit           out    1 |   442.0   238.0 |    119.6     77.7     38.9 |     83.4     49.6     31.5 | u_slice_3/req_credit; u_slice_6/req_credit
+   req_data[*]          inp   96 |   435.2   244.8 |     29.1     -8.3     -0.4 |     57.3     31.0     14.5 | u_slice_3/req_data[62] (no load: 248); u_slice_2/req_data[40] (no load: 248)
+   req_valid            inp    1 |   319.6   360.4 |     90.2     20.4     49.9 |     82.0     41.8     36.4 | u_slice_5/req_valid; u_slice_4/req_valid
+   rst_n                inp    1 |   272.0   408.0 |    322.1    111.6    210.5 |     44.9     21.2     22.9 | u_slice_6/rst_n; u_slice_1/rst_n
+   scan_en              inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
+   scan_in[*]           inp    4 |   272.0   408.0 |        -        -        - |     78.4     41.1     20.8 | (false path: 32); u_slice_7/scan_in[3]
+   scan_out[*]          out    4 |   272.0   408.0 |        -        -        - |    216.3    135.1     69.9 | (false path: 32); u_slice_7/scan_out[1]
+   slice_id[*]          inp    3 |   319.6   360.4 |        -        -        - |        -        -        - | (constant: 24)
+   stat_clearing        out    1 |   394.4   285.6 |     19.4      1.2     18.2 |     62.3      5.6     52.6 | u_slice_3/stat_clearing; u_slice_5/stat_clearing
+   stat_underflow       out    1 |   469.2   210.8 |     46.2     29.7     16.1 |    105.7     74.9     27.6 | u_slice_3/stat_underflow; u_slice_2/stat_underflow
+   test_mode            inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
+   xcredit_chan[*]      inp    3 |   428.4   251.6 |     40.0     -2.8     25.3 |     51.9     33.2     18.4 | u_slice_5/xcredit_chan[2]; u_slice_6/xcredit_chan[1]
+   xcredit_valid        inp    1 |   421.6   258.4 |     75.0     18.5     41.6 |     51.7     31.2     20.3 | u_slice_4/xcredit_valid; u_slice_6/xcredit_valid
+   xreq_chan[*]         out    3 |   401.2   278.8 |     88.3     11.6     49.2 |     75.1     35.6     29.6 | u_slice_2/xreq_chan[1]; u_slice_5/xreq_chan[0]
+   xreq_data[*]         out   88 |   360.4   319.6 |     50.4    -53.6     24.8 |     72.3     11.5     25.4 | u_slice_4/xreq_data[52] (no load: 80); u_slice_5/xreq_data[28] (no load: 80)
+   xreq_valid           out    1 |   421.6   258.4 |     92.6     49.2     43.4 |    100.3     58.5     36.2 | u_slice_4/xreq_valid; u_slice_1/xreq_valid
+
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels as one design: the routed netlists of
+the top and the slice, the top's SPEF and the slice's SPEF read into each of
+the eight instances, the kit's NLDM libraries at SS (setup) and FF (hold),
+the top's functional constraints with the mean-arrival port delays taken
+over both levels, and the slice's derates on its SRAM views. On the layout
+of ``2cb9802`` it gives setup +6.0 ps at SS and hold +9.3 ps at FF over both
+levels, and a core skew of 72.8 ps at SS and 41.9 ps at FF (limit 120 ps).
+
+It leaves out the shift mode, the ``mgmt_clk`` domain beyond its bounded
+crossings, the typical corner, and any effect of IR drop or crosstalk on
+delay. The SRAM views are typical only, derated by 10% at every corner, so
+every figure through an SRAM is an estimate.
 
 
 Register port

@@ -41,7 +41,7 @@ def main():
     out.append("")
     out.append("Budget: the top's part (outside) and the slice's part (inside) of the period, counted from the mean")
     out.append("clock arrival at the slice's registers (constraints/rtu_slice.func.sdc; doc/bus_plan.rst, slice port")
-    out.append("budgets). Minimum delays are 0. Top side and slice side: each pin's flat slack split at the budget")
+    out.append("budgets). Minimum delays are 0 unless that file sets another. Top side and slice side: each pin's flat slack split at the budget")
     out.append("point, the top's margin and the slice's margin, worst over the eight slices, on the routed netlists")
     out.append("and extracted parasitics of both levels (scripts/flat_timing.tcl). A negative side is a budget that")
     out.append("side misses. A dash is a pin without a timed path (constant, false path in this mode, no load).")
