@@ -249,7 +249,8 @@ readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 # Every level from a clean checkout to GDS, the sign-off command on each level in turn, and our own
 # checks. It runs outside CI; make -k goes on past a failed item so that every miss is seen.
 OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
-              xcheck xcheck-read netlist-latency check-bus-plan-final final-figures sram-offset sram-offset-fault
+              xcheck xcheck-read netlist-latency check-bus-plan-final check-bus-plan-flight-fault final-figures \
+              sram-offset sram-offset-fault
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
@@ -466,11 +467,17 @@ netlist-latency: $(final_netlists) scripts/netlist_latency.sh
 	$(xcheck_env) SIM_RANDOM_START="$(SIM_RANDOM_START)" scripts/netlist_latency.sh $(XCHECK_DIR) $(final_netlists)
 
 # BUS PLAN
-# Repeated-wire delay per layer and pitch at each corner, and the placed top held to the plan.
-# The fault moves one register of the configuration station out of the spine to the north-east.
+# Repeated-wire delay per layer and pitch at each corner, and the placed top held to the plan. The routed top
+# is also held to the plan's layers, repeater spacing and flight budgets, timed on its final SPEF at SS and FF.
+# The fault moves one register of the configuration station out of the spine to the north-east; the flight
+# fault cuts the slice reset hop's budget in the check's own session, and the check must then fail on it.
 BUS_DIR := $(BUILD)/busplan
+bus_routed_env = DEF=$(TOP)/final.def SPEF=$(TOP)/final.spef SLICE_LEF=$(SLICE)/views/rtu_slice.lef \
+  SLICE_LIB=$(SLICE)/views/rtu_slice_CORNER.lib LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR)
+bus_routed_inputs = $(TOP)/final.def $(TOP)/final.spef $(slice_views) scripts/check_bus_plan.tcl flow/setup.tcl \
+  flow/rtu_top.cfg.tcl constraints/rtu_top.func.sdc
 
-.PHONY: wire-delay check-bus-plan check-bus-plan-final check-bus-plan-fault
+.PHONY: wire-delay check-bus-plan check-bus-plan-final check-bus-plan-fault check-bus-plan-flight-fault
 
 wire-delay: $(BUS_DIR)/wire_delay_SS.log $(BUS_DIR)/wire_delay_FF.log
 
@@ -482,15 +489,22 @@ $(BUS_DIR)/wire_delay_%.log: scripts/wire_delay.tcl
 
 check-bus-plan: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	@mkdir -p $(BUS_DIR)
-	DEF=$(TOP)/placed.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(TOP)/placed.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) PENDING=signoff/pending \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/check.log 2>&1; \
-	  status=$$?; grep '^FAIL\|^FIGURE\|^BUS PLAN' $(BUS_DIR)/check.log; exit $$status
+	  status=$$?; grep '^FAIL\|^FIGURE\|^PENDING\|^BUS PLAN' $(BUS_DIR)/check.log; exit $$status
 
-check-bus-plan-final: $(TOP)/final.def $(SLICE)/views/rtu_slice.lef
+check-bus-plan-final: $(bus_routed_inputs)
 	@mkdir -p $(BUS_DIR)/final
-	DEF=$(TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/final/check.log 2>&1; \
-	  status=$$?; grep '^FAIL\|^FIGURE\|^BUS PLAN' $(BUS_DIR)/final/check.log; exit $$status
+	$(bus_routed_env) PENDING=signoff/pending $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/final/check.log 2>&1; \
+	  status=$$?; grep '^FAIL\|^FIGURE\|^PENDING\|^BUS PLAN' $(BUS_DIR)/final/check.log; exit $$status
+
+# The flight fault reads no pending list, so that no listed miss can stand in for the one it makes.
+check-bus-plan-flight-fault: $(bus_routed_inputs)
+	@mkdir -p $(BUS_DIR)/flight_fault
+	! $(bus_routed_env) PENDING= FAULT=budget $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/flight_fault/check.log 2>&1
+	grep '^FAULT budget: ' $(BUS_DIR)/flight_fault/check.log
+	grep '^FAIL flight slice [0-7] reset stage to slice [0-7] [0-9.]* ps at SS, budget 20.0 ' $(BUS_DIR)/flight_fault/check.log
+	grep '^BUS PLAN CHECK FAIL' $(BUS_DIR)/flight_fault/check.log
 
 check-bus-plan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	@mkdir -p $(BUS_DIR)/fault
@@ -593,9 +607,8 @@ $(HANDOFF)/rtu_slice.budgets.txt: $(HANDOFF_WORK)/flat_SS.rpt $(HANDOFF_WORK)/fl
 	@mkdir -p $(@D)
 	python3 scripts/port_budgets.py $(HANDOFF_WORK)/flat_SS.rpt $(HANDOFF_WORK)/flat_FF.rpt $@
 
-$(HANDOFF)/rtu_top.bus_plan_check.txt: $(TOP)/final.def $(SLICE)/views/rtu_slice.lef scripts/check_bus_plan.tcl
+$(HANDOFF)/rtu_top.bus_plan_check.txt: $(bus_routed_inputs)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	DEF=$(TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(HANDOFF_WORK)/bus_plan_check.log 2>&1
+	$(bus_routed_env) PENDING=signoff/pending $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(HANDOFF_WORK)/bus_plan_check.log 2>&1
 	grep '^BUS PLAN CHECK PASS' $(HANDOFF_WORK)/bus_plan_check.log
 	cp $(HANDOFF_WORK)/bus_plan_check.log $@
