@@ -657,6 +657,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
 
   set worst {}
+  set worst_kind {}
   dict for {key value} $flight_max {
     lassign $key from to
     set kind [hop_kind $from $to]
@@ -683,7 +684,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
       dict set worst $bus late $late
       dict set worst $bus late_over [expr {$late - $most}]
       dict set worst $bus late_at "$from to $to, budget $most"
-      dict set worst $bus late_pins [list $start $end]
+    }
+    if {![dict exists $worst_kind $kind] || $late - $most > [lindex [dict get $worst_kind $kind] 0]} {
+      dict set worst_kind $kind [list [expr {$late - $most}] $start $end]
     }
     if {$early ne "" && (![dict exists $worst $bus early] || $early - $least < [dict get $worst $bus early_over])} {
       dict set worst $bus early $early
@@ -697,6 +700,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     }
   }
 
+  dict for {kind worst_path} $worst_kind {
+    lassign $worst_path over start end
+    puts [format "PATH %s, the segment furthest over its budget at SS (%+.1f ps)" $kind $over]
+    report_checks -through [pin_object $start] -through [pin_object $end] -path_delay max -corner SS \
+      -fields {cap slew fanout} -digits 1
+  }
+
   # LAYERS AND REPEATERS
   foreach {bus label} $buses {
     if {![dict exists $worst $bus]} {
@@ -704,10 +714,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
       continue
     }
     set figures [dict get $worst $bus]
-    lassign [dict get $figures late_pins] start end
-    puts "PATH $bus, the worst segment against its budget at SS"
-    report_checks -through [pin_object $start] -through [pin_object $end] -path_delay max -corner SS \
-      -fields {cap slew fanout} -digits 1
     puts [format "FIGURE bus_flight_SS %-17s %6.1f ps (%s)" $bus [dict get $figures late] [dict get $figures late_at]]
     if {[dict exists $figures early]} {
       puts [format "FIGURE bus_flight_FF %-17s %6.1f ps (%s)" $bus [dict get $figures early] [dict get $figures early_at]]
@@ -733,7 +739,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set split [join [lmap layer {M2 M3 M4 M5 M6 M7} {format "%s %.0f%%" $layer [expr {$total > 0 ? 100.0 * [dict_value $lengths $layer] / $total : 0}]}] {, }]
     puts [format "FIGURE bus_layers %-17s %5.1f%% of %.0f um on M4 to M7 (%s)" $bus $share [um $total] $split]
     if {$share < $least_layer_share} {
-      miss bus_layers_$bus [format "%s has %.1f%% of its wire on M4 to M7, at least %.0f%% planned" $label $share $least_layer_share]
+      miss bus_layers [format "%s has %.1f%% of its wire on M4 to M7, at least %.0f%% planned" $label $share $least_layer_share]
     }
 
     set longest 0.0
@@ -751,7 +757,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         set longest_at "$driver to $load on $layer"
       }
       if {$span > $limit} {
-        miss bus_repeaters_$bus [format "%s: %.1f um from %s to %s on %s, at most %.1f" $label $span $driver $load $layer $limit]
+        miss bus_repeaters [format "%s: %.1f um from %s to %s on %s, at most %.1f" $label $span $driver $load $layer $limit]
       }
     }
     puts [format "FIGURE bus_repeater_span %-17s %6.1f um (%s)" $bus $longest $longest_at]
