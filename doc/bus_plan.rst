@@ -7,8 +7,12 @@ the east region. It is registered at stations built from ``rtu_bus_station``,
 and between stations it is a repeated wire on M4 and M6, with M5 and M7 for
 the drops into the slice pins on the slices' north edges. This note gives
 each bus's stations, layers and repeater pitch, the budget of every hop, and
-the slice port budgets that follow from them. ``scripts/check_bus_plan.tcl``
-(``make check-bus-plan``) holds the placed top to it.
+the slice port budgets that follow from them. The core reset is planned as one
+more bus, from its synchronizer to a stage register in every unit.
+``scripts/check_bus_plan.tcl`` holds the placed top to the stations and hop
+lengths (``make check-bus-plan``) and the routed top also to the layers,
+repeater spacing and extracted flight of every segment
+(``make check-bus-plan-final``).
 
 
 Repeated wire
@@ -143,9 +147,18 @@ Stations
    * - C0, channel register
      - ``gen_chan[c].u_c0``, every channel, both ways
      - Within 40 um of the east edge, beside its own pins
+   * - Core reset synchronizer
+     - ``u_core_reset_sync``
+     - In the configuration station's fence
+   * - Reset stages
+     - ``u_reset_stage`` in every station, ``u_xbar_reset_stage``,
+       ``u_router_reset_stage``, ``u_sequencer_reset_stage``,
+       ``u_bridge_reset_stage``, ``g_slice_reset[k].u_reset_stage``
+     - With their own station, or placed by their loads; a slice's stage
+       beside its ``rst_n`` pin
 
 The spine band is the space between the south row's pin edge and the north
-row's (200.9 to 261.4 um on the current floorplan). No station may be
+row's (200.88 to 261.36 um in the routed top). No station may be
 farther than 300 um from the next one along its bus, counted as the
 Manhattan distance between the centroids of the two stations' registers (or
 of the pins they serve). The one exception is the hop from C0 into the
@@ -188,10 +201,37 @@ completion router's queues, which may be 400 um long (see below).
      - M4, M6 along the east edge
      - 300 um (pins spread over the east edge), 400 um from C0 to the
        completion router
+   * - Core reset
+     - synchronizer, the 41 reset stages' clears; slice stages, slice ``rst_n``
+     - M4, M6, drop M5 or M7
+     - about 340 um (synchronizer to the C0 stages)
 
 The sequencer's ``ctl_bucket_shift`` and ``ctl_interleave`` registers feed
 the slices directly and sit with the configuration station, so they take
 the configuration bus's budget.
+
+
+Core reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves ``u_core_reset_sync`` (two flops with asynchronous
+assertion), which is fenced with the configuration station in the middle of
+the spine, and reaches nothing but the clears of 41 reset stage registers:
+one in each bus station, one each in the crossbar, the completion router, the
+sequencer and the bridge's core side, and one beside each slice's ``rst_n``
+pin. Each stage's data input is 1. The release is timed like data, so the bus
+has two kinds of segment:
+
+- synchronizer to each stage's clear, checked for recovery at SS and removal
+  at FF;
+- a slice's stage to the slice's ``rst_n`` pin, a registered input of the
+  slice with a port share of 0.40 of the period (272 ps), checked for
+  recovery and removal inside the slice's timing view.
+
+A station's stage drives only its own station's valid registers, so that hop
+stays inside the station and is not a bus segment. The assertion passes
+through the clears without a clock and is not timed (``doc/spec.rst``,
+Clocking).
 
 
 Hop budgets
@@ -307,90 +347,311 @@ is what the hold repair must add, because the partners' minimum delays are
 zero. The setup margins are left for detours around the slices' corners and
 for logic that later changes add at either end.
 
+Three kinds of hop end in a unit's own logic rather than in a register
+behind a wire: X0 into the crossbar (the first matching iteration reads the
+arrivals directly), C0 into the crossbar's channel credit counters, and the
+configuration station's return into the sequencer. Their flight includes
+that logic, so the plan gives them what the period leaves at zero margin:
+(680 - 20.4 - 30 - 22.8) / 1.05 - 51.2 = 526.7 ps.
+
+The reset segments use the reset stage flop (``DFFASRHQNx1_ASAP7_75t_L``)
+with its figures from the routed top: clock to QN 70 ps at SS and 33 ps at FF
+for the synchronizer's second flop, 94 ps at SS for a slice's stage with its
+inverter, recovery 24.8 ps at SS and removal 21.4 ps at FF. The synchronizer
+stands in the middle of the spine, about 340 um from the C0 stages and
+280 um from the H0 stages, so the plan takes 400 um of repeated M4
+(237.6 ps) and the 40 ps of a fanout tree.
+
+.. list-table:: Budget of the core reset segments (ps)
+   :header-rows: 1
+   :widths: 28 12 16 14 10 10 10
+
+   * - Hop
+     - Launch SS (FF)
+     - Flight max SS, min FF
+     - Recovery SS, removal FF
+     - Ends
+     - Recovery margin
+     - Removal margin
+   * - Synchronizer to a reset stage's clear
+     - 70 (33)
+     - 237.6, 35
+     - 24.8, 21.4
+     - 40
+     - 239.8
+     - 5.2
+   * - Slice's stage to the slice's ``rst_n`` (share 272)
+     - 94
+     - 135.0, 15
+     - in the slice
+     - 0
+     - 1.5
+     - in the slice
+
+The removal margin is 0.95 x (33 + 35) - 30 - 8 - 21.4. At the slice pin
+the port share takes the place of the capture: 30 + 1.05 x (94 + 135.0) is
+270.5 ps of the 272 ps share, and the slice's own view checks recovery and
+removal behind the pin. The minimum is the 15 ps that the top's hold repair
+gives every slice port.
+
+The routed check holds each segment's extracted flight to the maximum at SS
+and the minimum at FF of its kind. The maximum is the flight of the tables
+above with its ends, since the measured flight takes in the gates at either
+end.
+
+.. list-table:: Flight budgets that the routed check holds (ps)
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Kind
+     - Segments
+     - Max at SS
+     - Min at FF
+   * - ``station``
+     - station to station or slice pin, slice pin to station, crossbar and
+       router outputs to X0 and C0
+     - 198.2
+     - 15
+   * - ``unit_logic``
+     - X0 into the crossbar, C0 into the crossbar's credit counters, the
+       configuration station into the sequencer
+     - 526.7
+     - 15
+   * - ``cfg_fanout``
+     - configuration station and sequencer ``ctl_*`` to all slices
+     - 218.2
+     - 15
+   * - ``read_merge``
+     - slices' ``cfg_*`` and ``stat_*`` outputs to the station and sequencer
+     - 238.2
+     - 15
+   * - ``pins_to_h0``, ``h0_to_pins``
+     - west pins to H0 and back
+     - 53.5
+     - 40, 20
+   * - ``pins_to_c0``, ``c0_to_pins``
+     - east pins to C0 and back
+     - 178.2
+     - 40, 20
+   * - ``c0_to_router``
+     - C0 into the completion router's queues
+     - 257.6
+     - 15
+   * - ``reset_clear``
+     - core reset synchronizer to each stage's clear
+     - 277.6
+     - 35
+   * - ``slice_reset``
+     - slice's reset stage to its ``rst_n`` pin
+     - 135.0
+     - 15
+
 
 Slice port budgets
 ------------------
 
 A slice port sees the top's part of its hop as an input or output delay,
-counted from the mean clock arrival at the slice's registers. For an input
-that is the skew, the station's derated launch and the derated flight with
-its ends. For an output it is the skew, the derated flight with its ends and
-the station's setup. Each share is rounded up to the next hundredth of the
-period and set in ``constraints/rtu_slice.func.sdc``. The sign-off command
-holds every port of a block whose limits give no port budget to at least 40%
-of the period, so the two output groups that came to 0.39 are set to 0.40,
-which is the tighter figure for the slice.
+counted from the mean clock arrival at the slice's registers. The first
+shares came from the hop budgets above (the skew, the station's derated
+launch and the derated flight with its ends, or for an output the station's
+setup), 0.40 to 0.47 of the period. The routed tops needed more, because
+their flights are longer than planned (see Routed top below), so each share
+is now the top's need at the worst pin of that port in the flat runs of both
+routed levels plus 10 ps, the larger of two successive layouts, limited so
+that the slice keeps 10 ps over its own need. The shares are set in
+``constraints/rtu_slice.func.sdc``, and ``runs/closure_reset_budgets.rst``
+records the two passes. ``rst_n`` keeps the 0.40 that the sign-off command
+asks at least of a port without a budget of its own. Minimum delays stay at
+zero, since the top's hold repair gives every hop its minimum flight. The
+scan ports keep their own share, because they are not timed for setup in the
+functional mode.
 
-.. list-table:: Slice port budgets (func)
+.. list-table:: Slice port shares of the period (func, maximum delays)
    :header-rows: 1
-   :widths: 30 34 12 12 12
+   :widths: 40 20 20 20
 
    * - Ports
-     - Outside part
-     - Delay
+     - Direction
      - Share
-     - Left inside
-   * - ``req_valid``, ``req_data``, ``rej_credit`` (in)
-     - 30 + 1.05 x (51.2 + 20 + 178.2)
-     - 291.9
-     - 0.43
-     - 344.4
-   * - ``req_credit``, ``rej_valid``, ``rej_data`` (out)
-     - 30 + 1.05 x (178.2 + 20) + 22.8
-     - 260.9
+     - Delay (ps)
+   * - ``rst_n``
+     - in
      - 0.40
-     - 387.6
-   * - ``xreq_valid``, ``xreq_chan``, ``xreq_data`` (out)
-     - 30 + 1.05 x (178.2 + 20) + 22.8
-     - 260.9
-     - 0.40
-     - 387.6
-   * - ``xcredit_valid``, ``xcredit_chan`` (in)
-     - 30 + 1.05 x (51.2 + 20 + 178.2)
-     - 291.9
-     - 0.43
-     - 344.4
-   * - ``cpl0_*``, ``cpl1_*`` (in)
-     - 30 + 1.05 x (51.2 + 20 + 178.2)
-     - 291.9
-     - 0.43
-     - 344.4
-   * - ``cfg_*`` from the station, ``ctl_*``, ``slice_id`` (in)
-     - 30 + 1.05 x (51.2 + 40 + 178.2)
-     - 312.9
+     - 272.0
+   * - ``req_valid``
+     - in
      - 0.47
-     - 317.2
-   * - ``cfg_done``, ``cfg_rdata_valid``, ``cfg_rdata``, ``stat_*`` (out)
-     - 30 + 1.05 x (178.2 + 60) + 22.8
-     - 302.9
-     - 0.45
-     - 353.6
+     - 319.6
+   * - ``req_data``
+     - in
+     - 0.64
+     - 435.2
+   * - ``req_credit``
+     - out
+     - 0.65
+     - 442.0
+   * - ``rej_valid``
+     - out
+     - 0.62
+     - 421.6
+   * - ``rej_data``
+     - out
+     - 0.63
+     - 428.4
+   * - ``rej_credit``
+     - in
+     - 0.54
+     - 367.2
+   * - ``xreq_valid``
+     - out
+     - 0.62
+     - 421.6
+   * - ``xreq_chan``
+     - out
+     - 0.59
+     - 401.2
+   * - ``xreq_data``
+     - out
+     - 0.53
+     - 360.4
+   * - ``xcredit_valid``
+     - in
+     - 0.62
+     - 421.6
+   * - ``xcredit_chan``
+     - in
+     - 0.63
+     - 428.4
+   * - ``cpl0_valid``
+     - in
+     - 0.58
+     - 394.4
+   * - ``cpl0_data``
+     - in
+     - 0.65
+     - 442.0
+   * - ``cpl1_valid``
+     - in
+     - 0.57
+     - 387.6
+   * - ``cpl1_data``
+     - in
+     - 0.65
+     - 442.0
+   * - ``slice_id``
+     - in
+     - 0.47
+     - 319.6
+   * - ``cfg_valid``
+     - in
+     - 0.51
+     - 346.8
+   * - ``cfg_op``, ``cfg_all``
+     - in
+     - 0.58
+     - 394.4
+   * - ``cfg_slice``
+     - in
+     - 0.62
+     - 421.6
+   * - ``cfg_index``
+     - in
+     - 0.63
+     - 428.4
+   * - ``cfg_slot``
+     - in
+     - 0.56
+     - 380.8
+   * - ``cfg_raw``
+     - in
+     - 0.60
+     - 408.0
+   * - ``cfg_wdata``
+     - in
+     - 0.66
+     - 448.8
+   * - ``ctl_bucket_shift``
+     - in
+     - 0.62
+     - 421.6
+   * - ``ctl_interleave``
+     - in
+     - 0.56
+     - 380.8
+   * - ``cfg_done``
+     - out
+     - 0.61
+     - 414.8
+   * - ``cfg_rdata_valid``
+     - out
+     - 0.64
+     - 435.2
+   * - ``cfg_rdata``
+     - out
+     - 0.61
+     - 414.8
+   * - ``stat_clearing``
+     - out
+     - 0.58
+     - 394.4
+   * - ``stat_underflow``
+     - out
+     - 0.69
+     - 469.2
 
-"Left inside" is what the slice keeps for its own wire from pin to port
-register and that register's setup (inputs), or its clock-to-output and wire
-to the pin (outputs), after the 20.4 ps setup uncertainty. Minimum delays
-stay at zero, since the top's hold repair gives every hop its minimum flight.
-The scan ports keep their own share, because they are not timed for setup in
-the functional mode.
+Where the top's worst pin and the slice's worst pin of one port together
+need more than the period (``cfg_rdata``, ``cfg_wdata``, ``xreq_data`` and a
+few more), no share serves both sides, although flat slack at each single pin
+is positive. Those ports stay listed under ``flat_timing_budgets``.
 
 
-Check on the placed top
------------------------
+Checks
+------
 
-``scripts/check_bus_plan.tcl`` reads the placed DEF with the kit's LEFs and
-the slice's abstract, finds each station's registers by instance name and
-checks that:
+``scripts/check_bus_plan.tcl`` reads the placed or the routed DEF with the
+kit's LEFs and the slice's abstract, finds each station's registers by
+instance name and checks that:
 
 - every H0 register lies within 30 um of the west edge and every C0 register
   within 40 um of the east edge;
 - every H1, X0 and configuration station register lies in the spine band;
+- every station's registers, its reset stage among them, lie inside its own
+  fence, and the core reset synchronizer inside the configuration station's;
 - no hop listed under Buses is longer than 300 um between centroids, or
   400 um from C0 to the completion router's queues.
 
 It also counts the buffers and inverters that follow the station and slice
-outputs. ``make check-bus-plan-fault`` moves one configuration station
-register out of the spine in a copy of the DEF and passes only when the
-check fails on it.
+outputs. With the routed top's SPEF (``make check-bus-plan-final``) it reads
+the slice's timing views at SS and FF and the top's functional constraints,
+annotates the SPEF at each corner and removes the derates, since the budgets
+apply them. It then finds the worst path to every endpoint that starts at the
+host and channel input pins, at any station register, at a slice's outputs,
+at the core reset synchronizer or at a slice's reset stage, and every path
+that ends at a station register or at a slice's ``ctl_*`` pins. Scan pins
+are left out. Each path is filed under the units at its two ends, and:
+
+- its flight (from the launching register's output pin, an input pin or a
+  slice's output pin, to the capturing register's data or clear pin, a
+  slice's input pin or an output pin) must stay within the maximum of its
+  kind at SS and above the minimum at FF (table above);
+- at least 85% of each bus's routed wire must lie on M4 to M7. At the planned
+  pitch a hop's two pin accesses take about 10 um of M2 and M3 for 125 um of
+  wire, and the stations' own wiring adds a little;
+- no repeater may stand farther from the next cell of its path than the
+  pitch of the layer that carries most of its wire, plus a quarter (156 um on
+  M4 and M5, 188 um on M6 and M7).
+
+A miss fails the check unless ``signoff/pending`` lists its key with a
+reason: ``bus_flight_KIND_SS`` or ``bus_flight_KIND_FF`` for a flight,
+``bus_layers`` and ``bus_repeaters`` for the buses, and
+``bus_segment_length`` for the hop lengths. The log names every segment with
+its two flights (``FLIGHT`` lines) and reports the worst path of each bus.
+``make check-bus-plan-fault`` moves one configuration station register out of
+the spine in a copy of the DEF and passes only when the check fails on it.
+``make check-bus-plan-flight-fault`` cuts the slice reset hop's budget to
+20 ps in the check's own session, reads no pending list, and passes only when
+the check fails on those segments.
+
 
 Station regions
 ---------------
@@ -406,45 +667,38 @@ hold buffers of its short hops. Each H1 and X0 station is 40 rows
 the configuration station, twice as tall, stands in the middle. The rest
 of the spine stays free for the repeaters of the buses that pass.
 
-.. list-table:: Station regions on the current floorplan (um)
+.. list-table:: Station regions in the routed top (um)
    :header-rows: 1
-   :widths: 24 34 28 14
+   :widths: 22 38 40
 
    * - Region
-     - Cells
+     - Registers
      - Box
-     - Flop fill
    * - ``host_input``
-     - every ``u_h0`` (744 flops)
+     - every ``u_h0``, 94 each with its reset stage
      - 2.16 to 28.13, 203.04 to 259.20
-     - 19%
    * - ``channel_output``
-     - every ``u_c0`` (744 flops)
-     - 564.79 to 598.75, 42.39 to 460.08
-     - 2%
+     - every ``u_c0``, 94 each
+     - 588.11 to 622.08, 42.39 to 460.08
    * - ``configuration``
-     - ``u_cfg_station`` (198 flops)
-     - 233.06 to 246.46, 220.32 to 241.92
-     - 25%
+     - ``u_cfg_station`` (199) and ``u_core_reset_sync`` (2)
+     - 244.19 to 257.80, 220.32 to 241.92
    * - ``host_spine_2``, ``_3``
-     - ``u_h1`` of slices 2 and 3
-     - 225.02 to 237.65 and 241.87 to 254.50, 203.04 to 213.84
-     - 25%
+     - ``u_h1`` of slices 2 and 3, 94 each
+     - 236.09 to 248.89 and 253.10 to 265.90, 203.04 to 213.84
    * - ``host_spine_6``, ``_7``
      - ``u_h1`` of slices 6 and 7
      - as above, 248.40 to 259.20
-     - 25%
    * - ``cross_0`` to ``cross_3``
-     - ``u_x0`` of slices 0 to 3
-     - 270.43, 288.04, 309.53 and 430.49 (each 13.3 wide), 203.04 to 213.84
-     - 25%
+     - ``u_x0`` of slices 0 to 3, 99 each
+     - from 292.95, 310.72, 328.43 and 448.85 (each 13.4 wide), 203.04 to 213.84
    * - ``cross_4`` to ``cross_7``
      - ``u_x0`` of slices 4 to 7
      - as above, 248.40 to 259.20
-     - 25%
 
 The host band is 26 um wide and the channel band 34 um, inside the 30 um
-and 40 um of the plan. The host and configuration stations stand about the
+and 40 um of the plan. Each fence was sized so that its flops, counted as
+scan flops, fill at most a quarter of it. The host and configuration stations stand about the
 channel between columns 1 and 2. Each crossbar station stands over its own
 slice's pins, except that those of columns 0 and 1 stand no more than
 200 um west of the east region, so that their hop into the crossbar queues
@@ -505,3 +759,119 @@ Results
    * - Placed WNS, TNS (SS)
      - +21.9 ps, 0
      - +4.9 ps, 0
+
+
+Routed top
+~~~~~~~~~~
+
+We ran the routed check (``scripts/check_bus_plan.tcl`` with the settings of
+``make check-bus-plan-final``, four threads, 4 minutes 42 seconds) on the
+layout of ``20c7aa0``. It says BUS PLAN CHECK PASS with 183 misses, every one
+listed in ``signoff/pending``: the plan's stations hold, and its flights,
+layers and one hop length do not.
+
+.. list-table:: Routed top against the plan, layout of ``20c7aa0``
+   :header-rows: 1
+   :widths: 22 22 20 18 18
+
+   * - Bus
+     - Worst flight at SS (budget), ps
+     - Least flight at FF (least), ps
+     - Wire on M4 to M7
+     - Longest repeater span
+   * - Host request
+     - 463.8 (198.2), H0 6 to H1 6
+     - 16.4 (15)
+     - 69.0% of 166,626 um
+     - 84.1 um
+   * - Host reject and credit
+     - 452.2 (198.2), H1 3 to H0 3
+     - 30.6 (20)
+     - 64.7% of 71,344 um
+     - 76.3 um
+   * - Crossbar request
+     - 362.1 (198.2), slice 0 to X0 0
+     - 8.3 (15), X0 2 into the queues
+     - 79.6% of 540,717 um
+     - 91.1 um
+   * - Crossbar credit and completions
+     - 448.9 (198.2), router to X0 0
+     - 8.3 (15), crossbar to X0 3
+     - 73.8% of 44,354 um
+     - 94.4 um
+   * - Configuration bus
+     - 359.9 (218.2), station to slice 7
+     - 16.1 (15)
+     - 77.2% of 112,888 um
+     - 103.7 um
+   * - Read data and done
+     - 416.4 (238.2), slice 5 to the station
+     - 38.5 (15)
+     - 82.3% of 13,278 um
+     - 60.8 um
+   * - Channel links
+     - 455.9 (198.2), crossbar to C0 3
+     - 7.6 (15), crossbar to C0 7
+     - 75.6% of 139,502 um
+     - 89.5 um
+   * - Core reset
+     - 472.6 (277.6), synchronizer to H0 0's stage
+     - 13.1 (15), slice 5's stage to its pin
+     - 79.5% of 1,275 um
+     - 54.2 um
+
+What holds:
+
+- every station register, reset stages included, and the core reset
+  synchronizer lie inside their fences, and H0, H1, X0, C0 and the
+  configuration station inside their bands;
+- no repeater stands farther than 103.7 um from the next cell of its path,
+  well inside the pitch;
+- the slice reset hop flies 31.7 to 53.8 ps at SS against 135.0, and the
+  synchronizer reaches the stages of H1 6 and 7, the configuration station
+  and the bridge in 136 to 138 ps.
+
+What misses, and why:
+
+- Flight at SS. The flow never places the planned repeaters. The repairs
+  buffer the spine with ``BUFx2`` to ``BUFx4f`` cells 30 to 100 um apart and
+  stop once slack is positive, so a 240 um hop takes ten cells and about
+  460 ps against the 134 ps of repeated M4 planned. The worst of them,
+  H0 6 to H1 6, still meets setup by 108.3 ps without derates. The
+  launch windows are also longer than the table's: the routed ``SDFHx1``
+  gives 59 to 92 ps from clock to QN at SS, against 51.2 ps planned.
+- Pins. The zero minimum delay at the host and channel inputs makes the hold
+  repair put five or six ``BUFx2`` behind each input buffer, which gives
+  78 to 91 ps at FF against the 40 ps planned and about 220 ps at SS. A
+  minimum of 40 ps at FF and a maximum of 53.5 ps at SS cannot both hold,
+  since the same cells are about twice as slow at SS.
+- Flight at FF. The crossbar's and the router's output registers and the
+  crossbar's queue storage are placed beside the X0 and C0 stations they
+  talk to, and X0 2, 3, 6 and 7 beside their slices' pins, so those hops fly
+  7.6 to 13.9 ps at FF. The hold repair pads to
+  each path's own hold need, not to the plan's 15 ps, and sign-off hold
+  passes.
+- Core reset. Four hold buffers at the synchronizer's output and a chain of
+  eleven repeaters take the release 472.6 ps to the west host stations. The
+  recovery check still passes there with 118.8 ps to spare at SS (without derates).
+- Layers. Only 64.7 to 82.3% of each bus's wire lies on M4 to M7, against
+  85%, because every repair buffer adds two pin accesses on M2 and M3.
+- Hop length. The completion router's output registers for slices 0 to 2
+  stay by its queues in the east region, 318 to 346 um from X0 0 to 2
+  against 300 um (the placed top shows the same).
+
+These are gaps between the plan and what the flow's repairs built. The
+check does not judge slack, which sign-off and the routed checks do. Closing
+them needs the spine repeaters placed by the flow at the
+planned pitch and cell, which is a change to the layout stages that this
+check does not make. The check's log has the worst path of each kind of hop
+(``PATH`` lines), for example the west pins into H0 3::
+
+     340.0  793.2 v input external delay
+      14.6  807.8 v host_req_data[320] (in)
+      49.8  857.6 v input19239/Y (BUFx4_ASAP7_75t_R)
+      31.4  888.9 v hold73321/Y (BUFx2_ASAP7_75t_R)
+      27.1  916.1 v hold27078/Y (BUFx2_ASAP7_75t_R)
+      ...
+      27.1 1024.9 v hold27082/Y (BUFx2_ASAP7_75t_R)
+       0.0 1024.9 v gen_host[3].u_h0.fwd_data_out[32]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)

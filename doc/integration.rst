@@ -433,8 +433,9 @@ the script that wrote it, and the checksums of the two routed databases.
      - Every slice port with its budget and the margins on the top's and the
        slice's side, with the verdicts of the flat runs
    * - ``bus_plan.rst``, ``rtu_top.bus_plan_check.txt``
-     - The bus plan, and the routed top held to it: stations, hop lengths
-       and repeaters as placed
+     - The bus plan, and the routed top held to it: stations in their
+       fences, hop lengths, layers, repeater spacing and each segment's
+       extracted flight at SS and FF, with the listed misses
 
 The source constraints take their port delays from a helper of the sign-off
 installation, which refers each delay to the clock arrival at the register

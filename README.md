@@ -45,7 +45,7 @@ Every miss is listed in `signoff/pending` and below, and the runs are recorded i
 | Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, slice run on `c692591`, top run on `e3cce86` |
 | Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists | `make scan-shift`, build of `e3cce86` |
 | No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle and with a lookup from every host; a register read leaves `cfg_ack` unknown in a four-state netlist run (listed) | `make xcheck`, `make xcheck-read`, build of `e3cce86` |
-| Bus plan: stations, layers, repeater pitch | check passes on the routed top (longest segment 387.5 um) | `make check-bus-plan-final`, build of `e3cce86` |
+| Bus plan: stations, layers, repeater pitch, segment flights | stations inside their fences and repeaters within the pitch (longest span 103.7 um); flights up to 472.6 ps at SS against budgets of 198.2 to 277.6, down to 7.6 ps at FF against 15, 64.7 to 82.3% of wire on M4 to M7 against 85%, and the router to X0 hop at 346.3 um against 300 (183 misses, listed) | `make check-bus-plan-final`, layout of `20c7aa0` |
 | SRAM clock pins ahead of the flops | every SRAM ahead of the registers' mean at SS, by 23 to 109 ps (not one even offset; listed) | `make sram-offset`, build of `e3cce86` |
 
 ## Layout of the repository
