@@ -455,7 +455,7 @@ counted from the mean clock arrival at the slice's registers. The first
 shares came from the hop budgets above (the skew, the station's derated
 launch and the derated flight with its ends, or for an output the station's
 setup), 0.40 to 0.47 of the period. The routed tops needed more, because
-their flights are longer than planned (see Routed top below), so each share
+their flights are longer than planned (see Routed top), so each share
 is now the top's need at the worst pin of that port in the flat runs of both
 routed levels plus 10 ps, the larger of two successive layouts, limited so
 that the slice keeps 10 ps over its own need. The shares are set in
@@ -762,7 +762,7 @@ Results
 
 
 Routed top
-~~~~~~~~~~
+----------
 
 We ran the routed check (``scripts/check_bus_plan.tcl`` with the settings of
 ``make check-bus-plan-final``, four threads, 4 minutes 42 seconds) on the
