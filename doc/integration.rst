@@ -7,17 +7,21 @@ notes cover what the chip around it must provide and how to take the block.
 Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-The layouts described here are those of commit ``e3cce86``, which
-``make signoff`` rebuilt unchanged from a clean checkout of commit
-``5e67651`` (``runs/make_signoff.rst``). On them the slice says SIGNOFF PASS
-and the top SIGNOFF OPEN, with only its mutation bar open, so the block is
-not signed off. The latency from a host pin to a channel pin is 17 cycles
-without contention (bound 20), on the RTL and on the routed netlists. Every
-figure below names the run that made it. Figures that rest on the SRAMs'
-typical-only timing views or on their estimated power are marked as
-estimates, because the kit's ``fakeram`` macros have no slow or fast view
-and no measured power. The rest of what is open is listed in
-``signoff/pending`` and in the README.
+The layouts described here are those of commit ``2cb9802``, which ``make
+signoff`` built from a clean checkout (``runs/make_signoff_2cb9802.rst``).
+They are not signed off: the top's whole run failed setup by 0.2 ps at one
+host input and the port-register skew at the west host registers (both
+listed), and its ``levels`` check, because the slice's GDS had been written
+again after the slice's own run. Figures of the outline, the pins, the
+keep-out and the power grid, where they name ``e3cce86``, are unchanged on
+``2cb9802``, whose outline and grid are the same; the IR drop and power
+figures of ``e3cce86`` are the last that count the slices. The latency from
+a host pin to a channel pin is 17 cycles without contention (bound 20), on
+the RTL and on the routed netlists. Every figure below names the run that
+made it. Figures that rest on the SRAMs' typical-only timing views or on
+their estimated power are marked as estimates, because the kit's ``fakeram``
+macros have no slow or fast view and no measured power. The rest of what is
+open is listed in ``signoff/pending`` and in the README.
 
 The views are rebuilt with the layouts: ``make handoff`` writes every file
 of the hand-off from the routed databases of the build it runs in, and none

@@ -47,6 +47,8 @@ Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1 
 `Reset and budgets`_    rtu_top    finished (GDS)      +2.9      0.0       +8.6     not kept  0        623.8 x 462.2
 `Reset and budgets`_    rtu_slice  finished (GDS)      +1.2      0.0       +2.1     not kept  0        117.8 x 198.7
 `Reset and budgets`_    rtu_top    finished (GDS)      +1.4      0.0       +5.8     not kept  0        624.2 x 462.2
+`make signoff` 2cb9802  rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
+`make signoff` 2cb9802  rtu_top    sign-off            -0.2      -0.2      +9.2     not run   0        623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -93,6 +95,8 @@ Global route ended at -9.3 ps on a path without an SRAM, and the finished slice 
 
 The reset and budget rows are, in order, the top of ``fd5f0c2`` (reset stages for the slices alone), both levels of ``11d6058`` (a stage for every unit, the clock trunk and the SRAM branches), of ``7873df6`` (first pass of the slice port shares) and of ``20c7aa0`` (second pass), described in ``closure_reset_budgets.rst``.
 The last slice grew by one site, past the outline of RTL freeze, which commit ``2cb9802`` fixes.
+
+The two ``make signoff 2cb9802`` rows are the whole runs recorded in ``make_signoff_2cb9802.rst``: the slice passed all but its stale record, and the top failed setup by 0.2 ps at one host input, the port-register skew at the west host registers and the ``levels`` check.
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst

@@ -141,4 +141,4 @@ Each failing run ends with ``$error`` and exit code 1. Of the three, only the si
 The mutation check with the memory check alone (``signoff run signoff/rtu_top.toml -j 10 --only design,bench,mutants --out build/signoff/mut_top``, commit ``0379d04``, which also holds the bridge's changed core side): 27 of 30 over all modules (bar 26) and 19 of 20 in control logic (bar 14), so the top's row in ``signoff/pending`` is removed.
 The survivors left are the crossbar's readiness compare (2), the bucket bank's capture enable (9), the inverted clock of a crossbar entry (14) and, in control logic, the S4 gate (90).
 The bridge's CORE_ACCESS survivor of the earlier draws is caught now, since the core side leaves CORE_ACCESS for CORE_IDLE when the request has fallen.
-With the first version of the check (clock gates counted), the top caught 27 of 30 and 20 of 20 and the slice 28 of 30 and 19 of 20; the slice's figures with the memory check alone come from the whole run in ``make signoff``.
+With the first version of the check (clock gates counted), the top caught 27 of 30 and 20 of 20 and the slice 28 of 30 and 19 of 20; with the memory check alone the slice catches 27 of 30 and 19 of 20 (its run in ``make signoff`` on ``2cb9802``), and the top 27 of 30 and 19 of 20 again in its whole run on that layout.

@@ -7,8 +7,8 @@ rtu_slice,bench_random_lookups_per_kcycle,6985
 rtu_slice,cell_area_um2,6275.36
 rtu_slice,core_area_um2,22045
 rtu_slice,die_area_um2,23393.3
-rtu_slice,excepted_endpoints,1064
-rtu_slice,exceptions,10
+rtu_slice,excepted_endpoints,8
+rtu_slice,exceptions,6
 rtu_slice,hold_slack_ns,0.004708
 rtu_slice,max_delays_ns,5.68
 rtu_slice,period_ns,0.68
@@ -16,22 +16,22 @@ rtu_slice,power_mw,60.5701
 rtu_slice,setup_slack_ns,0.013377
 rtu_slice,synth_cells,29262
 rtu_slice,timed_endpoints,40109
-rtu_slice,wire_length_um,477775
+rtu_slice,wire_length_um,431299
 rtu_top,bench_hotspot_per_kcycle,1000
 rtu_top,bench_lookups_per_kcycle,8000
 rtu_top,bench_lookups_per_kcycle_after_reset,8000
 rtu_top,bench_max_latency_cycles,17
 rtu_top,bench_random_lookups_per_kcycle,6985
-rtu_top,cell_area_um2,27895.9
+rtu_top,cell_area_um2,28393.9
 rtu_top,core_area_um2,283676
 rtu_top,die_area_um2,288349
-rtu_top,excepted_endpoints,13930
+rtu_top,excepted_endpoints,1128
 rtu_top,exceptions,22
-rtu_top,hold_slack_ns,0.008094
+rtu_top,hold_slack_ns,0.009224
 rtu_top,max_delays_ns,9.68
 rtu_top,period_ns,0.68
-rtu_top,power_mw,525.552
-rtu_top,setup_slack_ns,0.002184
-rtu_top,synth_cells,80269
-rtu_top,timed_endpoints,186149
-rtu_top,wire_length_um,1.70595e+06
+rtu_top,power_mw,41.5469
+rtu_top,setup_slack_ns,-0.000213
+rtu_top,synth_cells,80185
+rtu_top,timed_endpoints,186228
+rtu_top,wire_length_um,1.77527e+06

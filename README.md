@@ -7,46 +7,43 @@ The target is ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C).
 
 ![Top level after routing](doc/pictures/rtu_top_routed.png)
 
-The picture is the routed top of commit `e3cce86`: slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows, the crossbar and channel stations in the east region, and the southeast keep-out. The M8 and M9 supply mesh (2 um straps, a pair every 7.2 um) covers the whole die.
+The picture is the routed top of commit `2cb9802`: slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows with its station regions, the crossbar and channel stations in the east region, and the southeast keep-out. The M8 and M9 supply mesh covers the whole die.
 
 ## Status
 
-The slice is **signed off**. The top's whole run says **SIGNOFF OPEN**: everything passed but the mutation bar, which is listed.
+**The design is not signed off.** On the layout of commit `2cb9802`, built by `make signoff` from a clean checkout, the slice's whole run failed only its stale record check and the top's whole run says SIGNOFF FAIL with three checks failed: setup by 0.2 ps at one input, port-register skew at the west host registers (50.3 ps against 34 at SS), and `levels` (see below). The first two are listed in `signoff/pending`; the third is a fault of the run's order, not of the design.
 
-- `rtu_slice`: the whole sign-off run on the layout of commit `c692591` (both modes, `--record`) says **SIGNOFF PASS**, 27 checks passed (`runs/route_second.rst`).
-- `rtu_top`: the whole run on the layout of commit `e3cce86` (`signoff run signoff/rtu_top.toml -j 14 --record`, both modes, 134 minutes) says **SIGNOFF OPEN**, 28 checks passed: slack (setup +2.2 ps, hold +8.1 ps), electrical, clocks, DRC (593 windows), LVS, routing, IR drop (1.88% VDD, 1.77% VSS), power (525.6 mW), levels, equivalence, the RTL check, gate simulation, crossings, constraints and the rest. Open: mutants, 25 of 30 against a bar of 26 (listed). The top is therefore not signed off.
-- `make signoff` ran end to end from a clean clone of commit `5e67651` on a fresh machine (`runs/make_signoff.rst`): the slice says **SIGNOFF PASS** (28 checks, the lock check included) and the top **SIGNOFF OPEN** (29 checks passed, mutants open) in 61 minutes at 14 jobs, with every figure equal to the runs above; of the project's own checks, only the listed misses failed (flat timing at SS and FF, the four-state register read).
-- The whole CI entry (`.ci/run`) passed on a clean clone of commit `18f5f60` in 32 minutes at eight threads, with an empty `HOME`.
-- The top's five surviving mutants were probed again (`runs/mutants.rst`): four give port traces identical to the unmodified RTL in all twelve runs, and the bridge's adds one `mgmt_clk` cycle of access time that the unmodified design may also take in silicon. A catch would need a change to the design or the draw, so the miss stands.
-- An earlier whole run of the top on the layout of `c692591` was killed after 67 minutes by the out-of-memory killer, while other jobs ran beside it; it had found a 3.5 ps setup miss, which the flow of `e3cce86` closes.
+- `rtu_slice`: the whole sign-off run in `make signoff` on a clean clone of commit `2cb9802` passed 28 checks and failed only `record`, because the recorded figures (`runs/signoff.csv`) still held the constraints of the earlier layouts (10 exceptions against 6, the raw-reset bound gone, 4.3 against 4.8 x 10^5 um of wire). The record was renewed on the same layout with `signoff run --only exceptions,routing --record`. SLICERERUN
+- `rtu_top`: the whole run on the same layout (`signoff run signoff/rtu_top.toml -j 14 --record`, 70 minutes) passed 26 checks, among them DRC on 593 windows, LVS, routing, equivalence, the RTL check, gate simulation, crossings, mutants (27 of 30 and 19 of 20, bars met), coverage, electrical, constraints and the die-area goal, with hold +9.2 ps. It failed `slack` (-0.2 ps at `host_req_data[686]` into a west host register), `clocks` (the west host registers clocked up to 50.3 ps before the port registers' mean at SS, 34.7 ps at TT, against 34 ps) and `levels`: the slice's GDS had been written again after the slice's own run, so no slice run had judged it, and the slice's measured power did not enter the top's. The top's power (41.5 mW) and IR drop (0.60% VDD, 0.65% VSS) from that run therefore cover the top's own cells only and are not release figures; the last run with the slices counted gave 525.6 mW and 1.88% (layout of `e3cce86`). `make signoff` now runs the top's sign-off after the slice's on the same GDS (commit `c7c3cae`).
+- The project's own checks in the same `make signoff` run: routed checks, equivalence (EQUIVALENT at both levels), scan shift through 4 and 36 chains, four-state checks including the register read, netlist latency (17 cycles), floorplan figures and the SRAM clock offset pass, and each fails on its broken input. Flat timing passes at FF and fails at SS on the slice port budgets only (listed); the bus-plan check passes only with its misses listed (flights, layer shares, four hop lengths).
+- Open items stand in `signoff/pending`: `flat_timing_budgets`, `boundary_clock_spread` and the bus plan's misses (`bus_*`). Run records are in `runs/` (`runs/closure_reset_budgets.rst`, `runs/top_clock.rst`, `runs/sram_offset.rst`, `runs/mutants.rst`, and `runs/make_signoff_2cb9802.rst` for the run behind this table).
 
-RTL freeze is declared with the RTL of commit `ac58a17` (see `doc/spec.rst`); no RTL changed since.
-Every miss is listed in `signoff/pending` and below, and the runs are recorded in `runs/` (`runs/route_first.rst`, `runs/route_second.rst`, `runs/make_signoff.rst`); `runs/signoff.csv` holds the figures of each level's last recorded whole run.
+RTL freeze was declared with the RTL of commit `ac58a17`. The RTL changed since for reasons from reports and reviews, each named in its commit: the core reset reaches every unit and every slice through a stage register of its own, the reset synchronizers lost their test bypass, and the register bridge's request tag is reset (flat timing and the four-state register read; `doc/design_review.rst`, rows F1 to G4).
 
 | Target (specification) | Measured | Run and commit |
 |---|---|---|
-| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency`, build of `e3cce86` |
-| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, slice run on `c692591` |
-| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | sign-off bench, slice run on `c692591` |
-| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, slice run on `c692591` |
-| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 313,678 synthesized at 12; 469,714 routed standard cells (8 x 38,134 + 164,642) and 80 SRAMs, the growth being hold, port and repair buffers | `runs/sizing.rst`; `make final-figures`, build of `e3cce86` |
-| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +13.4 ps, hold +4.7 ps; top +2.2 ps and +8.1 ps (layout of `e3cce86`; the layout of `c692591` missed setup by 3.5 ps) | slice run on `c692591`; top's whole run on `e3cce86` (timed by the slice's views) |
-| Slice utilization 63% at RTL freeze | 63.4% routed (56% on the floorplan); slice 117.72 x 198.72 um | `make final-figures`, build of `e3cce86` |
-| SLVT at most 32% of cells | slice 11.3%, top 16.2% | `make final-figures`, build of `e3cce86` |
-| Channels between slices at most 10 um | 8.86 um | `make final-figures`, build of `e3cce86` |
-| Die about 1.3 wide to 1 tall | 623.81 x 462.24 um (1.35), 288,347 um2 | `make final-figures`, build of `e3cce86` |
-| Core skew within 120 ps across both levels | 108.9 ps at SS, 65.4 ps at FF (flat) | `make flat-timing`, build of `e3cce86` |
-| Top's station and slice port register clocked within 30 ps | 41.6 to 65.9 ps at SS, 44.6 ps at FF across the slice pins (the slices' registers run 34 to 48 ps ahead of the top's; listed) | `make flat-timing` in `make signoff`, clean clone of `5e67651` |
-| Flat timing across both levels with each slice's SPEF | setup -80.1 ps at SS (the core reset into slices 7 and 3, and the top's host_rej_data outputs; listed), hold +5.2 ps at FF; the top's side of most slice ports uses more than its budget (listed) | `make flat-timing`, build of `e3cce86` |
-| Static IR drop 0.7% slice, 2.3% top | slice 0.49%; top 1.88% on VDD and 1.77% on VSS with the 50 um bump array | slice run on `c692591`; top runs on `c692591` and `e3cce86` |
-| DRC, LVS, antennas | clean at both levels on the windows the deck drew (48 of the slice's 240, 593 of the top's 2,961; markers in the 14 and 16 rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins (ASAP7 has no LVS deck and no antenna rules) | slice runs on `c692591`; top run on `e3cce86`; both again in `make signoff` on `5e67651` |
-| Equivalence of the routed netlist with the RTL | proved by sign-off at both levels (`equiv` against the synthesized netlist, `rtl` against the RTL); `make equiv` proves each routed netlist again (EQUIVALENT) | sign-off runs (slice on `c692591`, top on `e3cce86`); `make equiv`, build of `e3cce86` |
-| Coverage 90% of lines and branches | slice 99.8% and 98.9%, top 99.5% and 98.3% | sign-off `coverage` |
-| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20 (met); top 25 of 30 (missed by one, listed) and 19 of 20 | sign-off `mutants`, slice run on `c692591`, top run on `e3cce86` |
-| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists | `make scan-shift`, build of `e3cce86` |
-| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle and with a lookup from every host; a register read leaves `cfg_ack` unknown in a four-state netlist run (listed) | `make xcheck`, `make xcheck-read`, build of `e3cce86` |
-| Bus plan: stations, layers, repeater pitch, segment flights | stations inside their fences and repeaters within the pitch (longest span 103.7 um); flights up to 472.6 ps at SS against budgets of 198.2 to 277.6, down to 7.6 ps at FF against 15, 64.7 to 82.3% of wire on M4 to M7 against 85%, and the router to X0 hop at 346.3 um against 300 (183 misses, listed) | `make check-bus-plan-final`, layout of `20c7aa0` |
-| SRAM clock pins ahead of the flops | every SRAM ahead of the registers' mean at SS, by 23 to 109 ps (not one even offset; listed) | `make sram-offset`, build of `e3cce86` |
+| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency`, both in `make signoff` on `2cb9802` |
+| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, `make signoff` on `2cb9802` |
+| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | sign-off bench, `make signoff` on `2cb9802` |
+| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, `make signoff` on `2cb9802` |
+| About 340,000 cells (DESC_PER_BUCKET 2 to 12) | 314,881 synthesized (8 x 29,336 + 80,193); 470,804 routed standard cells (8 x 37,542 + 170,468) and 80 SRAMs. Twelve descriptors per bucket give six bucket banks a slice, so 80 SRAMs, against the 72 of ten. The top grows from 80,193 to 170,468 cells by 49,032 hold buffers, 34,319 repair buffers and repeaters and 6,542 clock buffers, beside 34,961 logic cells and 44,654 flops | `runs/sizing.rst`; `make final-figures` (cell kinds) in `make signoff` on `2cb9802` |
+| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +15.5 ps, hold +8.3 ps; top setup -0.2 ps (one endpoint, listed), hold +9.2 ps | sign-off `slack` on `2cb9802` |
+| Slice utilization 63% at RTL freeze | 63.0% routed; slice 117.72 x 198.72 um (23,393 um2, goal 23,400) | `make final-figures` and sign-off `goals`, `2cb9802` |
+| SLVT at most 32% of cells | slice 7.7%, top 15.2% | `make final-figures`, `2cb9802` |
+| Channels between slices at most 10 um | 8.86 um | `make final-figures`, `2cb9802` |
+| Die about 1.3 wide to 1 tall | 623.81 x 462.24 um (1.35), 288,347 um2 (goal 288,400) | `make final-figures`, `2cb9802` |
+| Core skew within 120 ps across both levels | 72.8 ps at SS, 41.9 ps at FF (flat) | `make flat-timing`, `2cb9802` |
+| Top's station and slice port register clocked within 30 ps | up to 46.5 ps at SS and 32.9 ps at FF (listed: the slice clock trunk's east half routes about 30 ps slower) | `make flat-timing`, `2cb9802` |
+| Flat timing across both levels with each slice's SPEF | setup +6.0 ps at SS, hold +9.3 ps at FF; every slice pin has positive flat slack, but at 13 port groups the top's side and at two the slice's side miss their shares (listed) | `make flat-timing`, `2cb9802` |
+| Static IR drop 0.7% slice, 2.3% top | slice 0.50% VDD, 0.59% VSS; top 0.60% VDD and 0.65% VSS without the slices' power (not valid, see above); 1.88% and 1.77% with it on the layout of `e3cce86` | sign-off `ir` on `2cb9802` |
+| DRC, LVS, antennas | slice clean on the 48 windows the deck drew (markers in the 14 rules that stock blocks also break are not judged); top clean on 593 of its 2,961 windows; LVS by tracing the GDS's metal to the cells' pins (ASAP7 has no LVS deck and no antenna rules) | sign-off on `2cb9802` |
+| Equivalence of the routed netlist with the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv` (EQUIVALENT) at both levels | `make signoff` on `2cb9802` |
+| Coverage 90% of lines and branches | slice 99.8% and 99.5%; top 99.2% and 98.0% | sign-off `coverage` on `2cb9802` |
+| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | sign-off `mutants`: slice in `make signoff` on `2cb9802`, top in `signoff run --only design,bench,mutants` on `0379d04` and again in its whole run |
+| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists | `make scan-shift`, `2cb9802` |
+| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle, with a lookup from every host, and after a register read | `make xcheck`, `make xcheck-read`, `2cb9802` |
+| Bus plan: stations, layers, repeater pitch | every station and reset stage inside its fence and every repeater span within the pitch; the extracted flights at SS and FF, the layer shares (65 to 82% of each bus on M4 to M7 against 85%) and four hops from the completion router to the X0 stations (304 to 350 um against 300) miss the plan and are listed, since the flow's repairs, not the plan's repeaters, build the spine | `make check-bus-plan-final`: figures of the layout of `20c7aa0` in `doc/bus_plan.rst`; on `2cb9802` the same misses, run by hand with the present check |
+| SRAM clock pins at their planned offset | every SRAM 27.4 to 32.8 ps ahead of the registers' mean at SS, plan 30 +/- 10 ps | `make sram-offset`, `2cb9802` |
 
 ## Layout of the repository
 
