@@ -35,7 +35,14 @@ Slice
 The recorded figures were those of the earlier layouts, whose constraints bounded the raw reset with a
 ``set_max_delay`` and had ten exceptions. We renewed them on the same layout with ``signoff run
 signoff/rtu_slice.toml --only exceptions,routing --record``, which wrote the three figures into
-``runs/signoff.csv``. SLICERERUN
+``runs/signoff.csv``, but kept the stale ``max_delays_ns``, which the next run then failed as not measured.
+A whole run with ``--record`` on the same layout and GDS (``signoff run signoff/rtu_slice.toml -j 14
+--record``, 15 minutes) then says SIGNOFF PASS, 28 checks passed, and rewrote the slice's rows::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+After it, ``signoff run signoff/rtu_top.toml --only levels`` passes on the top (1 of 1).
 
 Top
 ---
@@ -106,3 +113,12 @@ and 29.9 ps against a least flight of 35 ps at FF).
 Cells of the top by kind (``make final-figures``): 34,961 logic, 44,654 flops, 6,542 clock buffers,
 960 clock gates, 49,032 hold buffers, 34,319 repair buffers and repeaters, 17,751 taps, 303,033 fill;
 170,468 placed cells without taps and fill.
+
+CI
+--
+
+The whole CI entry (``.ci/run`` with ``env -i`` and an empty ``HOME``) passed on a clean clone of
+``234b9f5`` in 35 minutes at eight threads: the bench, coverage and mutation subset of sign-off at both
+levels (the top's mutants 27 of 30 and 19 of 20), the flow of both levels through the routed ECO,
+early sign-off, equivalence, the floorplan, bus-plan and scan checks with their faults, the placed
+timing gate (slice +25.3 ps, top -3.5 ps against -34) and the routed checks with their fault.
