@@ -11,13 +11,13 @@ The picture is the routed top of commit `2cb9802`: slices 0 to 3 in the south ro
 
 ## Status
 
-**The design is not signed off.** On the layout of commit `2cb9802`, built by `make signoff` from a clean checkout, the slice's whole run failed only its stale record check and the top's whole run says SIGNOFF FAIL with three checks failed: setup by 0.2 ps at one input, port-register skew at the west host registers (50.3 ps against 34 at SS), and `levels` (see below). The first two are listed in `signoff/pending`; the third is a fault of the run's order, not of the design.
+**The design is not signed off.** On the layout of commit `2cb9802`, built by `make signoff` from a clean checkout, the slice says **SIGNOFF PASS** (a whole run with `--record`, after the run in `make signoff` failed only its stale record check) and the top's whole run says SIGNOFF FAIL with three checks failed: setup by 0.2 ps at one input, port-register skew at the west host registers (50.3 ps against 34 at SS), and `levels` (see below). The first two are listed in `signoff/pending`; the third is a fault of the run's order, not of the design.
 
 - `rtu_slice`: the whole sign-off run in `make signoff` on a clean clone of commit `2cb9802` passed 28 checks and failed only `record`, because the recorded figures (`runs/signoff.csv`) still held the constraints of the earlier layouts (10 exceptions against 6, the raw-reset bound gone, 4.3 against 4.8 x 10^5 um of wire). The record was renewed on the same layout with `signoff run --only exceptions,routing --record`. A whole run with `--record` on the same layout and GDS then says **SIGNOFF PASS** (28 checks passed, `signoff run signoff/rtu_slice.toml -j 14 --record`), with setup +15.5 ps, hold +8.3 ps, 60.5 mW, IR drop 0.50% and 0.59%, mutants 27 of 30 and 19 of 20, coverage 99.8% and 99.5%.
 - `rtu_top`: the whole run on the same layout (`signoff run signoff/rtu_top.toml -j 14 --record`, 70 minutes) passed 26 checks, among them DRC on 593 windows, LVS, routing, equivalence, the RTL check, gate simulation, crossings, mutants (27 of 30 and 19 of 20, bars met), coverage, electrical, constraints and the die-area goal, with hold +9.2 ps. It failed `slack` (-0.2 ps at `host_req_data[686]` into a west host register), `clocks` (the west host registers clocked up to 50.3 ps before the port registers' mean at SS, 34.7 ps at TT, against 34 ps) and `levels`: the slice's GDS had been written again after the slice's own run, so no slice run had judged it, and the slice's measured power did not enter the top's (after the slice's run on that GDS, `--only levels` passes). The top's power (41.5 mW) and IR drop (0.60% VDD, 0.65% VSS) from that run therefore cover the top's own cells only and are not release figures; the last run with the slices counted gave 525.6 mW and 1.88% (layout of `e3cce86`). `make signoff` now runs the top's sign-off after the slice's on the same GDS (commit `c7c3cae`).
 - The project's own checks in the same `make signoff` run: routed checks, equivalence (EQUIVALENT at both levels), scan shift through 4 and 36 chains, four-state checks including the register read, netlist latency (17 cycles), floorplan figures and the SRAM clock offset pass, and each fails on its broken input. Flat timing passes at FF and fails at SS on the slice port budgets only (listed); the bus-plan check passes only with its misses listed (flights, layer shares, four hop lengths).
 - The whole CI entry (`.ci/run`, in a bare environment with an empty `HOME`) passed on a clean clone of commit `234b9f5` in 35 minutes at eight threads; later commits change only documents, run records, `runs/signoff.csv` and `signoff/pending`.
-- Open items stand in `signoff/pending`: `flat_timing_budgets`, `boundary_clock_spread` and the bus plan's misses (`bus_*`). Run records are in `runs/` (`runs/closure_reset_budgets.rst`, `runs/top_clock.rst`, `runs/sram_offset.rst`, `runs/mutants.rst`, and `runs/make_signoff_2cb9802.rst` for the run behind this table).
+- Open items stand in `signoff/pending`: the top's setup miss and port-register skew, `flat_timing_budgets`, `boundary_clock_spread` and the bus plan's misses (`bus_*`). Release 1.0 has not been made. Run records are in `runs/` (`runs/closure_reset_budgets.rst`, `runs/top_clock.rst`, `runs/sram_offset.rst`, `runs/mutants.rst`, and `runs/make_signoff_2cb9802.rst` for the run behind this table).
 
 RTL freeze was declared with the RTL of commit `ac58a17`. The RTL changed since for reasons from reports and reviews, each named in its commit: the core reset reaches every unit and every slice through a stage register of its own, the reset synchronizers lost their test bypass, and the register bridge's request tag is reset (flat timing and the four-state register read; `doc/design_review.rst`, rows F1 to G4).
 
