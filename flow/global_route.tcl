@@ -16,6 +16,9 @@ global_route -congestion_report_file $reports/congestion.rpt
 # The routes of the nets that the repair touches are redone at the end of the incremental session.
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[info exists port_clock_tolerance]} {
+  source flow/port_clocks.tcl
+}
 repair_design_switching margin
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

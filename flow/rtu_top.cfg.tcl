@@ -56,6 +56,9 @@ set clock_max_skew 25
 set clock_max_slew 45
 set early_clock_macros {}
 set hold_margin 10
+# Leaves of port registers that arrive more than this before the registers' mean on the global routes
+# get delay stages (flow/port_clocks.tcl); sign-off allows 34 ps about the port registers' own mean.
+set port_clock_tolerance 8
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2}
