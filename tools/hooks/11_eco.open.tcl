@@ -1,15 +1,21 @@
-# Routed ECO with laypnr's own commands. The top's tree is evened out on extracted wires first; then
-# setup and hold are repaired, each round routed again and kept only if it gains.
+# Routed ECO with laypnr's own commands, first part: the routed wires are extracted and the constraints
+# read again on them, as sign-off does, so that the port budgets count from the mean clock arrival on
+# extracted wires. Edits that the stage's own scripts make are placed, routed and extracted again by
+# follow_edits (route_edits_begin before the first edit, route_edits after each, route_edits_end last).
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
-set rules [list -ext_model_file $::platform/rcx_patterns.rules]
-# The port budgets count from the mean clock arrival, which the constraints take when they are read.
-# They were read before any wire was extracted: read them again on extracted wires, as sign-off does.
-extract_parasitics -for_timing {*}$rules
+set ::eco_rules [list -ext_model_file $::platform/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$::eco_rules
 read_sdc $::mode_sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::routed_clock_skew]} {
-  repair_clock_tree -max_skew $::routed_clock_skew -rounds 2 -extract_args $rules
+
+proc ::route_edits_begin {} {
+  follow_edits
 }
-set setup_margin [expr {[info exists ::routed_setup_margin] ? $::routed_setup_margin : 0}]
-repair_routed_timing -rounds 3 -more_rounds -setup_margin $setup_margin -hold_margin $::routed_hold_margin \
-  -extract_args $rules
+proc ::route_edits {} {
+  follow_edits -detailed -extract_args $::eco_rules
+}
+proc ::route_edits_end {} {
+  global_route -end_incremental
+  detailed_route
+  extract_parasitics -for_timing {*}$::eco_rules
+}
