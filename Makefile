@@ -116,7 +116,7 @@ $(eval $(call pnr_stage,rtu_slice,12_finish,flow/finish.tcl,$(SLICE)/11_eco.odb)
 $(eval $(call pnr_stage,rtu_top,8_cts,flow/cts.tcl,$(TOP)/7_detail_place.odb,flow/rtu_top.clock.tcl $(slice_views)))
 $(eval $(call pnr_stage,rtu_top,9_global_route,flow/global_route.tcl,$(TOP)/8_cts.odb,flow/port_clocks.tcl))
 $(eval $(call pnr_stage,rtu_top,10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb))
-$(eval $(call pnr_stage,rtu_top,11_eco,flow/eco.tcl,$(TOP)/10_detail_route.odb))
+$(eval $(call pnr_stage,rtu_top,11_eco,flow/eco.tcl,$(TOP)/10_detail_route.odb,flow/rtu_top.trunk_trim.tcl))
 $(eval $(call pnr_stage,rtu_top,12_finish,flow/finish.tcl,$(TOP)/11_eco.odb))
 
 place-slice: $(SLICE)/7_detail_place.odb
@@ -258,15 +258,17 @@ OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-faul
 # signature, so raising it for the sign-off would rebuild the layouts.  Run alone, the top's
 # whole run holds about 30 GB at -j 14.
 SIGNOFF_JOBS ?= $(THREADS)
+# Extra options of both runs, such as --record, or --release for a release.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) -k signoff-slice signoff-top own-checks
 
 signoff-slice: route-slice views-slice
-	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtu_slice
+	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtu_slice
 
 signoff-top: route-top views-slice
-	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtu_top
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtu_top
 
 own-checks: $(OWN_CHECKS)
 

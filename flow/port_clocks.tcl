@@ -3,10 +3,11 @@
 # port paths within 5% of the period of their own mean. The tree is balanced on placement estimates,
 # where the host stations at the west edge and the channel stations at the east edge arrive with the
 # rest. Routed, the west edge's clock wires run straight while the tree's middle takes detours, so the
-# host stations came 35 ps before the mean (runs/port_clocks.rst). This step runs on the global routes:
-# each leaf net that clocks a port register and arrives earlier than port_clock_tolerance before the
-# registers' mean gets delay stages between its driver and its loads, until its loads' mean meets the
-# registers' mean. Nothing is done to a late leaf: the repairs that follow see the clocks as they stand.
+# host stations came 35 ps before the mean (runs/port_clocks.rst). The registers across a slice pin are
+# held the same way, since the slices' registers stand at the mean too. This step runs on the global
+# routes: each leaf net that clocks such a register and arrives earlier than port_clock_tolerance before
+# the registers' mean gets delay stages between its driver and its loads, until its loads' mean meets
+# the registers' mean. Nothing is done to a late leaf: the repairs that follow see the clocks as they stand.
 #
 # Needs: clock_buffers, port_clock_tolerance, a timer with the slow corner as scene SS.
 
@@ -39,19 +40,34 @@ proc port_leaf_mean {net} {
 set port_block [ord::get_db_block]
 
 # REGISTERS ON PORT PATHS
-# The ends of clk's paths from the inputs at a data pin, and the starts of its paths to the outputs.
+# The ends of clk's paths from the inputs and the slices' outputs at a data pin, and the starts of its
+# paths to the outputs and the slices' inputs.
 set port_register_cells {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+set slice_inputs {}
+set slice_outputs {}
+foreach inst [$port_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[sta::is_clock $pin] || [string match scan_* [get_property $pin lib_pin_name]]} continue
+    lappend [expr {[get_property $pin direction] eq "input" ? "slice_inputs" : "slice_outputs"}] $pin
+  }
+}
+set from_inputs [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+set from_slices [find_timing_paths -through $slice_outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+foreach path [concat $from_inputs $from_slices] {
   set end [get_property $path endpoint]
   if {[get_property $path endpoint_clock] ne [get_clocks clk]} continue
   if {[get_property $end lib_pin_name] ni {D SI}} continue
-  dict set port_register_cells [get_full_name [get_cells -of_objects $end]] 1
+  set cell [get_cells -of_objects $end]
+  if {[get_property $cell is_macro]} continue
+  dict set port_register_cells [get_full_name $cell] 1
 }
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -to [concat [all_outputs] $slice_inputs] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1] {
   set start [get_property $path startpoint]
   if {[get_property $path startpoint_clock] ne [get_clocks clk]} continue
   set cell [get_cells -of_objects $start]
-  if {![get_property $cell is_sequential]} continue
+  if {[get_property $cell is_macro] || ![get_property $cell is_sequential]} continue
   dict set port_register_cells [get_full_name $cell] 1
 }
 if {[dict size $port_register_cells] == 0} {
@@ -78,60 +94,77 @@ foreach name [dict keys $port_register_cells] {
 set port_times [lmap name [dict keys $port_register_cells] {
   port_clock_arrival [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
 }]
-puts [format "port clocks: %d port registers on %d leaf nets at %.1f to %.1f ps, mean %.1f ps; all registers' mean %.1f ps (SS)" \
+puts [format "port clocks: %d registers on port paths on %d leaf nets at %.1f to %.1f ps, mean %.1f ps; all registers' mean %.1f ps (SS)" \
   [dict size $port_register_cells] [dict size $port_leaves] [tcl::mathfunc::min {*}$port_times] \
   [tcl::mathfunc::max {*}$port_times] [port_clock_mean $port_times] $port_target]
 
 # DELAY STAGES
-# A stage is a clock buffer between the leaf's driver and its loads, placed at the driver; the last
-# stage takes the size that brings the loads' mean nearest the target. At most three stages a leaf.
+# A stage is a clock buffer between the leaf's driver and its loads, placed at the driver. Every early
+# leaf takes one stage at a time, and then the last stage of each takes the size that brings its loads'
+# mean nearest the target. At most three stages a leaf.
+set dbu [$port_block getDbUnitsPerMicron]
 set port_stage_count 0
-set port_stage_insts {}
-set port_stage_nets {}
-set port_delayed 0
+set port_stages {}
+set port_last {}
+set port_before {}
+set port_mean {}
 foreach leaf [lsort [dict keys $port_leaves]] {
-  set net [get_nets $leaf]
-  set before [port_leaf_mean $net]
-  if {$before >= $port_target - $port_clock_tolerance} continue
-  incr port_delayed
-  set mean $before
-  set stages {}
-  while {$mean < $port_target - $port_clock_tolerance && [llength $stages] < 3} {
-    set driver [[[$port_block findNet [get_full_name $net]] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set dbu [$port_block getDbUnitsPerMicron]
-    set stage [insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_full_name $net] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkbuf_port_[incr port_stage_count] -net_name clknet_port_$port_stage_count]
-    set stage_db [sta::sta_to_db_inst $stage]
-    set net [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]
-    [$port_block findNet [get_full_name $net]] setSigType CLOCK
-    lappend stages $stage_db
-    estimate_parasitics -global_routing
-    set mean [port_leaf_mean $net]
-  }
-  set last [lindex $stages end]
-  set best_master [$last getMaster]
-  set best_error [expr {abs($mean - $port_target)}]
-  foreach name $clock_buffers {
-    $last swapMaster [[ord::get_db] findMaster $name]
-    estimate_parasitics -global_routing
-    set trial [port_leaf_mean $net]
-    if {abs($trial - $port_target) < $best_error} {
-      set best_error [expr {abs($trial - $port_target)}]
-      set best_master [$last getMaster]
-    }
-  }
-  $last swapMaster $best_master
-  estimate_parasitics -global_routing
-  set mean [port_leaf_mean $net]
-  puts [format "port clocks: %s from %.1f to %.1f ps with %d stage(s), last %s" $leaf $before $mean \
-    [llength $stages] [$best_master getName]]
-  foreach inst $stages {
-    lappend port_stage_insts [$inst getName]
-    lappend port_stage_nets [[[$inst findITerm Y] getNet] getName]
+  set mean [port_leaf_mean [get_nets $leaf]]
+  if {$mean < $port_target - $port_clock_tolerance} {
+    dict set port_before $leaf $mean
+    dict set port_mean $leaf $mean
+    dict set port_last $leaf $leaf
   }
 }
+for {set round 0} {$round < 3} {incr round} {
+  set short [dict filter $port_mean script {leaf mean} { expr {$mean < $port_target - $port_clock_tolerance} }]
+  if {[dict size $short] == 0} break
+  foreach leaf [dict keys $short] {
+    set net [dict get $port_last $leaf]
+    lassign [[[[$port_block findNet $net] getFirstOutput] getInst] getLocation] x y
+    set stage [insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_port_[incr port_stage_count] -net_name clknet_port_$port_stage_count]
+    set out [get_full_name [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]]
+    [$port_block findNet $out] setSigType CLOCK
+    dict lappend port_stages $leaf [get_full_name $stage]
+    dict set port_last $leaf $out
+  }
+  estimate_parasitics -global_routing
+  foreach leaf [dict keys $short] {
+    dict set port_mean $leaf [port_leaf_mean [get_nets [dict get $port_last $leaf]]]
+  }
+}
+set port_best {}
+foreach name $clock_buffers {
+  set master [[ord::get_db] findMaster $name]
+  foreach leaf [dict keys $port_before] {
+    [$port_block findInst [lindex [dict get $port_stages $leaf] end]] swapMaster $master
+  }
+  estimate_parasitics -global_routing
+  foreach leaf [dict keys $port_before] {
+    set error [expr {abs([port_leaf_mean [get_nets [dict get $port_last $leaf]]] - $port_target)}]
+    if {![dict exists $port_best $leaf] || $error < [lindex [dict get $port_best $leaf] 1]} {
+      dict set port_best $leaf [list $master $error]
+    }
+  }
+}
+foreach leaf [dict keys $port_before] {
+  [$port_block findInst [lindex [dict get $port_stages $leaf] end]] swapMaster [lindex [dict get $port_best $leaf] 0]
+}
+estimate_parasitics -global_routing
+set port_stage_insts {}
+set port_stage_nets {}
+foreach leaf [dict keys $port_before] {
+  puts [format "port clocks: %s from %.1f to %.1f ps with %d stage(s), last %s" $leaf [dict get $port_before $leaf] \
+    [port_leaf_mean [get_nets [dict get $port_last $leaf]]] [llength [dict get $port_stages $leaf]] \
+    [[lindex [dict get $port_best $leaf] 0] getName]]
+  foreach stage [dict get $port_stages $leaf] {
+    lappend port_stage_insts $stage
+    lappend port_stage_nets [get_full_name [get_nets -of_objects [get_pins $stage/Y]]]
+  }
+}
+set port_delayed [dict size $port_before]
 global_connect
 
 set port_times [lmap name [dict keys $port_register_cells] {

@@ -66,3 +66,5 @@ set routed_hold_margin 5
 # Setup slack in hand on extracted wires, for what sign-off reads differently from the flow.
 set routed_setup_margin 10
 set routed_clock_skew 40
+# The slice clock pins' mean and each trunk column on extracted wires (flow/rtu_top.trunk_trim.tcl).
+set trunk_trim_tolerance 4
