@@ -108,7 +108,7 @@ $(eval $(call pnr_stage,rtu_top,6_repair,flow/repair.tcl,$(TOP)/5_scan_stitch.od
 $(eval $(call pnr_stage,rtu_top,7_detail_place,flow/detail_place.tcl,$(TOP)/6_repair.odb))
 
 $(eval $(call pnr_stage,rtu_slice,8_cts,flow/cts.tcl,$(SLICE)/7_detail_place.odb,flow/rtu_slice.clock.tcl))
-$(eval $(call pnr_stage,rtu_slice,9_global_route,flow/global_route.tcl,$(SLICE)/8_cts.odb,flow/port_clocks.tcl))
+$(eval $(call pnr_stage,rtu_slice,9_global_route,flow/global_route.tcl,$(SLICE)/8_cts.odb))
 $(eval $(call pnr_stage,rtu_slice,10_detail_route,flow/detail_route.tcl,$(SLICE)/9_global_route.odb))
 $(eval $(call pnr_stage,rtu_slice,11_eco,flow/eco.tcl,$(SLICE)/10_detail_route.odb))
 $(eval $(call pnr_stage,rtu_slice,12_finish,flow/finish.tcl,$(SLICE)/11_eco.odb))

@@ -8,6 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SLICE CLOCK TRUNK
 if {$level eq "rtu_top"} {
   source flow/rtu_top.trunk_trim.tcl
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
 }
 
 # ROUTED REPAIR

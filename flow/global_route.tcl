@@ -18,6 +18,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 if {[info exists port_clock_tolerance]} {
   source flow/port_clocks.tcl
+  # The port delays count from a register's arrival, which the new stages may have moved.
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
 }
 repair_design_switching margin
 repair_timing -setup -hold -hold_margin $hold_margin

@@ -109,6 +109,17 @@ set port_last {}
 set port_before {}
 set port_mean {}
 foreach leaf [lsort [dict keys $port_leaves]] {
+  # A net that also drives buffers or gates is no leaf: a stage there would move a whole branch.
+  set others 0
+  foreach pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
+    if {![get_property [get_cells -of_objects $pin] is_sequential]} {
+      incr others
+    }
+  }
+  if {$others > 0} {
+    puts "port clocks: $leaf drives more than register clock pins, so it is left as it is"
+    continue
+  }
   set mean [port_leaf_mean [get_nets $leaf]]
   if {$mean < $port_target - $port_clock_tolerance} {
     dict set port_before $leaf $mean

@@ -65,6 +65,7 @@ set layer_adjustments {M2 0.3 M3 0.2}
 set routed_hold_margin 5
 # Setup slack in hand on extracted wires, for what sign-off reads differently from the flow.
 set routed_setup_margin 10
-set routed_clock_skew 40
 # The slice clock pins' mean and each trunk column on extracted wires (flow/rtu_top.trunk_trim.tcl).
 set trunk_trim_tolerance 4
+# Delay of one BUFx4 stage in front of a trunk buffer at SS, measured on the layouts of 499bdbc (21.6 to 21.9 ps).
+set trunk_stage_delay 22

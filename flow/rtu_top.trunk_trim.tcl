@@ -185,11 +185,16 @@ foreach iterm [[[$trim_block findBTerm clk] getNet] getITerms] {
 if {$first eq ""} {
   error "trunk trim: no trunk buffer behind the root buffer"
 }
+# Without a column stage measured, a root stage is taken to add what one added in front of a column
+# buffer on the layouts so far (trunk_stage_delay), since both drive a trunk buffer's input.
+if {![info exists stage_delay]} {
+  set stage_delay $trunk_stage_delay
+}
 set root_stages 0
 while {$root_stages < 3} {
   set short [expr {$trim_target - [all_pins_mean]}]
   if {$short <= $trunk_trim_tolerance} break
-  if {[info exists stage_delay] && $short < $stage_delay / 2} break
+  if {$short < $stage_delay / 2} break
   set first [delay_stage $first $trim_stage_master]
   incr root_stages
   route_edits
