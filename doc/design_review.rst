@@ -265,6 +265,104 @@ by the first placement.
      - The specification states it: the offset is set for the read path
        and the input setup, and the input hold is bought with hold buffers.
      - the slice's routed hold and sign-off slack at FF
+   * - K5
+     - Found in the review of the routed clock balance (rows K5 to K18),
+       which was held after the first layouts with it had been built: the
+       pending rows for the top's setup and port-register skew were removed
+       on the sign-off run of the layout of 02a2f8a, before the trunk trim
+       and the stages for the slice-pin registers changed the layout again.
+     - high
+     - The rows stay removed only if the whole sign-off of the release layout
+       passes those checks; its record says which.
+     - sign-off ``slack`` and ``clocks`` in ``make signoff``
+   * - K6
+     - The routed repair_clock_tree after the trim may even out the skew that
+       the trim and the port stages build, and nothing measures afterwards.
+       In every build seen its round was undone.
+     - medium
+     - The top's routed ECO no longer runs it. The stages are kept from the
+       repairs.
+     - sign-off ``clocks``; ``make flat-timing`` (boundary spread)
+   * - K7
+     - The trim reports a late trunk or a column left apart but does not
+       fail, where the tree stage's trunk fails beyond its tolerance (K2).
+     - medium
+     - None yet; the residuals are in the stage log and flat timing measures
+       the boundary. Open.
+     - ``make flat-timing`` (boundary spread)
+   * - K8
+     - With no column stage measured, a root stage was added whenever the
+       pins were more than 4 ps early, so a 22 ps stage could leave them up
+       to 17 ps late.
+     - medium
+     - A root stage is added only while the pins are early by more than half
+       a stage, taken as measured in front of a column buffer or as 22 ps
+       (``trunk_stage_delay``).
+     - stage log of the routed ECO
+   * - K9
+     - Only the worst start point of each path into an output or a slice
+       input is taken, so registers that reach a slice pin through a
+       multiplexer (crossbar entries into ``xreq_data``) may stay early.
+     - medium
+     - None yet. The crossbar's ``xreq_data`` ports lead the remaining budget
+       misses. Open.
+     - ``make flat-timing`` (budgets)
+   * - K10
+     - A stage on a net that also drives buffers or gates would move a whole
+       branch without measuring it.
+     - medium
+     - Such a net is left as it is and named in the stage log.
+     - stage log of the global-route stage
+   * - K11
+     - The global-route repair timed the ports against the reference
+       register's arrival as it was before the stages were added.
+     - medium
+     - The port delays are read again after the stages, and again after the
+       trunk trim in the routed ECO.
+     - the top's routed timing and sign-off ``slack``
+   * - K12
+     - Both steps size their stages at SS; a stage shrinks more than a wire
+       detour at FF, so the delayed leaves sit early at FF.
+     - low
+     - None needed while sign-off's port-register skew passes at every corner
+       (12.1 ps at FF on 02a2f8a).
+     - sign-off ``clocks`` at every corner
+   * - K13
+     - Stage sizes are chosen by arrival alone, without the clock slew limit.
+     - low
+     - None needed while sign-off's clock slew passes (60 ps at TT).
+     - sign-off ``clocks`` (slew)
+   * - K14
+     - The slice's insertion is read in three ways: the first table entry at
+       the tree stage (185.7 ps), interpolated at the pins' slew in the trim
+       (191.3 ps), and 194 ps in the specification.
+     - low
+     - The trim's figure binds, since it acts on the routed wires last. One
+       shared reader is open.
+     - stage logs
+   * - K15
+     - The trim's new nets get neither the trunk's non-default rule nor its
+       layers.
+     - low
+     - None needed: each new net runs a few microns from a stage to the
+       buffer beside it.
+     - sign-off DRC and ``clocks``
+   * - K16
+     - The specification did not describe the routed balance.
+     - low
+     - Corrected (section Clocking).
+     - read
+   * - K17
+     - The slice's global-route stage depended on the port step it never
+       runs, so editing the step rebuilt the slice.
+     - low
+     - The dependency is removed.
+     - make
+   * - K18
+     - A leaf still early after three stages appears only in the stage log.
+     - low
+     - None yet. Open.
+     - sign-off ``clocks``
 
 The changed clock plan (the top's slice clock trunk and the slice's SRAM clock
 branches) was worked through these cases and found sound apart from rows K1
@@ -272,6 +370,15 @@ to K4: slice ports timed at the top, in the slice's view and flat with the
 pins balanced to the registers' mean, which readers take the rewritten arcs,
 the shift mode on the same trees, the trunk at FF, the boundary derates, and
 a slice re-layout, which the top follows through its views.
+
+The routed balance of the top's clocks (delay stages on the leaves of the
+registers across ports and slice pins, and the trunk trim) was worked through
+these cases and found sound apart from rows K5 to K18: the ``mgmt_clk``
+domain and the crossings, which are bounded without clock latency, the shift
+mode on the same tree, the clock gates above the stages, the cycle counts of
+the reset release, the failure of either step on a design with no port path,
+a net without registers or a pin off the trunk, and the stages kept from the
+repairs.
 
 The changed reset plan (a stage register beside each slice's ``rst_n`` pin, no
 test bypass in the synchronizers, the bridge's tag reset) was worked through

@@ -266,6 +266,23 @@ layout:
   routed), the slice's own spread (57 ps at SS) and the boundary offset,
   within the 120 ps limit.
 
+Both parts of the top's tree are balanced on placement estimates, and routing
+does not keep that balance. The host stations at the west edge came 35 ps
+before the registers' mean once routed, and the trunk's pins 0 to 22 ps before
+their target. Two steps restore it on the wires as routed:
+
+- On the global routes, each leaf net that clocks a register on a path from
+  or to a top port or a slice pin, and arrives more than 8 ps before the
+  registers' mean at SS, gets up to three delay stages between its driver and
+  its registers (``flow/port_clocks.tcl``). A net that also drives buffers or
+  gates is left alone. The port delays are then read again, since they count
+  from a register's arrival.
+- On the extracted wires of the routed ECO stage, each trunk column that is
+  early against the latest column gets a delay stage in front of its buffer,
+  and the root gets stages while the pins' mean is early by more than half a
+  stage (``flow/rtu_top.trunk_trim.tcl``). The target is the registers' mean
+  less the slice's insertion from its view at the pins' slew (191 ps at 48 ps).
+
 Inside the slice each SRAM clock pin is clocked ahead of the registers by a
 planned offset for its bank class. Each class has a branch of its own from
 the tree's root buffer: a delay chain, a class driver and a leaf buffer beside
