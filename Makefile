@@ -116,7 +116,7 @@ $(eval $(call pnr_stage,rtu_slice,12_finish,flow/finish.tcl,$(SLICE)/11_eco.odb)
 $(eval $(call pnr_stage,rtu_top,8_cts,flow/cts.tcl,$(TOP)/7_detail_place.odb,flow/rtu_top.clock.tcl $(slice_views)))
 $(eval $(call pnr_stage,rtu_top,9_global_route,flow/global_route.tcl,$(TOP)/8_cts.odb,flow/port_clocks.tcl))
 $(eval $(call pnr_stage,rtu_top,10_detail_route,flow/detail_route.tcl,$(TOP)/9_global_route.odb))
-$(eval $(call pnr_stage,rtu_top,11_eco,flow/eco.tcl,$(TOP)/10_detail_route.odb,flow/rtu_top.trunk_trim.tcl))
+$(eval $(call pnr_stage,rtu_top,11_eco,flow/eco.tcl,$(TOP)/10_detail_route.odb,flow/rtu_top.trunk_trim.tcl flow/hold_trim.tcl))
 $(eval $(call pnr_stage,rtu_top,12_finish,flow/finish.tcl,$(TOP)/11_eco.odb))
 
 place-slice: $(SLICE)/7_detail_place.odb

@@ -17,4 +17,9 @@ if {$level eq "rtu_top"} {
 # which routes each round again and keeps it only if it gains. It stands in this stage's repair hook.
 run_hook repair
 
+# HOLD BUFFERS ON SETUP-CRITICAL PATHS
+if {[info exists hold_trim_share]} {
+  source flow/hold_trim.tcl
+}
+
 save_stage

@@ -65,6 +65,8 @@ set layer_adjustments {M2 0.3 M3 0.2}
 set routed_hold_margin 5
 # Setup slack in hand on extracted wires, for what sign-off reads differently from the flow.
 set routed_setup_margin 10
+# A hold buffer's delay at FF as a share of its delay at SS, taken high: BUFx4 and BUFx2 run 0.42 to 0.45.
+set hold_trim_share 0.6
 # The slice clock pins' mean and each trunk column on extracted wires (flow/rtu_top.trunk_trim.tcl).
 set trunk_trim_tolerance 4
 # Delay of one BUFx4 stage in front of a trunk buffer at SS, measured on the layouts of 499bdbc (21.6 to 21.9 ps).

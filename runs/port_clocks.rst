@@ -59,9 +59,9 @@ Sign-off figures are ``signoff run signoff/rtu_top.toml --only ...`` on each lay
 ``make flat-timing``. The builds are those of the named commits at eight threads, not clean clones.
 
 ===========================================  ================  ================  =================
-Figure                                       ``2cb9802``       ``02a2f8a``       trunk trim
+Figure                                       ``2cb9802``       ``02a2f8a``       ``499bdbc``
 ===========================================  ================  ================  =================
-Sign-off setup / hold (ps)                   -0.2 / +9.2       +7.7 / +7.6       see below
+Sign-off setup / hold (ps)                   -0.2 / +9.2       +7.7 / +7.6       -7.7 / +7.6
 Port-register skew SS / TT / FF (ps, 34)     50.3 / 34.7 / 25.9  8.4 / 9.6 / 12.1  not run
 Leaves delayed / stages                      none              63 / 108          110 / 197
 Slice pins, routed, west / east (ps)         250 / 271         250 / 271         273.2 / 273.3
@@ -86,12 +86,22 @@ outputs (``host_rej_data[157]`` at -16.2 ps), since the flat run's port delays c
 all registers, the slices' included. With the trunk trimmed the slices' registers stand within 3 ps of
 the top's, and both the flat setup and the boundary spread pass.
 
+After the review of these steps (``doc/design_review.rst``, rows K5 to K18) the port delays are read
+again after each step, a root stage is added only while the pins are early by more than half a stage,
+and the top's routed ECO no longer runs the tree repair. On the build of ``54f3bb8`` the trunk pins
+stand at 276.2 ps against 276.8 ps, flat setup is +3.0 ps at SS and hold +6.6 ps at FF, the boundary
+spread is 28.5 ps at SS and 20.7 ps at FF, and the flow's routed setup +2.2 ps. The sign-off of that
+layout is in ``runs/release_1.0.rst``.
+
 Open
 ----
 
-- The routed setup of the top in the flow fell to +1.2 ps, below the 10 ps that the routed repair aims
-  at; sign-off's own figure on this layout stands in the record of the next ``make signoff``.
-- The top's sequencer registers are still clocked at 422 ps, 42 ps before the mean: they lie on no
-  path to a port or a slice pin, so neither step moves them, and they set the core skew.
+- On the layout of ``499bdbc`` sign-off setup failed by 7.7 ps at SS at 55 host inputs
+  (``host_req_data[229]`` into ``gen_host[2].u_h0``): the input carries four hold buffers, and flow
+  timing gives that path 34.5 ps of hold to spare at FF. The routed setup of the top in the flow
+  is +1.2 to +2.2 ps, below the 10 ps that the routed repair aims at.
+- The top's earliest registers (``u_sequencer.data`` and ``u_sequencer.read_data``, 422 ps, 42 ps before
+  the mean) are not among those the port step selects, which takes only the worst start point of each path
+  into an output or a slice input (review row K9), and they set the core skew.
 - The slice port budgets still fail at 15 port groups, now led by ``xreq_data`` (63.5 ps on the top's
   side) and the configuration read data (33.7 to 40.9 ps).
