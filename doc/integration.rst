@@ -7,15 +7,12 @@ notes cover what the chip around it must provide and how to take the block.
 Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-The layouts described here are those of commit ``2cb9802``, which ``make
-signoff`` built from a clean checkout (``runs/make_signoff_2cb9802.rst``).
-They are not signed off: the top's whole run failed setup by 0.2 ps at one
-host input and the port-register skew at the west host registers (both
-listed), and its ``levels`` check, because the slice's GDS had been written
-again after the slice's own run. Figures of the outline, the pins, the
-keep-out and the power grid, where they name ``e3cce86``, are unchanged on
-``2cb9802``, whose outline and grid are the same; the IR drop and power
-figures of ``e3cce86`` are the last that count the slices. The latency from
+The layouts described here are those of commit ``b0b5a21``, which ``make
+signoff`` built from a clean checkout (``runs/release_1.0.rst``). The slice
+is signed off; the top's state is given in the release record and the
+README. Figures of the outline, the pins, the keep-out and the power grid,
+where they name ``e3cce86`` or ``2cb9802``, are unchanged on ``b0b5a21``,
+whose outline and grid are the same. The latency from
 a host pin to a channel pin is 17 cycles without contention (bound 20), on
 the RTL and on the routed netlists. Every figure below names the run that
 made it. Figures that rest on the SRAMs' typical-only timing views or on
@@ -228,12 +225,12 @@ The two clocks are asynchronous to each other, and the only crossings are
 inside the configuration bridge. The chip must balance its own tree against
 the block's insertion. The table gives the mean arrival at the registers of
 each level from the flat runs of ``scripts/flat_timing.tcl`` in ``make
-signoff`` on a clean clone of ``2cb9802``, and the slice view's clock tree
+signoff`` on a clean clone of ``b0b5a21``, and the slice view's clock tree
 path arcs at the smallest input transition. The slice's figures, and the
 top's arrivals that pass through the slices, rest on typical-only SRAM views
 and are estimates.
 
-.. list-table:: Clock insertion, layout of ``2cb9802`` (ps)
+.. list-table:: Clock insertion, layout of ``b0b5a21`` (ps)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -243,17 +240,16 @@ and are estimates.
      - FF
      - What
    * - ``rtu_top`` ``clk``
-     - 464.6
+     - 468.5
      -
-     - 307.8
-     - Mean arrival at the top's 44,509 registers (earliest 422.9 and
-       290.3, latest 495.7 and 326.8)
+     - 310.3
+     - Mean arrival at the top's 44,509 registers (earliest 423.0 and
+       292.5, latest 503.4 and 330.2)
    * - ``u_slice_0`` to ``_7`` registers
-     - 442.2 to 465.2
+     - 464.4 to 467.5
      -
-     - 292.9 to 311.4
-     - Mean arrival at each slice's 9,020 registers, from the top's pin;
-       slices 2, 3, 6 and 7 are the later ones
+     - 308.0 to 310.7
+     - Mean arrival at each slice's 9,020 registers, from the top's pin
    * - ``rtu_slice`` ``clk``
      - 149.5 to 185.7
      -
@@ -278,12 +274,13 @@ The top's tree has two parts below one root buffer at the ``clk`` pin: the
 tree builder's tree to the top's registers and clock gates, and a trunk of
 its own to the eight slice pins (``flow/rtu_top.clock.tcl``), timed so that
 the pins are reached the slice's mean insertion before the top's registers.
-Inside the block, skew over all core registers of both levels is 72.8 ps at
-SS and 41.9 ps at FF (limit 120 ps). The gap between a slice's port registers
-and the top's registers across the same pin is up to 46.5 ps at SS and
-32.9 ps at FF against the plan's 30 ps, a listed miss
-(``boundary_clock_spread``): the trunk's east half routes about 30 ps slower
-than its west half.
+Both are balanced again on the routed wires: the leaves of the registers
+across the top's ports and the slice pins get delay stages on the global
+routes, and the trunk is trimmed on extracted wires (``doc/spec.rst``,
+section Clocking). Inside the block, skew over all core registers of both
+levels is 80.3 ps at SS and 37.7 ps at FF (limit 120 ps). The gap between a
+slice's port registers and the top's registers across the same pin is at
+most 28.5 ps at SS and 20.7 ps at FF (plan 30 ps).
 
 Each slice's SRAM clock pins are on branches of their own, 30 ps ahead of
 the slice's register mean at SS by plan (27.4 to 32.8 ps on this layout,
@@ -335,7 +332,7 @@ gate. The reset synchronizers have no test bypass, so the tester holds
 ``rst_n`` and ``mgmt_rst_n`` high for at least six clocks before it shifts,
 and the resets then stay released.
 
-.. list-table:: Scan chains in the routed netlists of ``2cb9802`` (``make scan-shift``)
+.. list-table:: Scan chains in the routed netlists of ``b0b5a21`` (``make scan-shift``)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -359,7 +356,7 @@ chains set the shift time: 14,821 cycles at 5 ns, 74.1 us a load. ``scan_en``
 reaches every scan flop through a buffer tree (three levels and 1,941 cells
 in the top, two and 392 in each slice). The shift passes through every chain
 of both routed netlists (``make scan-shift`` in ``make signoff`` on a clean
-clone of ``2cb9802``).
+clone of ``b0b5a21``).
 
 
 Port budgets
@@ -370,64 +367,64 @@ of each period that belongs to the chip outside the unit, counted from the
 mean clock arrival at the top's registers. The partner logic and the chip's
 wiring to each pin must fit within them at SS, and every minimum delay is
 zero. The register port budget is on ``mgmt_clk``. The top's own routed
-timing on the layout of ``2cb9802`` meets every port budget (setup +8.3 ps,
-hold +9.4 ps in the flow's finishing stage).
+timing on the layout of ``b0b5a21`` meets every port budget (setup +9.0 ps,
+hold +6.6 ps in the flow's finishing stage).
 
 The slice ports are internal. Each takes a share of the period outside the
 slice, derived from what the top and the slice need at that pin in the flat
 runs (``doc/bus_plan.rst``, slice port budgets). The table below is the
 output of ``scripts/port_budgets.py`` on the flat runs of ``make signoff`` on
-a clean clone of ``2cb9802`` (``make handoff`` writes the same table as
+a clean clone of ``b0b5a21`` (``make handoff`` writes the same table as
 ``rtu_slice.budgets.txt``): every slice port with its budget, its flat slack,
 and the slack split at the budget point into the top's margin and the
 slice's margin, worst over the eight slices, at SS for setup and at FF for
 hold. Flat slack is positive at every slice pin, and every hold margin is,
-but at 13 port groups the top's side misses its setup share and at two the
+but at 12 port groups the top's side misses its setup share and at two the
 slice's side does, because at those ports the worst pins of the two sides
 are different bits and their needs together exceed the period. This is
-listed as ``flat_timing_budgets``.
+listed as ``flat_timing_budgets``, with the three attempts made
+(``runs/closure_reset_budgets.rst``, ``runs/cfg_stations.rst``).
 
 ::
 
                                  |  budget         |    setup    at SS          |     hold    at FF          | 
    port                 dir bits |     top   slice |    slack      top    slice |    slack      top    slice | worst pin at SS; at FF
-   cfg_all              inp    1 |   394.4   285.6 |     75.5      0.8     66.3 |     97.9     69.8     26.8 | u_slice_7/cfg_all; u_slice_2/cfg_all
-   cfg_done             out    1 |   414.8   265.2 |     46.7     -0.9     37.8 |     68.3     21.3     42.8 | u_slice_7/cfg_done; u_slice_1/cfg_done
-   cfg_index[*]         inp    8 |   428.4   251.6 |     51.4      6.8     32.3 |     75.1     47.3     27.1 | u_slice_3/cfg_index[6]; u_slice_2/cfg_index[0]
-   cfg_op[*]            inp    4 |   394.4   285.6 |     82.7     31.9     44.9 |    101.0     60.7     35.3 | u_slice_7/cfg_op[2]; u_slice_2/cfg_op[1]
-   cfg_raw              inp    1 |   408.0   272.0 |     74.2      8.3     63.1 |     91.4     62.5     23.2 | u_slice_0/cfg_raw; u_slice_6/cfg_raw
-   cfg_rdata[*]         out   32 |   414.8   265.2 |     15.4    -58.9     30.1 |     59.2     18.8     26.5 | u_slice_3/cfg_rdata[19]; u_slice_1/cfg_rdata[19]
-   cfg_rdata_valid      out    1 |   414.8   265.2 |     15.2    -53.8     43.2 |     81.9     35.7     38.0 | u_slice_3/cfg_rdata_valid; u_slice_1/cfg_rdata_valid
-   cfg_slice[*]         inp    3 |   421.6   258.4 |     78.3     21.8     45.0 |     85.5     61.8     20.7 | u_slice_7/cfg_slice[1]; u_slice_1/cfg_slice[0]
-   cfg_slot[*]          inp    4 |   380.8   299.2 |     50.6     12.4     38.2 |    103.2     51.7     50.3 | u_slice_3/cfg_slot[1]; u_slice_6/cfg_slot[1]
-   cfg_valid            inp    1 |   346.8   333.2 |     52.3     21.0     31.3 |     93.1     62.3     29.0 | u_slice_7/cfg_valid; u_slice_2/cfg_valid
-   cfg_wdata[*]         inp  128 |   448.8   231.2 |     14.4    -35.3      9.3 |     77.6     53.6     13.8 | u_slice_3/cfg_wdata[23]; u_slice_5/cfg_wdata[105]
-   cpl0_data[*]         inp    5 |   442.0   238.0 |     13.9    -18.1    -11.0 |     69.7     45.4     20.3 | u_slice_4/cpl0_data[3]; u_slice_7/cpl0_data[2]
-   cpl0_valid           inp    1 |   394.4   285.6 |     38.1     -4.1     34.3 |     88.6     52.8     35.5 | u_slice_4/cpl0_valid; u_slice_3/cpl0_valid
-   cpl1_data[*]         inp    5 |   442.0   238.0 |     24.0     -3.2      6.2 |     66.0     36.9     19.3 | u_slice_0/cpl1_data[4]; u_slice_3/cpl1_data[1]
-   cpl1_valid           inp    1 |   387.6   292.4 |     26.9    -49.0     66.1 |     66.6     46.0     20.2 | u_slice_4/cpl1_valid; u_slice_7/cpl1_valid
-   ctl_bucket_shift[*]  inp    6 |   421.6   258.4 |     85.1     46.1      7.6 |     76.3     44.7     20.1 | u_slice_0/ctl_bucket_shift[4]; u_slice_1/ctl_bucket_shift[5]
-   ctl_interleave[*]    inp    6 |   380.8   299.2 |     55.4    -12.6     65.3 |     79.8     46.7     30.1 | u_slice_3/ctl_interleave[0]; u_slice_5/ctl_interleave[2]
-   rej_credit           inp    1 |   367.2   312.8 |    111.0     28.6     73.1 |     53.1     16.3     31.3 | u_slice_7/rej_credit; u_slice_2/rej_credit
-   rej_data[*]          out   24 |   428.4   251.6 |     32.9    -28.5     38.1 |     68.4     37.7     23.3 | u_slice_3/rej_data[4]; u_slice_0/rej_data[16]
-   rej_valid            out    1 |   421.6   258.4 |     83.8     27.9     43.6 |     81.9     39.2     38.5 | u_slice_7/rej_valid; u_slice_6/rej_valid
-   req_credit           out    1 |   442.0   238.0 |    119.6     77.7     38.9 |     83.4     49.6     31.5 | u_slice_3/req_credit; u_slice_6/req_credit
-   req_data[*]          inp   96 |   435.2   244.8 |     29.1     -8.3     -0.4 |     57.3     31.0     14.5 | u_slice_3/req_data[62] (no load: 248); u_slice_2/req_data[40] (no load: 248)
-   req_valid            inp    1 |   319.6   360.4 |     90.2     20.4     49.9 |     82.0     41.8     36.4 | u_slice_5/req_valid; u_slice_4/req_valid
-   rst_n                inp    1 |   272.0   408.0 |    322.1    111.6    210.5 |     44.9     21.2     22.9 | u_slice_6/rst_n; u_slice_1/rst_n
+   cfg_all              inp    1 |   394.4   285.6 |     84.3      3.3     65.0 |    120.3     90.1     24.3 | u_slice_7/cfg_all; u_slice_2/cfg_all
+   cfg_done             out    1 |   414.8   265.2 |     41.4     -6.6     38.2 |     75.2     29.8     43.3 | u_slice_7/cfg_done; u_slice_5/cfg_done
+   cfg_index[*]         inp    8 |   428.4   251.6 |     77.8     31.7     33.0 |     92.7     60.3     25.4 | u_slice_7/cfg_index[1]; u_slice_5/cfg_index[4]
+   cfg_op[*]            inp    4 |   394.4   285.6 |     22.1    -29.0     43.3 |    111.5     72.8     32.9 | u_slice_7/cfg_op[0]; u_slice_2/cfg_op[2]
+   cfg_raw              inp    1 |   408.0   272.0 |    118.8     42.2     63.0 |    113.9     88.3     20.2 | u_slice_0/cfg_raw; u_slice_5/cfg_raw
+   cfg_rdata[*]         out   32 |   414.8   265.2 |     18.1    -52.1     30.0 |     75.3     38.8     24.9 | u_slice_3/cfg_rdata[4]; u_slice_1/cfg_rdata[29]
+   cfg_rdata_valid      out    1 |   414.8   265.2 |     28.0    -31.5     44.3 |     83.7     39.0     39.6 | u_slice_4/cfg_rdata_valid; u_slice_1/cfg_rdata_valid
+   cfg_slice[*]         inp    3 |   421.6   258.4 |     15.6    -46.7     44.8 |     79.6     58.0     18.2 | u_slice_7/cfg_slice[2]; u_slice_5/cfg_slice[2]
+   cfg_slot[*]          inp    4 |   380.8   299.2 |     81.8     30.9     34.8 |    115.3     64.2     48.0 | u_slice_3/cfg_slot[1]; u_slice_5/cfg_slot[1]
+   cfg_valid            inp    1 |   346.8   333.2 |     76.3     38.3     38.0 |    106.8     77.8     26.9 | u_slice_7/cfg_valid; u_slice_2/cfg_valid
+   cfg_wdata[*]         inp  128 |   448.8   231.2 |     24.4    -22.6     10.8 |     81.9     54.7     12.6 | u_slice_3/cfg_wdata[63]; u_slice_5/cfg_wdata[84]
+   cpl0_data[*]         inp    5 |   442.0   238.0 |     88.5     59.8     -0.7 |     72.9     47.8     19.2 | u_slice_4/cpl0_data[1]; u_slice_7/cpl0_data[2]
+   cpl0_valid           inp    1 |   394.4   285.6 |     77.7     22.4     27.8 |     87.7     52.2     35.3 | u_slice_4/cpl0_valid; u_slice_7/cpl0_valid
+   cpl1_data[*]         inp    5 |   442.0   238.0 |     57.0     40.5      8.2 |     68.4     36.7     19.0 | u_slice_4/cpl1_data[3]; u_slice_3/cpl1_data[1]
+   cpl1_valid           inp    1 |   387.6   292.4 |    141.2     61.5     59.9 |     67.9     47.3     20.2 | u_slice_4/cpl1_valid; u_slice_7/cpl1_valid
+   ctl_bucket_shift[*]  inp    6 |   421.6   258.4 |     98.4     74.5     12.4 |     70.3     47.2     16.2 | u_slice_3/ctl_bucket_shift[4]; u_slice_1/ctl_bucket_shift[3]
+   ctl_interleave[*]    inp    6 |   380.8   299.2 |     42.6    -36.2     67.3 |     76.2     47.0     26.1 | u_slice_3/ctl_interleave[0]; u_slice_1/ctl_interleave[1]
+   rej_credit           inp    1 |   367.2   312.8 |    115.1     30.8     55.6 |     73.0     37.3     31.3 | u_slice_7/rej_credit; u_slice_4/rej_credit
+   rej_data[*]          out   24 |   428.4   251.6 |     33.2    -28.0     37.8 |     70.1     37.6     21.4 | u_slice_3/rej_data[6]; u_slice_6/rej_data[4]
+   rej_valid            out    1 |   421.6   258.4 |     88.4     34.4     44.7 |     85.9     43.2     37.6 | u_slice_7/rej_valid; u_slice_6/rej_valid
+   req_credit           out    1 |   442.0   238.0 |     48.7     10.8     37.8 |     89.2     54.6     29.9 | u_slice_3/req_credit; u_slice_6/req_credit
+   req_data[*]          inp   96 |   435.2   244.8 |     41.3     17.3    -14.7 |     62.6     46.6     13.6 | u_slice_7/req_data[25] (no load: 248); u_slice_0/req_data[12] (no load: 248)
+   req_valid            inp    1 |   319.6   360.4 |     90.7     28.4     41.6 |     87.8     48.6     33.3 | u_slice_3/req_valid; u_slice_4/req_valid
+   rst_n                inp    1 |   272.0   408.0 |    321.0    104.2    210.4 |     49.7     26.8     22.9 | u_slice_0/rst_n; u_slice_7/rst_n
    scan_en              inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
-   scan_in[*]           inp    4 |   272.0   408.0 |        -        -        - |     78.4     41.1     20.8 | (false path: 32); u_slice_7/scan_in[3]
-   scan_out[*]          out    4 |   272.0   408.0 |        -        -        - |    216.3    135.1     69.9 | (false path: 32); u_slice_7/scan_out[1]
+   scan_in[*]           inp    4 |   272.0   408.0 |        -        -        - |     73.8     40.1     20.4 | (false path: 32); u_slice_7/scan_in[3]
+   scan_out[*]          out    4 |   272.0   408.0 |        -        -        - |    207.5    135.3     68.9 | (false path: 32); u_slice_6/scan_out[2]
    slice_id[*]          inp    3 |   319.6   360.4 |        -        -        - |        -        -        - | (constant: 24)
-   stat_clearing        out    1 |   394.4   285.6 |     19.4      1.2     18.2 |     62.3      5.6     52.6 | u_slice_3/stat_clearing; u_slice_5/stat_clearing
-   stat_underflow       out    1 |   469.2   210.8 |     46.2     29.7     16.1 |    105.7     74.9     27.6 | u_slice_3/stat_underflow; u_slice_2/stat_underflow
+   stat_clearing        out    1 |   394.4   285.6 |     16.2    -15.0     20.0 |    108.6     52.5     48.8 | u_slice_3/stat_clearing; u_slice_5/stat_clearing
+   stat_underflow       out    1 |   469.2   210.8 |     73.7     47.4     13.2 |     84.8     50.7     29.2 | u_slice_7/stat_underflow; u_slice_6/stat_underflow
    test_mode            inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
-   xcredit_chan[*]      inp    3 |   428.4   251.6 |     40.0     -2.8     25.3 |     51.9     33.2     18.4 | u_slice_5/xcredit_chan[2]; u_slice_6/xcredit_chan[1]
-   xcredit_valid        inp    1 |   421.6   258.4 |     75.0     18.5     41.6 |     51.7     31.2     20.3 | u_slice_4/xcredit_valid; u_slice_6/xcredit_valid
-   xreq_chan[*]         out    3 |   401.2   278.8 |     88.3     11.6     49.2 |     75.1     35.6     29.6 | u_slice_2/xreq_chan[1]; u_slice_5/xreq_chan[0]
-   xreq_data[*]         out   88 |   360.4   319.6 |     50.4    -53.6     24.8 |     72.3     11.5     25.4 | u_slice_4/xreq_data[52] (no load: 80); u_slice_5/xreq_data[28] (no load: 80)
-   xreq_valid           out    1 |   421.6   258.4 |     92.6     49.2     43.4 |    100.3     58.5     36.2 | u_slice_4/xreq_valid; u_slice_1/xreq_valid
-
+   xcredit_chan[*]      inp    3 |   428.4   251.6 |     92.7     57.1     28.7 |     52.0     33.3     16.9 | u_slice_5/xcredit_chan[2]; u_slice_6/xcredit_chan[1]
+   xcredit_valid        inp    1 |   421.6   258.4 |    130.7     69.5     23.6 |     51.7     31.1     20.0 | u_slice_4/xcredit_valid; u_slice_6/xcredit_valid
+   xreq_chan[*]         out    3 |   401.2   278.8 |     35.5    -20.3     49.3 |     90.5     51.0     30.4 | u_slice_0/xreq_chan[0]; u_slice_1/xreq_chan[0]
+   xreq_data[*]         out   88 |   360.4   319.6 |     16.2    -71.4     26.1 |     84.2     25.5     25.7 | u_slice_4/xreq_data[9] (no load: 80); u_slice_1/xreq_data[29] (no load: 80)
+   xreq_valid           out    1 |   421.6   258.4 |     18.5    -31.9     41.6 |     92.7     53.0     38.3 | u_slice_4/xreq_valid; u_slice_3/xreq_valid
 
 Flat timing
 -----------
@@ -437,8 +434,8 @@ the top and the slice, the top's SPEF and the slice's SPEF read into each of
 the eight instances, the kit's NLDM libraries at SS (setup) and FF (hold),
 the top's functional constraints with the mean-arrival port delays taken
 over both levels, and the slice's derates on its SRAM views. On the layout
-of ``2cb9802`` it gives setup +6.0 ps at SS and hold +9.3 ps at FF over both
-levels, and a core skew of 72.8 ps at SS and 41.9 ps at FF (limit 120 ps).
+of ``b0b5a21`` it gives setup +6.0 ps at SS and hold +6.6 ps at FF over both
+levels, and a core skew of 80.3 ps at SS and 37.7 ps at FF (limit 120 ps).
 
 It leaves out the shift mode, the ``mgmt_clk`` domain beyond its bounded
 crossings, the typical corner, and any effect of IR drop or crosstalk on

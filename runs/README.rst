@@ -49,6 +49,15 @@ Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1 
 `Reset and budgets`_    rtu_top    finished (GDS)      +1.4      0.0       +5.8     not kept  0        624.2 x 462.2
 `make signoff` 2cb9802  rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
 `make signoff` 2cb9802  rtu_top    sign-off            -0.2      -0.2      +9.2     not run   0        623.8 x 462.2
+`Port clocks`_ 02a2f8a  rtu_top    finished (GDS)      +5.5      0.0       +7.8     not kept  0        623.8 x 462.2
+`Port clocks`_ 02a2f8a  rtu_top    sign-off (part)     +7.7      0.0       +7.6     not run   not run  623.8 x 462.2
+`Port clocks`_ 499bdbc  rtu_top    finished (GDS)      +1.2      0.0       +7.8     not kept  0        623.8 x 462.2
+`Port clocks`_ 499bdbc  rtu_top    sign-off (part)     -7.7      -128.6    +7.6     not run   not run  623.8 x 462.2
+`Port clocks`_ 54f3bb8  rtu_top    finished (GDS)      +2.2      0.0       +6.6     not kept  0        623.8 x 462.2
+`Port clocks`_ 54f3bb8  rtu_top    sign-off (part)     -0.7      -1.1      +6.4     not run   not run  623.8 x 462.2
+`Port clocks`_ b0b5a21  rtu_top    finished (GDS)      +9.0      0.0       +6.6     not kept  0        623.8 x 462.2
+`Port clocks`_ b0b5a21  rtu_top    sign-off (part)     +3.0      0.0       +6.4     not run   not run  623.8 x 462.2
+`Cfg stations`_         rtu_top    finished (GDS)      -106.5    not kept  +5.0     not kept  0        623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -98,6 +107,10 @@ The last slice grew by one site, past the outline of RTL freeze, which commit ``
 
 The two ``make signoff 2cb9802`` rows are the whole runs recorded in ``make_signoff_2cb9802.rst``: the slice passed all but its stale record, and the top failed setup by 0.2 ps at one host input, the port-register skew at the west host registers and the ``levels`` check.
 
+The port clock rows are the top of the named commits in the working build at eight threads, described in ``port_clocks.rst``: the port registers' leaves balanced on the global routes (``02a2f8a``), the slice clock trunk trimmed on extracted wires with the registers across slice pins balanced too (``499bdbc``), the fixes of the review of both steps (``54f3bb8``), and the hold buffers taken out of paths under the setup margin (``b0b5a21``).
+Their sign-off rows are ``signoff run signoff/rtu_top.toml --only slack`` (with ``clocks`` on ``02a2f8a``).
+The row of the column configuration stations is the layout of ``77d4314`` at four threads on a side branch, not merged (``cfg_stations.rst``).
+
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
 .. _Mutants: mutants.rst
@@ -106,3 +119,5 @@ The two ``make signoff 2cb9802`` rows are the whole runs recorded in ``make_sign
 .. _Sizing: sizing.rst
 .. _SRAM offset: sram_offset.rst
 .. _Reset and budgets: closure_reset_budgets.rst
+.. _Port clocks: port_clocks.rst
+.. _Cfg stations: cfg_stations.rst
