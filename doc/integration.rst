@@ -182,18 +182,16 @@ at integration.
      - Limit
      - Run
    * - ``rtu_slice``
-     - 0.49% (3.4 mV on VSS) at 60.6 mW, of which 53.8 mW is SRAM
+     - 0.50% on VDD, 0.59% on VSS at 60.5 mW
      - 0.7%
-     - slice sign-off on the layout of ``c692591``, again in ``make signoff``
-       on ``5e67651``
+     - slice sign-off in ``make signoff`` on ``b0b5a21``
    * - ``rtu_top``
-     - 1.88% on VDD (13.2 mV), 1.77% on VSS (12.4 mV) at 525.6 mW
+     - 1.88% on VDD (13.1 mV), 1.77% on VSS (12.4 mV) at 527.0 mW
      - 2.3%
-     - top sign-off on the layout of ``e3cce86``, again in ``make signoff``
-       on ``5e67651``
+     - top sign-off in ``make signoff`` on ``b0b5a21``
 
 The power is that of the sign-off workload at TT, each slice counted with
-its own run's 60.6 mW.
+its own run's 60.5 mW.
 
 
 Clocks

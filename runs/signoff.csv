@@ -21,16 +21,16 @@ rtu_top,bench_lookups_per_kcycle,8000
 rtu_top,bench_lookups_per_kcycle_after_reset,8000
 rtu_top,bench_max_latency_cycles,17
 rtu_top,bench_random_lookups_per_kcycle,6985
-rtu_top,cell_area_um2,28393.9
+rtu_top,cell_area_um2,28647.8
 rtu_top,core_area_um2,283676
 rtu_top,die_area_um2,288349
 rtu_top,excepted_endpoints,1128
 rtu_top,exceptions,22
-rtu_top,hold_slack_ns,0.009224
+rtu_top,hold_slack_ns,0.006408
 rtu_top,max_delays_ns,9.68
 rtu_top,period_ns,0.68
-rtu_top,power_mw,41.5469
-rtu_top,setup_slack_ns,-0.000213
+rtu_top,power_mw,526.979
+rtu_top,setup_slack_ns,0.002956
 rtu_top,synth_cells,80185
 rtu_top,timed_endpoints,186228
-rtu_top,wire_length_um,1.77527e+06
+rtu_top,wire_length_um,1.77501e+06
