@@ -519,10 +519,10 @@ Minimum delays are otherwise zero, since the top's hold repair gives every
 hop its minimum flight. The scan ports keep their own share of 0.40, because
 they are not timed for setup in the functional mode. Where the two sides'
 needs together exceed the period, the slice keeps its 10 ps and the top's
-side stays short: on the layout of ``2cb9802`` that is 13 port groups on the
-top's side (up to 58.9 ps on ``cfg_rdata``) and two on the slice's
-(``cpl0_data`` 11.0 ps, ``req_data`` 0.4 ps), with positive flat slack at
-every pin (``doc/integration.rst``, port budgets; listed as
+side stays short: on the layout of ``b0b5a21`` that is 12 port groups on the
+top's side (up to 71.4 ps on ``xreq_data`` and 52.1 ps on ``cfg_rdata``) and
+two on the slice's (``req_data`` 14.7 ps, ``cpl0_data`` 0.7 ps), with positive
+flat slack at every pin (``doc/integration.rst``, port budgets; listed as
 ``flat_timing_budgets``).
 
 

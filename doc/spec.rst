@@ -842,15 +842,14 @@ needs at least 15 ps of early flight at FF, which repeated M4 gives from
 40 um on, and the hold repair gives the shorter hops.
 
 On the routed top of ``e3cce86`` the longest hop is 387.5 um (230 ps of
-repeated M4) and every other at most 245.6 um, and the top's sign-off reads
-+2.2 ps of setup and +8.1 ps of hold over all paths. The skew term is the
-one that the layout does not hold: flat timing over both levels
-(``make flat-timing`` in ``make signoff`` on ``5e67651``) finds a slice's
-port registers and the top's registers across the same pin 41.6 to 65.9 ps
-apart at SS against the 30 ps planned, and the top's side of most slice
-ports over its share (``boundary_clock_spread``, ``flat_timing_budgets`` in
-``signoff/pending``). The flat slack at those pins stays positive because
-the slice's side leaves its share unused.
+repeated M4). On the released layout of ``b0b5a21`` the top's sign-off reads
++3.0 ps of setup and +6.4 ps of hold over all paths, and flat timing over
+both levels finds a slice's port registers and the top's registers across
+the same pin at most 28.5 ps apart at SS (30 ps planned), once the clocks
+are balanced on the routed wires (section Clocking). The top's side of 12
+slice port groups and the slice's side of two still take more than their
+shares (``flat_timing_budgets`` in ``signoff/pending``). The flat slack at
+those pins stays positive because the other side leaves its share unused.
 
 The bus plan (``doc/bus_plan.rst``) lists each bus's stations, layers and
 repeater pitch, and a script holds the placed and the routed design to it.
