@@ -55,8 +55,13 @@ routed clock balance (``runs/port_clocks.rst``).
 Release runs
 ------------
 
-The runs with ``--release`` at each level on the same layouts had not finished when this record was
-written.
+``signoff run signoff/rtu_slice.toml -j 14 --release --out build/signoff-release/rtu_slice``
+(12 minutes), after the slice's run with ``--record``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run with ``--release`` had not finished when this record was written.
 
 Own checks
 ----------
