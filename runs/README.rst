@@ -58,6 +58,8 @@ Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1 
 `Port clocks`_ b0b5a21  rtu_top    finished (GDS)      +9.0      0.0       +6.6     not kept  0        623.8 x 462.2
 `Port clocks`_ b0b5a21  rtu_top    sign-off (part)     +3.0      0.0       +6.4     not run   not run  623.8 x 462.2
 `Cfg stations`_         rtu_top    finished (GDS)      -106.5    not kept  +5.0     not kept  0        623.8 x 462.2
+`Release 1.0`_ b0b5a21  rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
+`Release 1.0`_ b0b5a21  rtu_top    sign-off            +3.0      0.0       +6.4     not run   0        623.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -109,6 +111,7 @@ The two ``make signoff 2cb9802`` rows are the whole runs recorded in ``make_sign
 
 The port clock rows are the top of the named commits in the working build at eight threads, described in ``port_clocks.rst``: the port registers' leaves balanced on the global routes (``02a2f8a``), the slice clock trunk trimmed on extracted wires with the registers across slice pins balanced too (``499bdbc``), the fixes of the review of both steps (``54f3bb8``), and the hold buffers taken out of paths under the setup margin (``b0b5a21``).
 Their sign-off rows are ``signoff run signoff/rtu_top.toml --only slack`` (with ``clocks`` on ``02a2f8a``).
+The two release rows are the whole runs of ``make signoff`` on a clean clone of ``b0b5a21``, both SIGNOFF PASS (``release_1.0.rst``).
 The row of the column configuration stations is the layout of ``77d4314`` at four threads on a side branch, not merged (``cfg_stations.rst``).
 
 .. _First route: route_first.rst
@@ -121,3 +124,4 @@ The row of the column configuration stations is the layout of ``77d4314`` at fou
 .. _Reset and budgets: closure_reset_budgets.rst
 .. _Port clocks: port_clocks.rst
 .. _Cfg stations: cfg_stations.rst
+.. _Release 1.0: release_1.0.rst
