@@ -61,7 +61,15 @@ Release runs
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's run with ``--release`` had not finished when this record was written.
+``signoff run signoff/rtu_top.toml -j 14 --release --out build/signoff-release/rtu_top`` (65 minutes),
+after the top's run with ``--record``::
+
+    PASS  slack        48 of 48 items passed, 1031 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is tagged ``v1.0`` on the commit that adds this section.
 
 Own checks
 ----------

@@ -11,7 +11,7 @@ The picture is the routed top of commit `b0b5a21`: slices 0 to 3 in the south ro
 
 ## Status
 
-**Release 1.0: both levels say SIGNOFF PASS** on the layouts of commit `b0b5a21`, built by `make signoff` from a clean checkout (`runs/release_1.0.rst`). The runs with `--release` at each level on the same layouts had not finished when this status was written.
+**Release 1.0: both levels say SIGNOFF PASS** on the layouts of commit `b0b5a21`, built by `make signoff` from a clean checkout (`runs/release_1.0.rst`). The runs with `--release` at each level on the same layouts say SIGNOFF PASS too (slice 29 checks, top 30, the record check included). Release 1.0 is tagged `v1.0`.
 
 - `rtu_slice`: SIGNOFF PASS, 28 checks passed (`signoff run signoff/rtu_slice.toml -j 12 --record`, 13 minutes). The slice's layout is byte for byte that of `2cb9802`.
 - `rtu_top`: SIGNOFF PASS, 29 checks passed (`signoff run signoff/rtu_top.toml -j 12 --record`, 71 minutes), after the slice's run on the same GDS. The setup miss and the port-register skew of `2cb9802` are closed by balancing the clocks on the routed wires: delay stages on the leaves of the registers across the ports and the slice pins, a trim of the slice clock trunk on extracted wires, and a routed ECO that takes hold buffers out of paths under the setup margin (`runs/port_clocks.rst`).
