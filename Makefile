@@ -6,11 +6,40 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SLICE        := $(BUILD)/rtu_slice
 TOP          := $(BUILD)/rtu_top
 
-# The bucket bank count follows the package's sizing parameter.
-DESC_PER_BUCKET := $(shell sed -n 's/^ *localparam int DESC_PER_BUCKET *= *\([0-9][0-9]*\).*/\1/p' rtl/rtu_pkg.sv)
-BUCKET_BANKS    := $(shell expr $(DESC_PER_BUCKET) / 2)
+# CONFIGURATION
+# DESC_PER_BUCKET, descriptors per bucket, is the package's value (10, the plan) unless make is given
+# another: `make DESC_PER_BUCKET=12 ...` builds the configuration of release 1.0. Any other value goes
+# into a copy of the package in $(BUILD)/config, which synthesis, the simulations and sign-off then read
+# in place of rtl/rtu_pkg.sv, through copies of the design descriptions and sign-off configurations.
+# The slice outline of each value stands in flow/rtu_slice.cfg.tcl; a value without one stops the floorplan.
+PKG_DESC_PER_BUCKET := $(shell sed -n 's/^ *localparam int DESC_PER_BUCKET *= *\([0-9][0-9]*\).*/\1/p' rtl/rtu_pkg.sv)
+DESC_PER_BUCKET     ?= $(PKG_DESC_PER_BUCKET)
+BUCKET_BANKS        := $(shell expr $(DESC_PER_BUCKET) / 2)
+CONFIG              := $(BUILD)/config
 
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+ifeq ($(DESC_PER_BUCKET),$(PKG_DESC_PER_BUCKET))
+RTU_PKG      := rtl/rtu_pkg.sv
+DESIGN_DIR   := designs
+SIGNOFF_DIR  := signoff
+else
+RTU_PKG      := $(CONFIG)/rtu_pkg.sv
+DESIGN_DIR   := $(CONFIG)
+SIGNOFF_DIR  := $(CONFIG)
+# Written when make starts, so that every list below already names the copies.
+CONFIG_MADE  := $(shell mkdir -p $(CONFIG) && \
+  sed 's/^\( *localparam int DESC_PER_BUCKET *= *\)[0-9][0-9]*;/\1$(DESC_PER_BUCKET);/' rtl/rtu_pkg.sv > $(CONFIG)/rtu_pkg.sv.new && \
+  grep -q 'DESC_PER_BUCKET = $(DESC_PER_BUCKET);' $(CONFIG)/rtu_pkg.sv.new && \
+  { cmp -s $(CONFIG)/rtu_pkg.sv.new $(CONFIG)/rtu_pkg.sv || mv $(CONFIG)/rtu_pkg.sv.new $(CONFIG)/rtu_pkg.sv; } && \
+  for level in rtu_slice rtu_top; do \
+    sed 's|"rtl/rtu_pkg.sv"|"$(CONFIG)/rtu_pkg.sv"|' designs/$$level.json > $(CONFIG)/$$level.json && \
+    sed -e 's|^design = "designs/|design = "$(CONFIG)/|' -e 's|"build/|"$(BUILD)/|g' signoff/$$level.toml > $(CONFIG)/$$level.toml || exit 1; \
+  done && echo ok)
+ifneq ($(CONFIG_MADE),ok)
+$(error the configuration copies for DESC_PER_BUCKET=$(DESC_PER_BUCKET) could not be written in $(CONFIG))
+endif
+endif
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_DIR)/$(1).json)
 SLICE_FILES  := $(call design_files,rtu_slice)
 TOP_FILES    := $(call design_files,rtu_top)
 
@@ -55,7 +84,7 @@ synth_env = SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="LVT 
 synth-slice: $(SLICE)/synth.v
 synth-top: $(TOP)/synth.v
 
-$(SLICE)/synth.sig: $(SYNTH_SCRIPT) $(SLICE_FILES) constraints/rtu_slice.func.sdc designs/rtu_slice.json FORCE
+$(SLICE)/synth.sig: $(SYNTH_SCRIPT) $(SLICE_FILES) constraints/rtu_slice.func.sdc $(DESIGN_DIR)/rtu_slice.json FORCE
 	$(call signature,$(SYNTH))
 
 $(SLICE)/synth.v: $(SLICE)/synth.sig
@@ -64,7 +93,7 @@ $(SLICE)/synth.v: $(SLICE)/synth.sig
 	  SYNTH_MACROS="fakeram7_64x256 fakeram_256x64" SYNTH_BLACKBOX="" \
 	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1
 
-$(TOP)/synth.sig: $(SYNTH_SCRIPT) $(TOP_FILES) constraints/rtu_top.func.sdc designs/rtu_top.json FORCE
+$(TOP)/synth.sig: $(SYNTH_SCRIPT) $(TOP_FILES) constraints/rtu_top.func.sdc $(DESIGN_DIR)/rtu_top.json FORCE
 	$(call signature,$(SYNTH))
 
 $(TOP)/synth.v: $(TOP)/synth.sig
@@ -75,11 +104,11 @@ $(TOP)/synth.v: $(TOP)/synth.sig
 
 # LAYOUT STAGES
 # pnr_stage LEVEL STAGE SCRIPT INPUT EXTRA_INPUTS: one session a stage, one database a stage.
-stage_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) BUCKET_BANKS=$(BUCKET_BANKS)
+stage_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) DESC_PER_BUCKET=$(DESC_PER_BUCKET) BUCKET_BANKS=$(BUCKET_BANKS)
 
 define pnr_stage
 $(BUILD)/$(1)/$(2).sig: $(3) $(4) $(5) flow/setup.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(wildcard tools/hooks/$(2).*.tcl) FORCE
-	$$(call signature,$(BUCKET_BANKS) $(THREADS))
+	$$(call signature,$(DESC_PER_BUCKET) $(BUCKET_BANKS) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -108,7 +137,7 @@ $(eval $(call pnr_stage,rtu_top,6_repair,flow/repair.tcl,$(TOP)/5_scan_stitch.od
 $(eval $(call pnr_stage,rtu_top,7_detail_place,flow/detail_place.tcl,$(TOP)/6_repair.odb))
 
 $(eval $(call pnr_stage,rtu_slice,8_cts,flow/cts.tcl,$(SLICE)/7_detail_place.odb,flow/rtu_slice.clock.tcl))
-$(eval $(call pnr_stage,rtu_slice,9_global_route,flow/global_route.tcl,$(SLICE)/8_cts.odb))
+$(eval $(call pnr_stage,rtu_slice,9_global_route,flow/global_route.tcl,$(SLICE)/8_cts.odb,flow/port_clocks.tcl))
 $(eval $(call pnr_stage,rtu_slice,10_detail_route,flow/detail_route.tcl,$(SLICE)/9_global_route.odb))
 $(eval $(call pnr_stage,rtu_slice,11_eco,flow/eco.tcl,$(SLICE)/10_detail_route.odb))
 $(eval $(call pnr_stage,rtu_slice,12_finish,flow/finish.tcl,$(SLICE)/11_eco.odb))
@@ -222,10 +251,10 @@ $(TOP)/views/rtu_top_%.lib: $(TOP)/12_finish.odb $(TOP)/views/rtu_top.views.sdc 
 early: early-slice early-top
 
 early-slice: $(SLICE)/placed.def
-	signoff run signoff/rtu_slice.toml --early $< --out $(BUILD)/signoff/rtu_slice.early
+	signoff run $(SIGNOFF_DIR)/rtu_slice.toml --early $< --out $(BUILD)/signoff/rtu_slice.early
 
 early-top: $(TOP)/placed.def
-	signoff run signoff/rtu_top.toml --early $< --out $(BUILD)/signoff/rtu_top.early
+	signoff run $(SIGNOFF_DIR)/rtu_top.toml --early $< --out $(BUILD)/signoff/rtu_top.early
 
 # PICTURES
 pictures: $(SLICE)/rtu_slice.png $(TOP)/rtu_top.png
@@ -265,10 +294,10 @@ signoff:
 	$(MAKE) -k signoff-slice signoff-top own-checks
 
 signoff-slice: route-slice views-slice
-	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtu_slice
+	signoff run $(SIGNOFF_DIR)/rtu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtu_slice
 
 signoff-top: route-top views-slice
-	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtu_top
+	signoff run $(SIGNOFF_DIR)/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtu_top
 
 own-checks: $(OWN_CHECKS)
 
@@ -340,8 +369,8 @@ ci:
 	$(MAKE) routed-checks routed-checks-fault check-bumps check-bumps-fault
 
 ci-bench:
-	signoff run signoff/rtu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_bench
-	signoff run signoff/rtu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
+	signoff run $(SIGNOFF_DIR)/rtu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_bench
+	signoff run $(SIGNOFF_DIR)/rtu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
 
 ci-flow: synth-slice route-slice views-slice synth-top route-top
 
@@ -451,7 +480,7 @@ flat-timing-fault: scripts/flat_timing.tcl constraints/rtu_top.func.sdc constrai
 # The fault leaves one completion valid open, which must be named. The read run is a listed miss:
 # the bridge's request tag has no reset, so a four-state netlist never resolves it.
 XCHECK_DIR := $(BUILD)/xcheck
-xcheck_env  = SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME)
+xcheck_env  = SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME) RTU_PKG=$(RTU_PKG) DESIGN_DIR=$(DESIGN_DIR)
 final_netlists = $(TOP)/final.v $(SLICE)/final.v
 
 .PHONY: xcheck xcheck-read netlist-latency

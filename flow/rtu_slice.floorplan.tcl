@@ -33,7 +33,7 @@ proc scan_twin {name} {
 }
 
 # MACROS BY ROLE
-# Make takes the bank count from the package's DESC_PER_BUCKET.
+# Make takes the bank count from DESC_PER_BUCKET, the package's value unless make is given another.
 set bucket_banks $::env(BUCKET_BANKS)
 
 # Bank order follows the instance names, so bank k holds descriptor slots 2k and 2k+1.
@@ -81,10 +81,15 @@ set band_y [expr {$west_count * $bucket_pitch}]
 set core_height [snap_up [expr {$band_y + $table_height + $macro_halo}] $grid_y]
 
 # Standard-cell area over the core less the macros gives the width, unless the north band needs more.
-# Since RTL freeze the outline is fixed, and the width from the area only has to fit inside it.
+# Each configuration's outline is fixed once sized, and the width from the area only has to fit inside it.
+if {![dict exists $frozen_core_widths $::env(DESC_PER_BUCKET)]} {
+  error "floorplan: no outline for $::env(DESC_PER_BUCKET) descriptors per bucket in frozen_core_widths"
+}
+set frozen_core_width [dict get $frozen_core_widths $::env(DESC_PER_BUCKET)]
 set band_width [expr {4 * $table_width + 2 * $bank_channel + $least_translate_width + 2 * $macro_halo}]
 set area_width [expr {($macro_area + $cell_area / $cell_utilization) / $core_height}]
 set area_width [snap_up [expr {max($area_width, $band_width)}] $site_width]
+puts [format "floorplan: the cells need a core %.2f um wide at %.2f utilization" $area_width $cell_utilization]
 if {$area_width > 1.01 * $frozen_core_width} {
   error [format "floorplan: the cells need a core %.2f um wide at %.2f utilization, over the frozen %.2f um" \
     $area_width $cell_utilization $frozen_core_width]

@@ -2,7 +2,7 @@
 package rtu_pkg;
 
   // SIZING
-  localparam int DESC_PER_BUCKET = 12;             // descriptors per bucket, even, 2 to 12
+  localparam int DESC_PER_BUCKET = 10;             // descriptors per bucket, even, 2 to 12 (the plan: 10)
   localparam int BUCKET_BANKS    = DESC_PER_BUCKET / 2;
   localparam int NUM_SLICES      = 8;
   localparam int NUM_CHANNELS    = 8;

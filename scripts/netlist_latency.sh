@@ -54,7 +54,7 @@ sha256sum "$top_netlist" "$slice_netlist" > "$work/netlists.txt"
 # The wrapper's second argument names the scan bench's chain lengths, which this bench ignores.
 bench="tb/rtu_ref_model.sv tb/rtu_tb_traffic.sv tb/rtu_tb_host.sv tb/rtu_tb_channel.sv tb/rtu_tb.sv"
 status=0
-"$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START rtl/rtu_pkg.sv $models "$work/rtu_top.v" "$work/rtu_slice.v" \
+"$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START "${RTU_PKG:-rtl/rtu_pkg.sv}" $models "$work/rtu_top.v" "$work/rtu_slice.v" \
   $bench +test=latency -- $libraries > "$work/latency.log" 2>&1 || status=$?
 grep '^latency host \|^FIGURE max_latency_cycles \|^BENCH ' "$work/latency.log" || true
 

@@ -3,6 +3,7 @@
 #        xcheck.sh netlist OUT_DIR TOP_NETLIST SLICE_NETLIST [check|read|lookup|fault]
 # SCAN_SIM is the simulator wrapper (tools/scan_sim.sh unless set), SIM_OPTIONS adds words to its sources,
 # and FLOW_HOME holds the kit's cell models.
+# RTU_PKG and DESIGN_DIR name the package and design descriptions of the configuration (make sets them).
 set -e
 design=$1
 out=$2
@@ -49,7 +50,7 @@ rm -f "$out/$design.$mode.pass"
 mkdir -p "$work"
 
 if [ $design = rtl ]; then
-  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rtu_top.json)
+  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_DIR:-designs}/rtu_top.json")
   libraries=""
 else
   # CELL MODELS
@@ -66,7 +67,7 @@ else
   done
   sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$top_netlist" > "$work/rtu_top.v"
   sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$slice_netlist" > "$work/rtu_slice.v"
-  sources="rtl/rtu_pkg.sv $work/rtu_top.v $work/rtu_slice.v"
+  sources="${RTU_PKG:-rtl/rtu_pkg.sv} $work/rtu_top.v $work/rtu_slice.v"
   sha256sum "$top_netlist" "$slice_netlist" > "$work/netlists.txt"
 fi
 
