@@ -9,7 +9,7 @@
 # the registers' mean gets delay stages between its driver and its loads, until its loads' mean meets
 # the registers' mean. Nothing is done to a late leaf: the repairs that follow see the clocks as they stand.
 #
-# Needs: clock_buffers, port_clock_tolerance, a timer with the slow corner as scene SS.
+# Needs: clock_buffers, early_clock_macros, port_clock_tolerance, a timer with the slow corner as scene SS.
 
 proc port_clock_arrival {pin} {
   with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
@@ -46,14 +46,18 @@ set port_register_cells {}
 set slice_inputs {}
 set slice_outputs {}
 foreach inst [$port_block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  # Hardened partitions only: an SRAM (early_clock_macros) is no slice, and its read paths no port paths.
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $early_clock_macros} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {[sta::is_clock $pin] || [string match scan_* [get_property $pin lib_pin_name]]} continue
     lappend [expr {[get_property $pin direction] eq "input" ? "slice_inputs" : "slice_outputs"}] $pin
   }
 }
 set from_inputs [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
-set from_slices [find_timing_paths -through $slice_outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+set from_slices {}
+if {[llength $slice_outputs] > 0} {
+  set from_slices [find_timing_paths -through $slice_outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+}
 foreach path [concat $from_inputs $from_slices] {
   set end [get_property $path endpoint]
   if {[get_property $path endpoint_clock] ne [get_clocks clk]} continue
@@ -176,6 +180,49 @@ foreach leaf [dict keys $port_before] {
   }
 }
 set port_delayed [dict size $port_before]
+
+# LATE LEAVES
+# A leaf later than port_clock_tolerance after the target gets no stage, but its driver, a clock buffer
+# of the tree, takes the size among clock_buffers that brings its loads' mean nearest the target. On the
+# first top at ten descriptors the crossbar stations in the spine were clocked 22 ps after the top's
+# mean, across the slice pins from the slices' earliest port registers.
+set port_sped 0
+foreach leaf [lsort [dict keys $port_leaves]] {
+  if {[dict exists $port_before $leaf]} continue
+  set net [get_nets $leaf]
+  set others 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_sequential] || [get_property $cell is_macro]} {
+      incr others
+    }
+  }
+  if {$others > 0} continue
+  set mean [port_leaf_mean $net]
+  if {$mean <= $port_target + $port_clock_tolerance} continue
+  set driver [[[$port_block findNet $leaf] getFirstOutput] getInst]
+  if {[$driver isDoNotTouch] || [[$driver getMaster] getName] ni $clock_buffers} continue
+  set kept [$driver getMaster]
+  set best [list $kept [expr {abs($mean - $port_target)}]]
+  foreach name $clock_buffers {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq $kept} continue
+    $driver swapMaster $master
+    estimate_parasitics -global_routing
+    set error [expr {abs([port_leaf_mean $net] - $port_target)}]
+    if {$error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  $driver swapMaster [lindex $best 0]
+  estimate_parasitics -global_routing
+  if {[lindex $best 0] ne $kept} {
+    incr port_sped
+    puts [format "port clocks: %s from %.1f to %.1f ps, its driver %s takes %s" $leaf $mean [port_leaf_mean $net] \
+      [$driver getName] [[lindex $best 0] getName]]
+  }
+}
+puts "port clocks: $port_sped late leaves resized"
 global_connect
 
 set port_times [lmap name [dict keys $port_register_cells] {

@@ -11,8 +11,10 @@ set grid_y 2.16
 set site_width 0.054
 set core_margin 2.16
 set cell_utilization 0.56
-# Core width of the outline at RTL freeze (117.72 x 198.72 um die)
-set frozen_core_width 113.40
+# Core width of the outline by descriptors per bucket, fixed once its first floorplan had sized it from
+# the cell area at cell_utilization: 101.52 um at 10 (105.84 x 198.72 um die, release 1.1), and at 12
+# the outline at RTL freeze (117.72 x 198.72 um die, release 1.0).
+set frozen_core_widths {10 101.52 12 113.40}
 set macro_halo 2.16
 set bank_channel 4.32
 set least_translate_width 10.8
@@ -58,6 +60,10 @@ set sram_clock_classes {
 }
 set sram_clock_tolerance 10
 set hold_margin 10
+# Leaves of port registers that arrive more than this before the registers' mean on the global routes
+# get delay stages, and later ones a new driver size (flow/port_clocks.tcl). The top's trunk trim centres
+# the slice's port registers on the top's registers across the pins, so they are kept together here.
+set port_clock_tolerance 8
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2}

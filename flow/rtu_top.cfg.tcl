@@ -1,7 +1,9 @@
 # LIBRARIES
 set vt_list {LVT RVT SLVT}
-set macro_lefs [list build/rtu_slice/views/rtu_slice.lef]
-set macro_libs [list build/rtu_slice/views/rtu_slice_CORNER.lib]
+# The slice's views stand beside the top's build folder.
+set slice_views [file join [file dirname $::env(BUILD_DIR)] rtu_slice views]
+set macro_lefs [list $slice_views/rtu_slice.lef]
+set macro_libs [list $slice_views/rtu_slice_CORNER.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R}
 set mode_sdc constraints/rtu_top.func.sdc
 
@@ -11,12 +13,16 @@ set grid_x 0.432
 set grid_y 2.16
 set site_width 0.054
 set core_margin 2.16
-set aspect_ratio 1.3
+set aspect_ratio 1.26
 set least_east_width 122.0
 set slice_channel 8.64
 set spine_height 60.48
 set macro_halo 2.16
 set keepout_size 40.0
+# Farthest that the crossbar stations of columns 0 and 1 stand west of the east region, in um. Their
+# queues stand beside them, and each channel's output multiplexer reaches from the westmost queue to the
+# channel's output register: at 200 um that path missed setup by 10 to 24 ps at ten descriptors.
+set x0_reach 170.0
 
 # PINS
 set pin_layer_vertical M5
@@ -71,3 +77,6 @@ set hold_trim_share 0.6
 set trunk_trim_tolerance 4
 # Delay of one BUFx4 stage in front of a trunk buffer at SS, measured on the layouts of 499bdbc (21.6 to 21.9 ps).
 set trunk_stage_delay 22
+# Highest slew at the slice clock pins at SS that a column buffer's size may bring, in ps: sign-off's
+# limit on clock-pin slew is 60 ps at TT, where slews are lower than at SS.
+set trunk_pin_max_slew 60

@@ -218,8 +218,8 @@ foreach {k y0} [list 2 $south_strip 6 $north_strip] {
 }
 
 # Crossbar stations over their own slice's pins, but those of columns 0 and 1 no farther than
-# x0_reach from the east region, so that the hop into the crossbar queues keeps within 300 um.
-set x0_reach 200.0
+# x0_reach from the east region (flow/rtu_top.cfg.tcl), so that the hop into the crossbar queues keeps
+# within 300 um and the crossbar's output multiplexers span no more of the spine than they must.
 set east_region [expr {$core_x + $row_span}]
 set cross_words {xreq_valid xreq_chan xreq_data xcredit_valid xcredit_chan cpl0_valid cpl0_data cpl1_valid cpl1_data}
 foreach {row y0} [list 0 $south_strip 4 $north_strip] {

@@ -1,14 +1,14 @@
 # SLICE CLOCK TRUNK, TRIMMED ON EXTRACTED WIRES
 # The trunk is built and timed at the tree stage on placement estimates, which price its wires higher
 # than extraction does: routed, the slice pins came 12 to 33 ps before their target, and the columns
-# apart by up to 21 ps (runs/port_clocks.rst). On the routed and extracted top, this step first
-# delays each column buffer whose pins come earlier than the latest column's by more than
-# trunk_trim_tolerance, then adds delay stages at the root while the pins' mean is earlier than the
-# target by more than that. The target is the same as at the tree stage: the registers' mean arrival
-# less the slice's own insertion from its timing view. A pin that comes late is left as it is, and
-# told. Each edit is placed, routed and extracted again before the next measurement.
+# apart by up to 21 ps (runs/port_clocks.rst). On the routed and extracted top, this step sets an aim
+# for each column buffer: the arrival at which its slices' port registers stand in the middle of the
+# top's registers across their pins. It then adds delay stages at the root while every column is short
+# of its aim, delay stages in front of each column buffer still short by more than half a stage, and
+# gives each column's first buffer the size that brings it nearest its aim. A column that comes late is
+# left as it is, and told. Each edit is placed, routed and extracted again before the next measurement.
 #
-# Needs: clock_buffers, macro_libs, trunk_trim_tolerance; a timer with the slow corner as scene SS on
+# Needs: clock_buffers, macro_libs, trunk_pin_max_slew, trunk_trim_tolerance, trunk_stage_delay; a timer with the slow corner as scene SS on
 # extracted wires; and the procs route_edits_begin, route_edits and route_edits_end of the stage hook.
 
 proc trim_arrival {pin} {
@@ -134,44 +134,81 @@ proc delay_stage {inst master} {
   return $name
 }
 
-route_edits_begin
-
-# COLUMNS
-# Stages of the smallest clock buffer go in front of each early column buffer while a stage brings it
-# nearer to the latest column, at most three a column.
-set trim_stage_master [lindex $clock_buffers 0]
-for {set round 0} {$round < 3} {incr round} {
-  set means [dict map {column pins} $trim_columns { column_mean $column }]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set edits 0
-  dict for {column mean} $means {
-    set short [expr {$latest - $mean}]
-    if {$short <= $trunk_trim_tolerance} continue
-    # The first stage's delay is not known before it is measured; later rounds stop at half a stage.
-    if {[info exists stage_delay] && $short < $stage_delay / 2} continue
-    set before($column) $mean
-    set stage [delay_stage $column $trim_stage_master]
-    dict set trim_columns $stage [dict get $trim_columns $column]
-    dict unset trim_columns $column
-    dict set trim_stage_of $stage $column
-    incr edits
-  }
-  if {$edits == 0} break
-  route_edits
-  # The first stages tell what one stage adds.
-  if {![info exists stage_delay]} {
-    set added {}
-    dict for {stage column} $trim_stage_of {
-      lappend added [expr {[column_mean $stage] - $before($column)}]
+# AIMS
+# The boundary that matters is between the slice's port registers and the top's registers across its
+# pins, and the top's registers there spread over 50 ps and more (stations at the edges, crossbar
+# queues and the configuration fanout). Aiming every column at the target left the slices of two
+# columns with the top's registers up to 39 ps later than their port registers, and two with them up
+# to 23 ps earlier, on the first layout at ten descriptors. So each column aims its pins where its
+# slices' port registers stand in the middle of the top's registers across their pins: the midpoint
+# of those registers' earliest and latest arrivals, less the slice's insertion, plus the offset of its
+# port registers before the registers' mean, which the slice's view gives in a comment.
+if {![regexp {port_register_offset clk ([-0-9.]+)} $text -> trim_port_offset]} {
+  error "trunk trim: $view gives no port_register_offset of clk"
+}
+proc slice_far_range {slice} {
+  set cells {}
+  foreach pin [get_pins -of_objects [get_cells $slice]] {
+    if {[sta::is_clock $pin] || [string match scan_* [get_property $pin lib_pin_name]]} continue
+    if {[get_property $pin direction] eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only]
+    } else {
+      set ends [get_fanout -from $pin -endpoints_only]
     }
-    set stage_delay [trim_mean $added]
-    puts [format "trunk trim: a %s stage adds %.1f ps in front of a column buffer (SS)" $trim_stage_master $stage_delay]
+    foreach end $ends {
+      set cell [get_cells -quiet -of_objects $end]
+      if {$cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+      dict set cells [get_full_name $cell] 1
+    }
   }
-  set trim_stage_of {}
+  if {[dict size $cells] == 0} {
+    error "trunk trim: no register of the top across the pins of $slice"
+  }
+  set times {}
+  foreach cell [dict keys $cells] {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock"] {
+      lappend times [trim_arrival $pin]
+    }
+  }
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $cells]
+}
+set trim_aims {}
+dict for {column pins} $trim_columns {
+  set wanted {}
+  foreach pin $pins {
+    set slice [get_full_name [get_cells -of_objects $pin]]
+    lassign [slice_far_range $slice] low high count
+    set want [expr {($low + $high) / 2 - $trim_insertion + $trim_port_offset}]
+    puts [format "trunk trim: %s, %d registers of the top across its pins at %.1f to %.1f ps, so its pin aims at %.1f ps (SS)" \
+      $slice $count $low $high $want]
+    lappend wanted $want
+  }
+  dict set trim_aims $column [trim_mean $wanted]
+}
+puts [format "trunk trim: port registers %.1f ps before the slice's mean; column aims%s (SS)" $trim_port_offset \
+  [join [lmap {column aim} $trim_aims { format " %s %.1f" $column $aim }] ""]]
+
+proc column_short {column} {
+  expr {[dict get $::trim_aims $column] - [column_mean $column]}
+}
+# A stage's delay is taken as trunk_stage_delay until one is measured.
+set stage_delay $trunk_stage_delay
+set stage_measured 0
+set trim_stage_master [lindex $clock_buffers 0]
+
+# Renames a column after a stage is put in front of its buffer.
+proc rename_column {column stage} {
+  dict set ::trim_columns $stage [dict get $::trim_columns $column]
+  dict unset ::trim_columns $column
+  dict set ::trim_aims $stage [dict get $::trim_aims $column]
+  dict unset ::trim_aims $column
 }
 
+route_edits_begin
+
 # ROOT
-# Stages in front of the trunk's first buffer while the pins' mean is early by more than the tolerance.
+# Stages in front of the trunk's first buffer while every column is short of its aim by more than half
+# a stage and the tolerance, at most three.
 set first ""
 foreach iterm [[[$trim_block findBTerm clk] getNet] getITerms] {
   set inst [$iterm getInst]
@@ -185,44 +222,81 @@ foreach iterm [[[$trim_block findBTerm clk] getNet] getITerms] {
 if {$first eq ""} {
   error "trunk trim: no trunk buffer behind the root buffer"
 }
-# Without a column stage measured, a root stage is taken to add what one added in front of a column
-# buffer on the layouts so far (trunk_stage_delay), since both drive a trunk buffer's input.
-if {![info exists stage_delay]} {
-  set stage_delay $trunk_stage_delay
-}
 set root_stages 0
 while {$root_stages < 3} {
-  set short [expr {$trim_target - [all_pins_mean]}]
-  if {$short <= $trunk_trim_tolerance} break
-  if {$short < $stage_delay / 2} break
+  set least [tcl::mathfunc::min {*}[lmap column [dict keys $trim_columns] { column_short $column }]]
+  if {$least <= $trunk_trim_tolerance || $least < $stage_delay / 2} break
+  set before [all_pins_mean]
   set first [delay_stage $first $trim_stage_master]
   incr root_stages
   route_edits
+  set stage_delay [expr {[all_pins_mean] - $before}]
+  set stage_measured 1
+  puts [format "trunk trim: a %s stage at the root adds %.1f ps (SS)" $trim_stage_master $stage_delay]
 }
 
-# The first stage at the root takes the clock buffer size that brings the pins' mean nearest the target.
-set first_db [$trim_block findInst $first]
-set best_master [$first_db getMaster]
-set best_error [expr {abs([all_pins_mean] - $trim_target)}]
-if {$best_error > $trunk_trim_tolerance} {
+# COLUMNS
+# Stages of the smallest clock buffer go in front of each column buffer short of its aim by more than
+# half a stage and the tolerance, at most three a column; a column can only be delayed.
+for {set round 0} {$round < 3} {incr round} {
+  set staged {}
+  dict for {column pins} $trim_columns {
+    set short [column_short $column]
+    if {$short <= $trunk_trim_tolerance || $short < $stage_delay / 2} continue
+    set before($column) [column_mean $column]
+    set stage [delay_stage $column $trim_stage_master]
+    rename_column $column $stage
+    dict set staged $stage $column
+  }
+  if {[dict size $staged] == 0} break
+  route_edits
+  if {!$stage_measured} {
+    set stage_delay [trim_mean [lmap {stage column} $staged { expr {[column_mean $stage] - $before($column)} }]]
+    set stage_measured 1
+    puts [format "trunk trim: a %s stage adds %.1f ps in front of a column buffer (SS)" $trim_stage_master $stage_delay]
+  }
+}
+
+# COLUMN SIZES
+# A stage moves a column by a whole stage delay, so a column may stay up to half a stage from its aim.
+# Each column's first buffer, its own or the stage put in front of it, then takes the clock buffer size
+# that brings the column nearest its aim, unless that size takes the pins' slew at SS over
+# trunk_pin_max_slew or the slew before the change, whichever is higher.
+proc column_slew {column} {
+  tcl::mathfunc::max {*}[lmap pin [dict get $::trim_columns $column] { get_property $pin slew_max }]
+}
+dict for {column pins} $trim_columns {
+  set column_db [$trim_block findInst $column]
+  set kept_master [$column_db getMaster]
+  set best_master $kept_master
+  set best_error [expr {abs([column_short $column])}]
+  if {$best_error <= $trunk_trim_tolerance} continue
+  set slew_bound [expr {max($trunk_pin_max_slew, [column_slew $column])}]
+  unset_dont_touch [get_cells $column]
   foreach name $clock_buffers {
     set master [[ord::get_db] findMaster $name]
-    if {$master eq $best_master} continue
-    $first_db swapMaster $master
+    if {$master eq $kept_master} continue
+    $column_db swapMaster $master
     route_edits
-    set error [expr {abs([all_pins_mean] - $trim_target)}]
-    if {$error < $best_error} {
+    set error [expr {abs([column_short $column])}]
+    puts [format "trunk trim: %s as %s, %.1f ps from its aim, pins' slew %.1f ps (SS)" $column $name \
+      [expr {-[column_short $column]}] [column_slew $column]]
+    if {$error < $best_error && [column_slew $column] <= $slew_bound} {
       set best_error $error
       set best_master $master
     }
   }
-  $first_db swapMaster $best_master
+  $column_db swapMaster $best_master
   route_edits
+  set_dont_touch [get_cells $column]
+  puts [format "trunk trim: %s takes %s, %.1f ps from its aim (SS)" $column [$best_master getName] [expr {-[column_short $column]}]]
 }
 route_edits_end
 
 trim_report after
-set late [expr {[all_pins_mean] - $trim_target}]
-if {$late > $trunk_trim_tolerance} {
-  puts [format "trunk trim: the pins' mean is %.1f ps after its target; a late trunk is not trimmed" $late]
+dict for {column pins} $trim_columns {
+  set late [expr {-[column_short $column]}]
+  if {$late > $trunk_trim_tolerance} {
+    puts [format "trunk trim: %s is %.1f ps after its aim; a late column is not trimmed" $column $late]
+  }
 }

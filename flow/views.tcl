@@ -28,6 +28,37 @@ proc mean_insertion {clock clock_edge} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# The registers on the slice's port paths: the ends of paths from the data inputs and the starts of
+# paths to the outputs, scan ports left out. The top's trunk trim centres them on the top's registers
+# across the pins, so the view tells how much earlier than the mean they are clocked.
+proc port_register_offset {clock} {
+  set name [get_name $clock]
+  set edge_time [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_*]
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_*]
+  set cells {}
+  foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only] \
+      [get_fanin -to [get_ports $outputs] -startpoints_only]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+    dict set cells [get_full_name $cell] 1
+  }
+  set times {}
+  foreach cell [dict keys $cells] {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock"] {
+      with_output_to_variable text { report_arrival -digits 3 $pin }
+      if {[regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late] && [string is double -strict $early] && [string is double -strict $late]} {
+        lappend times [expr {($early + $late) / 2 - $edge_time}]
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    error "views: no port register of $name"
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  list [llength $times] [expr {[mean_insertion $clock ^] - $port_mean}]
+}
+
 proc set_tree_path_to_mean {file} {
   set means {}
   foreach clock [all_clocks] {
@@ -62,6 +93,15 @@ proc set_tree_path_to_mean {file} {
   if {$changed != 2 * [dict size $means]} {
     error "views: $changed clock tree path tables rewritten in $file, [expr {2 * [dict size $means]}] expected"
   }
+  # A comment at the head of the file gives each clock's port register offset, for the top's trunk trim.
+  set notes {}
+  foreach clock [all_clocks] {
+    lassign [port_register_offset $clock] count offset
+    lappend notes [format "  /* port_register_offset %s %.2f : the %d registers on port paths are clocked this much before the registers' mean */" \
+      [get_name $clock] $offset $count]
+    puts [format "views: %d port registers of %s clocked %.1f ps before the registers' mean" $count [get_name $clock] $offset]
+  }
+  set out [linsert $out 1 {*}$notes]
   set handle [open $file w]
   puts -nonewline $handle [join $out \n]
   close $handle
