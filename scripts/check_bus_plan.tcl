@@ -655,6 +655,16 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
       collect_flights $corner $side $query
     }
   }
+  # An endpoint keeps only its worst path, so a segment whose end is reached later from elsewhere shows
+  # at FF alone (the completion router to C0 3's forward registers, first on the top at ten
+  # descriptors). Such a segment's own path at SS is asked for by its start and end.
+  dict for {key value} $flight_min {
+    if {![dict exists $flight_max $key]} {
+      lassign $value - start end
+      set through [expr {[string first / $start] < 0 ? [get_ports $start] : [get_pins $start]}]
+      collect_flights SS max [list -through $through -to [get_pins $end]]
+    }
+  }
 
   set worst {}
   set worst_kind {}
