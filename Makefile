@@ -106,8 +106,9 @@ $(TOP)/synth.v: $(TOP)/synth.sig
 # pnr_stage LEVEL STAGE SCRIPT INPUT EXTRA_INPUTS: one session a stage, one database a stage.
 stage_env = PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) DESC_PER_BUCKET=$(DESC_PER_BUCKET) BUCKET_BANKS=$(BUCKET_BANKS)
 
+# Every stage of the top reads the slice's views, so each names them.
 define pnr_stage
-$(BUILD)/$(1)/$(2).sig: $(3) $(4) $(5) flow/setup.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(wildcard tools/hooks/$(2).*.tcl) FORCE
+$(BUILD)/$(1)/$(2).sig: $(3) $(4) $(5) $(if $(filter rtu_top,$(1)),$(slice_views)) flow/setup.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(wildcard tools/hooks/$(2).*.tcl) FORCE
 	$$(call signature,$(DESC_PER_BUCKET) $(BUCKET_BANKS) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
@@ -477,8 +478,8 @@ flat-timing-fault: scripts/flat_timing.tcl constraints/rtu_top.func.sdc constrai
 
 # FOUR-STATE CHECK AND NETLIST LATENCY
 # No control output of the top may be unknown after reset, idle or with one lookup from every host.
-# The fault leaves one completion valid open, which must be named. The read run is a listed miss:
-# the bridge's request tag has no reset, so a four-state netlist never resolves it.
+# The fault leaves one completion valid open, which must be named. The read run adds one register
+# read through the core; it resolves since the bridge's request tag is reset (design review row G4).
 XCHECK_DIR := $(BUILD)/xcheck
 xcheck_env  = SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME) RTU_PKG=$(RTU_PKG) DESIGN_DIR=$(DESIGN_DIR)
 final_netlists = $(TOP)/final.v $(SLICE)/final.v

@@ -226,11 +226,11 @@ set root_stages 0
 while {$root_stages < 3} {
   set least [tcl::mathfunc::min {*}[lmap column [dict keys $trim_columns] { column_short $column }]]
   if {$least <= $trunk_trim_tolerance || $least < $stage_delay / 2} break
-  set before [all_pins_mean]
+  set root_before [all_pins_mean]
   set first [delay_stage $first $trim_stage_master]
   incr root_stages
   route_edits
-  set stage_delay [expr {[all_pins_mean] - $before}]
+  set stage_delay [expr {[all_pins_mean] - $root_before}]
   set stage_measured 1
   puts [format "trunk trim: a %s stage at the root adds %.1f ps (SS)" $trim_stage_master $stage_delay]
 }

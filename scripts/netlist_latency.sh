@@ -18,9 +18,9 @@ for file in "$top_netlist" "$slice_netlist"; do
   fi
 done
 
-# The register bridge's request tag has no reset, and an inverter keeps an unknown value unknown,
-# so from an all-unknown start the netlist never completes a register access. The flops start
-# from known random values instead, as in silicon.
+# Datapath registers have no reset, and the latency run starts its flops from known random values,
+# as silicon powers up. (The register bridge's request tag, which once kept the netlist from ever
+# completing a register access from an all-unknown start, is reset since design review row G4.)
 if [ -z "$SIM_RANDOM_START" ]; then
   echo "netlist latency: SIM_RANDOM_START is not set" >&2
   exit 1
