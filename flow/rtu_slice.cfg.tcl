@@ -43,6 +43,19 @@ set tap_distance 25
 
 # POWER GRID
 set grid_top_layer M6
+# M5 straps, a VSS and a VDD strap a pair, in um from the core's west edge; the offset is the first strap's
+# centre, by descriptors per bucket. The rows beside a macro end at its halo, and their M1 and M2 rails
+# reach the grid only through the M5 straps that cross them whole. At ten descriptors, with the straps at
+# 1.08, the rails beside the east banks ended 4.3 um past their last VDD via, and an SRAM clock buffer
+# there read 0.78% of drop against 0.7. The floorplan moves the inner tables by whole sites so that every
+# rail end beside a macro lies within rail_via_reach of a via of each supply, and 0.978 puts a pair just
+# inside both bank columns' halo edges at ten. Twelve keeps the straps and rail ends of release 1.0, whose
+# east column's rails end 3.2 um from their last via (sign-off IR drop 0.50%).
+set strap_pitch 4.32
+set strap_offsets {10 0.978 12 1.08}
+set strap_width 0.12
+set strap_spacing 0.072
+set rail_via_reaches {10 0.5 12 3.5}
 
 # PLACEMENT
 set place_density 0.72

@@ -132,6 +132,87 @@ place_macro -macro_name [lindex $table_rams 0] -location [list $core_x $band_y] 
 place_macro -macro_name [lindex $table_rams 1] -location [list [expr {$core_x + $table_step}] $band_y] -orientation MY -exact
 place_macro -macro_name [lindex $table_rams 2] -location [list [expr {$right_x - $table_step}] $band_y] -orientation R0 -exact
 place_macro -macro_name [lindex $table_rams 3] -location [list $right_x $band_y] -orientation R0 -exact
+
+# RAIL ENDS
+# A row beside a macro ends at the macro's halo, and so do its M1 and M2 rails, which reach the grid only
+# through the M5 straps that cross them whole. For each halo edge that rows meet, the distance from the
+# rail's end to the nearest strap of each supply on the rail's side must stay within rail_via_reach; an
+# inner table moves by whole sites, the nearest way that meets it, and a bank column must meet it where
+# it stands (strap_offset is chosen for the columns).
+set strap_offset [dict get $strap_offsets $::env(DESC_PER_BUCKET)]
+set rail_via_reach [dict get $rail_via_reaches $::env(DESC_PER_BUCKET)]
+proc rail_reach {edge side} {
+  global core_x strap_pitch strap_offset strap_width strap_spacing
+  set relative [expr {$edge - $core_x}]
+  set worst 0.0
+  foreach centre [list $strap_offset [expr {$strap_offset + $strap_width + $strap_spacing}]] {
+    if {$side eq "west"} {
+      # The rail runs west of the edge: the last strap that ends at or before it.
+      set k [expr {floor(($relative - $centre - $strap_width / 2) / $strap_pitch + 1e-9)}]
+      set reach [expr {$relative - ($centre + $strap_width / 2 + $k * $strap_pitch)}]
+    } else {
+      # The rail runs east of the edge: the first strap that starts at or after it.
+      set k [expr {ceil(($relative - $centre + $strap_width / 2) / $strap_pitch - 1e-9)}]
+      set reach [expr {($centre - $strap_width / 2 + $k * $strap_pitch) - $relative}]
+    }
+    set worst [expr {max($worst, $reach)}]
+  }
+  return $worst
+}
+
+# Each entry: macro, the sides of its halo that rows meet, and whether it may move.
+proc macro_edges_reach {name sides} {
+  global block dbu macro_halo
+  set box [[$block findInst $name] getBBox]
+  set worst 0.0
+  foreach side $sides {
+    if {$side eq "west"} {
+      set worst [expr {max($worst, [rail_reach [expr {[$box xMin] / double($dbu) - $macro_halo}] west])}]
+    } else {
+      set worst [expr {max($worst, [rail_reach [expr {[$box xMax] / double($dbu) + $macro_halo}] east])}]
+    }
+  }
+  return $worst
+}
+
+set rail_macros [list]
+for {set bank 0} {$bank < $bucket_banks} {incr bank} {
+  lappend rail_macros [list [lindex $bucket_rams $bank] [expr {$bank < $west_count ? "east" : "west"}] fixed]
+}
+lappend rail_macros [list [lindex $table_rams 1] east movable] [list [lindex $table_rams 2] west movable]
+foreach entry $rail_macros {
+  lassign $entry name sides mode
+  set inst [$block findInst $name]
+  set reach [macro_edges_reach $name $sides]
+  if {$reach > $rail_via_reach && $mode eq "movable"} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x0 y0
+    set best ""
+    for {set step 1} {$step <= 40 && $best eq ""} {incr step} {
+      foreach direction {1 -1} {
+        $inst setLocation [expr {$x0 + $direction * $step * round($site_width * $dbu)}] $y0
+        if {[macro_edges_reach $name $sides] <= $rail_via_reach} {
+          set best [expr {$direction * $step}]
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      $inst setLocation $x0 $y0
+    } else {
+      $inst setLocation [expr {$x0 + $best * round($site_width * $dbu)}] $y0
+      puts [format "floorplan: %s moves %+d sites so that its rails end within %.2f um of a via of each supply" $name $best $rail_via_reach]
+    }
+    $inst setPlacementStatus $status
+    set reach [macro_edges_reach $name $sides]
+  }
+  if {$reach > $rail_via_reach} {
+    error [format "floorplan: rails beside %s end %.3f um from a via of a supply, over rail_via_reach %.2f" $name $reach $rail_via_reach]
+  }
+  puts [format "floorplan: rails beside %s end within %.3f um of a via of each supply" $name $reach]
+}
+
 foreach name [concat $bucket_rams $table_rams] {
   [$block findInst $name] setPlacementStatus FIRM
 }

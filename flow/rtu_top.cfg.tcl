@@ -1,7 +1,8 @@
 # LIBRARIES
 set vt_list {LVT RVT SLVT}
-# The slice's views stand beside the top's build folder.
-set slice_views [file join [file dirname $::env(BUILD_DIR)] rtu_slice views]
+# The slice's views stand beside the top's build folder; scripts run without a build folder (the floorplan
+# check) take the default one.
+set slice_views [file join [file dirname [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rtu_top"}]] rtu_slice views]
 set macro_lefs [list $slice_views/rtu_slice.lef]
 set macro_libs [list $slice_views/rtu_slice_CORNER.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R}

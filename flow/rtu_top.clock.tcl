@@ -223,12 +223,35 @@ if {$stages > 0} {
   estimate_parasitics -placement
   set pin_mean [pin_mean]
 }
+# A last stage that leaves the pins late beyond the tolerance, at every size, is taken out again: the
+# routed trim (flow/rtu_top.trunk_trim.tcl) adds delay on extracted wires but cannot take it away. With
+# the slice of ten descriptors one stage left the pins 10.3 ps late at its best size and stopped the flow.
+if {$stages > 0 && $pin_mean > $pin_target + $trunk_tolerance} {
+  set stage [lindex $trunk_insts 0]
+  set next [lindex $trunk_insts 1]
+  set in_net [[$stage findITerm A] getNet]
+  set out_net [[$stage findITerm Y] getNet]
+  [$next findITerm A] disconnect
+  [$stage findITerm A] disconnect
+  [$stage findITerm Y] disconnect
+  [$next findITerm A] connect $in_net
+  set trunk_insts [lrange $trunk_insts 1 end]
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $out_net]
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $out_net
+  incr stages -1
+  global_connect
+  estimate_parasitics -placement
+  set pin_mean [pin_mean]
+  puts [format "clock trunk: the last delay stage left the pins late and is taken out (%.1f ps)" $pin_mean]
+}
 set pin_times [lmap iterm $slice_pins { clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] SS }]
 puts [format "clock trunk: %d buffers, %d delay stages; slice pins at %.1f to %.1f ps, mean %.1f ps against %.1f ps (SS)" \
   [llength $trunk_insts] $stages [tcl::mathfunc::min {*}$pin_times] [tcl::mathfunc::max {*}$pin_times] $pin_mean $pin_target]
-if {abs($pin_mean - $pin_target) > $trunk_tolerance} {
-  error [format "clock trunk: slice pins' mean %.1f ps is %.1f ps from its target, beyond the %.1f ps tolerance" \
-    $pin_mean [expr {$pin_mean - $pin_target}] $trunk_tolerance]
+# The pins may end early by up to a stage, which the routed trim takes up, but never late.
+if {$pin_mean > $pin_target + $trunk_tolerance || $pin_mean < $pin_target - $trunk_stage_delay - $trunk_tolerance} {
+  error [format "clock trunk: slice pins' mean %.1f ps is %.1f ps from its target, outside %.1f ps late and %.1f ps early" \
+    $pin_mean [expr {$pin_mean - $pin_target}] $trunk_tolerance [expr {$trunk_stage_delay + $trunk_tolerance}]]
 }
 
 # RULES

@@ -123,10 +123,12 @@ module rtu_tb;
   // PORT CHECKS
   int reset_edges;
   int run_edges;
+  bit powered_up;
 
   initial begin
     reset_edges = 0;
     run_edges = 0;
+    powered_up = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -136,12 +138,18 @@ module rtu_tb;
     end else begin
       reset_edges <= 0;
       run_edges <= run_edges + 1;
+      powered_up <= 1'b1;
     end
   end
 
-  // Outputs go idle at the first edge in reset, and no control output is unknown once out of it
+  // Outputs go idle at the first edge in a reset after running, and no control output is unknown once
+  // out of it. The interface allows the first or the second edge (section Links and credits), and the
+  // reset at power-up is held to the second: from a two-state random start, a reset stage whose clear
+  // input starts low sees no falling edge and clears only at the first clock edge, one edge after the
+  // stations behind it sample it (gate-level run of the slice at ten descriptors, seed 2). Silicon's
+  // clears follow the level, and the resets after running have their edges.
   always @(negedge clk) begin
-    if (!rst_n && reset_edges >= 1) begin
+    if (!rst_n && reset_edges >= (powered_up ? 1 : 2)) begin
       if (host_req_credit !== 8'd0 || host_rej_valid !== 8'd0 || chan_req_valid !== 8'd0 || chan_cpl_credit !== 8'd0) begin
         fail($sformatf("port active during core reset: req_credit %b rej_valid %b chan_valid %b cpl_credit %b",
                        host_req_credit, host_rej_valid, chan_req_valid, chan_cpl_credit));
