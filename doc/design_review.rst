@@ -363,6 +363,23 @@ by the first placement.
      - low
      - None yet. Open.
      - sign-off ``clocks``
+   * - L1
+     - Found in a review of the sizing after release 1.0: the requirements
+       state the size as placed, about 340,000 cells and 72 SRAMs, and
+       describe a slice with five bucket banks and a 1,280-bit bucket read.
+       Release 1.0 was built at twelve descriptors per bucket, chosen by the
+       first synthesis count: six banks a slice, 80 SRAMs, 348,952 cells as
+       placed (2.6% over). Ten gave 327,462 as placed (3.7% under) and the
+       stated 72 SRAMs, and the SRAM count is a chip-level figure (memory
+       test and repair, power, floorplan). On the present RTL and flow ten
+       places 334,578 cells (1.6% under) and twelve 355,287 (4.5% over).
+     - high
+     - From release 1.1 the unit is built at ten, the plan's value, which
+       changes the package's default after RTL freeze; twelve stays
+       buildable as the configuration of release 1.0 by one make variable.
+       The slice outline, the top's floorplan and the clock balance were
+       redone for it (``runs/sizing.rst``, ``runs/ten_descriptors.rst``).
+     - ``runs/sizing.rst``; both levels' sign-off at ten
 
 The changed clock plan (the top's slice clock trunk and the slice's SRAM clock
 branches) was worked through these cases and found sound apart from rows K1
@@ -398,4 +415,6 @@ on every edge, the flight budget at SS, SRAM read and hold timing with an
 early SRAM clock, and the latency of the worst path.
 
 Every testbench run named here passes on the RTL of the landing commit. The
-sign-off power and IR runs have not been made.
+sign-off power and IR runs are part of each level's whole sign-off run; the
+release records give their figures (``runs/release_1.0.rst``,
+``runs/release_1.1.rst``).

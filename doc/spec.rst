@@ -61,7 +61,7 @@ pipeline, so S10 never finds them full.
    * - S2
      - Read of all ``DESC_PER_BUCKET/2`` bucket banks at one address
    * - S3
-     - Capture of the bucket row (1,536 bits at 12 descriptors) next to the
+     - Capture of the bucket row (1,280 bits at 10 descriptors) next to the
        bank pins
    * - S4
      - SEC-DED syndrome of each descriptor
@@ -336,9 +336,12 @@ class (under 3 ps) and the change from the clock tree stage's wire estimates
 to extraction (up to 5 ps). They keep each class below its inputs' setup
 limit and above its read path's need; below 27 ps the input hold takes a few
 hold buffers at FF. In the
-routed slice of commit ``316dce5`` the bucket banks stand 27.8 to 29.1 ps
+routed slice of commit ``316dce5`` (twelve descriptors) the bucket banks stood 27.8 to 29.1 ps
 ahead at SS and the range and bitmap banks 31.2 to 33.6 ps, and 16 to 22 ps
-at FF (``runs/sram_offset.rst``).
+at FF (``runs/sram_offset.rst``). At ten descriptors, with five bucket
+banks, the routed slice of ``6c9c8e6`` has the bucket banks 27.2 to 30.1 ps
+ahead at SS and the range and bitmap banks 28.6 to 30.6 ps
+(``make sram-offset``, ``runs/ten_descriptors.rst``).
 
 Each level has its own ``rtu_reset_sync`` per clock: two flops with
 asynchronous assertion and synchronous release. The reset pin reaches only
@@ -433,8 +436,8 @@ spine height. A 40 x 40 um keep-out at the southeast corner holds the die's
 process monitor and fuse bank. It takes no cell and no signal or supply shape
 on M1 to M7. Channel pins are spread along the east edge above it.
 
-The routed top of commit ``e3cce86`` (``make final-figures`` and the top's
-final DEF, again in ``make signoff`` on ``5e67651``) is laid out as below.
+The routed top of commit ``6c9c8e6`` at ten descriptors (``make
+final-figures`` and the top's final DEF) is laid out as below.
 All coordinates are in um from the die's southwest corner.
 
 .. list-table:: Routed floorplan of the top
@@ -444,30 +447,29 @@ All coordinates are in um from the die's southwest corner.
    * - Item
      - Place
    * - Die
-     - 623.808 x 462.240, with a 2.16 margin on every side
+     - 582.768 x 462.240, with a 2.16 margin on every side
    * - Slices 0 to 3 (R0)
-     - x = 2.160, 128.736, 255.312 and 381.888, y = 2.160
+     - x = 2.160, 116.640, 231.120 and 345.600, y = 2.160
    * - Slices 4 to 7 (MX)
      - same x, y = 261.360
    * - Channels between slices
-     - 8.856 wide
+     - 8.64 wide
    * - Spine
      - y = 200.88 to 261.36, 60.48 high
    * - East region
-     - x = 499.608 to 621.648, 122.0 wide inside the margin
+     - x = 451.440 to 580.608, 129.17 wide inside the margin
    * - Keep-out
-     - x = 583.808 to 623.808, y = 0 to 40. The M7 straps start at
-       y = 40.072
+     - x = 542.768 to 582.768, y = 0 to 40
    * - Host pins, ``clk``, ``rst_n``
      - west edge, y = 203.1 to 259.1, M4 and M6
    * - Channel request pins
-     - east edge, y = 162.7 to 299.3, M4 and M6
+     - east edge, y = 148.2 to 316.9, M4 and M6
    * - Completion pins
      - east edge, y = 42.3 to 460.2, M4 and M6
    * - Register port, ``mgmt_clk``, ``mgmt_rst_n``
-     - north edge, x = 239.1 to 253.1, M5
+     - north edge, x = 214.9 to 229.2, M5
    * - Scan and test pins
-     - north edge, x = 2.0 to 464.7, M5
+     - north edge, x = 2.0 to 580.6, M5
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -487,19 +489,32 @@ All coordinates are in um from the die's southwest corner.
 
 A credit pin sits beside the link that it belongs to. Slices route up to M6
 and the top up to M7. M8 and M9 carry power only. The bus plan's check on the
-routed top (``make check-bus-plan-final``, build of ``e3cce86``) finds every
-station in its band, the longest hop 387.5 um (C0 to the completion router's
-queues, allowed 400 um) and every other hop at most 245.6 um.
+routed top (``make check-bus-plan-final``, build of ``6c9c8e6``) finds every
+station in its band; the longest hops are those from the completion router's
+outputs to X0 4 and X0 5, 370.0 and 315.2 um against 300 (listed as
+``bus_segment_length`` in ``signoff/pending``).
 
 Inside a slice the bucket banks stand in two columns along the west and east
 sides, the west one mirrored so that both face inward, with the descriptor
-checkers between them in slot order. With twelve descriptors per bucket
-each column holds three banks. The range and bitmap
-banks sit in a row near the north edge beside the translate logic, facing
-it. Macros use R0, MY, MX or R180 only, sit on the placement grid and on the
+checkers between them in slot order. With ten descriptors per bucket the
+west column holds three banks and the east column two; the slot that a sixth
+bank takes at twelve, under the east range and bitmap pair, holds the hit
+select and translate logic beside the tables that they read. The placement
+follows the data flow: the bucket index reaches all five banks at once, the
+1,280-bit row fans out into the ten checkers between the columns, the hit
+select takes the lowest matching slot, and its range number reads the range
+and bitmap banks in a row near the north edge, beside the translate logic
+and the pins, facing it. The fan-out is the slice's hardest placement: its
+worst paths run from a bank's row capture into a checker's syndrome, +11.5 ps
+at SS on the routed slice of ``6c9c8e6`` (``runs/ten_descriptors.rst``).
+Macros use R0, MY, MX or R180 only, sit on the placement grid and on the
 M4 track grid (their pins are M4 on the macro's west edge), and carry halos.
-The routed slice is 117.72 x 198.72 um with a 2.16 um core margin, and its
-447 pins lie on M5 along the north edge.
+The routed slice is 105.84 x 198.72 um with a 2.16 um core margin (117.72 um
+wide at twelve descriptors), and its 447 pins lie on M5 along the north edge
+in the same order: the height, the pin edge and the pin order are those of
+release 1.0, so the top's stations, slice clock trunk and port registers
+line up with the slices as before, and the slices step 114.48 um instead of
+126.36 um.
 
 
 Power
@@ -658,20 +673,22 @@ Sizes and margins
 Slice area
 ~~~~~~~~~~
 
-Trial synthesis replaced the plan's estimates (``runs/sizing.rst``). At ten
-descriptors a slice synthesized to 26,927 cells and the top to 79,321, so
-the unit came to 294,737 cells against the 340,000 planned. Twelve
-descriptors, the top of the accepted range, give 29,184 cells a slice and
-313,678 in all, the nearest, and we build with 12. The slice then holds six
-bucket banks, three in each column, and four range and bitmap banks, and the
-unit 80 SRAMs.
+Trial synthesis replaced the plan's estimates (``runs/sizing.rst``). The
+requirements state the size as placed: about 340,000 cells and 72 SRAMs.
+Release 1.0 was built at twelve descriptors, chosen by the first synthesis
+count; as placed, ten is the nearer of the two to the whole stated size, and
+it is the plan's value, so from release 1.1 the unit is built at ten
+(design review row L1). A slice then holds five bucket banks, three in the
+west column and two in the east, and four range and bitmap banks, and the
+unit 72 SRAMs. Twelve stays buildable as the configuration of release 1.0
+(``make DESC_PER_BUCKET=12``).
 
-The macros take 12,146 um2 of a slice: six ``fakeram7_64x256`` at 33.25 x
+The macros take 10,589 um2 of a slice: five ``fakeram7_64x256`` at 33.25 x
 46.8 um and four ``fakeram_256x64`` at 16.72 x 42.0 um. The width follows
-from two bank columns (2 x 33.25 um), their halos and the 4.32 um channels,
-and the descriptor checkers between them. The height follows from the three
-stacked banks of a column (3 x 46.8 = 140.4 um plus halos and channels) and
-the range and bitmap row above them.
+from the cell area at the planned utilization, which is wider than two bank
+columns (2 x 33.25 um), their halos and the 4.32 um channels. The height
+follows from the three stacked banks of the west column (3 x 46.8 = 140.4 um
+plus halos and channels) and the range and bitmap row above them.
 
 Utilization is standard-cell area over core area less macro area, and the
 outline is set for 63% at RTL freeze. At 63% on the floorplan the slice did
@@ -679,8 +696,9 @@ not route (about 5,000 router violations left after 30 minutes), while at
 56% it routed in a minute with none (``runs/route_first.rst``). The clock
 tree, port and hold buffers and the routed repair then add the rest, so the
 outline is sized at 56% before placement and reaches the specification's
-63% routed. The routed slice of commit ``e3cce86`` (``make final-figures``)
-is:
+63% routed. Each configuration's outline is fixed once sized
+(``frozen_core_widths`` in ``flow/rtu_slice.cfg.tcl``). The routed slice of
+commit ``6c9c8e6`` at ten descriptors (``make final-figures``) is:
 
 .. list-table:: Routed slice
    :header-rows: 1
@@ -689,21 +707,22 @@ is:
    * - Item
      - Figure
    * - Outline
-     - 117.72 x 198.72 um (23,393 um2)
+     - 105.84 x 198.72 um (21,033 um2; 117.72 x 198.72 um at twelve)
    * - Core, inside the 2.16 um margin
-     - 113.40 x 194.40 um (22,045 um2)
+     - 101.52 x 194.40 um (19,735 um2)
    * - Core less macros
-     - 9,899 um2
+     - 9,146 um2
    * - Standard cells (without taps and fill)
-     - 38,134 cells, 63.4% of the core less macros (6,276 um2)
+     - 34,212 cells, 62.9% of the core less macros
    * - SLVT share of cells
-     - 11.3% (limit 32%)
+     - 12.1% (limit 32%)
 
 The plan estimated 38,000 cells and about 7,300 flops per slice. The routed
-slice holds 9,020 registers on ``clk`` (flat run, build of ``e3cce86``),
-more than estimated because twelve descriptors widen the bucket row capture
-and the syndromes by a fifth, and the clock tree, hold and repair buffers
-bring the cell count from 29,184 synthesized to 38,134.
+slice holds 8,392 registers on ``clk`` (``make flat-timing``, build of
+``6c9c8e6``), more than estimated because the bucket row capture and the
+syndromes of ten descriptors are wider than the plan's count, and the clock
+tree, hold and repair buffers bring the cell count from 26,930 synthesized
+to 34,212.
 
 Spine
 ~~~~~
@@ -767,33 +786,39 @@ M4 runs east-west at a 48 nm pitch and M6 at 64 nm (the kit's technology
 LEF). The routed spine is 60.48 um high (28 steps of the 2.16 um grid that
 the slice rows and M4 tracks share), which gives 1,260 M4 tracks and 945 M6
 tracks, 2,205 in all. The peak of 1,482 wires uses two thirds of them, and
-the rest serves the stations' own wiring, the grid's vias and the 22,274
-buffers and 2,797 inverters of the top's repair, 21,226 of them in the spine
-band (``make check-bus-plan-final``, build of ``e3cce86``). The west end's
+the rest serves the stations' own wiring, the grid's vias and the 24,235
+buffers and 2,790 inverters of the top's repair, 22,311 of them in the spine
+band (``make check-bus-plan-final``, build of ``6c9c8e6``). The west end's
 992 host pins fit in 56 um of the west edge on M4 and M6.
 
 Die
 ~~~
 
 The die follows from the slices, the channels, the spine and the east
-region, as routed in commit ``e3cce86``:
+region, as routed in commit ``6c9c8e6`` at ten descriptors:
 
 * height: margin 2.16 + slice 198.72 + spine 60.48 + slice 198.72 +
   margin 2.16 = 462.24 um;
-* width: margin 2.16 + four slices 4 x 117.72 + three channels 3 x 8.856 +
-  east region 122.0 + margin 2.16 = 623.808 um.
+* width: margin 2.16 + four slices 4 x 105.84 + three channels 3 x 8.64 +
+  east region 129.17 + margin 2.16 = 582.77 um.
 
-That is 288,347 um2 and 1.35 wide to 1 tall, against the plan's 1.3 and
-within the 0.05 that the floorplan check allows. The east region binds the
-width. Its crossbar queues hold 448 entries (seven per slice and channel) of
-78 bits, about 35,000 flops, and with the completion queues, the output
-registers, the channel stations and the matcher the top's own logic came to
-164,642 routed cells (28.9% of the core that the slices and the keep-out
-leave). At 1.3:1 the region would be 99 um wide, and there the first route
-placed at -438.1 ps because legalization moved the queues up to 137 um, while
-at 122 um it placed at +29.3 ps (``runs/route_first.rst``). The floorplan
-therefore keeps the east region at 122 um at least and widens the die by
-about 23 um for it.
+That is 269,380 um2 and 1.26 wide to 1 tall, against the plan's 1.3 and
+within the 0.05 that the floorplan check allows; the top's own cells,
+178,409 routed without taps and fill, take 30.5% of the core that the slices
+and the keep-out leave. The east region holds the crossbar's output
+registers, the completion queues and the channel stations; the crossbar's
+queues, 448 entries (seven per slice and channel) of 78 bits, about 35,000
+flops, stand beside their X0 stations in the spine. At release 1.0 (twelve
+descriptors, slices 117.72 um wide) the region was kept at 122 um at least,
+since at 99 um the first route placed at -438.1 ps when legalization moved
+the queues up to 137 um, while at 122 um it placed at +29.3 ps
+(``runs/route_first.rst``); the east region bound the width there, at 1.35
+to 1. With the narrower slices of ten descriptors, 1.3 to 1 gave a region of
+147 um, and the crossbar's output multiplexers, reaching from the westmost
+queues to output registers pulled east, missed setup by 24.4 ps. The die is
+therefore set at 1.26 to 1, a region of 129 um, and the crossbar stations of
+columns 0 and 1 stand at most 170 um west of the region (``x0_reach``), which
+met setup (``runs/ten_descriptors.rst``).
 
 Flight budget
 ~~~~~~~~~~~~~

@@ -60,6 +60,16 @@ Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1 
 `Cfg stations`_         rtu_top    finished (GDS)      -106.5    not kept  +5.0     not kept  0        623.8 x 462.2
 `Release 1.0`_ b0b5a21  rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
 `Release 1.0`_ b0b5a21  rtu_top    sign-off            +3.0      0.0       +6.4     not run   0        623.8 x 462.2
+`Ten descriptors`_      rtu_slice  finished (GDS)      +8.9      0.0       +5.3     not kept  0        105.8 x 198.7
+`Ten descriptors`_      rtu_top    finished (GDS)      -24.4     -1952.8   +9.4     not kept  0        600.9 x 462.2
+`Ten descriptors`_      rtu_top    finished (GDS)      +13.9     0.0       +7.4     not kept  0        582.8 x 462.2
+`Ten descriptors`_      rtu_top    finished (GDS)      +10.6     0.0       +9.0     not kept  0        582.8 x 462.2
+`Ten descriptors`_      rtu_slice  finished (GDS)      +9.5      0.0       +9.2     not kept  0        105.8 x 198.7
+`Ten descriptors`_      rtu_top    finished (GDS)      -10.0     -46.5     +8.0     not kept  0        582.8 x 462.2
+`Ten descriptors`_      rtu_top    finished (GDS)      +6.8      0.0       +6.6     not kept  0        582.8 x 462.2
+c9c1af4 slice sign-off  rtu_slice  sign-off            +16.3     0.0       +9.0     not run   0        105.8 x 198.7
+`Ten descriptors`_      rtu_slice  finished (GDS)      +11.5     0.0       +8.1     not kept  0        105.8 x 198.7
+`Ten descriptors`_      rtu_top    finished (GDS)      +9.5      0.0       +8.2     not kept  0        582.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -125,3 +135,9 @@ The row of the column configuration stations is the layout of ``77d4314`` at fou
 .. _Port clocks: port_clocks.rst
 .. _Cfg stations: cfg_stations.rst
 .. _Release 1.0: release_1.0.rst
+.. _Ten descriptors: ten_descriptors.rst
+.. _Release 1.1: release_1.1.rst
+
+The rows marked ten descriptors follow the floorplans and the clock balance at ten descriptors per bucket in the working build, from the first build at 1.3 to 1 to the layout of ``6c9c8e6`` (``runs/ten_descriptors.rst``).
+The sign-off row of ``c9c1af4`` is the slice's whole run inside ``make signoff`` on a clean clone, which failed on IR drop (0.78% against 0.7) and on the gate-level bench's power-up reset check at one seed; both are fixed in ``6c9c8e6``.
+The top's whole run on that clone then passed every check but ``levels``, which needs the slice's pass.

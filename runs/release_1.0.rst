@@ -69,7 +69,8 @@ after the top's run with ``--record``::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Release 1.0 is tagged ``v1.0`` on the commit that adds this section.
+Release 1.0 is the layouts of commit ``b0b5a21``, recorded by commit ``978facc``. A tag ``v1.0`` was made in
+the working checkout and is not part of the repository; nothing depends on it.
 
 Own checks
 ----------
