@@ -339,8 +339,8 @@ hold buffers at FF. In the
 routed slice of commit ``316dce5`` (twelve descriptors) the bucket banks stood 27.8 to 29.1 ps
 ahead at SS and the range and bitmap banks 31.2 to 33.6 ps, and 16 to 22 ps
 at FF (``runs/sram_offset.rst``). At ten descriptors, with five bucket
-banks, the routed slice of ``6c9c8e6`` has the bucket banks 27.2 to 30.1 ps
-ahead at SS and the range and bitmap banks 28.6 to 30.6 ps
+banks, the routed slice of ``6c9c8e6`` has the bucket banks 23.6 to 28.6 ps
+ahead at SS and the range and bitmap banks 30.5 to 33.9 ps
 (``make sram-offset``, ``runs/ten_descriptors.rst``).
 
 Each level has its own ``rtu_reset_sync`` per clock: two flops with
@@ -598,16 +598,16 @@ rest on the SRAM power above and are therefore estimates.
      - Drop (limit)
      - Run
    * - ``rtu_slice``
-     - 60.6 mW, of which 53.8 mW is SRAM
-     - 0.49% on VSS, 3.4 mV (0.7%)
-     - sign-off on the layout of ``c692591``; ``make signoff`` on ``5e67651``
+     - 54.4 mW
+     - 0.55% on VDD, 3.8 mV; 0.52% on VSS, 3.6 mV (0.7%)
+     - sign-off in ``make signoff`` on ``6c9c8e6`` (release 1.1)
    * - ``rtu_top``
-     - 525.6 mW, the slices at 60.6 mW each
-     - 1.88% on VDD, 13.2 mV; 1.77% on VSS, 12.4 mV (2.3%)
-     - sign-off on the layout of ``e3cce86``; ``make signoff`` on ``5e67651``
+     - 476.9 mW, the slices at 54.4 mW each
+     - 1.65% on VDD, 11.6 mV; 1.56% on VSS, 10.9 mV (2.3%)
+     - sign-off in ``make signoff`` on ``6c9c8e6`` (release 1.1)
 
-Both levels keep margin to their share, 0.21% in the slice and 0.42% in the
-top, and together they read 2.37% on the worst rail against 3%.
+Both levels keep margin to their share, 0.15% in the slice and 0.65% in the
+top, and together they read 2.20% on the worst rail against 3%.
 
 
 Activity
@@ -866,15 +866,16 @@ longer hop, from C0 to the completion router's queues, is allowed 400 um
 needs at least 15 ps of early flight at FF, which repeated M4 gives from
 40 um on, and the hold repair gives the shorter hops.
 
-On the routed top of ``e3cce86`` the longest hop is 387.5 um (230 ps of
-repeated M4). On the released layout of ``b0b5a21`` the top's sign-off reads
-+3.0 ps of setup and +6.4 ps of hold over all paths, and flat timing over
-both levels finds a slice's port registers and the top's registers across
-the same pin at most 28.5 ps apart at SS (30 ps planned), once the clocks
-are balanced on the routed wires (section Clocking). The top's side of 12
-slice port groups and the slice's side of two still take more than their
-shares (``flat_timing_budgets`` in ``signoff/pending``). The flat slack at
-those pins stays positive because the other side leaves its share unused.
+On the routed top of ``6c9c8e6`` (release 1.1) the longest hop is 370.0 um,
+from the completion router to X0 4. The top's sign-off there reads +17.2 ps
+of setup and +7.4 ps of hold over all paths, and flat timing over both
+levels finds a slice's port registers and the top's registers across the
+same pin at most 26.0 ps apart at SS and 20.3 ps at FF (30 ps planned),
+once the trunk trim aims each column at the middle of the top's registers
+across its slices' pins (section Clocking). The top's side of six slice
+port groups still takes more than its share at SS
+(``flat_timing_budgets`` in ``signoff/pending``). The flat slack at those
+pins stays positive because the slice's side leaves its share unused.
 
 The bus plan (``doc/bus_plan.rst``) lists each bus's stations, layers and
 repeater pitch, and a script holds the placed and the routed design to it.
