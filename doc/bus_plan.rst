@@ -158,7 +158,7 @@ Stations
        beside its ``rst_n`` pin
 
 The spine band is the space between the south row's pin edge and the north
-row's (200.88 to 261.36 um in the routed top). No station may be
+row's (200.88 to 261.36 um in the routed top of ``6c9c8e6``). No station may be
 farther than 300 um from the next one along its bus, counted as the
 Manhattan distance between the centroids of the two stations' registers (or
 of the pins they serve). The one exception is the hop from C0 into the
@@ -204,7 +204,7 @@ completion router's queues, which may be 400 um long (see below).
    * - Core reset
      - synchronizer, the 41 reset stages' clears; slice stages, slice ``rst_n``
      - M4, M6, drop M5 or M7
-     - about 340 um (synchronizer to the C0 stages)
+     - under 400 um (synchronizer to the C0 stages)
 
 The sequencer's ``ctl_bucket_shift`` and ``ctl_interleave`` registers feed
 the slices directly and sit with the configuration station, so they take
@@ -357,9 +357,11 @@ that logic, so the plan gives them what the period leaves at zero margin:
 The reset segments use the reset stage flop (``DFFASRHQNx1_ASAP7_75t_L``)
 with its figures from the routed top: clock to QN 70 ps at SS and 33 ps at FF
 for the synchronizer's second flop, 94 ps at SS for a slice's stage with its
-inverter, recovery 24.8 ps at SS and removal 21.4 ps at FF. The synchronizer
-stands in the middle of the spine, about 340 um from the C0 stages and
-280 um from the H0 stages, so the plan takes 400 um of repeated M4
+inverter, recovery 24.8 ps at SS and removal 21.4 ps at FF (figures of the
+twelve-descriptor layout). The synchronizer stands in the middle of the
+spine. On the layout of ``6c9c8e6`` its station lies 327 to 389 um from the
+C0 stations and 216 to 231 um from the H0 stations (Manhattan distance
+between the registers' centroids), so the plan takes 400 um of repeated M4
 (237.6 ps) and the 40 ps of a fanout tree.
 
 .. list-table:: Budget of the core reset segments (ps)
@@ -519,11 +521,10 @@ Minimum delays are otherwise zero, since the top's hold repair gives every
 hop its minimum flight. The scan ports keep their own share of 0.40, because
 they are not timed for setup in the functional mode. Where the two sides'
 needs together exceed the period, the slice keeps its 10 ps and the top's
-side stays short: on the layout of ``b0b5a21`` that is 12 port groups on the
-top's side (up to 71.4 ps on ``xreq_data`` and 52.1 ps on ``cfg_rdata``) and
-two on the slice's (``req_data`` 14.7 ps, ``cpl0_data`` 0.7 ps), with positive
-flat slack at every pin (``doc/integration.rst``, port budgets; listed as
-``flat_timing_budgets``).
+side stays short: on the layouts of ``6c9c8e6`` that is six port groups on
+the top's side (up to 65.0 ps on ``xreq_data`` and 28.1 ps on ``cfg_rdata``)
+and none on the slice's, with positive flat slack at every pin
+(``doc/integration.rst``, port budgets; listed as ``flat_timing_budgets``).
 
 
 Checks
@@ -588,7 +589,7 @@ hold buffers of its short hops. Each H1 and X0 station is 40 rows
 the configuration station, twice as tall, stands in the middle. The rest
 of the spine stays free for the repeaters of the buses that pass.
 
-.. list-table:: Station regions in the routed top (um)
+.. list-table:: Station regions in the routed top of ``6c9c8e6`` (um)
    :header-rows: 1
    :widths: 22 38 40
 
@@ -600,19 +601,19 @@ of the spine stays free for the repeaters of the buses that pass.
      - 2.16 to 28.13, 203.04 to 259.20
    * - ``channel_output``
      - every ``u_c0``, 94 each
-     - 588.11 to 622.08, 42.39 to 460.08
+     - 546.64 to 580.61, 42.39 to 460.08
    * - ``configuration``
      - ``u_cfg_station`` (199) and ``u_core_reset_sync`` (2)
-     - 244.19 to 257.80, 220.32 to 241.92
+     - 220.00 to 233.60, 220.32 to 241.92
    * - ``host_spine_2``, ``_3``
      - ``u_h1`` of slices 2 and 3, 94 each
-     - 236.09 to 248.89 and 253.10 to 265.90, 203.04 to 213.84
+     - 211.90 to 224.69 and 228.91 to 241.70, 203.04 to 213.84
    * - ``host_spine_6``, ``_7``
      - ``u_h1`` of slices 6 and 7
      - as above, 248.40 to 259.20
    * - ``cross_0`` to ``cross_3``
      - ``u_x0`` of slices 0 to 3, 99 each
-     - from 292.95, 310.72, 328.43 and 448.85 (each 13.4 wide), 203.04 to 213.84
+     - from 274.75, 292.46, 310.23 and 422.60 (each 13.4 wide), 203.04 to 213.84
    * - ``cross_4`` to ``cross_7``
      - ``u_x0`` of slices 4 to 7
      - as above, 248.40 to 259.20
@@ -622,16 +623,20 @@ and 40 um of the plan. Each fence was sized so that its flops, counted as
 scan flops, fill at most a quarter of it. The host and configuration stations stand about the
 channel between columns 1 and 2. Each crossbar station stands over its own
 slice's pins, except that those of columns 0 and 1 stand no more than
-200 um west of the east region, so that their hop into the crossbar queues
-keeps within 300 um with room for the spread of the queues.
+170 um west of the east region (x = 451.44 um), so that their hop into the
+crossbar queues keeps within 300 um with room for the spread of the queues.
+At twelve descriptors that reach was 200 um. At ten it left the crossbar's
+output multiplexers, which reach from the westmost queue to the channel's
+output register, 10 to 24 ps short of setup, so it was cut to 170 um
+(``flow/rtu_top.cfg.tcl``).
 
 The completion router holds no station, and its queues stay where the
-placer puts them, near x = 250 um. Only the flops of the flat netlist keep
-their hierarchical names, so a fence around the router holds its registers
-and leaves its gates outside. Two such fences were tried, and both broke
-timing:
+placer puts them. Only the flops of the flat netlist keep their hierarchical
+names, so a fence around the router holds its registers and leaves its gates
+outside. Two such fences were tried on the twelve-descriptor layout, where
+the queues stood near x = 250 um, and both broke timing:
 
-.. list-table:: Fences tried for the completion router (placed, SS)
+.. list-table:: Fences tried for the completion router (twelve descriptors, placed, SS)
    :header-rows: 1
    :widths: 40 14 46
 
@@ -650,15 +655,19 @@ timing:
      - +4.9
      - none failing
 
-Without a fence, C0 lies 325 to 380 um from the router's queues, so we
-allow 400 um on that hop. The budget above shows 282.6 ps of setup margin
-at that length, which holds the router's write decode.
+Without a fence, C0 lay 325 to 380 um from the router's queues at twelve
+descriptors, so we allow 400 um on that hop. The budget above shows
+282.6 ps of setup margin at that length, which holds the router's write
+decode. On the layout of ``6c9c8e6`` the hop is 100 to 224 um long.
 
 
 Results
 ~~~~~~~
 
-.. list-table:: Check before and after the station regions
+The station regions were introduced on a placed top at twelve descriptors,
+with these results:
+
+.. list-table:: Check before and after the station regions (twelve descriptors)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -686,12 +695,11 @@ Routed top
 ----------
 
 We ran the routed check (``scripts/check_bus_plan.tcl`` with the settings of
-``make check-bus-plan-final``, four threads, 4 minutes 42 seconds) on the
-layout of ``20c7aa0``. It says BUS PLAN CHECK PASS with 183 misses, every one
-listed in ``signoff/pending``: the plan's stations hold, and its flights,
-layers and one hop length do not.
+``make check-bus-plan-final``) on the layout of ``6c9c8e6``. It says BUS
+PLAN CHECK PASS with 173 misses, every one listed in ``signoff/pending``:
+the plan's stations hold, and its flights, layers and one hop length do not.
 
-.. list-table:: Routed top against the plan, layout of ``20c7aa0``
+.. list-table:: Routed top against the plan, layout of ``6c9c8e6``
    :header-rows: 1
    :widths: 22 22 20 18 18
 
@@ -701,98 +709,102 @@ layers and one hop length do not.
      - Wire on M4 to M7
      - Longest repeater span
    * - Host request
-     - 463.8 (198.2), H0 6 to H1 6
-     - 16.4 (15)
-     - 69.0% of 166,626 um
-     - 84.1 um
+     - 426.5 (198.2), H0 7 to H1 7
+     - 18.2 (15)
+     - 70.9% of 159,101 um
+     - 65.1 um
    * - Host reject and credit
-     - 452.2 (198.2), H1 3 to H0 3
-     - 30.6 (20)
-     - 64.7% of 71,344 um
-     - 76.3 um
+     - 412.7 (198.2), H1 7 to H0 7
+     - 31.5 (20)
+     - 68.6% of 66,725 um
+     - 62.5 um
    * - Crossbar request
-     - 362.1 (198.2), slice 0 to X0 0
-     - 8.3 (15), X0 2 into the queues
-     - 79.6% of 540,717 um
-     - 91.1 um
+     - 367.7 (198.2), slice 4 to X0 4
+     - 8.5 (15), X0 4 into the crossbar
+     - 82.8% of 495,108 um
+     - 87.5 um
    * - Crossbar credit and completions
-     - 448.9 (198.2), router to X0 0
-     - 8.3 (15), crossbar to X0 3
-     - 73.8% of 44,354 um
-     - 94.4 um
+     - 438.8 (198.2), router to X0 0
+     - 7.4 (15), crossbar to X0 7
+     - 76.9% of 42,131 um
+     - 89.8 um
    * - Configuration bus
-     - 359.9 (218.2), station to slice 7
-     - 16.1 (15)
-     - 77.2% of 112,888 um
-     - 103.7 um
+     - 360.1 (218.2), station to slice 7
+     - 9.8 (15), sequencer to the station
+     - 81.5% of 101,321 um
+     - 83.4 um
    * - Read data and done
-     - 416.4 (238.2), slice 5 to the station
-     - 38.5 (15)
-     - 82.3% of 13,278 um
-     - 60.8 um
+     - 385.2 (238.2), slice 7 to the station
+     - 30.3 (15)
+     - 71.5% of 11,848 um
+     - 63.4 um
    * - Channel links
-     - 455.9 (198.2), crossbar to C0 3
-     - 7.6 (15), crossbar to C0 7
-     - 75.6% of 139,502 um
-     - 89.5 um
+     - 440.1 (198.2), crossbar to C0 0
+     - 8.0 (15), crossbar to C0 1
+     - 76.5% of 121,179 um
+     - 90.3 um
    * - Core reset
-     - 472.6 (277.6), synchronizer to H0 0's stage
-     - 13.1 (15), slice 5's stage to its pin
-     - 79.5% of 1,275 um
-     - 54.2 um
+     - 388.2 (277.6), synchronizer to C0 4's stage
+     - 20.6 (35), synchronizer to the configuration station's stage
+     - 71.2% of 1,157 um
+     - 41.9 um
 
 What holds:
 
 - every station register, reset stages included, and the core reset
   synchronizer lie inside their fences, and H0, H1, X0, C0 and the
   configuration station inside their bands;
-- no repeater stands farther than 103.7 um from the next cell of its path,
+- no repeater stands farther than 90.3 um from the next cell of its path,
   well inside the pitch;
-- the slice reset hop flies 31.7 to 53.8 ps at SS against 135.0, and the
-  synchronizer reaches the stages of H1 6 and 7, the configuration station
-  and the bridge in 136 to 138 ps.
+- the slice reset hop flies 21.6 to 72.9 ps at SS against 135.0, and the
+  synchronizer reaches the stages of H1 6 and 7 and the bridge in 129.3 to
+  129.6 ps at SS.
 
 What misses, and why:
 
 - Flight at SS. The flow never places the planned repeaters. The repairs
-  buffer the spine with ``BUFx2`` to ``BUFx4f`` cells 30 to 100 um apart and
-  stop once slack is positive, so a 240 um hop takes ten cells and about
-  460 ps against the 134 ps of repeated M4 planned. The worst of them,
-  H0 6 to H1 6, still meets setup by 108.3 ps without derates. The
-  launch windows are also longer than the table's: the routed ``SDFHx1``
-  gives 59 to 92 ps from clock to QN at SS, against 51.2 ps planned.
+  buffer the spine with small buffers and stop once slack is positive, so a
+  station hop takes far longer than the repeated M4 planned. The worst
+  station segment, the crossbar to C0 0 (440.1 ps), still meets setup by
+  124.5 ps without derates. The routed ``SDFHx1`` also launches later than
+  the 51.2 ps planned (68.4 ps from clock to QN on the configuration bus's
+  worst path).
 - Pins. The zero minimum delay at the host and channel inputs makes the hold
-  repair put five or six ``BUFx2`` behind each input buffer, which gives
-  78 to 91 ps at FF against the 40 ps planned and about 220 ps at SS. A
-  minimum of 40 ps at FF and a maximum of 53.5 ps at SS cannot both hold,
-  since the same cells are about twice as slow at SS.
+  repair put a chain of buffers behind each input buffer (four on the path
+  below), which gives 73.6 to 79.1 ps at FF from the west pins to H0 and
+  72.4 to 88.7 ps from the east pins to C0, against the 40 ps planned, and
+  218.5 to 225.7 ps at SS from the west pins. A minimum of 40 ps at FF and a
+  maximum of 53.5 ps at SS cannot both hold, since the same cells are nearly
+  three times as slow at SS.
 - Flight at FF. The crossbar's and the router's output registers and the
   crossbar's queue storage are placed beside the X0 and C0 stations they
-  talk to, and X0 2, 3, 6 and 7 beside their slices' pins, so those hops fly
-  7.6 to 13.9 ps at FF. The hold repair pads to
-  each path's own hold need, not to the plan's 15 ps, and sign-off hold
-  passes.
-- Core reset. Four hold buffers at the synchronizer's output and a chain of
-  eleven repeaters take the release 472.6 ps to the west host stations. The
-  recovery check still passes there with 118.8 ps to spare at SS (without derates).
-- Layers. Only 64.7 to 82.3% of each bus's wire lies on M4 to M7, against
+  talk to, X0 2, 3, 6 and 7 beside their slices' pins, the sequencer beside
+  its station, and seven slices' reset stages beside their ``rst_n`` pins, so
+  29 hops fly 7.4 to 15.0 ps at FF against a least of 15 (the check counts a
+  flight equal to its least as a miss). The synchronizer reaches the stages of the configuration
+  station and H1 3 in 20.6 and 21.8 ps against 35. The hold repair pads to
+  each path's own hold need, not to the plan's least, and flat hold at FF
+  passes with +8.2 ps (``make flat-timing``).
+- Core reset. The release takes 385.7 to 388.2 ps at SS to the C0 stages.
+  The recovery check still passes there with 223.5 ps to spare at SS
+  (without derates).
+- Layers. Only 68.6 to 82.8% of each bus's wire lies on M4 to M7, against
   85%, because every repair buffer adds two pin accesses on M2 and M3.
-- Hop length. The completion router's output registers for slices 0 to 2
-  stay by its queues in the east region, 318 to 346 um from X0 0 to 2
-  against 300 um (the placed top shows the same).
+- Hop length. The completion router's output registers stay by its queues,
+  370.0 um from X0 4 and 315.2 um from X0 5 against 300 um.
 
 These are gaps between the plan and what the flow's repairs built. The
 check does not judge slack, which sign-off and the routed checks do. Closing
 them needs the spine repeaters placed by the flow at the
 planned pitch and cell, which is a change to the layout stages that this
 check does not make. The check's log has the worst path of each kind of hop
-(``PATH`` lines), for example the west pins into H0 3::
+(``PATH`` lines), for example the west pins into H0 1::
 
-     340.0  793.2 v input external delay
-      14.6  807.8 v host_req_data[320] (in)
-      49.8  857.6 v input19239/Y (BUFx4_ASAP7_75t_R)
-      31.4  888.9 v hold73321/Y (BUFx2_ASAP7_75t_R)
-      27.1  916.1 v hold27078/Y (BUFx2_ASAP7_75t_R)
-      ...
-      27.1 1024.9 v hold27082/Y (BUFx2_ASAP7_75t_R)
-       0.0 1024.9 v gen_host[3].u_h0.fwd_data_out[32]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     340.0  744.5 v input external delay
+      23.2  767.7 v host_req_data[155] (in)
+      58.4  826.1 v input21308/Y (BUFx4_ASAP7_75t_R)
+      44.2  870.3 v hold29801/Y (BUFx4_ASAP7_75t_R)
+      38.8  909.1 v hold29802/Y (BUFx4_ASAP7_75t_R)
+      39.0  948.1 v hold29803/Y (BUFx4_ASAP7_75t_R)
+      22.1  970.2 v hold81353/Y (BUFx2_ASAP7_75t_L)
+       0.0  970.2 v gen_host[1].u_h0.fwd_data_out[59]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)

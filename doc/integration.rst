@@ -7,16 +7,16 @@ notes cover what the chip around it must provide and how to take the block.
 Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-The layouts described here are those of commit ``b0b5a21``, which ``make
-signoff`` built from a clean checkout (``runs/release_1.0.rst``). The slice
-is signed off; the top's state is given in the release record and the
-README. Figures of the outline, the pins, the keep-out and the power grid,
-where they name ``e3cce86`` or ``2cb9802``, are unchanged on ``b0b5a21``,
-whose outline and grid are the same. The latency from
-a host pin to a channel pin is 17 cycles without contention (bound 20), on
-the RTL and on the routed netlists. Every figure below names the run that
-made it. Figures that rest on the SRAMs' typical-only timing views or on
-their estimated power are marked as estimates, because the kit's ``fakeram``
+The layouts described here are those of commit ``6c9c8e6`` (release 1.1,
+``runs/release_1.1.rst``), which holds ten descriptors per bucket. Release
+1.0 (``b0b5a21``) held twelve, and its slices and die were wider. The
+slice is signed off (SIGNOFF PASS, 28 checks, in ``make signoff`` on a
+clean clone of ``6c9c8e6``); the top's state is given in the release record
+and the README. The latency from a host pin to a channel pin is 17 cycles
+without contention (bound 20), measured on the RTL and on the routed
+netlists of ``b0b5a21``. Every figure below names the run that made it.
+Figures that rest on the SRAMs' typical-only timing views or on their
+estimated power are marked as estimates, because the kit's ``fakeram``
 macros have no slow or fast view and no measured power. The rest of what is
 open is listed in ``signoff/pending`` and in the README.
 
@@ -28,12 +28,18 @@ of them is kept in the repository (see `Hand-off views`_).
 Outline and pins
 ----------------
 
-The block is a rectangle of 623.808 x 462.240 um (288,347 um2, 1.35 wide to
-1 tall), with its origin at the southwest corner. Signal pins are on M4 and
-M6 on the west and east edges and on M5 on the north edge. The south edge
+The block is a rectangle of 582.768 x 462.240 um (269,379 um2, 1.26 wide to
+1 tall), with its origin at the southwest corner. The eight slices, each
+105.84 x 198.72 um with nine SRAMs (72 in the block), stand in two rows of
+four with 8.64 um channels between them: the south row at y = 2.160 um
+(R0), the north row mirrored at y = 261.360 um (MX), the columns at
+x = 2.160, 116.640, 231.120 and 345.600 um. The east region (x = 451.440 to
+580.608 um, 129.17 um wide) lies between the slices and the east edge.
+Signal pins are on M4 and M6 on the west and east edges and on M5 on the
+north edge. The south edge
 has no pin. Positions below are the pin centres along the edge in the
 block's abstract (``rtu_top.lef`` from ``make handoff`` on the layout of
-``e3cce86``).
+``6c9c8e6``).
 
 .. list-table::
    :header-rows: 1
@@ -50,14 +56,14 @@ block's abstract (``rtu_top.lef`` from ``make handoff`` on the layout of
      - M4, M6
      - y = 203.1 to 259.1, the spine's height
    * - West
-     - ``clk`` at y = 243.9, ``rst_n`` at y = 213.3
-     - M4
+     - ``clk`` at y = 231.8 on M6, ``rst_n`` at y = 232.2 on M4
+     - M4, M6
      -
    * - East
      - ``chan_req_valid``, ``chan_req_data``, ``chan_req_credit``
        (720 pins)
      - M4, M6
-     - y = 162.7 to 299.3
+     - y = 149.2 to 314.3
    * - East
      - ``chan_cpl_valid``, ``chan_cpl_data``, ``chan_cpl_credit``
        (208 pins)
@@ -67,11 +73,12 @@ block's abstract (``rtu_top.lef`` from ``make handoff`` on the layout of
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
        ``cfg_rdata``, ``mgmt_clk``, ``mgmt_rst_n``
      - M5
-     - x = 239.1 to 253.1, by the channel between slices 5 and 6
+     - x = 214.9 to 229.5, over slice 5 and the channel between slices 5
+       and 6
    * - North
      - ``scan_in``, ``scan_out`` (36 each), ``scan_en``, ``test_mode``
      - M5
-     - x = 2.0 to 464.7
+     - x = 2.0 to 580.6
    * - South
      - none
      -
@@ -86,12 +93,13 @@ its pins and its M9 straps.
 Keep-out
 --------
 
-A 40 x 40 um area at the southeast corner (x = 583.808 to 623.808 um,
+A 40 x 40 um area at the southeast corner (x = 542.768 to 582.768 um,
 y = 0 to 40 um) is left to the die's process monitor and fuse bank. The block
 places no cell there, its rows stop short of it, and the floorplan puts a
 placement blockage and routing obstructions on M1 to M7 over it. In the
-routed top of ``e3cce86`` no supply or signal shape on M1 to M7 enters it
-(the M7 straps above it start at y = 40.072 um). The M8 and M9 straps pass
+routed top of ``6c9c8e6`` no supply or signal shape on M1 to M7 enters it
+(the M7 straps above it start at y = 40.072 um on VSS and 41.840 um on
+VDD). The M8 and M9 straps pass
 over it. The chip's own wiring to the monitor and fuse bank must therefore
 stay on M7 and below, and reach them from the south or the east, since the
 block's abstract is closed above.
@@ -123,7 +131,8 @@ Power
 
 The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins
 are the M9 straps: 2 um wide, a ``VDD`` and ``VSS`` pair every 7.2 um, running
-north to south over the whole die (87 straps a rail). The straps of each
+north to south over the whole die (80 ``VDD`` and 81 ``VSS`` straps in the
+abstract of ``6c9c8e6``). The straps of each
 level are these (``flow/rtu_top.pdn.tcl``, ``flow/rtu_slice.pdn.tcl``):
 
 .. list-table::
@@ -163,10 +172,11 @@ is outside these figures.
 
 The top's drop is computed from a bump model rather than from whole straps.
 Each rail has a 16 um pad every 50 um in x and y, the two rails offset by
-half a pitch, which gives 108 bumps a rail. A pad feeds the M9 straps of its
+half a pitch, which gives 108 ``VDD`` and 99 ``VSS`` bumps on this outline. A pad feeds the M9 straps of its
 rail that lie under it, at its centre and 6 um to either side along each
 strap. ``scripts/bump_sources.py`` writes these feed points from the top's
-routed DEF into ``signoff/rtu_top.bumps.toml`` (756 points a rail), which
+routed DEF into ``signoff/rtu_top.bumps.toml`` (756 points on ``VDD`` and
+702 on ``VSS`` for the top of ``6c9c8e6``), which
 the top's sign-off configuration includes, and ``make check-bumps`` holds the
 committed file to the build. The chip's bump sites must be at least this
 dense for the figures below to hold: with the pads fed as whole straps, or
@@ -182,16 +192,17 @@ at integration.
      - Limit
      - Run
    * - ``rtu_slice``
-     - 0.50% on VDD, 0.59% on VSS at 60.5 mW
+     - 0.546% on VDD, 0.518% on VSS at 54.43 mW
      - 0.7%
-     - slice sign-off in ``make signoff`` on ``b0b5a21``
+     - slice sign-off in ``make signoff`` on ``6c9c8e6``
    * - ``rtu_top``
-     - 1.88% on VDD (13.1 mV), 1.77% on VSS (12.4 mV) at 527.0 mW
+     - TOPSIGNOFF(ir_vdd) on VDD, TOPSIGNOFF(ir_vss) on VSS at
+       TOPSIGNOFF(power)
      - 2.3%
-     - top sign-off in ``make signoff`` on ``b0b5a21``
+     - top sign-off in ``make signoff`` on ``6c9c8e6``
 
 The power is that of the sign-off workload at TT, each slice counted with
-its own run's 60.5 mW.
+its own run's 54.43 mW.
 
 
 Clocks
@@ -222,13 +233,14 @@ Clocks
 The two clocks are asynchronous to each other, and the only crossings are
 inside the configuration bridge. The chip must balance its own tree against
 the block's insertion. The table gives the mean arrival at the registers of
-each level from the flat runs of ``scripts/flat_timing.tcl`` in ``make
-signoff`` on a clean clone of ``b0b5a21``, and the slice view's clock tree
-path arcs at the smallest input transition. The slice's figures, and the
-top's arrivals that pass through the slices, rest on typical-only SRAM views
-and are estimates.
+each level from the flat runs of ``scripts/flat_timing.tcl`` (``make
+flat-timing``) on the layouts of ``6c9c8e6``, and the slice view's clock
+tree path arcs (``cell_rise``) at the smallest input transition. The flat
+runs cover SS and FF only, so the table has no TT figure from them. The
+slice's figures, and the top's arrivals that pass through the slices, rest
+on typical-only SRAM views and are estimates.
 
-.. list-table:: Clock insertion, layout of ``b0b5a21`` (ps)
+.. list-table:: Clock insertion, layout of ``6c9c8e6`` (ps)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -238,35 +250,39 @@ and are estimates.
      - FF
      - What
    * - ``rtu_top`` ``clk``
-     - 468.5
-     -
-     - 310.3
-     - Mean arrival at the top's 44,509 registers (earliest 423.0 and
-       292.5, latest 503.4 and 330.2)
+     - 393.6
+     - not run
+     - 264.6
+     - Mean arrival at the top's 44,509 registers (earliest 361.5 and
+       248.2, latest 419.8 and 287.1)
    * - ``u_slice_0`` to ``_7`` registers
-     - 464.4 to 467.5
-     -
-     - 308.0 to 310.7
-     - Mean arrival at each slice's 9,020 registers, from the top's pin
+     - 378.6 to 391.9
+     - not run
+     - 257.1 to 266.0
+     - Mean arrival at each slice's 8,392 registers, from the top's pin
    * - ``rtu_slice`` ``clk``
-     - 149.5 to 185.7
-     -
-     - 95.0 to 119.9
+     - 144.8 to 181.8
+     - 110.5 to 140.0
+     - 91.0 to 117.6
      - The slice view's ``min_clock_tree_path`` and
        ``max_clock_tree_path``
    * - ``rtu_slice`` ``clk``
-     - 204.6
-     - 158.0
-     - 133.8
-     - Latest register of the slice, from its pin
+     - 199.8
+     - 155.0
+     - 131.8
+     - Latest register of the slice, from its pin (the view's
+       ``max_clock_tree_path`` plus the shift below)
 
 The slice view's ``max_clock_tree_path`` is not the latest register but the
-mean arrival at the slice's registers (185.7 ps at SS), because the top's tree
-builder balances a block's clock pin by that arc (``flow/views.tcl`` rewrites
-it, 18.9 ps below the latest register at SS, 15.0 at TT and 13.9 at FF). A
-tool that reads the arc as the slice's latest insertion must add those
-figures; the delay and check arcs of the view are as extracted and carry the
-real clock paths.
+mean arrival at the slice's registers (181.8 ps at SS), because the top's tree
+builder balances a block's clock pin by that arc. ``flow/views.tcl`` rewrites
+it to 18.0 ps (rise) and 20.4 ps (fall) below the latest register at SS, 15.0
+and 16.9 at TT, and 14.2 and 15.6 at FF (``views_*.log`` of the slice on
+``6c9c8e6``). A tool that reads the arc as the slice's latest insertion must
+add those figures; the delay and check arcs of the view are as extracted and
+carry the real clock paths. The same logs give the slice's 460 port
+registers clocked 1.7 ps (SS), 1.6 ps (TT) and 1.5 ps (FF) before the mean
+of its registers.
 
 The top's tree has two parts below one root buffer at the ``clk`` pin: the
 tree builder's tree to the top's registers and clock gates, and a trunk of
@@ -276,13 +292,14 @@ Both are balanced again on the routed wires: the leaves of the registers
 across the top's ports and the slice pins get delay stages on the global
 routes, and the trunk is trimmed on extracted wires (``doc/spec.rst``,
 section Clocking). Inside the block, skew over all core registers of both
-levels is 80.3 ps at SS and 37.7 ps at FF (limit 120 ps). The gap between a
+levels is 58.2 ps at SS and 38.9 ps at FF (limit 120 ps). The gap between a
 slice's port registers and the top's registers across the same pin is at
-most 28.5 ps at SS and 20.7 ps at FF (plan 30 ps).
+most 26.0 ps at SS and 20.3 ps at FF (plan 30 ps).
 
 Each slice's SRAM clock pins are on branches of their own, 30 ps ahead of
-the slice's register mean at SS by plan (27.4 to 32.8 ps on this layout,
-``make sram-offset``).
+the slice's register mean at SS by plan. The log of ``make sram-offset`` in
+the build of ``6c9c8e6`` is older than the slice's routed DEF, so it does
+not measure this layout, and no offset is given for it here.
 
 
 Resets
@@ -330,7 +347,7 @@ gate. The reset synchronizers have no test bypass, so the tester holds
 ``rst_n`` and ``mgmt_rst_n`` high for at least six clocks before it shifts,
 and the resets then stay released.
 
-.. list-table:: Scan chains in the routed netlists of ``b0b5a21`` (``make scan-shift``)
+.. list-table:: Scan chains in the routed layouts of ``6c9c8e6`` (scan report of each level's flow)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -345,16 +362,16 @@ and the resets then stay released.
      - 137 flops of the bridge's management side
    * - 4 + 4k + j
      - ``clk``
-     - chain j of slice k, 2,255 flops for j = 0, 1 and 2,254 for j = 2, 3
+     - chain j of slice k, 2,098 flops for j = 0, 1 and 2,097 for j = 2, 3
 
 The 14 synchronizer flops and 41 reset stages of the top, and the two synchronizer
 flops of each slice, are on no chain.
 No chain crosses between the clocks, so none needs a lockup latch. The top's
 chains set the shift time: 14,821 cycles at 5 ns, 74.1 us a load. ``scan_en``
 reaches every scan flop through a buffer tree (three levels and 1,941 cells
-in the top, two and 392 in each slice). The shift passes through every chain
-of both routed netlists (``make scan-shift`` in ``make signoff`` on a clean
-clone of ``b0b5a21``).
+in the top, two and 365 in each slice). The shift through every chain of both
+routed netlists (``make scan-shift`` in ``make signoff`` on a clean clone of
+``6c9c8e6``) gave TOPSIGNOFF(scan_shift).
 
 
 Port budgets
@@ -365,64 +382,66 @@ of each period that belongs to the chip outside the unit, counted from the
 mean clock arrival at the top's registers. The partner logic and the chip's
 wiring to each pin must fit within them at SS, and every minimum delay is
 zero. The register port budget is on ``mgmt_clk``. The top's own routed
-timing on the layout of ``b0b5a21`` meets every port budget (setup +9.0 ps,
-hold +6.6 ps in the flow's finishing stage).
+timing on the layout of ``6c9c8e6`` meets every port budget (setup +9.5 ps,
+hold +8.2 ps in the flow's finishing stage).
 
 The slice ports are internal. Each takes a share of the period outside the
 slice, derived from what the top and the slice need at that pin in the flat
 runs (``doc/bus_plan.rst``, slice port budgets). The table below is the
-output of ``scripts/port_budgets.py`` on the flat runs of ``make signoff`` on
-a clean clone of ``b0b5a21`` (``make handoff`` writes the same table as
-``rtu_slice.budgets.txt``): every slice port with its budget, its flat slack,
-and the slack split at the budget point into the top's margin and the
-slice's margin, worst over the eight slices, at SS for setup and at FF for
-hold. Flat slack is positive at every slice pin, and every hold margin is,
-but at 12 port groups the top's side misses its setup share and at two the
-slice's side does, because at those ports the worst pins of the two sides
-are different bits and their needs together exceed the period. This is
-listed as ``flat_timing_budgets``, with the three attempts made
+output of ``scripts/port_budgets.py`` on the flat runs of the layouts of
+``6c9c8e6``, as ``make handoff`` wrote it to ``rtu_slice.budgets.txt``:
+every slice port with its budget, its flat slack, and the slack split at the
+budget point into the top's margin and the slice's margin, worst over the
+eight slices, at SS for setup and at FF for hold. Flat slack is positive at
+every slice pin, and every hold margin is. The slice's side meets its setup
+share at every port, but at six port groups the top's side misses its share
+(by up to 65.0 ps on ``xreq_data`` and 28.1 ps on ``cfg_rdata``), because at
+those ports the worst pins of the two sides are different bits and their
+needs together exceed the period. This is listed as
+``flat_timing_budgets``, with the three attempts made
 (``runs/closure_reset_budgets.rst``, ``runs/cfg_stations.rst``).
 
 ::
 
                                  |  budget         |    setup    at SS          |     hold    at FF          | 
    port                 dir bits |     top   slice |    slack      top    slice |    slack      top    slice | worst pin at SS; at FF
-   cfg_all              inp    1 |   394.4   285.6 |     84.3      3.3     65.0 |    120.3     90.1     24.3 | u_slice_7/cfg_all; u_slice_2/cfg_all
-   cfg_done             out    1 |   414.8   265.2 |     41.4     -6.6     38.2 |     75.2     29.8     43.3 | u_slice_7/cfg_done; u_slice_5/cfg_done
-   cfg_index[*]         inp    8 |   428.4   251.6 |     77.8     31.7     33.0 |     92.7     60.3     25.4 | u_slice_7/cfg_index[1]; u_slice_5/cfg_index[4]
-   cfg_op[*]            inp    4 |   394.4   285.6 |     22.1    -29.0     43.3 |    111.5     72.8     32.9 | u_slice_7/cfg_op[0]; u_slice_2/cfg_op[2]
-   cfg_raw              inp    1 |   408.0   272.0 |    118.8     42.2     63.0 |    113.9     88.3     20.2 | u_slice_0/cfg_raw; u_slice_5/cfg_raw
-   cfg_rdata[*]         out   32 |   414.8   265.2 |     18.1    -52.1     30.0 |     75.3     38.8     24.9 | u_slice_3/cfg_rdata[4]; u_slice_1/cfg_rdata[29]
-   cfg_rdata_valid      out    1 |   414.8   265.2 |     28.0    -31.5     44.3 |     83.7     39.0     39.6 | u_slice_4/cfg_rdata_valid; u_slice_1/cfg_rdata_valid
-   cfg_slice[*]         inp    3 |   421.6   258.4 |     15.6    -46.7     44.8 |     79.6     58.0     18.2 | u_slice_7/cfg_slice[2]; u_slice_5/cfg_slice[2]
-   cfg_slot[*]          inp    4 |   380.8   299.2 |     81.8     30.9     34.8 |    115.3     64.2     48.0 | u_slice_3/cfg_slot[1]; u_slice_5/cfg_slot[1]
-   cfg_valid            inp    1 |   346.8   333.2 |     76.3     38.3     38.0 |    106.8     77.8     26.9 | u_slice_7/cfg_valid; u_slice_2/cfg_valid
-   cfg_wdata[*]         inp  128 |   448.8   231.2 |     24.4    -22.6     10.8 |     81.9     54.7     12.6 | u_slice_3/cfg_wdata[63]; u_slice_5/cfg_wdata[84]
-   cpl0_data[*]         inp    5 |   442.0   238.0 |     88.5     59.8     -0.7 |     72.9     47.8     19.2 | u_slice_4/cpl0_data[1]; u_slice_7/cpl0_data[2]
-   cpl0_valid           inp    1 |   394.4   285.6 |     77.7     22.4     27.8 |     87.7     52.2     35.3 | u_slice_4/cpl0_valid; u_slice_7/cpl0_valid
-   cpl1_data[*]         inp    5 |   442.0   238.0 |     57.0     40.5      8.2 |     68.4     36.7     19.0 | u_slice_4/cpl1_data[3]; u_slice_3/cpl1_data[1]
-   cpl1_valid           inp    1 |   387.6   292.4 |    141.2     61.5     59.9 |     67.9     47.3     20.2 | u_slice_4/cpl1_valid; u_slice_7/cpl1_valid
-   ctl_bucket_shift[*]  inp    6 |   421.6   258.4 |     98.4     74.5     12.4 |     70.3     47.2     16.2 | u_slice_3/ctl_bucket_shift[4]; u_slice_1/ctl_bucket_shift[3]
-   ctl_interleave[*]    inp    6 |   380.8   299.2 |     42.6    -36.2     67.3 |     76.2     47.0     26.1 | u_slice_3/ctl_interleave[0]; u_slice_1/ctl_interleave[1]
-   rej_credit           inp    1 |   367.2   312.8 |    115.1     30.8     55.6 |     73.0     37.3     31.3 | u_slice_7/rej_credit; u_slice_4/rej_credit
-   rej_data[*]          out   24 |   428.4   251.6 |     33.2    -28.0     37.8 |     70.1     37.6     21.4 | u_slice_3/rej_data[6]; u_slice_6/rej_data[4]
-   rej_valid            out    1 |   421.6   258.4 |     88.4     34.4     44.7 |     85.9     43.2     37.6 | u_slice_7/rej_valid; u_slice_6/rej_valid
-   req_credit           out    1 |   442.0   238.0 |     48.7     10.8     37.8 |     89.2     54.6     29.9 | u_slice_3/req_credit; u_slice_6/req_credit
-   req_data[*]          inp   96 |   435.2   244.8 |     41.3     17.3    -14.7 |     62.6     46.6     13.6 | u_slice_7/req_data[25] (no load: 248); u_slice_0/req_data[12] (no load: 248)
-   req_valid            inp    1 |   319.6   360.4 |     90.7     28.4     41.6 |     87.8     48.6     33.3 | u_slice_3/req_valid; u_slice_4/req_valid
-   rst_n                inp    1 |   272.0   408.0 |    321.0    104.2    210.4 |     49.7     26.8     22.9 | u_slice_0/rst_n; u_slice_7/rst_n
+   cfg_all              inp    1 |   394.4   285.6 |    149.3     51.0     92.3 |     78.2     53.0     20.6 | u_slice_7/cfg_all; u_slice_1/cfg_all
+   cfg_done             out    1 |   414.8   265.2 |     72.4     21.2     46.8 |     79.5     31.0     46.6 | u_slice_7/cfg_done; u_slice_5/cfg_done
+   cfg_index[*]         inp    8 |   428.4   251.6 |     54.3     23.0     29.3 |     89.6     59.0     22.5 | u_slice_7/cfg_index[3]; u_slice_1/cfg_index[4]
+   cfg_op[*]            inp    4 |   394.4   285.6 |    143.9     71.6     50.0 |     85.2     55.6     24.6 | u_slice_4/cfg_op[3]; u_slice_1/cfg_op[0]
+   cfg_raw              inp    1 |   408.0   272.0 |    120.9     37.5     75.3 |     93.5     69.5     22.5 | u_slice_4/cfg_raw; u_slice_2/cfg_raw
+   cfg_rdata[*]         out   32 |   414.8   265.2 |     30.1    -28.1     28.4 |     76.4     22.0     40.8 | u_slice_7/cfg_rdata[19]; u_slice_1/cfg_rdata[7]
+   cfg_rdata_valid      out    1 |   414.8   265.2 |     53.9    -11.2     55.9 |     97.6     55.2     35.7 | u_slice_3/cfg_rdata_valid; u_slice_6/cfg_rdata_valid
+   cfg_slice[*]         inp    3 |   421.6   258.4 |     97.6     22.1     61.5 |     62.7     36.6     19.1 | u_slice_7/cfg_slice[1]; u_slice_1/cfg_slice[1]
+   cfg_slot[*]          inp    4 |   380.8   299.2 |     97.6     39.4     53.9 |     94.5     50.5     41.4 | u_slice_0/cfg_slot[0]; u_slice_6/cfg_slot[3]
+   cfg_valid            inp    1 |   346.8   333.2 |    119.4     34.1     76.1 |     95.5     61.8     29.0 | u_slice_4/cfg_valid; u_slice_2/cfg_valid
+   cfg_wdata[*]         inp  128 |   448.8   231.2 |     10.0    -24.7      8.7 |     68.7     47.1     14.5 | u_slice_7/cfg_wdata[1]; u_slice_1/cfg_wdata[122]
+   cpl0_data[*]         inp    5 |   442.0   238.0 |     97.5     61.9     27.6 |     65.7     41.1     20.4 | u_slice_1/cpl0_data[2]; u_slice_3/cpl0_data[3]
+   cpl0_valid           inp    1 |   394.4   285.6 |    143.9     61.6     80.2 |     73.3     50.2     22.7 | u_slice_4/cpl0_valid; u_slice_3/cpl0_valid
+   cpl1_data[*]         inp    5 |   442.0   238.0 |     98.3     48.6     31.6 |     70.1     49.1     19.7 | u_slice_4/cpl1_data[3]; u_slice_3/cpl1_data[2]
+   cpl1_valid           inp    1 |   387.6   292.4 |    148.5     50.8     88.7 |     73.2     49.5     21.6 | u_slice_1/cpl1_valid; u_slice_3/cpl1_valid
+   ctl_bucket_shift[*]  inp    6 |   421.6   258.4 |    103.2     55.8     47.4 |     80.9     56.0     20.5 | u_slice_3/ctl_bucket_shift[5]; u_slice_5/ctl_bucket_shift[4]
+   ctl_interleave[*]    inp    6 |   380.8   299.2 |    123.5     52.9     58.2 |     65.4     39.4     21.0 | u_slice_0/ctl_interleave[5]; u_slice_5/ctl_interleave[3]
+   rej_credit           inp    1 |   367.2   312.8 |    139.7     36.6    103.2 |     84.4     57.1     22.5 | u_slice_1/rej_credit; u_slice_0/rej_credit
+   rej_data[*]          out   24 |   428.4   251.6 |     70.5     14.5     42.8 |     61.6     30.1     23.7 | u_slice_3/rej_data[23]; u_slice_0/rej_data[4]
+   rej_valid            out    1 |   421.6   258.4 |     79.9     36.2     38.0 |     75.2     24.1     48.2 | u_slice_3/rej_valid; u_slice_4/rej_valid
+   req_credit           out    1 |   442.0   238.0 |    145.3    103.3     34.8 |     78.6     37.2     35.3 | u_slice_3/req_credit; u_slice_2/req_credit
+   req_data[*]          inp   96 |   435.2   244.8 |     82.0     -1.4     43.5 |     68.6     51.6     13.3 | u_slice_3/req_data[20] (no load: 248); u_slice_4/req_data[13] (no load: 248)
+   req_valid            inp    1 |   319.6   360.4 |    117.6     33.3     67.5 |     90.1     49.0     37.7 | u_slice_7/req_valid; u_slice_0/req_valid
+   rst_n                inp    1 |   272.0   408.0 |    296.7     85.4    207.7 |     48.5     18.5     30.0 | u_slice_0/rst_n; u_slice_5/rst_n
    scan_en              inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
-   scan_in[*]           inp    4 |   272.0   408.0 |        -        -        - |     73.8     40.1     20.4 | (false path: 32); u_slice_7/scan_in[3]
-   scan_out[*]          out    4 |   272.0   408.0 |        -        -        - |    207.5    135.3     68.9 | (false path: 32); u_slice_6/scan_out[2]
+   scan_in[*]           inp    4 |   272.0   408.0 |        -        -        - |    103.0     73.6     20.5 | (false path: 32); u_slice_5/scan_in[3]
+   scan_out[*]          out    4 |   272.0   408.0 |        -        -        - |    180.3    118.9     46.3 | (false path: 32); u_slice_4/scan_out[1]
    slice_id[*]          inp    3 |   319.6   360.4 |        -        -        - |        -        -        - | (constant: 24)
-   stat_clearing        out    1 |   394.4   285.6 |     16.2    -15.0     20.0 |    108.6     52.5     48.8 | u_slice_3/stat_clearing; u_slice_5/stat_clearing
-   stat_underflow       out    1 |   469.2   210.8 |     73.7     47.4     13.2 |     84.8     50.7     29.2 | u_slice_7/stat_underflow; u_slice_6/stat_underflow
+   stat_clearing        out    1 |   394.4   285.6 |     41.9     -0.3     33.5 |     87.0     35.6     49.8 | u_slice_3/stat_clearing; u_slice_1/stat_clearing
+   stat_underflow       out    1 |   469.2   210.8 |     58.5     26.4     26.8 |     81.0     50.5     30.0 | u_slice_3/stat_underflow; u_slice_2/stat_underflow
    test_mode            inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
-   xcredit_chan[*]      inp    3 |   428.4   251.6 |     92.7     57.1     28.7 |     52.0     33.3     16.9 | u_slice_5/xcredit_chan[2]; u_slice_6/xcredit_chan[1]
-   xcredit_valid        inp    1 |   421.6   258.4 |    130.7     69.5     23.6 |     51.7     31.1     20.0 | u_slice_4/xcredit_valid; u_slice_6/xcredit_valid
-   xreq_chan[*]         out    3 |   401.2   278.8 |     35.5    -20.3     49.3 |     90.5     51.0     30.4 | u_slice_0/xreq_chan[0]; u_slice_1/xreq_chan[0]
-   xreq_data[*]         out   88 |   360.4   319.6 |     16.2    -71.4     26.1 |     84.2     25.5     25.7 | u_slice_4/xreq_data[9] (no load: 80); u_slice_1/xreq_data[29] (no load: 80)
-   xreq_valid           out    1 |   421.6   258.4 |     18.5    -31.9     41.6 |     92.7     53.0     38.3 | u_slice_4/xreq_valid; u_slice_3/xreq_valid
+   xcredit_chan[*]      inp    3 |   428.4   251.6 |     83.6     44.5     38.3 |     58.0     31.0     21.1 | u_slice_0/xcredit_chan[1]; u_slice_7/xcredit_chan[0]
+   xcredit_valid        inp    1 |   421.6   258.4 |    127.6     59.6     57.2 |     51.6     28.5     21.1 | u_slice_0/xcredit_valid; u_slice_6/xcredit_valid
+   xreq_chan[*]         out    3 |   401.2   278.8 |    105.3     31.4     71.2 |     69.7     28.0     36.1 | u_slice_0/xreq_chan[0]; u_slice_2/xreq_chan[2]
+   xreq_data[*]         out   88 |   360.4   319.6 |     50.0    -65.0     48.9 |     67.2      4.1     31.6 | u_slice_0/xreq_data[51] (no load: 80); u_slice_2/xreq_data[54] (no load: 80)
+   xreq_valid           out    1 |   421.6   258.4 |     84.4     42.7     41.7 |     83.4     36.6     45.2 | u_slice_0/xreq_valid; u_slice_2/xreq_valid
+
 
 Flat timing
 -----------
@@ -431,9 +450,9 @@ Flat timing
 the top and the slice, the top's SPEF and the slice's SPEF read into each of
 the eight instances, the kit's NLDM libraries at SS (setup) and FF (hold),
 the top's functional constraints with the mean-arrival port delays taken
-over both levels, and the slice's derates on its SRAM views. On the layout
-of ``b0b5a21`` it gives setup +6.0 ps at SS and hold +6.6 ps at FF over both
-levels, and a core skew of 80.3 ps at SS and 37.7 ps at FF (limit 120 ps).
+over both levels, and the slice's derates on its SRAM views. On the layouts
+of ``6c9c8e6`` it gives setup +9.5 ps at SS and hold +8.2 ps at FF over both
+levels, and a core skew of 58.2 ps at SS and 38.9 ps at FF (limit 120 ps).
 
 It leaves out the shift mode, the ``mgmt_clk`` domain beyond its bounded
 crossings, the typical corner, and any effect of IR drop or crosstalk on
@@ -522,7 +541,8 @@ does not, or a port path that it times better than the source does
 (``make handoff-sdc-fault`` sees that check fail on a copy with a ``source``
 line). A number cannot carry the credit that the timer gives the common part
 of the reference register's clock path, so output paths read tighter than in
-sign-off, inputs the same. On the layout of ``e3cce86``:
+sign-off, inputs the same. On the layouts of ``6c9c8e6`` (the read-back of
+``make handoff``):
 
 .. list-table:: Worst port slack, source constraints against the resolved file (ps)
    :header-rows: 1
@@ -534,19 +554,19 @@ sign-off, inputs the same. On the layout of ``e3cce86``:
      - Inputs, hold FF
      - Outputs, hold FF
    * - ``rtu_top`` func
-     - 6.0, 6.0
-     - 8.2, -4.8
-     - 14.5, 14.5
-     - 22.4, 13.9
+     - 10.1, 10.1
+     - 33.6, 23.7
+     - 14.7, 14.7
+     - 27.0, 12.5
    * - ``rtu_slice`` func
-     - 12.9, 12.9
-     - 77.5, 69.1
-     - 12.8, 12.8
-     - 46.2, 30.1
+     - 15.8, 15.8
+     - 38.5, 30.3
+     - 8.1, 8.1
+     - 30.2, 25.2
 
-The top's outputs therefore read 4.8 ps short of setup at SS on the resolved
-file, where sign-off reads +8.2 ps on the source constraints. The chip should
-take the source constraints' result for the block, and the resolved file's
+The top's outputs therefore read 9.9 ps tighter at SS on the resolved file
+than on the source constraints, and still meet setup. The chip should take
+the source constraints' result for the block, and the resolved file's
 budgets for its own side.
 
 
@@ -554,7 +574,8 @@ What was not checked
 --------------------
 
 * The GDS has not been checked against the chip's rules or with real SRAM
-  layouts, and the block's DRC ran on 593 of the top's 2,961 windows.
+  layouts, and the top's DRC in sign-off ran on TOPSIGNOFF(drc_windows) of
+  its windows.
 * The bump model is ours. No drop has been computed with the chip's own bump
   sites or package.
 * The resolved constraints were read back in the same tools that wrote them,
