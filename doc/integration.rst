@@ -172,8 +172,8 @@ is outside these figures.
 
 The top's drop is computed from a bump model rather than from whole straps.
 Each rail has a 16 um pad every 50 um in x and y, the two rails offset by
-half a pitch, which gives 108 ``VDD`` and 99 ``VSS`` bumps on this outline. A pad feeds the M9 straps of its
-rail that lie under it, at its centre and 6 um to either side along each
+half a pitch, which gives 108 ``VDD`` and 99 ``VSS`` bumps on this outline.
+A pad feeds the M9 straps of its rail that lie under it, at its centre and 6 um to either side along each
 strap. ``scripts/bump_sources.py`` writes these feed points from the top's
 routed DEF into ``signoff/rtu_top.bumps.toml`` (756 points on ``VDD`` and
 702 on ``VSS`` for the top of ``6c9c8e6``), which
