@@ -9,12 +9,11 @@ Port-level rules are stated in ``doc/interface.rst`` and sizes in
 
 The layouts described here are those of commit ``6c9c8e6`` (release 1.1,
 ``runs/release_1.1.rst``), which holds ten descriptors per bucket. Release
-1.0 (``b0b5a21``) held twelve, and its slices and die were wider. The
-slice is signed off (SIGNOFF PASS, 28 checks, in ``make signoff`` on a
-clean clone of ``6c9c8e6``); the top's state is given in the release record
-and the README. The latency from a host pin to a channel pin is 17 cycles
-without contention (bound 20), measured on the RTL and on the routed
-netlists of ``b0b5a21``. Every figure below names the run that made it.
+1.0 (``b0b5a21``) held twelve, and its slices and die were wider. Both
+levels are signed off (SIGNOFF PASS, slice 28 checks and top 29, in ``make
+signoff`` on a clean clone of ``6c9c8e6``). The latency from a host pin to a
+channel pin is 17 cycles without contention (bound 20), measured on the RTL
+and on the routed netlists of ``6c9c8e6``. Every figure below names the run that made it.
 Figures that rest on the SRAMs' typical-only timing views or on their
 estimated power are marked as estimates, because the kit's ``fakeram``
 macros have no slow or fast view and no measured power. The rest of what is
@@ -196,8 +195,7 @@ at integration.
      - 0.7%
      - slice sign-off in ``make signoff`` on ``6c9c8e6``
    * - ``rtu_top``
-     - TOPSIGNOFF(ir_vdd) on VDD, TOPSIGNOFF(ir_vss) on VSS at
-       TOPSIGNOFF(power)
+     - 1.65% on VDD (11.6 mV), 1.56% on VSS (10.9 mV) at 476.9 mW
      - 2.3%
      - top sign-off in ``make signoff`` on ``6c9c8e6``
 
@@ -297,9 +295,9 @@ slice's port registers and the top's registers across the same pin is at
 most 26.0 ps at SS and 20.3 ps at FF (plan 30 ps).
 
 Each slice's SRAM clock pins are on branches of their own, 30 ps ahead of
-the slice's register mean at SS by plan. The log of ``make sram-offset`` in
-the build of ``6c9c8e6`` is older than the slice's routed DEF, so it does
-not measure this layout, and no offset is given for it here.
+the slice's register mean at SS by plan (bucket banks 23.6 to 28.6 ps and
+range and bitmap banks 30.5 to 33.9 ps ahead, ``make sram-offset`` in ``make
+signoff`` on ``6c9c8e6``).
 
 
 Resets
@@ -371,7 +369,7 @@ chains set the shift time: 14,821 cycles at 5 ns, 74.1 us a load. ``scan_en``
 reaches every scan flop through a buffer tree (three levels and 1,941 cells
 in the top, two and 365 in each slice). The shift through every chain of both
 routed netlists (``make scan-shift`` in ``make signoff`` on a clean clone of
-``6c9c8e6``) gave TOPSIGNOFF(scan_shift).
+``6c9c8e6``) passed: 4 chains in 2,162 shifts and 36 chains in 14,885.
 
 
 Port budgets
@@ -574,8 +572,8 @@ What was not checked
 --------------------
 
 * The GDS has not been checked against the chip's rules or with real SRAM
-  layouts, and the top's DRC in sign-off ran on TOPSIGNOFF(drc_windows) of
-  its windows.
+  layouts, and the top's DRC in sign-off ran on 555 of
+  its 2,773 windows.
 * The bump model is ours. No drop has been computed with the chip's own bump
   sites or package.
 * The resolved constraints were read back in the same tools that wrote them,
