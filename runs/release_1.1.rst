@@ -103,6 +103,13 @@ Before this run, ``make signoff`` on a clean clone of ``c9c1af4`` failed the sli
 the gate-level bench at one seed, and the top's tree stage then stopped on the fixed slice; the causes and
 fixes are in ``runs/ten_descriptors.rst``.
 
+Hand-off
+--------
+
+``make handoff`` in the same clone after the release runs' first part wrote every view of the hand-off
+(``MANIFEST.txt`` lists 22 files) in 11 minutes. The manifest names the checkout ``6c9c8e6-dirty``: the
+one changed file is ``runs/signoff.csv``, which the ``--record`` runs rewrote.
+
 CI
 --
 
