@@ -106,8 +106,8 @@ fixes are in ``runs/ten_descriptors.rst``.
 Hand-off
 --------
 
-``make handoff`` in the same clone after the release runs' first part wrote every view of the hand-off
-(``MANIFEST.txt`` lists 22 files) in 11 minutes. The manifest names the checkout ``6c9c8e6-dirty``: the
+``make handoff`` in the same clone, beside the top's run with ``--release``, wrote every view of the hand-off
+(``MANIFEST.txt`` lists 22 files) in 9 minutes. The manifest names the checkout ``6c9c8e6-dirty``: the
 one changed file is ``runs/signoff.csv``, which the ``--record`` runs rewrote.
 
 CI
