@@ -114,7 +114,7 @@ CI
 --
 
 ``.ci/run`` passed on a clean clone of ``ed805a0`` (the flow of ``6c9c8e6`` with the placed-timing row for
-the slice in ``signoff/pending``), with an empty home folder, beside the release run. On ``6c9c8e6`` itself
+the slice in ``signoff/pending``), with an empty home folder, beside the release run (34 minutes). On ``6c9c8e6`` itself
 it had stopped at the placed-timing gate: the placed slice reads -103.0 ps at ideal clocks into the outer
 range bank's write data, which the tree and routed repairs close (``placed_wns_rtu_slice`` in
 ``signoff/pending``).
