@@ -70,6 +70,8 @@ Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1 
 c9c1af4 slice sign-off  rtu_slice  sign-off            +16.3     0.0       +9.0     not run   0        105.8 x 198.7
 `Ten descriptors`_      rtu_slice  finished (GDS)      +11.5     0.0       +8.1     not kept  0        105.8 x 198.7
 `Ten descriptors`_      rtu_top    finished (GDS)      +9.5      0.0       +8.2     not kept  0        582.8 x 462.2
+`Release 1.1`_ 6c9c8e6  rtu_slice  sign-off            +17.1     0.0       +8.1     not run   0        105.8 x 198.7
+`Release 1.1`_ 6c9c8e6  rtu_top    sign-off            +17.2     0.0       +7.4     not run   0        582.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.

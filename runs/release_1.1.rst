@@ -65,8 +65,14 @@ after the slice's run with ``--record``::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``signoff run signoff/rtu_top.toml -j 14 --release --out build/signoff-release/rtu_top``, after the top's
-run with ``--record``: see the end of this record.
+``signoff run signoff/rtu_top.toml -j 14 --release --out build/signoff-release/rtu_top`` (72 minutes),
+after the top's run with ``--record``::
+
+    PASS  clocks       16 of 16 items passed, 3795 s
+    PASS  drc          3 of 3 items passed, 3978 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
 ----------

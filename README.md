@@ -13,7 +13,7 @@ The picture is the routed top of release 1.1 (layouts of commit `6c9c8e6`): slic
 
 Release 1.1 is the layouts of commit `6c9c8e6` at ten descriptors per bucket, built by `make signoff` from a clean checkout (`runs/release_1.1.rst`); its records and pending list land in commit `ed805a0` and after, whose flow, RTL and constraints are those of `6c9c8e6`.
 
-- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`), and the slice again with `--release` (29 checks, the record check included); the top's run with `--release` is recorded in `runs/release_1.1.rst`. The netlist meets the latency bound (17 cycles against 20, on the RTL and on the routed netlists). Every project check passes except flat timing at SS on the slice port budgets.
+- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`), and again with `--release` on the same layouts (slice 29 checks, top 30, the record check included). The netlist meets the latency bound (17 cycles against 20, on the RTL and on the routed netlists). Every project check passes except flat timing at SS on the slice port budgets.
 - Not met: the bus plan is not matched by the placed design, since the flow's repairs, not the plan's repeaters, build the spine (173 misses under 16 listed `bus_*` keys); and a budget is not confirmed for every slice port: at six port groups the top's side takes more than its share at SS (up to 65.0 ps on `xreq_data`), though flat slack is positive at every slice pin. Both are the work of release 1.2 and stand in `signoff/pending` with their figures.
 - `.ci/run` passed on a clean clone of `ed805a0` (the flow of `6c9c8e6` with the slice's placed-timing row listed), with an empty home folder.
 - `make handoff` built every view of the hand-off (22 files) in the clean clone of `6c9c8e6`.
