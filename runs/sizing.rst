@@ -54,6 +54,7 @@ Descriptors Synthesized                             Placed                      
 
 Synthesized is the synthesis report's count; placed is ``cells`` in each level's ``reports/placed_summary.txt`` after detailed placement, before the clock trees; routed is ``make final-figures``.
 The figures at ten come from the build of ``6c9c8e6`` (the layouts of release 1.1), those at twelve from ``make DESC_PER_BUCKET=12`` with the flow of ``070104d`` in a build folder of its own.
+With the flow of ``6c9c8e6`` the twelve configuration builds to a routed top as well, in a build folder of its own: the flow's own timing reads slice setup +12.0 ps and hold +6.3 ps, top setup +13.2 ps and hold +5.3 ps (no sign-off run at twelve).
 Placed, ten lies 5,422 cells under 340,000 and twelve 15,287 over it.
 The routed counts hold the clock trees, hold buffers and routed repairs, which the stated size does not count.
 
