@@ -63,6 +63,7 @@ help:
 	@echo "make handoff       the views, resolved constraints, port budgets and bus plan for chip integration ($(BUILD)/handoff)"
 	@echo "make scan-shift    shift a pattern through every scan chain of both routed levels"
 	@echo "make scan-shift-fault  the same check on a slice netlist with one chain link opened, which must fail"
+	@echo "make check-port-shares  the slice's applied port delays, port by port, against the bus plan's shares"
 	@echo "make early         sign-off constraint and tap checks on each level's placed DEF"
 	@echo "make pictures      layout pictures of both placed levels"
 	@echo "DESC_PER_BUCKET=$(DESC_PER_BUCKET), so $(BUCKET_BANKS) bucket banks a slice; THREADS=$(THREADS)"
@@ -280,7 +281,7 @@ readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 # checks. It runs outside CI; make -k goes on past a failed item so that every miss is seen.
 OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
               xcheck xcheck-read netlist-latency check-bus-plan-final check-bus-plan-flight-fault final-figures \
-              sram-offset sram-offset-fault
+              sram-offset sram-offset-fault check-port-shares check-port-shares-fault
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
@@ -365,6 +366,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equiv
+	$(MAKE) check-port-shares check-port-shares-fault
 	$(MAKE) check-floorplan check-floorplan-fault check-bus-plan check-bus-plan-fault scan-shift scan-shift-fault
 	$(MAKE) placed-timing
 	$(MAKE) routed-checks routed-checks-fault check-bumps check-bumps-fault
@@ -547,6 +549,30 @@ check-bus-plan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_bus_plan.tcl > $(BUS_DIR)/fault/check.log 2>&1
 	grep '^FAIL CFG u_cfg_station ' $(BUS_DIR)/fault/check.log
 	grep '^BUS PLAN CHECK FAIL' $(BUS_DIR)/fault/check.log
+
+# PORT SHARES
+# The slice's functional constraints, read on its synthesized netlist, must apply at every bit of every port
+# exactly the share and minimum that the bus plan's table gives that port. The fault widens the read data's
+# pattern so that it also takes in cfg_rdata_valid, which must then be named.
+SHARES_DIR := $(BUILD)/port_shares
+shares_env  = LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SLICE)/synth.v BUS_PLAN=doc/bus_plan.rst
+
+.PHONY: check-port-shares check-port-shares-fault
+
+check-port-shares: $(SLICE)/synth.v constraints/rtu_slice.func.sdc doc/bus_plan.rst scripts/check_port_shares.tcl
+	@mkdir -p $(SHARES_DIR)
+	$(shares_env) MODE_SDC=constraints/rtu_slice.func.sdc WORK_DIR=$(SHARES_DIR) \
+	  $(PNR_RUN) scripts/check_port_shares.tcl > $(SHARES_DIR)/check.log 2>&1; \
+	  status=$$?; grep '^PORT\|^FAIL' $(SHARES_DIR)/check.log; exit $$status
+
+check-port-shares-fault: $(SLICE)/synth.v constraints/rtu_slice.func.sdc doc/bus_plan.rst scripts/check_port_shares.tcl
+	@mkdir -p $(SHARES_DIR)/fault
+	sed 's/\[get_ports {cfg_rdata\[\*\]}\]/[get_ports cfg_rdata*]/' constraints/rtu_slice.func.sdc > $(SHARES_DIR)/fault/rtu_slice.func.sdc
+	grep -q 'get_ports cfg_rdata\*' $(SHARES_DIR)/fault/rtu_slice.func.sdc
+	! $(shares_env) MODE_SDC=$(SHARES_DIR)/fault/rtu_slice.func.sdc WORK_DIR=$(SHARES_DIR)/fault \
+	  $(PNR_RUN) scripts/check_port_shares.tcl > $(SHARES_DIR)/fault/check.log 2>&1
+	grep '^PORT cfg_rdata_valid .* FAIL$$' $(SHARES_DIR)/fault/check.log
+	grep '^PORT SHARES FAIL' $(SHARES_DIR)/fault/check.log
 
 # HAND-OFF
 # Everything chip integration takes, in one folder with a manifest: the routed top (GDS with the slices and

@@ -30,16 +30,16 @@ set outside [at_mean_arrival clk]
 
 # SCAN CHAINS
 set scan_share 0.40
-set_input_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {$scan_share * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
 # The tester holds these steady while the chains shift.
 set port_share 0.40
-set held_inputs [get_ports {rst_n slice_id* req_valid req_data* rej_credit xcredit_* cpl0_* cpl1_* cfg_valid cfg_op* cfg_all cfg_slice* cfg_index* cfg_slot* cfg_raw cfg_wdata* ctl_*}]
-set held_outputs [get_ports {req_credit rej_valid rej_data* xreq_* cfg_done cfg_rdata_valid cfg_rdata* stat_*}]
+set held_inputs [get_ports {rst_n slice_id[*] req_valid req_data[*] rej_credit xcredit_valid xcredit_chan[*] cpl0_valid cpl0_data[*] cpl1_valid cpl1_data[*] cfg_valid cfg_op[*] cfg_all cfg_slice[*] cfg_index[*] cfg_slot[*] cfg_raw cfg_wdata[*] ctl_bucket_shift[*] ctl_interleave[*]}]
+set held_outputs [get_ports {req_credit rej_valid rej_data[*] xreq_valid xreq_chan[*] xreq_data[*] cfg_done cfg_rdata_valid cfg_rdata[*] stat_clearing stat_underflow}]
 set_input_delay {*}$outside -max [expr {$port_share * $clk_period}] $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 set_output_delay {*}$outside -max [expr {$port_share * $clk_period}] $held_outputs

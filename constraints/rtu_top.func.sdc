@@ -51,8 +51,8 @@ set mgmt_outside [at_mean_arrival mgmt_clk]
 
 # HOST LINKS
 set host_budget 340
-set host_inputs [get_ports {host_req_valid* host_req_data* host_rej_credit*}]
-set host_outputs [get_ports {host_req_credit* host_rej_valid* host_rej_data*}]
+set host_inputs [get_ports {host_req_valid[*] host_req_data[*] host_rej_credit[*]}]
+set host_outputs [get_ports {host_req_credit[*] host_rej_valid[*] host_rej_data[*]}]
 set_input_delay {*}$core_outside -max $host_budget $host_inputs
 set_input_delay {*}$core_outside -min 0 $host_inputs
 set_output_delay {*}$core_outside -max $host_budget $host_outputs
@@ -60,22 +60,22 @@ set_output_delay {*}$core_outside -min 0 $host_outputs
 
 # CHANNEL REQUESTS
 set channel_request_budget 300
-set_output_delay {*}$core_outside -max $channel_request_budget [get_ports {chan_req_valid* chan_req_data*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {chan_req_valid* chan_req_data*}]
-set_input_delay {*}$core_outside -max $channel_request_budget [get_ports chan_req_credit*]
-set_input_delay {*}$core_outside -min 0 [get_ports chan_req_credit*]
+set_output_delay {*}$core_outside -max $channel_request_budget [get_ports {chan_req_valid[*] chan_req_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {chan_req_valid[*] chan_req_data[*]}]
+set_input_delay {*}$core_outside -max $channel_request_budget [get_ports {chan_req_credit[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {chan_req_credit[*]}]
 
 # COMPLETIONS
 set completion_budget 270
-set_input_delay {*}$core_outside -max $completion_budget [get_ports {chan_cpl_valid* chan_cpl_data*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {chan_cpl_valid* chan_cpl_data*}]
-set_output_delay {*}$core_outside -max $completion_budget [get_ports chan_cpl_credit*]
-set_output_delay {*}$core_outside -min 0 [get_ports chan_cpl_credit*]
+set_input_delay {*}$core_outside -max $completion_budget [get_ports {chan_cpl_valid[*] chan_cpl_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {chan_cpl_valid[*] chan_cpl_data[*]}]
+set_output_delay {*}$core_outside -max $completion_budget [get_ports {chan_cpl_credit[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {chan_cpl_credit[*]}]
 
 # REGISTER PORT
 set register_budget 1600
-set register_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set register_outputs [get_ports {cfg_ack cfg_rdata*}]
+set register_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$mgmt_outside -max $register_budget $register_inputs
 set_input_delay {*}$mgmt_outside -min 0 $register_inputs
 set_output_delay {*}$mgmt_outside -max $register_budget $register_outputs
@@ -106,5 +106,5 @@ set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[3]}]
 # Functional mode holds scan_en at 0, so every scan flop takes its D input and no value on a
 # scan port reaches a register or comes from one in this mode. These setup paths are timed in
 # the shift mode at 5 ns instead; hold stays timed here.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

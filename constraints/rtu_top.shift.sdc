@@ -72,14 +72,14 @@ set_false_path -hold -from [get_ports mgmt_rst_n]
 # FUNCTIONAL PORTS
 # The tester holds these steady while the chains shift.
 set port_share 0.40
-set core_inputs [get_ports {host_req_valid* host_req_data* host_rej_credit* chan_req_credit* chan_cpl_valid* chan_cpl_data*}]
-set core_outputs [get_ports {host_req_credit* host_rej_valid* host_rej_data* chan_req_valid* chan_req_data* chan_cpl_credit*}]
+set core_inputs [get_ports {host_req_valid[*] host_req_data[*] host_rej_credit[*] chan_req_credit[*] chan_cpl_valid[*] chan_cpl_data[*]}]
+set core_outputs [get_ports {host_req_credit[*] host_rej_valid[*] host_rej_data[*] chan_req_valid[*] chan_req_data[*] chan_cpl_credit[*]}]
 set_input_delay {*}$core_outside -max [expr {$port_share * $clk_period}] $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max [expr {$port_share * $clk_period}] $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
-set mgmt_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set mgmt_outputs [get_ports {cfg_ack cfg_rdata*}]
+set mgmt_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set mgmt_outputs [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$mgmt_outside -max [expr {$port_share * $mgmt_period}] $mgmt_inputs
 set_input_delay {*}$mgmt_outside -min 0 $mgmt_inputs
 set_output_delay {*}$mgmt_outside -max [expr {$port_share * $mgmt_period}] $mgmt_outputs

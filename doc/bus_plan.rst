@@ -477,49 +477,69 @@ port by port, in ``constraints/rtu_slice.func.sdc``:
 
 .. list-table:: Slice port shares of the period (func, from the second pass)
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 40 14 10 36
 
    * - Ports
      - Share
+     - Minimum (ps)
      - Note
    * - ``rst_n``
      - 0.40
+     - 0
      - stage register beside the pin; recovery and removal
    * - ``req_valid``, ``req_data``, ``req_credit``
      - 0.47, 0.64, 0.65
+     - 0
      -
    * - ``rej_valid``, ``rej_data``, ``rej_credit``
      - 0.62, 0.63, 0.54
+     - 0
      -
    * - ``xreq_valid``, ``xreq_chan``, ``xreq_data``
      - 0.62, 0.59, 0.53
+     - 0
      - ``xreq_data`` limited by the slice's need
    * - ``xcredit_valid``, ``xcredit_chan``
      - 0.62, 0.63
+     - 0
      -
    * - ``cpl0_valid``, ``cpl0_data``, ``cpl1_valid``, ``cpl1_data``
      - 0.58, 0.65, 0.57, 0.65
+     - 0
      -
    * - ``cfg_valid``, ``cfg_op``, ``cfg_all``, ``cfg_slice``
      - 0.51, 0.58, 0.58, 0.62
+     - 0
      -
    * - ``cfg_index``, ``cfg_slot``, ``cfg_raw``, ``cfg_wdata``
      - 0.63, 0.56, 0.60, 0.66
+     - 0
      - ``cfg_wdata`` limited by the slice's need
    * - ``ctl_bucket_shift``, ``ctl_interleave``, ``slice_id``
      - 0.62, 0.56, 0.47
+     - 0
      - ``slice_id`` is tied at the top
    * - ``cfg_done``, ``cfg_rdata_valid``, ``cfg_rdata``
      - 0.61, 0.64, 0.61
+     - 0
      - ``cfg_rdata`` limited by the slice's need
    * - ``stat_clearing``, ``stat_underflow``
      - 0.58, 0.69
-     - ``stat_clearing`` has a minimum of -10 ps, since the top's register
-       needed 8.8 ps more hold at FF than a zero minimum leaves it
+     - -10, 0
+     - the top's register of ``stat_clearing`` needed 8.8 ps more hold at
+       FF than a zero minimum leaves it
+   * - ``scan_in``, ``scan_out``
+     - 0.40
+     - 0
+     - not timed for setup in this mode
 
-Minimum delays are otherwise zero, since the top's hold repair gives every
+The other minimum delays are zero, since the top's hold repair gives every
 hop its minimum flight. The scan ports keep their own share of 0.40, because
-they are not timed for setup in the functional mode. Where the two sides'
+they are not timed for setup in the functional mode. ``clk`` is the clock,
+and ``scan_en`` and ``test_mode`` are held by case analysis, so they take no
+share. ``make check-port-shares`` reads the functional constraints on the
+synthesized slice and compares the delay applied at every bit of every port
+with this table, one port at a time. Where the two sides'
 needs together exceed the period, the slice keeps its 10 ps and the top's
 side stays short: on the layouts of ``6c9c8e6`` that is six port groups on
 the top's side (up to 65.0 ps on ``xreq_data`` and 28.1 ps on ``cfg_rdata``)

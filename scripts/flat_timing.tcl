@@ -147,24 +147,34 @@ proc read_slice_constraints {file} {
   }
 }
 
-# The last of the slice's patterns that names the port, as in SDC, or the port's whole bus.
-proc slice_value {key port} {
+# A port pattern matches as the timer matches it: '*' and '?' are the only wildcards, and a bus matches
+# by its name or by the name of each bit.
+proc pattern_matches {pattern port} {
   regsub {\[[0-9]+\]$} $port "" bus
-  set found ""
+  set expression ^[string map {\\* .* \\? .} [regsub -all {[][\\.^$+(){}|*?]} $pattern {\\&}]]\$
+  expr {[regexp $expression $port] || [regexp $expression $bus]}
+}
+
+# A later delay on the same port, side and clock replaces an earlier one, so two patterns that both
+# match a port leave it a value that the constraints' reader may not have meant: that is an error.
+proc slice_value {key port} {
+  set found {}
   if {[dict exists $::slice_constraints {*}$key]} {
     dict for {pattern value} [dict get $::slice_constraints {*}$key] {
-      if {[string match $pattern $port] || [string match $pattern $bus]} {
-        set found $value
+      if {[pattern_matches $pattern $port]} {
+        lappend found $pattern $value
       }
     }
   }
-  return $found
+  if {[llength $found] > 2} {
+    error "slice constraints: $port takes its $key delay from more than one pattern ([join [dict keys $found] {, }])"
+  }
+  lindex $found 1
 }
 
 proc slice_listed {key port} {
-  regsub {\[[0-9]+\]$} $port "" bus
   foreach pattern [dict get $::slice_constraints $key] {
-    if {[string match $pattern $port] || [string match $pattern $bus]} {
+    if {[pattern_matches $pattern $port]} {
       return 1
     }
   }
