@@ -947,7 +947,21 @@ Requests that meet
    * - CLEAR_STATUS against an underflow
      - An underflow in the same cycle as the clear may leave its bit set.
    * - Two requests for one channel
-     - Served in round-robin order between slices, so no slice is starved.
+     - The order between slices is free. Each channel offers its grant to
+       the waiting slices in turn. The turn moves past a slice two cycles
+       after the slice takes it, so a slice can be served twice in a row. A
+       slice that takes another channel's grant instead leaves the turn where
+       it is, and the channel may then serve another slice without moving
+       it. While the channel receives a request in every cycle, the waiting
+       slice keeps two or more requests queued for it, and no slice waiting
+       for it has a request queued for another channel, the grants of
+       successive cycles form two interleaved rotations and a waiting slice
+       is served before any other slice is served a third time. Otherwise
+       another slice can be served more often meanwhile. A slice with a
+       single request queued competes at most in every other cycle and can
+       wait indefinitely, for example while the channel grants six credits
+       and returns each three cycles after its request, and two other hosts
+       each send it a request every third cycle.
    * - Completions for one slice from several channels
      - The slice takes two a cycle, picked in round-robin order over the
        channels, and the rest wait in their queues. Completions from one

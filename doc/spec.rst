@@ -130,8 +130,9 @@ Top
        for every station
    * - ``rtu_xbar``
      - Virtual output queues per slice and channel, credited to the slice per
-       channel, an iterative round-robin matcher of two or more iterations, a
-       credit counter per channel and an output register per channel
+       channel, a two-iteration round-robin matcher whose pointers follow
+       first-iteration matches two cycles late, a credit counter per channel
+       and an output register per channel
    * - ``rtu_cpl_router``
      - Completion queues by channel and destination slice, credited to the
        channel, delivering up to two completions per slice per cycle so that
