@@ -342,7 +342,7 @@ unsigned.
 #. The last line is ``first + length field``, computed in 47 bits.
 #. The bucket is ``first[BUCKET_SHIFT+5 : BUCKET_SHIFT]``, with
    ``BUCKET_SHIFT`` from CONTROL.
-#. The bucket holds ``DESC_PER_BUCKET`` descriptors (12 in this build). Slot
+#. The bucket holds ``DESC_PER_BUCKET`` descriptors (ten in this build). Slot
    ``s`` lies in bucket bank ``s/2``, in row bits 127:0 for even ``s`` and
    255:128 for odd ``s``. All slots are checked and corrected with the code
    below.
@@ -774,7 +774,8 @@ and valid. An invalid command and a refused one leave them as they were.
      - slice
      - 0
      - RO
-     - Slice of the accepted command
+     - Slice field of the accepted command as written, also for a command
+       that addresses all slices
 
 .. list-table:: RDATA0 to RDATA3 (0x0040 to 0x004C)
    :header-rows: 1
@@ -858,7 +859,8 @@ for done.
      - CLEAR_STATUS
      - all
      -
-     - Clears the underflow bits of CORE_STATUS.
+     - Clears the underflow bits of CORE_STATUS. No slot. Completes at
+       once, also while a slice is clearing.
 
 Accepting a command sets busy, clears done and error, and records op, index
 and slice in COMMAND_STATUS. Done is set, and busy cleared, once every
@@ -940,12 +942,24 @@ Requests that meet
      - Acknowledged and refused. The running command, its done bit and the
        recorded op, index and slice are untouched, and refused is set.
    * - Configuration after a core reset
-     - A command accepted while an addressed slice is clearing is held in
-       that slice until its clearing ends, and then performed. An
-       acknowledged write is never erased by the clearing. CONTROL and
-       DATA writes take effect at once.
+     - A command other than CLEAR_STATUS accepted while an addressed slice
+       is clearing is held in that slice until its clearing ends, and then
+       performed. An acknowledged write is never erased by the clearing.
+       CONTROL and DATA writes take effect at once.
    * - CLEAR_STATUS against an underflow
-     - An underflow in the same cycle as the clear may leave its bit set.
+     - The clear acts at one ``clk`` edge. Counting the ``clk`` edges after
+       the ``mgmt_clk`` edge that samples ``cfg_req`` of the COMMAND write,
+       the first being edge 1, it is edge 19 or 20 at the clock periods
+       above, or 21 if the bridge's request synchronizer resolves late. An
+       underflow reaches its bit at the fifth ``clk`` edge after the edge
+       that samples its completion's ``chan_cpl_valid``, or later if the
+       completion waits in the completion queues, and an underflow at the
+       clearing edge is cleared with the rest. A completion that underflows
+       therefore leaves its bit set if it is sampled at edge 17 or later.
+       Sampled at edge 15 or 16 it may leave it set, and sampled at edge 14
+       or earlier it does so only if it waited in the queues. The clear has
+       acted before ``cfg_ack`` rises. These counts hold for a write that
+       does not wait after a management reset.
    * - Two requests for one channel
      - The order between slices is free. Each channel offers its grant to
        the waiting slices in turn. The turn moves past a slice two cycles
@@ -1280,6 +1294,9 @@ unit:
   for all requests in the pipeline. Counters are 10 bits wide.
 * Reads return four beats on ``cfg_rdata``, bits 31:0 first, with
   ``cfg_done`` on the last beat.
-* An operation that arrives while ``stat_clearing`` is 1 is held and
-  performed after clearing ends.
+* An operation other than CLEAR_STATUS that arrives while
+  ``stat_clearing`` is 1 is held and performed after clearing ends.
+  CLEAR_STATUS takes no slot. For ``cfg_valid`` in cycle T it clears
+  ``stat_underflow`` and pulses ``cfg_done`` in cycle T+3, whether or not
+  the slice is clearing.
 

@@ -201,8 +201,9 @@ tell a core reset and a refused access from data. The protocol is checked in
 the handshake model (``doc/model.rst``).
 
 After its reset ends, each slice writes zeros to all table rows before it
-returns any host credit. Operations that reach a slice during this clearing
-are held until it ends.
+returns any host credit. Operations other than CLEAR_STATUS that reach a
+slice during this clearing are held until it ends. CLEAR_STATUS takes no
+slot and completes at once.
 
 
 Clocking
