@@ -14,9 +14,10 @@ are written from it. Field positions and codes are those of
 ``rtl/rtu_pkg.sv``.
 
 Unless stated otherwise a cycle is a ``clk`` cycle, a line is 64 bytes, and a
-line address is 46 bits wide. Link ``k`` of a packed vector of link width
-``W`` occupies bits ``[W*k+W-1 : W*k]``, and host link ``k`` belongs to slice
-``k``.
+line address is 46 bits wide. A time given as N cycles after a reset rises
+counts the rising edges of the named clock that follow the rise, the first
+being cycle 1. Link ``k`` of a packed vector of link width ``W`` occupies
+bits ``[W*k+W-1 : W*k]``, and host link ``k`` belongs to slice ``k``.
 
 
 Top ports
@@ -1000,15 +1001,17 @@ included. Software clears it by writing 1.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* Lookups in flight, outstanding counts, parities, staged data, COMMAND
-  state and CONTROL are lost, and all tables are cleared after the reset
-  ends. The link rules above apply.
+* Lookups in flight, outstanding counts, staged data, COMMAND state and
+  CONTROL are lost, every group parity restarts at 0, and all tables are
+  cleared after the reset ends. The link rules above apply.
 * While core_in_reset is 1, any access to an address other than ID and
-  MGMT_STATUS is acknowledged at once. A write is dropped, a read returns 0,
-  and refused_access is set.
-* An access already waiting for the core when the core enters reset completes
-  in the same way, or normally if its acknowledge had already left the core.
-  It gets exactly one ``cfg_ack`` either way.
+  MGMT_STATUS is acknowledged without waiting for the core, at the second
+  ``mgmt_clk`` edge that samples ``cfg_req`` high, as ID is. A write is
+  dropped, a read returns 0, and refused_access is set.
+* An access already waiting for the core when the core enters reset is
+  refused in the same way once core_in_reset is 1, or completes normally if
+  its acknowledge had already left the core. It gets exactly one ``cfg_ack``
+  either way.
 * core_in_reset falls three or four ``mgmt_clk`` cycles after ``rst_n``
   rises, depending on the phase of the clocks and on when each synchronizer
   resolves. An access that starts before it falls is refused, and one that
@@ -1025,11 +1028,15 @@ Management reset alone
 * The register port master is reset with ``mgmt_rst_n`` and holds ``cfg_req``
   low while it is low, so any ``cfg_req`` after ``mgmt_rst_n`` rises is a new
   access.
-* A write that had reached the core before the reset may or may not take
-  effect, and the result of a read in flight is discarded.
-* The first access after the reset is served once both sides of the port are
+* A write still waiting for ``cfg_ack`` when the reset comes may or may not
+  take effect. An acknowledged write has taken effect. The result of a read
+  in flight is discarded.
+* The first access after the reset waits until both sides of the port are
   idle. It may be delayed by a few ``mgmt_clk`` cycles but is never lost, and
-  it never completes with an older access's acknowledge or data.
+  it never completes with an older access's acknowledge or data. An access
+  to an address other than ID and MGMT_STATUS that starts during this wait
+  is refused if core_in_reset is 1 when the wait ends, and served
+  otherwise.
 * MGMT_STATUS returns to its reset values, so core_reset_seen reads 1.
 
 
