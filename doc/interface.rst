@@ -14,9 +14,10 @@ are written from it. Field positions and codes are those of
 ``rtl/rtu_pkg.sv``.
 
 Unless stated otherwise a cycle is a ``clk`` cycle, a line is 64 bytes, and a
-line address is 46 bits wide. Link ``k`` of a packed vector of link width
-``W`` occupies bits ``[W*k+W-1 : W*k]``, and host link ``k`` belongs to slice
-``k``.
+line address is 46 bits wide. A time given as N cycles after a reset rises
+counts the rising edges of the named clock that follow the rise, the first
+being cycle 1. Link ``k`` of a packed vector of link width ``W`` occupies
+bits ``[W*k+W-1 : W*k]``, and host link ``k`` belongs to slice ``k``.
 
 
 Top ports
@@ -342,7 +343,7 @@ unsigned.
 #. The last line is ``first + length field``, computed in 47 bits.
 #. The bucket is ``first[BUCKET_SHIFT+5 : BUCKET_SHIFT]``, with
    ``BUCKET_SHIFT`` from CONTROL.
-#. The bucket holds ``DESC_PER_BUCKET`` descriptors (12 in this build). Slot
+#. The bucket holds ``DESC_PER_BUCKET`` descriptors (ten in this build). Slot
    ``s`` lies in bucket bank ``s/2``, in row bits 127:0 for even ``s`` and
    255:128 for odd ``s``. All slots are checked and corrected with the code
    below.
@@ -774,7 +775,8 @@ and valid. An invalid command and a refused one leave them as they were.
      - slice
      - 0
      - RO
-     - Slice of the accepted command
+     - Slice field of the accepted command as written, also for a command
+       that addresses all slices
 
 .. list-table:: RDATA0 to RDATA3 (0x0040 to 0x004C)
    :header-rows: 1
@@ -858,7 +860,8 @@ for done.
      - CLEAR_STATUS
      - all
      -
-     - Clears the underflow bits of CORE_STATUS.
+     - Clears the underflow bits of CORE_STATUS. No slot. Completes at
+       once, also while a slice is clearing.
 
 Accepting a command sets busy, clears done and error, and records op, index
 and slice in COMMAND_STATUS. Done is set, and busy cleared, once every
@@ -940,14 +943,40 @@ Requests that meet
      - Acknowledged and refused. The running command, its done bit and the
        recorded op, index and slice are untouched, and refused is set.
    * - Configuration after a core reset
-     - A command accepted while an addressed slice is clearing is held in
-       that slice until its clearing ends, and then performed. An
-       acknowledged write is never erased by the clearing. CONTROL and
-       DATA writes take effect at once.
+     - A command other than CLEAR_STATUS accepted while an addressed slice
+       is clearing is held in that slice until its clearing ends, and then
+       performed. An acknowledged write is never erased by the clearing.
+       CONTROL and DATA writes take effect at once.
    * - CLEAR_STATUS against an underflow
-     - An underflow in the same cycle as the clear may leave its bit set.
+     - The clear acts at one ``clk`` edge. Counting the ``clk`` edges after
+       the ``mgmt_clk`` edge that samples ``cfg_req`` of the COMMAND write,
+       the first being edge 1, it is edge 19 or 20 at the clock periods
+       above, or 21 if the bridge's request synchronizer resolves late. An
+       underflow reaches its bit at the fifth ``clk`` edge after the edge
+       that samples its completion's ``chan_cpl_valid``, or later if the
+       completion waits in the completion queues, and an underflow at the
+       clearing edge is cleared with the rest. A completion that underflows
+       therefore leaves its bit set if it is sampled at edge 17 or later.
+       Sampled at edge 15 or 16 it may leave it set, and sampled at edge 14
+       or earlier it does so only if it waited in the queues. The clear has
+       acted before ``cfg_ack`` rises. These counts hold for a write that
+       does not wait after a management reset.
    * - Two requests for one channel
-     - Served in round-robin order between slices, so no slice is starved.
+     - The order between slices is free. Each channel offers its grant to
+       the waiting slices in turn. The turn moves past a slice two cycles
+       after the slice takes it, so a slice can be served twice in a row. A
+       slice that takes another channel's grant instead leaves the turn where
+       it is, and the channel may then serve another slice without moving
+       it. While the channel receives a request in every cycle, the waiting
+       slice keeps two or more requests queued for it, and no slice waiting
+       for it has a request queued for another channel, the grants of
+       successive cycles form two interleaved rotations and a waiting slice
+       is served before any other slice is served a third time. Otherwise
+       another slice can be served more often meanwhile. A slice with a
+       single request queued competes at most in every other cycle and can
+       wait indefinitely, for example while the channel grants six credits
+       and returns each three cycles after its request, and two other hosts
+       each send it a request every third cycle.
    * - Completions for one slice from several channels
      - The slice takes two a cycle, picked in round-robin order over the
        channels, and the rest wait in their queues. Completions from one
@@ -972,15 +1001,17 @@ included. Software clears it by writing 1.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* Lookups in flight, outstanding counts, parities, staged data, COMMAND
-  state and CONTROL are lost, and all tables are cleared after the reset
-  ends. The link rules above apply.
+* Lookups in flight, outstanding counts, staged data, COMMAND state and
+  CONTROL are lost, every group parity restarts at 0, and all tables are
+  cleared after the reset ends. The link rules above apply.
 * While core_in_reset is 1, any access to an address other than ID and
-  MGMT_STATUS is acknowledged at once. A write is dropped, a read returns 0,
-  and refused_access is set.
-* An access already waiting for the core when the core enters reset completes
-  in the same way, or normally if its acknowledge had already left the core.
-  It gets exactly one ``cfg_ack`` either way.
+  MGMT_STATUS is acknowledged without waiting for the core, at the second
+  ``mgmt_clk`` edge that samples ``cfg_req`` high, as ID is. A write is
+  dropped, a read returns 0, and refused_access is set.
+* An access already waiting for the core when the core enters reset is
+  refused in the same way once core_in_reset is 1, or completes normally if
+  its acknowledge had already left the core. It gets exactly one ``cfg_ack``
+  either way.
 * core_in_reset falls three or four ``mgmt_clk`` cycles after ``rst_n``
   rises, depending on the phase of the clocks and on when each synchronizer
   resolves. An access that starts before it falls is refused, and one that
@@ -997,11 +1028,15 @@ Management reset alone
 * The register port master is reset with ``mgmt_rst_n`` and holds ``cfg_req``
   low while it is low, so any ``cfg_req`` after ``mgmt_rst_n`` rises is a new
   access.
-* A write that had reached the core before the reset may or may not take
-  effect, and the result of a read in flight is discarded.
-* The first access after the reset is served once both sides of the port are
+* A write still waiting for ``cfg_ack`` when the reset comes may or may not
+  take effect. An acknowledged write has taken effect. The result of a read
+  in flight is discarded.
+* The first access after the reset waits until both sides of the port are
   idle. It may be delayed by a few ``mgmt_clk`` cycles but is never lost, and
-  it never completes with an older access's acknowledge or data.
+  it never completes with an older access's acknowledge or data. An access
+  to an address other than ID and MGMT_STATUS that starts during this wait
+  is refused if core_in_reset is 1 when the wait ends, and served
+  otherwise.
 * MGMT_STATUS returns to its reset values, so core_reset_seen reads 1.
 
 
@@ -1266,6 +1301,9 @@ unit:
   for all requests in the pipeline. Counters are 10 bits wide.
 * Reads return four beats on ``cfg_rdata``, bits 31:0 first, with
   ``cfg_done`` on the last beat.
-* An operation that arrives while ``stat_clearing`` is 1 is held and
-  performed after clearing ends.
+* An operation other than CLEAR_STATUS that arrives while
+  ``stat_clearing`` is 1 is held and performed after clearing ends.
+  CLEAR_STATUS takes no slot. For ``cfg_valid`` in cycle T it clears
+  ``stat_underflow`` and pulses ``cfg_done`` in cycle T+3, whether or not
+  the slice is clearing.
 

@@ -130,8 +130,9 @@ Top
        for every station
    * - ``rtu_xbar``
      - Virtual output queues per slice and channel, credited to the slice per
-       channel, an iterative round-robin matcher of two or more iterations, a
-       credit counter per channel and an output register per channel
+       channel, a two-iteration round-robin matcher whose pointers follow
+       first-iteration matches two cycles late, a credit counter per channel
+       and an output register per channel
    * - ``rtu_cpl_router``
      - Completion queues by channel and destination slice, credited to the
        channel, delivering up to two completions per slice per cycle so that
@@ -200,8 +201,9 @@ tell a core reset and a refused access from data. The protocol is checked in
 the handshake model (``doc/model.rst``).
 
 After its reset ends, each slice writes zeros to all table rows before it
-returns any host credit. Operations that reach a slice during this clearing
-are held until it ends.
+returns any host credit. Operations other than CLEAR_STATUS that reach a
+slice during this clearing are held until it ends. CLEAR_STATUS takes no
+slot and completes at once.
 
 
 Clocking
