@@ -380,6 +380,22 @@ by the first placement.
        The slice outline, the top's floorplan and the clock balance were
        redone for it (``runs/sizing.rst``, ``runs/ten_descriptors.rst``).
      - ``runs/sizing.rst``; both levels' sign-off at ten
+   * - M1
+     - Found while the interface's row on two requests for one channel was
+       corrected: the matcher moves its pointers from the registered first
+       iteration, two cycles after a grant, and a queue that holds a single
+       request is not eligible in the cycle after it asked. With channel 5
+       granting six credits and returning each three cycles after its
+       request, hosts 1 and 2 each sending it a request every third cycle
+       and host 0 a single request, host 0's request was not granted in
+       2,500 cycles at 6 of 18 phase settings, in a simulation of the top's
+       RTL outside the bench. The hotspot test saturates every host and sees
+       fair shares, so it does not meet this case.
+     - high
+     - None yet. Open: the matcher's eligibility or pointer update must
+       change so that every waiting request is granted within a bound, with
+       a bench test of this pattern; the layouts and sign-off follow the RTL.
+     - none yet
 
 The changed clock plan (the top's slice clock trunk and the slice's SRAM clock
 branches) was worked through these cases and found sound apart from rows K1
