@@ -601,16 +601,16 @@ rest on the SRAM power above and are therefore estimates.
      - Drop (limit)
      - Run
    * - ``rtu_slice``
-     - 54.4 mW
-     - 0.55% on VDD, 3.8 mV; 0.52% on VSS, 3.6 mV (0.7%)
-     - sign-off in ``make signoff`` on ``6c9c8e6`` (release 1.1)
+     - 54.5 mW
+     - 0.31% on VDD, 2.2 mV; 0.49% on VSS, 3.4 mV (0.7%)
+     - sign-off in ``make signoff`` on ``2b5fd3e``
    * - ``rtu_top``
-     - 476.9 mW, the slices at 54.4 mW each
-     - 1.65% on VDD, 11.6 mV; 1.56% on VSS, 10.9 mV (2.3%)
-     - sign-off in ``make signoff`` on ``6c9c8e6`` (release 1.1)
+     - 478.7 mW, the slices at 54.5 mW each
+     - 1.66% on VDD, 11.6 mV; 1.56% on VSS, 10.9 mV (2.3%)
+     - sign-off in ``make signoff`` on ``2b5fd3e``
 
-Both levels keep margin to their share, 0.15% in the slice and 0.65% in the
-top, and together they read 2.20% on the worst rail against 3%.
+Both levels keep margin to their share, 0.21% in the slice and 0.64% in the
+top, and together they read 2.05% on the worst rail against 3%.
 
 
 Activity
@@ -870,8 +870,8 @@ needs at least 15 ps of early flight at FF, which repeated M4 gives from
 40 um on, and the hold repair gives the shorter hops.
 
 On the routed top of ``2b5fd3e`` the longest hop is 369.7 um, from the
-completion router to X0 4. The top's sign-off on ``6c9c8e6`` read +17.2 ps
-of setup and +7.4 ps of hold over all paths. Flat timing over both levels
+completion router to X0 4. The top's sign-off reads +9.0 ps
+of setup and +6.7 ps of hold over all paths. Flat timing over both levels
 (``make flat-timing`` on ``2b5fd3e``) finds a slice's port registers and the
 top's registers across the same pin at most 17.6 ps apart at SS and at FF
 (30 ps planned), once the trunk trim aims each column at the middle of the
