@@ -72,6 +72,10 @@ c9c1af4 slice sign-off  rtu_slice  sign-off            +16.3     0.0       +9.0 
 `Ten descriptors`_      rtu_top    finished (GDS)      +9.5      0.0       +8.2     not kept  0        582.8 x 462.2
 `Release 1.1`_ 6c9c8e6  rtu_slice  sign-off            +17.1     0.0       +8.1     not run   0        105.8 x 198.7
 `Release 1.1`_ 6c9c8e6  rtu_top    sign-off            +17.2     0.0       +7.4     not run   0        582.8 x 462.2
+`Port shares`_ 2b5fd3e  rtu_slice  finished (GDS)      +10.4     0.0       +5.1     not kept  0        105.8 x 198.7
+`Port shares`_ 2b5fd3e  rtu_top    finished (GDS)      +10.2     0.0       +6.8     not kept  0        582.8 x 462.2
+`Port shares`_ 2b5fd3e  rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
+`Port shares`_ 2b5fd3e  rtu_top    sign-off            +9.0      0.0       +6.7     not run   0        582.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -125,6 +129,7 @@ The port clock rows are the top of the named commits in the working build at eig
 Their sign-off rows are ``signoff run signoff/rtu_top.toml --only slack`` (with ``clocks`` on ``02a2f8a``).
 The two release rows are the whole runs of ``make signoff`` on a clean clone of ``b0b5a21``, both SIGNOFF PASS (``release_1.0.rst``).
 The row of the column configuration stations is the layout of ``77d4314`` at four threads on a side branch, not merged (``cfg_stations.rst``).
+The port share rows are the layouts of ``2b5fd3e``, with ``cfg_rdata_valid`` at its planned share, from ``make signoff`` on a clean clone (``port_shares.rst``): the finished rows are the flow's own figures and the sign-off rows the whole runs with ``--record``, both SIGNOFF PASS, and again with ``--release``.
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
@@ -138,6 +143,7 @@ The row of the column configuration stations is the layout of ``77d4314`` at fou
 .. _Cfg stations: cfg_stations.rst
 .. _Release 1.0: release_1.0.rst
 .. _Ten descriptors: ten_descriptors.rst
+.. _Port shares: port_shares.rst
 .. _Release 1.1: release_1.1.rst
 
 The rows marked ten descriptors follow the floorplans and the clock balance at ten descriptors per bucket in the working build, from the first build at 1.3 to 1 to the layout of ``6c9c8e6`` (``runs/ten_descriptors.rst``).

@@ -7,49 +7,51 @@ The target is ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C). Each bucket holds
 
 ![Top level after routing](doc/pictures/rtu_top_routed.png)
 
-The picture is the routed top of release 1.1 (layouts of commit `6c9c8e6`): slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows with its station regions, the crossbar and channel stations in the east region, and the southeast keep-out. The M8 and M9 supply mesh covers the whole die.
+The picture is the routed top of the layouts of commit `2b5fd3e`: slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows with its station regions, the crossbar and channel stations in the east region, and the southeast keep-out. The M8 and M9 supply mesh covers the whole die.
 
 ## Status
 
-Release 1.1 is the layouts of commit `6c9c8e6` at ten descriptors per bucket, built by `make signoff` from a clean checkout (`runs/release_1.1.rst`); its records and pending list land in commit `ed805a0` and after, whose flow, RTL and constraints are those of `6c9c8e6`.
+The layouts are those of commit `2b5fd3e` at ten descriptors per bucket, built by `make signoff` from a clean checkout (`runs/port_shares.rst`). They follow release 1.1 (`6c9c8e6`, `runs/release_1.1.rst`) with one change to the constraints: every slice port now takes exactly its share in the bus plan, which `make check-port-shares` holds, and `cfg_rdata_valid` gets its planned 0.64 of the period, which an overlapping pattern had cut to 0.61 in every layout before. The commits after `2b5fd3e` change documents, records and `signoff/pending` only.
 
-- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`), and again with `--release` on the same layouts (slice 29 checks, top 30, the record check included). The netlist meets the latency bound (17 cycles against 20, on the RTL and on the routed netlists). Every project check passes except flat timing at SS on the slice port budgets.
-- Not met: the bus plan is not matched by the placed design, since the flow's repairs, not the plan's repeaters, build the spine (173 misses under 16 listed `bus_*` keys); and a budget is not confirmed for every slice port: at six port groups the top's side takes more than its share at SS (up to 65.0 ps on `xreq_data`), though flat slack is positive at every slice pin. Both are the work of release 1.2 and stand in `signoff/pending` with their figures.
-- `.ci/run` passed on a clean clone of `ed805a0` (the flow of `6c9c8e6` with the slice's placed-timing row listed), with an empty home folder.
-- `make handoff` built every view of the hand-off (22 files) in the clean clone of `6c9c8e6`.
+- Met: both levels say SIGNOFF PASS (slice 27 checks, top 29, with `--record`), and again with `--release` on the same layouts (slice 29 checks, top 30, the lock and record checks included). The netlist meets the latency bound (17 cycles against 20, on the RTL and on the routed netlists). Every project check passes except flat timing at SS on the slice port budgets.
+- Not met: the bus plan is not matched by the placed design, since the flow's repairs, not the plan's repeaters, build the spine (171 misses under 16 listed `bus_*` keys); and a budget is not confirmed for every slice port: at six port groups the top's side takes more than its share at SS (up to 52.6 ps on `xreq_data`, and 4.0 ps on `cfg_rdata_valid` at its restored share), and at `req_data` the slice's side by 1.1 ps, though flat slack is positive at every slice pin. Both stand in `signoff/pending` with their figures and causes.
+- Open in the design: a single request can wait without bound at a channel that two other hosts keep busy, because of the crossbar's matcher (design review row M1, found in a simulation outside the bench; `doc/interface.rst` states the behaviour). No RTL change has been made for it.
+- `.ci/run` passed on a clean clone of `b79bb69` (the flow of `2b5fd3e` with the pending rows of these layouts), with an empty home folder, in 40 minutes.
+- `make handoff` built every view of the hand-off (22 files) in the clean clone of `2b5fd3e`; its slice port budget file is the table in `doc/integration.rst`.
 
 Release 1.0 is the layouts of commit `b0b5a21` at twelve descriptors per bucket (`runs/release_1.0.rst`), which stays buildable with `make DESC_PER_BUCKET=12`. The change to ten follows the requirements' size as placed (`runs/sizing.rst`, design review row L1).
 
 RTL freeze was declared with the RTL of commit `ac58a17`. The RTL changed since for reasons from reports and reviews, each named in its commit: the core reset reaches every unit and every slice through a stage register of its own, the reset synchronizers lost their test bypass, the register bridge's request tag is reset (design review rows F1 to G4), and from release 1.1 the package's descriptors per bucket are ten (row L1).
 
-Figures below are those of release 1.1 unless a row says otherwise; the run is the `make signoff` on a clean clone of `6c9c8e6`.
+Figures below are those of the `make signoff` on a clean clone of `2b5fd3e` unless a row says otherwise.
 
 | Target (specification) | Measured | Run and commit |
 |---|---|---|
-| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency`, both in `make signoff` on `6c9c8e6` |
-| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, `make signoff` on `6c9c8e6` |
-| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 (as at release 1.0) | sign-off bench, `make signoff` on `6c9c8e6` |
-| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, `make signoff` on `6c9c8e6` |
-| About 340,000 cells and 72 SRAMs as placed | 334,578 placed (8 x 29,382 + 99,522, 1.6% under) and 72 SRAMs at ten descriptors; 295,524 synthesized; 452,105 routed standard cells (8 x 34,212 + 178,409). Twelve (release 1.0) places 355,287 with 80 SRAMs | `runs/sizing.rst`; build of `6c9c8e6` |
-| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +17.1 ps, hold +8.1 ps; top setup +17.2 ps, hold +7.4 ps | sign-off `slack`, `6c9c8e6` |
-| Port registers within 5% of the period of their mean | slice 9.5 ps; top 8.1 ps at SS, 10.6 at TT and 11.6 at FF (limit 34) | sign-off `clocks`, `6c9c8e6` |
-| Slice utilization 63% | 62.9% routed; slice 105.84 x 198.72 um (21,033 um2) | `make final-figures` and sign-off `goals`, `6c9c8e6` |
-| SLVT at most 32% of cells | slice 12.1%, top 16.6% | `make final-figures`, `6c9c8e6` |
-| Channels between slices at most 10 um | 8.64 um | `make final-figures`, `6c9c8e6` |
-| Die about 1.3 wide to 1 tall | 582.77 x 462.24 um (1.26), 269,380 um2 | `make final-figures` and sign-off `goals`, `6c9c8e6` |
-| Core skew within 120 ps across both levels | 58.2 ps at SS, 38.9 ps at FF (flat) | `make flat-timing`, `6c9c8e6` |
-| Top's station and slice port register clocked within 30 ps | up to 26.0 ps at SS and 20.3 ps at FF | `make flat-timing`, `6c9c8e6` |
-| Flat timing across both levels with each slice's SPEF | setup +9.5 ps at SS, hold +8.2 ps at FF; every slice pin has positive flat slack; at six port groups the top's side misses its share at SS (listed) | `make flat-timing`, `6c9c8e6` |
-| Power | slice 54.4 mW; top 476.9 mW with the slices (TT, workload test) | sign-off `power`, `6c9c8e6` |
-| Static IR drop 0.7% slice, 2.3% top | slice 0.55% VDD, 0.52% VSS; top 1.65% VDD, 1.56% VSS with the slices' power | sign-off `ir`, `6c9c8e6` |
-| DRC, LVS, antennas | slice clean on the 44 windows the deck drew and the top on 555 of its 2,773 (markers in the rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins (ASAP7 has no LVS deck and no antenna rules) | sign-off, `6c9c8e6` |
-| Equivalence of the routed netlist with the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv` (EQUIVALENT) at both levels | `make signoff` on `6c9c8e6` |
-| Coverage 90% of lines and branches | slice 99.8% and 99.5%; top 99.2% and 98.0% | sign-off `coverage`, `6c9c8e6` |
-| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | sign-off `mutants`, `6c9c8e6` |
-| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists (2,162 and 14,885 shifts) | `make scan-shift`, `6c9c8e6` |
-| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle, with a lookup from every host, and after a register read | `make xcheck`, `make xcheck-read`, `6c9c8e6` |
-| Bus plan: stations, layers, repeater pitch | every station and reset stage inside its fence and every repeater span within the pitch; the extracted flights at SS and FF, the layer shares and the hops from the completion router to X0 4 and X0 5 miss the plan and are listed (173 misses under 16 keys), since the flow's repairs, not the plan's repeaters, build the spine | `make check-bus-plan-final`, `6c9c8e6` |
-| SRAM clock pins at their planned offset | bucket banks 23.6 to 28.6 ps and range and bitmap banks 30.5 to 33.9 ps ahead of the registers' mean at SS, plan 30 +/- 10 ps | `make sram-offset`, `6c9c8e6` |
+| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency`, both in `make signoff` on `2b5fd3e` |
+| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, `2b5fd3e` |
+| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | sign-off bench, `2b5fd3e` |
+| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, `2b5fd3e` |
+| About 340,000 cells and 72 SRAMs as placed | 333,797 placed (8 x 29,299 + 99,405, 1.8% under) and 72 SRAMs at ten descriptors; 295,524 synthesized (8 x 26,930 + 80,084, as at release 1.1); 442,704 routed standard cells (8 x 34,215 + 168,984). Twelve (release 1.0) places 355,287 with 80 SRAMs | `runs/sizing.rst` (twelve, flow of `6c9c8e6`); build of `2b5fd3e` |
+| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +15.4 ps, hold +4.5 ps; top setup +9.0 ps, hold +6.7 ps | sign-off `slack`, `2b5fd3e` |
+| Port registers within 5% of the period of their mean | slice 8.6 ps; top 10.0 ps at SS, 10.9 at TT and 12.9 at FF (limit 34) | sign-off `clocks`, `2b5fd3e` |
+| Slice utilization 63% | 62.7% routed; slice 105.84 x 198.72 um (21,033 um2) | `make final-figures` and sign-off `goals`, `2b5fd3e` |
+| SLVT at most 32% of cells | slice 10.7%, top 16.4% | `make final-figures`, `2b5fd3e` |
+| Channels between slices at most 10 um | 8.64 um | `make final-figures`, `2b5fd3e` |
+| Die about 1.3 wide to 1 tall | 582.77 x 462.24 um (1.26), 269,379 um2 | `make final-figures` and sign-off `goals`, `2b5fd3e` |
+| Core skew within 120 ps across both levels | 61.2 ps at SS, 28.3 ps at FF (flat) | `make flat-timing`, `2b5fd3e` |
+| Top's station and slice port register clocked within 30 ps | up to 17.6 ps at SS and at FF | `make flat-timing`, `2b5fd3e` |
+| Flat timing across both levels with each slice's SPEF | setup +10.0 ps at SS, hold +5.1 ps at FF; every slice pin has positive flat slack (+16.4 ps setup, +38.6 ps hold); at six port groups the top's side and at one the slice's side miss their shares at SS (listed) | `make flat-timing`, `2b5fd3e` |
+| Slice port delays equal to the bus plan's shares | all 34 ports, every bit, both sides and edges; fails on the constraints before `2b5fd3e` (`cfg_rdata_valid` at 414.8 against 435.2 ps) | `make check-port-shares`, `2b5fd3e` |
+| Power | slice 54.5 mW; top 478.7 mW with the slices (TT, workload test) | sign-off `power`, `2b5fd3e` |
+| Static IR drop 0.7% slice, 2.3% top | slice 0.31% VDD, 0.49% VSS; top 1.66% VDD, 1.56% VSS with the slices' power | sign-off `ir`, `2b5fd3e` |
+| DRC, LVS, antennas | slice clean on the 44 windows the deck drew and the top on 555 of its 2,773 (markers in the rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins (ASAP7 has no LVS deck and no antenna rules) | sign-off, `2b5fd3e` |
+| Equivalence of the routed netlist with the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv` (EQUIVALENT) at both levels | `make signoff` on `2b5fd3e` |
+| Coverage 90% of lines and branches | slice 99.8% and 99.5%; top 99.2% and 98.0% | sign-off `coverage`, `2b5fd3e` |
+| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | sign-off `mutants`, `2b5fd3e` |
+| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists (2,162 and 14,885 shifts) | `make scan-shift`, `2b5fd3e` |
+| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle, with a lookup from every host, and after a register read | `make xcheck`, `make xcheck-read`, `2b5fd3e` |
+| Bus plan: stations, layers, repeater pitch | every station and reset stage inside its fence and every repeater span within the pitch; the extracted flights at SS and FF, the layer shares and the hops from the completion router to X0 4 and X0 5 miss the plan and are listed (171 misses under 16 keys), since the flow's repairs, not the plan's repeaters, build the spine | `make check-bus-plan-final`, `2b5fd3e` |
+| SRAM clock pins at their planned offset | bucket banks 26.6 to 28.1 ps and range and bitmap banks 24.7 to 26.3 ps ahead of the registers' mean at SS, plan 30 +/- 10 ps | `make sram-offset`, `2b5fd3e` |
 
 ## Layout of the repository
 
@@ -60,7 +62,7 @@ Figures below are those of release 1.1 unless a row says otherwise; the run is t
 | `model/` | Murphi models of the revoke protocol, the slice pipeline and the register handshake (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the layout stages, one Tcl script a stage, from the floorplan to the finished routed database |
-| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, flat timing and skew, four-state reset check, netlist latency, bus plan, bump feed points |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan shift, flat timing and skew, four-state reset check, netlist latency, bus plan, slice port shares, bump feed points |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits, the bump feed points and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
@@ -76,8 +78,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutation subset of sign-off at both levels, synthesis, placement, clock trees, routing and the routed ECO stage of both levels at full size, early sign-off on each placed DEF, equivalence of each routed netlist with the RTL, the floorplan and scan check, the bus-plan check, the scan shift simulation through every chain, the placed-timing gate and the routed checks (router violations, unrouted nets, unsupplied pins, unconstrained endpoints, constraints that match nothing, and negative slack unless `signoff/pending` lists it).
-Each of the project's own checks is also run on a deliberately broken input (a rotated slice, a moved station, an opened chain link), where it must fail.
+It runs the bench, coverage and mutation subset of sign-off at both levels, synthesis, placement, clock trees, routing and the routed ECO stage of both levels at full size, early sign-off on each placed DEF, equivalence of each routed netlist with the RTL, the slice's port delays against the bus plan's shares, the floorplan and scan check, the bus-plan check, the scan shift simulation through every chain, the placed-timing gate and the routed checks (router violations, unrouted nets, unsupplied pins, unconstrained endpoints, constraints that match nothing, and negative slack unless `signoff/pending` lists it).
+Each of the project's own checks is also run on a deliberately broken input (a rotated slice, a moved station, an opened chain link, a port pattern that reaches a second port), where it must fail.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off on the slice and then on the top, and then the project's own checks; it runs outside CI, and its failures are the next work. `SIGNOFF_JOBS` sets the sign-off runs' job count apart from the flow's `THREADS`, and `SIGNOFF_FLAGS` adds options to both runs, such as `--record` (the top's whole run at `SIGNOFF_JOBS=12` took 75 minutes beside a CI run at release 1.1). A release run (`signoff run signoff/NAME.toml --release`) compares its figures with the record, so it follows a run with `--record` on the same layouts; sign-off refuses the two options together.
 `make handoff` builds the views for chip integration.
