@@ -232,9 +232,22 @@ module rtu_xbar
     end
   end
 
-  // Pointers move past the partner of a first-iteration accept only. They are updated from
-  // the held first iteration, so the next batch still sees the old pointers, which keeps the
-  // update off the matching path.
+  // POINTERS
+  // A pointer stays on its partner while that partner's queue holds a request and has not been
+  // served by a first-iteration accept, then moves to the next partner whose queue holds one.
+  // A queue that competes only in some cycles would otherwise be passed over by grants to the
+  // others in between, and wait without bound. Pointers are updated from the held first
+  // iteration, which keeps the update off the matching path.
+  logic [S-1:0][C-1:0] queue_held;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      for (int c = 0; c < C; c++) begin
+        queue_held[s][c] = queue_count[s][c] != '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       final_match <= '0;
@@ -248,18 +261,30 @@ module rtu_xbar
     end else begin
       final_match <= match;
       for (int s = 0; s < S; s++) begin
+        logic [C-1:0] others;
         credit_valid[s] <= |match[s];
-        if (slice_matched_held[s]) begin
-          accept_pointer[s] <= rotate_left(accept_held[s]);
+        others = queue_held[s] & ~accept_pointer[s];
+        if (|(accept_pointer[s] & accept_held[s]) | !(|(accept_pointer[s] & queue_held[s]))) begin
+          if (|others) begin
+            accept_pointer[s] <= round_robin(others, rotate_left(accept_pointer[s]));
+          end else if (|(accept_pointer[s] & accept_held[s])) begin
+            accept_pointer[s] <= rotate_left(accept_pointer[s]);
+          end
         end
       end
       for (int c = 0; c < C; c++) begin
         logic [S-1:0] column;
+        logic [S-1:0] waiting;
         for (int s = 0; s < S; s++) begin
           column[s] = accept_held[s][c];
+          waiting[s] = queue_held[s][c];
         end
-        if (chan_matched_held[c]) begin
-          grant_pointer[c] <= rotate_left(column);
+        if (|(grant_pointer[c] & column) | !(|(grant_pointer[c] & waiting))) begin
+          if (|(waiting & ~grant_pointer[c])) begin
+            grant_pointer[c] <= round_robin(waiting & ~grant_pointer[c], rotate_left(grant_pointer[c]));
+          end else if (|(grant_pointer[c] & column)) begin
+            grant_pointer[c] <= rotate_left(grant_pointer[c]);
+          end
         end
       end
     end
