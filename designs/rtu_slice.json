@@ -61,7 +61,8 @@
       "+test=mgmt_reset",
       "+test=edges",
       "+test=count_of_one",
-      "+test=slot_errors"
+      "+test=slot_errors",
+      "+test=lone_request"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,9 +53,12 @@ sha256sum "$top_netlist" "$slice_netlist" > "$work/netlists.txt"
 # LATENCY RUN
 # The wrapper's second argument names the scan bench's chain lengths, which this bench ignores.
 bench="tb/rtu_ref_model.sv tb/rtu_tb_traffic.sv tb/rtu_tb_host.sv tb/rtu_tb_channel.sv tb/rtu_tb.sv"
-status=0
-"$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START "${RTU_PKG:-rtl/rtu_pkg.sv}" $models "$work/rtu_top.v" "$work/rtu_slice.v" \
-  $bench +test=latency -- $libraries > "$work/latency.log" 2>&1 || status=$?
+run_test() {
+  status=0
+  "$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START "${RTU_PKG:-rtl/rtu_pkg.sv}" $models "$work/rtu_top.v" "$work/rtu_slice.v" \
+    $bench +test=$1 -- $libraries > "$work/$1.log" 2>&1 || status=$?
+}
+run_test latency
 grep '^latency host \|^FIGURE max_latency_cycles \|^BENCH ' "$work/latency.log" || true
 
 # VERDICT
@@ -74,4 +77,15 @@ if [ "$latency" -gt $limit ]; then
   exit 1
 fi
 echo "netlist latency: $latency cycles, limit $limit"
+
+# LONE REQUEST RUN
+# A single request at a channel that two other hosts keep busy, with the bench's own bound on its wait.
+run_test lone_request
+grep '^lone_request \|^FIGURE lone_request_wait_cycles \|^BENCH ' "$work/lone_request.log" || true
+wait_cycles=$(awk '$1 == "FIGURE" && $2 == "lone_request_wait_cycles" { print $3 }' "$work/lone_request.log" | tail -1)
+if [ $status != 0 ] || [ -z "$wait_cycles" ] || ! grep -q '^BENCH PASS' "$work/lone_request.log"; then
+  echo "netlist latency: the lone request test failed on the netlist, see $work/lone_request.log" >&2
+  exit 1
+fi
+echo "netlist latency: lone request left after $wait_cycles cycles at most"
 echo "$latency" > "$out/latency.pass"

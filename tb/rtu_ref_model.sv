@@ -215,6 +215,9 @@ package rtu_ref_model;
   int          max_latency = 0;
   int          pair_latency [0:7][0:7];
   bit          measure_latency = 0;
+  int          watch_slice = -1;                 // one request whose latency a test waits for
+  logic [11:0] watch_tag;
+  int          watch_latency = -1;
 
   function automatic void reset_model();
     for (int s = 0; s < slice_count; s++) begin
@@ -471,6 +474,7 @@ package rtu_ref_model;
       if (latency > max_latency) max_latency = latency;
       if (latency > pair_latency[s][c]) pair_latency[s][c] = latency;
     end
+    if (s == watch_slice && tag == watch_tag) watch_latency = latency;
     pend_valid[s][tag] = 1'b0;
     pend_count[s]--;
     host_pass[s]++;

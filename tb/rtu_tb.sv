@@ -2143,6 +2143,57 @@ module rtu_tb;
     reg_expect(ADDR_RDATA0 + 16'd12, range_tab[0][r][127:96], '1, $sformatf("READ_RANGE slice %0d word 3", slice));
   endtask
 
+  // LONE REQUEST
+  // Hosts 1 and 2 keep channel 0 busy in two of every three cycles, and host 0 sends one read to it in
+  // each of the three slots in turn. Slice 2 has one more spine station than slice 1, so host 2's
+  // requests reach the crossbar in the cycle before host 1's.
+  localparam int LONE_WAIT_LIMIT = 40;                  // twice the uncontended latency limit
+
+  task automatic test_lone_request();
+    logic [95:0] lone;
+    longint entered;
+    string slot;
+    int worst;
+    setup_basic();
+    hot_channel = 0;
+    worst = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      /* verilator unroll_disable */
+      slot = (phase == 0) ? "3n" : $sformatf("3n+%0d", phase);
+      for (int h = 0; h < 3; h++) host_period[h] = 3;
+      host_phase[0] = phase;
+      host_phase[1] = 0;
+      host_phase[2] = 1;
+      host_mode[1] = MODE_HOT;
+      host_mode[2] = MODE_HOT;
+      wait_cycles(300);
+
+      // One read from host 0
+      lone = basic_request(0, 0, 31);
+      lone[HREQ_OP] = 1'b0;
+      watch_tag = lone[HREQ_TAG_LSB +: 12];
+      watch_slice = 0;
+      watch_latency = -1;
+      host_queue[0].push_back(lone);
+      do @(negedge clk); while (host_queue[0].size() != 0);
+      entered = pend_cycle[0][watch_tag];
+
+      // Arrivals up to the previous cycle are known at the falling edge
+      while (watch_latency < 0 && cycle - 1 - entered < longint'(LONE_WAIT_LIMIT)) @(negedge clk);
+      if (watch_latency < 0) begin
+        fail($sformatf("lone_request phase %s: host 0 read not at channel 0 within %0d cycles", slot, LONE_WAIT_LIMIT));
+      end
+
+      // The drain stops hosts 1 and 2, so a starved read leaves as well
+      drain($sformatf("lone_request phase %s", slot));
+      $display("lone_request phase %s: %0d cycles", slot, watch_latency);
+      if (watch_latency > worst) worst = watch_latency;
+      watch_slice = -1;
+      for (int h = 0; h < 3; h++) host_period[h] = 1;
+    end
+    $display("FIGURE lone_request_wait_cycles %0d", worst);
+  endtask
+
   // RUN CONTROL
   bit tests_go = 1'b0;
   bit test_ended = 1'b0;
@@ -2187,6 +2238,13 @@ module rtu_tb;
         chan_free_max = 6;
         cpl_delay_max = 30;
       end
+      // Each credit pulse comes in the third cycle after its request. With six credits the crossbar then
+      // lacks one credit in every third cycle, the one in which a queue holding a single request is ready.
+      "lone_request": begin
+        for (int i = 0; i < 8; i++) chan_credits[i] = 6;
+        chan_free_min = 2;
+        chan_free_max = 2;
+      end
       default: ;
     endcase
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -2210,8 +2268,8 @@ module rtu_tb;
   end
 
   // Each run body is its own process, so no one process holds every run
-  string run_names [0:11] = '{"workload", "latency", "random_channels", "hotspot", "mixed", "ecc", "revoke",
-                               "core_reset", "mgmt_reset", "edges", "count_of_one", "slot_errors"};
+  string run_names [0:12] = '{"workload", "latency", "random_channels", "hotspot", "mixed", "ecc", "revoke",
+                               "core_reset", "mgmt_reset", "edges", "count_of_one", "slot_errors", "lone_request"};
 
   initial begin
     bit known;
@@ -2316,6 +2374,14 @@ module rtu_tb;
     wait (tests_go);
     if (test_name == "slot_errors") begin
       test_slot_errors();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "lone_request") begin
+      test_lone_request();
       test_ended = 1'b1;
     end
   end

@@ -11,6 +11,8 @@ package rtu_tb_traffic;
 
   int          host_mode    [0:7];
   int          host_rate    [0:7];                // percent of cycles with a new request
+  int          host_period  [0:7];                // slot period in cycles
+  int          host_phase   [0:7];                // cycle of the host's slot within the period
   int          hot_channel = 0;
   int          write_percent = 50;
   logic [95:0] host_queue   [0:7][$];
@@ -43,6 +45,8 @@ package rtu_tb_traffic;
     for (int i = 0; i < 8; i++) begin
       host_mode[i] = MODE_IDLE;
       host_rate[i] = 100;
+      host_period[i] = 1;
+      host_phase[i] = 0;
       host_queue[i].delete();
       next_tag[i] = 12'(i * 37);
       rej_credits[i] = 8;
