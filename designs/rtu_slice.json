@@ -61,8 +61,7 @@
       "+test=mgmt_reset",
       "+test=edges",
       "+test=count_of_one",
-      "+test=slot_errors",
-      "+test=lone_request"
+      "+test=slot_errors"
     ]
   },
   "spec": "doc/interface.rst",

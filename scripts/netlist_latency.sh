@@ -51,25 +51,34 @@ sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "
 sha256sum "$top_netlist" "$slice_netlist" > "$work/netlists.txt"
 
 # LATENCY RUN
-# The wrapper's second argument names the scan bench's chain lengths, which this bench ignores.
+# The wrapper's second argument names the scan bench's chain lengths, which this bench ignores. The run
+# ends with the lone request phases, a single request at a channel that two other hosts keep busy, with
+# the bench's own bound on its wait.
 bench="tb/rtu_ref_model.sv tb/rtu_tb_traffic.sv tb/rtu_tb_host.sv tb/rtu_tb_channel.sv tb/rtu_tb.sv"
-run_test() {
-  status=0
-  "$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START "${RTU_PKG:-rtl/rtu_pkg.sv}" $models "$work/rtu_top.v" "$work/rtu_slice.v" \
-    $bench +test=$1 -- $libraries > "$work/$1.log" 2>&1 || status=$?
-}
-run_test latency
-grep '^latency host \|^FIGURE max_latency_cycles \|^BENCH ' "$work/latency.log" || true
+status=0
+"$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START "${RTU_PKG:-rtl/rtu_pkg.sv}" $models "$work/rtu_top.v" "$work/rtu_slice.v" \
+  $bench +test=latency -- $libraries > "$work/latency.log" 2>&1 || status=$?
+grep '^latency host \|^FIGURE max_latency_cycles \|^lone_request \|^ERROR .*lone_request\|^FIGURE lone_request_wait_cycles \|^BENCH ' \
+  "$work/latency.log" || true
 
 # VERDICT
 # The bench must pass as a whole, so that every pair was measured on a netlist that works.
 latency=$(awk '$1 == "FIGURE" && $2 == "max_latency_cycles" { print $3 }' "$work/latency.log" | tail -1)
+wait_cycles=$(awk '$1 == "FIGURE" && $2 == "lone_request_wait_cycles" { print $3 }' "$work/latency.log" | tail -1)
 if [ -z "$latency" ]; then
   echo "netlist latency: no latency figure, see $work/latency.log" >&2
   exit 1
 fi
+if [ -z "$wait_cycles" ]; then
+  echo "netlist latency: no lone request figure, see $work/latency.log" >&2
+  exit 1
+fi
 if [ $status != 0 ] || ! grep -q '^BENCH PASS' "$work/latency.log"; then
-  echo "netlist latency: the bench failed on the netlist ($latency cycles printed), see $work/latency.log" >&2
+  if grep -q '^ERROR .*lone_request' "$work/latency.log"; then
+    echo "netlist latency: the lone request phases failed on the netlist ($wait_cycles cycles at most), see $work/latency.log" >&2
+  else
+    echo "netlist latency: the bench failed on the netlist ($latency cycles printed), see $work/latency.log" >&2
+  fi
   exit 1
 fi
 if [ "$latency" -gt $limit ]; then
@@ -77,15 +86,5 @@ if [ "$latency" -gt $limit ]; then
   exit 1
 fi
 echo "netlist latency: $latency cycles, limit $limit"
-
-# LONE REQUEST RUN
-# A single request at a channel that two other hosts keep busy, with the bench's own bound on its wait.
-run_test lone_request
-grep '^lone_request \|^FIGURE lone_request_wait_cycles \|^BENCH ' "$work/lone_request.log" || true
-wait_cycles=$(awk '$1 == "FIGURE" && $2 == "lone_request_wait_cycles" { print $3 }' "$work/lone_request.log" | tail -1)
-if [ $status != 0 ] || [ -z "$wait_cycles" ] || ! grep -q '^BENCH PASS' "$work/lone_request.log"; then
-  echo "netlist latency: the lone request test failed on the netlist, see $work/lone_request.log" >&2
-  exit 1
-fi
 echo "netlist latency: lone request left after $wait_cycles cycles at most"
 echo "$latency" > "$out/latency.pass"

@@ -2146,7 +2146,8 @@ module rtu_tb;
   // LONE REQUEST
   // Hosts 1 and 2 keep channel 0 busy in two of every three cycles, and host 0 sends one read to it in
   // each of the three slots in turn. Slice 2 has one more spine station than slice 1, so host 2's
-  // requests reach the crossbar in the cycle before host 1's.
+  // requests reach the crossbar in the cycle before host 1's. It runs in the latency run once the
+  // latency figure is taken, so its waits are not counted in that figure.
   localparam int LONE_WAIT_LIMIT = 40;                  // twice the uncontended latency limit
 
   task automatic test_lone_request();
@@ -2154,9 +2155,20 @@ module rtu_tb;
     longint entered;
     string slot;
     int worst;
+    int free_min;
+    int free_max;
     setup_basic();
     hot_channel = 0;
     worst = 0;
+
+    // Channel 0 keeps the eight credits of reset, since the channel model loads them only in reset. A free
+    // delay of 5 brings each credit pulse in the sixth cycle after its request, and the crossbar then
+    // lacks a credit in every third cycle, the one in which a queue holding a single request is ready.
+    // The delay is drawn per request, so it is set here and put back at the end.
+    free_min = chan_free_min;
+    free_max = chan_free_max;
+    chan_free_min = 5;
+    chan_free_max = 5;
     for (int phase = 0; phase < 3; phase++) begin
       /* verilator unroll_disable */
       slot = (phase == 0) ? "3n" : $sformatf("3n+%0d", phase);
@@ -2191,6 +2203,8 @@ module rtu_tb;
       watch_slice = -1;
       for (int h = 0; h < 3; h++) host_period[h] = 1;
     end
+    chan_free_min = free_min;
+    chan_free_max = free_max;
     $display("FIGURE lone_request_wait_cycles %0d", worst);
   endtask
 
@@ -2238,13 +2252,6 @@ module rtu_tb;
         chan_free_max = 6;
         cpl_delay_max = 30;
       end
-      // Each credit pulse comes in the third cycle after its request. With six credits the crossbar then
-      // lacks one credit in every third cycle, the one in which a queue holding a single request is ready.
-      "lone_request": begin
-        for (int i = 0; i < 8; i++) chan_credits[i] = 6;
-        chan_free_min = 2;
-        chan_free_max = 2;
-      end
       default: ;
     endcase
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -2268,8 +2275,8 @@ module rtu_tb;
   end
 
   // Each run body is its own process, so no one process holds every run
-  string run_names [0:12] = '{"workload", "latency", "random_channels", "hotspot", "mixed", "ecc", "revoke",
-                               "core_reset", "mgmt_reset", "edges", "count_of_one", "slot_errors", "lone_request"};
+  string run_names [0:11] = '{"workload", "latency", "random_channels", "hotspot", "mixed", "ecc", "revoke",
+                               "core_reset", "mgmt_reset", "edges", "count_of_one", "slot_errors"};
 
   initial begin
     bit known;
@@ -2294,6 +2301,7 @@ module rtu_tb;
     wait (tests_go);
     if (test_name == "latency") begin
       test_latency();
+      test_lone_request();
       test_ended = 1'b1;
     end
   end
@@ -2374,14 +2382,6 @@ module rtu_tb;
     wait (tests_go);
     if (test_name == "slot_errors") begin
       test_slot_errors();
-      test_ended = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (tests_go);
-    if (test_name == "lone_request") begin
-      test_lone_request();
       test_ended = 1'b1;
     end
   end
