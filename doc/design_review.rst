@@ -392,10 +392,21 @@ by the first placement.
        RTL outside the bench. The hotspot test saturates every host and sees
        fair shares, so it does not meet this case.
      - high
-     - None yet. Open: the matcher's eligibility or pointer update must
-       change so that every waiting request is granted within a bound, with
-       a bench test of this pattern; the layouts and sign-off follow the RTL.
-     - none yet
+     - A channel's grant pointer stays on its slice while that slice's
+       queue for the channel holds a request and has not been served by a
+       first-iteration match, and then moves to the next slice with a
+       request queued. A slice's accept pointer does the same over the
+       channels. A waiting queue is then first in its channel's order, and
+       its channel first in its slice's, until it is served, whatever the
+       phase of the other requests and of the credits. The bound in cycles
+       is measured by simulation, not proved for every pattern.
+     - The lone request phases of the latency run, on the RTL and on the
+       routed netlists (22 cycles from the host port at most, where the old
+       matcher failed at two of three slots); latency, random_channels and
+       hotspot for the rates. The phases meet the failing case only while
+       host 2's requests reach the crossbar a cycle after host 1's and
+       channel 0's credit loop keeps its present stations, so a change of
+       stations can blind them.
 
 The changed clock plan (the top's slice clock trunk and the slice's SRAM clock
 branches) was worked through these cases and found sound apart from rows K1

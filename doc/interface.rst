@@ -963,20 +963,19 @@ Requests that meet
        does not wait after a management reset.
    * - Two requests for one channel
      - The order between slices is free. Each channel offers its grant to
-       the waiting slices in turn. The turn moves past a slice two cycles
-       after the slice takes it, so a slice can be served twice in a row. A
-       slice that takes another channel's grant instead leaves the turn where
-       it is, and the channel may then serve another slice without moving
-       it. While the channel receives a request in every cycle, the waiting
-       slice keeps two or more requests queued for it, and no slice waiting
-       for it has a request queued for another channel, the grants of
-       successive cycles form two interleaved rotations and a waiting slice
-       is served before any other slice is served a third time. Otherwise
-       another slice can be served more often meanwhile. A slice with a
-       single request queued competes at most in every other cycle and can
-       wait indefinitely, for example while the channel grants six credits
-       and returns each three cycles after its request, and two other hosts
-       each send it a request every third cycle.
+       the slices with a request queued for it in turn, and each slice takes
+       the grants offered to it in turn over the channels. A turn stays on a
+       slice, or on a channel, until the two are matched, and then moves to
+       the next one in order that has a request queued. A waiting request is
+       therefore taken in the first cycle in which both turns are on it, its
+       queue is eligible and the channel has the credits for it, and each
+       turn reaches it after at most seven others ahead of it are served. A
+       queue that holds a single request is eligible at least in every other
+       cycle. While two other hosts each send the channel a request every
+       third cycle and the channel holds eight credits and returns each in
+       the sixth cycle after its request, a single request reaches the channel
+       at most 22 cycles after it enters its host port, against 17 without
+       contention.
    * - Completions for one slice from several channels
      - The slice takes two a cycle, picked in round-robin order over the
        channels, and the rest wait in their queues. Completions from one
