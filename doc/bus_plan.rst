@@ -158,7 +158,7 @@ Stations
        beside its ``rst_n`` pin
 
 The spine band is the space between the south row's pin edge and the north
-row's (200.88 to 261.36 um in the routed top of ``2b5fd3e``). No station may be
+row's (200.88 to 261.36 um in the routed top of ``ea93212``). No station may be
 farther than 300 um from the next one along its bus, counted as the
 Manhattan distance between the centroids of the two stations' registers (or
 of the pins they serve). The one exception is the hop from C0 into the
@@ -359,8 +359,8 @@ with its figures from the routed top: clock to QN 70 ps at SS and 33 ps at FF
 for the synchronizer's second flop, 94 ps at SS for a slice's stage with its
 inverter, recovery 24.8 ps at SS and removal 21.4 ps at FF (figures of the
 twelve-descriptor layout). The synchronizer stands in the middle of the
-spine. On the layout of ``2b5fd3e`` its station lies 325.6 to 387.5 um from
-the C0 stations and 215.6 to 231.5 um from the H0 stations (Manhattan
+spine. On the layout of ``ea93212`` its station lies 328.1 to 395.3 um from
+the C0 stations and 215.4 to 231.7 um from the H0 stations (Manhattan
 distance between the registers' centroids in the top's final DEF), so the
 plan takes 400 um of repeated M4 (237.6 ps) and the 40 ps of a fanout tree.
 
@@ -541,11 +541,10 @@ share. ``make check-port-shares`` reads the functional constraints on the
 synthesized slice and compares the delay applied at every bit of every port
 with this table, one port at a time. Where the two sides'
 needs together exceed the period, the slice keeps its 10 ps and the top's
-side stays short: on the layouts of ``2b5fd3e`` that is six port groups on
-the top's side (up to 52.6 ps on ``xreq_data`` and 26.8 ps on ``cfg_rdata``)
-and one on the slice's (1.1 ps on ``req_data``), with positive flat slack at
-every pin (``doc/integration.rst``, port budgets; listed as
-``flat_timing_budgets``).
+side stays short: on the layouts of ``ea93212`` that is thirteen port groups
+on the top's side (up to 73.0 ps on ``xreq_data`` and 35.6 ps on
+``cfg_rdata``) and none on the slice's, with positive flat slack at every pin
+(``doc/integration.rst``, port budgets; listed as ``flat_timing_budgets``).
 
 
 Checks
@@ -610,7 +609,7 @@ hold buffers of its short hops. Each H1 and X0 station is 40 rows
 the configuration station, twice as tall, stands in the middle. The rest
 of the spine stays free for the repeaters of the buses that pass.
 
-.. list-table:: Station regions in the routed top of ``2b5fd3e`` (um)
+.. list-table:: Station regions in the routed top of ``ea93212`` (um)
    :header-rows: 1
    :widths: 22 38 40
 
@@ -679,7 +678,7 @@ the queues stood near x = 250 um, and both broke timing:
 Without a fence, C0 lay 325 to 380 um from the router's queues at twelve
 descriptors, so we allow 400 um on that hop. The budget above shows
 282.6 ps of setup margin at that length, which holds the router's write
-decode. On the layout of ``2b5fd3e`` the hop is 101.7 to 225.2 um long.
+decode. On the layout of ``ea93212`` the hop is 107.3 to 229.8 um long.
 
 
 Results
@@ -716,11 +715,11 @@ Routed top
 ----------
 
 We ran the routed check (``scripts/check_bus_plan.tcl`` with the settings of
-``make check-bus-plan-final``) on the layout of ``2b5fd3e``. It says BUS
-PLAN CHECK PASS with 171 misses, every one listed in ``signoff/pending``:
+``make check-bus-plan-final``) on the layout of ``ea93212``. It says BUS
+PLAN CHECK PASS with 183 misses, every one listed in ``signoff/pending``:
 the plan's stations hold, and its flights, layers and one hop length do not.
 
-.. list-table:: Routed top against the plan, layout of ``2b5fd3e``
+.. list-table:: Routed top against the plan, layout of ``ea93212``
    :header-rows: 1
    :widths: 22 22 20 18 18
 
@@ -730,103 +729,104 @@ the plan's stations hold, and its flights, layers and one hop length do not.
      - Wire on M4 to M7
      - Longest repeater span
    * - Host request
-     - 408.7 (198.2), H0 7 to H1 7
-     - 18.3 (15)
-     - 71.1% of 157,982 um
-     - 72.0 um
+     - 425.9 (198.2), H0 2 to H1 2
+     - 16.7 (15)
+     - 66.8% of 159,250 um
+     - 74.5 um
    * - Host reject and credit
-     - 423.6 (198.2), H1 7 to H0 7
-     - 30.6 (20)
-     - 70.2% of 67,390 um
-     - 69.1 um
+     - 391.9 (198.2), H1 7 to H0 7
+     - 53.5 (20)
+     - 67.1% of 67,116 um
+     - 65.0 um
    * - Crossbar request
-     - 338.5 (198.2), slice 4 to X0 4
-     - 8.5 (15), X0 4 into the crossbar
-     - 81.2% of 503,982 um
-     - 84.1 um
+     - 367.5 (198.2), slice 3 to X0 3
+     - 7.3 (15), X0 4 into the crossbar
+     - 79.4% of 504,040 um
+     - 91.4 um
    * - Crossbar credit and completions
-     - 420.5 (198.2), router to X0 4
-     - 9.3 (15), crossbar to X0 7
-     - 77.1% of 42,424 um
-     - 92.7 um
+     - 476.1 (198.2), router to X0 0
+     - 8.9 (15), crossbar to X0 7
+     - 71.2% of 41,762 um
+     - 81.9 um
    * - Configuration bus
-     - 338.6 (218.2), station to slice 7
-     - 10.0 (15), sequencer to the station
-     - 79.5% of 101,021 um
-     - 89.6 um
+     - 332.4 (218.2), station to slice 7
+     - 9.7 (15), sequencer to the station
+     - 84.0% of 102,177 um
+     - 85.7 um
    * - Read data and done
-     - 373.9 (238.2), slice 7 to the station
-     - 28.9 (15)
-     - 75.6% of 12,918 um
-     - 79.4 um
+     - 404.8 (238.2), slice 6 to the station
+     - 31.5 (15)
+     - 73.6% of 12,159 um
+     - 60.0 um
    * - Channel links
-     - 459.7 (198.2), crossbar to C0 0
-     - 8.0 (15), crossbar to C0 1
-     - 75.4% of 120,108 um
-     - 86.2 um
+     - 447.2 (198.2), crossbar to C0 6
+     - 7.9 (15), crossbar to C0 0
+     - 75.5% of 124,947 um
+     - 88.7 um
    * - Core reset
-     - 448.5 (277.6), synchronizer to C0 6's stage
-     - 24.4 (35), synchronizer to the configuration station's stage
-     - 69.8% of 1,086 um
-     - 54.8 um
+     - 448.6 (277.6), synchronizer to C0 0's stage
+     - 28.5 (35), synchronizer to the bridge's stage
+     - 69.8% of 1,078 um
+     - 43.8 um
 
 What holds:
 
 - every station register, reset stages included, and the core reset
   synchronizer lie inside their fences, and H0, H1, X0, C0 and the
   configuration station inside their bands;
-- no repeater stands farther than 92.7 um from the next cell of its path,
+- no repeater stands farther than 91.4 um from the next cell of its path,
   well inside the pitch;
-- the slice reset hop flies 19.9 to 73.4 ps at SS against 135.0, and the
-  synchronizer reaches 17 of the 41 stages within 277.6 ps at SS (48.5 to
-  272.9 ps).
+- the slice reset hop flies 22.5 to 74.1 ps at SS against 135.0, and the
+  synchronizer reaches 17 of the 41 stages within 277.6 ps at SS (59.3 to
+  252.5 ps).
 
 What misses, and why:
 
 - Flight at SS. The flow never places the planned repeaters. The repairs
   buffer the spine with small buffers and stop once slack is positive, so a
   station hop takes far longer than the repeated M4 planned. The worst
-  station segment, the crossbar to C0 0 (459.7 ps), still meets setup by
-  111.5 ps without derates. The routed ``SDFHx1`` also launches later than
-  the 51.2 ps planned (70.6 ps from clock to QN on the configuration bus's
-  worst path).
+  station segment, the completion router to X0 0 (476.1 ps), still meets
+  setup by 103.0 ps without derates. The routed ``SDFHx1`` also launches
+  later than the 51.2 ps planned (68.7 ps from clock to QN on the
+  configuration bus's worst path).
 - Pins. The zero minimum delay at the host and channel inputs makes the hold
   repair put a chain of buffers behind each input buffer (four on the path
-  below), which gives 68.7 to 77.4 ps at FF from the west pins to H0 and
-  75.0 to 82.1 ps from the east pins to C0, against the 40 ps planned, and
-  220.2 to 231.2 ps at SS from the west pins. A minimum of 40 ps at FF and a
+  below), which gives 56.2 to 78.5 ps at FF from the west pins to H0 and
+  93.3 to 97.1 ps from the east pins to C0, against the 40 ps planned, and
+  216.6 to 227.5 ps at SS from the west pins. A minimum of 40 ps at FF and a
   maximum of 53.5 ps at SS cannot both hold, since the same cells are about
   three times as slow at SS.
 - Flight at FF. The crossbar's and the router's output registers and the
   crossbar's queue storage are placed beside the X0 and C0 stations they
-  talk to, X0 2, 3 and 7 beside their slices' pins, the sequencer beside
-  its station, and six slices' reset stages beside their ``rst_n`` pins, so
-  29 hops fly 8.0 to 13.9 ps at FF against a least of 15. The synchronizer
-  reaches the stages of the configuration station, H1 2, H1 3 and slice 1 in
-  24.4 to 29.7 ps against 35. The hold repair pads to each path's own hold
+  talk to, X0 2, 3, 6 and 7 beside their slices' pins, the sequencer beside
+  its station, and seven slices' reset stages beside their ``rst_n`` pins,
+  so 34 hops fly 7.3 to 15.0 ps at FF against a least of 15 (the crossbar to
+  X0 3 shows 15.0 ps and is under the least before rounding). The
+  synchronizer reaches the stages of the bridge and H1 7 in 28.5 and
+  28.9 ps against 35. The hold repair pads to each path's own hold
   need, not to the plan's least, and flat hold at FF passes with +5.1 ps
   (``make flat-timing``).
-- Core reset. The release takes 308.5 to 448.5 ps at SS to 24 of the 41
-  stages, against 277.6, and longest to the C0 stages (446.8 to 448.5 ps).
-  The recovery check still passes there with 165.1 ps to spare at SS
+- Core reset. The release takes 296.7 to 448.6 ps at SS to 24 of the 41
+  stages, against 277.6, and longest to the C0 stages (447.2 to 448.6 ps).
+  The recovery check still passes there with 132.2 ps to spare at SS
   (without derates).
-- Layers. Only 69.8 to 81.2% of each bus's wire lies on M4 to M7, against
+- Layers. Only 66.8 to 84.0% of each bus's wire lies on M4 to M7, against
   85%, because every repair buffer adds two pin accesses on M2 and M3.
 - Hop length. The completion router's output registers stay by its queues,
-  369.7 um from X0 4 and 315.2 um from X0 5 against 300 um.
+  320.4 um from X0 1 and 309.6 um from X0 4 against 300 um.
 
 These are gaps between the plan and what the flow's repairs built. The
 check does not judge slack, which sign-off and the routed checks do. Closing
 them needs the spine repeaters placed by the flow at the
 planned pitch and cell, which is a change to the layout stages that this
 check does not make. The check's log has the worst path of each kind of hop
-(``PATH`` lines), for example the west pins into H0 3::
+(``PATH`` lines), for example the west pins into H0 5::
 
-     340.0  787.9 v input external delay
-      17.9  805.8 v host_req_data[327] (in)
-      54.0  859.8 v input21589/Y (BUFx2_ASAP7_75t_R)
-      52.8  912.6 v hold29129/Y (BUFx4_ASAP7_75t_R)
-      38.9  951.5 v hold29130/Y (BUFx4_ASAP7_75t_R)
-      38.8  990.3 v hold29131/Y (BUFx4_ASAP7_75t_R)
-      28.7 1019.1 v hold94099/Y (BUFx2_ASAP7_75t_R)
-       0.0 1019.1 v gen_host[3].u_h0.fwd_data_out[39]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     340.0  772.5 v input external delay
+      16.0  788.5 v host_req_data[521] (in)
+      57.3  845.8 v input21269/Y (BUFx2_ASAP7_75t_R)
+      48.3  894.1 v hold28189/Y (BUFx2_ASAP7_75t_R)
+      38.0  932.1 v hold28190/Y (BUFx4_ASAP7_75t_R)
+      29.3  961.4 v hold79849/Y (BUFx2_ASAP7_75t_R)
+      38.5  999.9 v hold97543/Y (BUFx4_ASAP7_75t_R)
+       0.1 1000.0 v gen_host[5].u_h0.fwd_data_out[41]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)

@@ -130,9 +130,9 @@ Top
        for every station
    * - ``rtu_xbar``
      - Virtual output queues per slice and channel, credited to the slice per
-       channel, a two-iteration round-robin matcher whose pointers follow
-       first-iteration matches two cycles late, a credit counter per channel
-       and an output register per channel
+       channel, a two-iteration round-robin matcher whose pointers stay on a
+       waiting partner until a first-iteration match serves it, a credit
+       counter per channel and an output register per channel
    * - ``rtu_cpl_router``
      - Completion queues by channel and destination slice, credited to the
        channel, delivering up to two completions per slice per cycle so that
@@ -330,7 +330,7 @@ tree, so at FF the early derate on the registers' clock (about 135 ps) and
 the late one on the branch take most of the offset back, and a register next
 to an SRAM input would miss its hold by about 15 ps on the offset alone. The
 input hold is therefore bought with hold buffers, as for any other path
-(routed hold of the slice of ``2b5fd3e`` +5.1 ps), and the offset is set
+(routed hold of the slice of ``ea93212`` +5.1 ps), and the offset is set
 for the read path and the input setup only. ``make sram-offset`` holds
 every bank of the routed slice within 10 ps of its class's plan at SS on
 the final SPEF. The 10 ps cover the spread inside a
@@ -341,7 +341,7 @@ hold buffers at FF. In the
 routed slice of commit ``316dce5`` (twelve descriptors) the bucket banks stood 27.8 to 29.1 ps
 ahead at SS and the range and bitmap banks 31.2 to 33.6 ps, and 16 to 22 ps
 at FF (``runs/sram_offset.rst``). At ten descriptors, with five bucket
-banks, the routed slice of ``2b5fd3e`` has the bucket banks 26.6 to 28.1 ps
+banks, the routed slice of ``ea93212`` has the bucket banks 26.6 to 28.1 ps
 ahead at SS and the range and bitmap banks 24.7 to 26.3 ps
 (``make sram-offset``).
 
@@ -438,7 +438,7 @@ spine height. A 40 x 40 um keep-out at the southeast corner holds the die's
 process monitor and fuse bank. It takes no cell and no signal or supply shape
 on M1 to M7. Channel pins are spread along the east edge above it.
 
-The routed top of ``2b5fd3e`` at ten descriptors (``make final-figures``
+The routed top of ``ea93212`` at ten descriptors (``make final-figures``
 and the top's final DEF) is laid out as below.
 All coordinates are in um from the die's southwest corner.
 
@@ -465,11 +465,11 @@ All coordinates are in um from the die's southwest corner.
    * - Host pins, ``clk``, ``rst_n``
      - west edge, y = 203.1 to 259.1, M4 and M6
    * - Channel request pins
-     - east edge, y = 149.2 to 314.3, M4 and M6
+     - east edge, y = 151.8 to 316.4, M4 and M6
    * - Completion pins
      - east edge, y = 42.3 to 460.2, M4 and M6
    * - Register port, ``mgmt_clk``, ``mgmt_rst_n``
-     - north edge, x = 214.9 to 229.5, M5
+     - north edge, x = 214.9 to 229.0, M5
    * - Scan and test pins
      - north edge, x = 2.0 to 580.6, M5
 
@@ -491,9 +491,9 @@ All coordinates are in um from the die's southwest corner.
 
 A credit pin sits beside the link that it belongs to. Slices route up to M6
 and the top up to M7. M8 and M9 carry power only. The bus plan's check on the
-routed top (``make check-bus-plan-final``, layout of ``2b5fd3e``) finds every
+routed top (``make check-bus-plan-final``, layout of ``ea93212``) finds every
 station in its band; the longest hops are those from the completion router's
-outputs to X0 4 and X0 5, 369.7 and 315.2 um against 300 (listed as
+outputs to X0 1 and X0 4, 320.4 and 309.6 um against 300 (listed as
 ``bus_segment_length`` in ``signoff/pending``).
 
 Inside a slice the bucket banks stand in two columns along the west and east
@@ -507,7 +507,7 @@ follows the data flow: the bucket index reaches all five banks at once, the
 select takes the lowest matching slot, and its range number reads the range
 and bitmap banks in a row near the north edge, beside the translate logic
 and the pins, facing it. The fan-out is the slice's hardest placement. On the
-routed slice of ``2b5fd3e`` its paths from a bank's row capture into a
+routed slice of ``ea93212`` its paths from a bank's row capture into a
 checker's syndrome end at +10.5 ps at SS, and only the epoch counters'
 update is tighter, at +10.4 ps (``build/rtu_slice/reports/final_paths_SS.txt``).
 Macros use R0, MY, MX or R180 only, sit on the placement grid and on the
@@ -603,11 +603,11 @@ rest on the SRAM power above and are therefore estimates.
    * - ``rtu_slice``
      - 54.5 mW
      - 0.31% on VDD, 2.2 mV; 0.49% on VSS, 3.4 mV (0.7%)
-     - sign-off in ``make signoff`` on ``2b5fd3e``
+     - sign-off in ``make signoff`` on ``ea93212``
    * - ``rtu_top``
-     - 478.7 mW, the slices at 54.5 mW each
+     - 477.3 mW, the slices at 54.5 mW each
      - 1.66% on VDD, 11.6 mV; 1.56% on VSS, 10.9 mV (2.3%)
-     - sign-off in ``make signoff`` on ``2b5fd3e``
+     - sign-off in ``make signoff`` on ``ea93212``
 
 Both levels keep margin to their share, 0.21% in the slice and 0.64% in the
 top, and together they read 2.05% on the worst rail against 3%.
@@ -701,7 +701,7 @@ tree, port and hold buffers and the routed repair then add the rest, so the
 outline is sized at 56% before placement and reaches the specification's
 63% routed. Each configuration's outline is fixed once sized
 (``frozen_core_widths`` in ``flow/rtu_slice.cfg.tcl``). The routed slice of
-``2b5fd3e`` at ten descriptors (``make final-figures``) is:
+``ea93212`` at ten descriptors (``make final-figures``) is:
 
 .. list-table:: Routed slice
    :header-rows: 1
@@ -722,7 +722,7 @@ outline is sized at 56% before placement and reaches the specification's
 
 The plan estimated 38,000 cells and about 7,300 flops per slice. The routed
 slice holds 8,392 registers on ``clk`` (``make final-figures``, layout of
-``2b5fd3e``), more than estimated because the bucket row capture and the
+``ea93212``), more than estimated because the bucket row capture and the
 syndromes of ten descriptors are wider than the plan's count, and the clock
 tree, hold and repair buffers bring the cell count from 26,930 synthesized
 to 34,215.
@@ -789,16 +789,16 @@ M4 runs east-west at a 48 nm pitch and M6 at 64 nm (the kit's technology
 LEF). The routed spine is 60.48 um high (28 steps of the 2.16 um grid that
 the slice rows and M4 tracks share), which gives 1,260 M4 tracks and 945 M6
 tracks, 2,205 in all. The peak of 1,482 wires uses two thirds of them, and
-the rest serves the stations' own wiring, the grid's vias and the 24,459
-buffers and 2,789 inverters of the top's repair, 22,609 of them in the spine
-band (``make check-bus-plan-final``, layout of ``2b5fd3e``). The west end's
+the rest serves the stations' own wiring, the grid's vias and the 25,751
+buffers and 2,790 inverters of the top's repair, 23,632 of them in the spine
+band (``make check-bus-plan-final``, layout of ``ea93212``). The west end's
 992 host pins fit in 56 um of the west edge on M4 and M6.
 
 Die
 ~~~
 
 The die follows from the slices, the channels, the spine and the east
-region, as routed in the layout of ``2b5fd3e`` at ten descriptors:
+region, as routed in the layout of ``ea93212`` at ten descriptors:
 
 * height: margin 2.16 + slice 198.72 + spine 60.48 + slice 198.72 +
   margin 2.16 = 462.24 um;
@@ -807,7 +807,7 @@ region, as routed in the layout of ``2b5fd3e`` at ten descriptors:
 
 That is 269,379 um2 and 1.26 wide to 1 tall, against the plan's 1.3 and
 within the 0.05 that the floorplan check allows; the top's own cells,
-168,984 routed without taps and fill, take 29.9% of the core that the slices
+180,197 routed without taps and fill, take 30.3% of the core that the slices
 and the keep-out leave. The east region holds the crossbar's output
 registers, the completion queues and the channel stations; the crossbar's
 queues, 448 entries (seven per slice and channel) of 78 bits, about 35,000
@@ -869,18 +869,17 @@ longer hop, from C0 to the completion router's queues, is allowed 400 um
 needs at least 15 ps of early flight at FF, which repeated M4 gives from
 40 um on, and the hold repair gives the shorter hops.
 
-On the routed top of ``2b5fd3e`` the longest hop is 369.7 um, from the
-completion router to X0 4. The top's sign-off reads +9.0 ps
-of setup and +6.7 ps of hold over all paths. Flat timing over both levels
-(``make flat-timing`` on ``2b5fd3e``) finds a slice's port registers and the
-top's registers across the same pin at most 17.6 ps apart at SS and at FF
-(30 ps planned), once the trunk trim aims each column at the middle of the
-top's registers across its slices' pins (section Clocking). The top's side
-of six slice port groups and the slice's side of one (``req_data``, by
-1.1 ps) still take more than their shares at SS (``flat_timing_budgets`` in
-``signoff/pending``). The flat slack at every slice pin stays positive
-(+16.4 ps of setup at SS and +38.6 ps of hold at FF), because the other side
-of each pin leaves part of its share unused.
+On the routed top of ``ea93212`` the longest hop is 320.4 um, from the
+completion router to X0 1. The top's sign-off reads +14.0 ps
+of setup and +5.4 ps of hold over all paths. Flat timing over both levels
+(``make flat-timing`` on ``ea93212``) finds a slice's port registers and the
+top's registers across the same pin at most 21.2 ps apart at SS and 16.4 ps
+at FF (30 ps planned), once the trunk trim aims each column at the middle of
+the top's registers across its slices' pins (section Clocking). The top's
+side of thirteen slice port groups still takes more than its share at SS
+(``flat_timing_budgets`` in ``signoff/pending``). The flat slack at every
+slice pin stays positive (+17.3 ps of setup at SS and +36.1 ps of hold at
+FF), because the other side of each pin leaves part of its share unused.
 
 The bus plan (``doc/bus_plan.rst``) lists each bus's stations, layers and
 repeater pitch, and a script holds the placed and the routed design to it.
@@ -979,7 +978,10 @@ and channel pair. The slice is tested where it stands, through the top.
      - Every slice takes a request every cycle, each to its own channel.
        Measures lookups per 1,000 cycles and gives the activity for power.
    * - latency
-     - Every host and channel pair without contention, against the bound
+     - Every host and channel pair without contention, against the bound,
+       then one read at a channel that two other hosts keep busy, in each
+       of the three slots of their traffic, against a wait of 40 cycles
+       from the host port
    * - random_channels
      - Sustained traffic to uniformly random channels
    * - hotspot
@@ -998,4 +1000,5 @@ and channel pair. The slice is tested where it stands, through the top.
    * - edges
      - Address, length, interleave and chunk edges
 
-None of these runs has been made yet. The results will be kept in ``runs/``.
+Each run is an item of the sign-off bench at both levels. The latency run is
+also made on the routed netlists (``make netlist-latency``).
