@@ -7,51 +7,50 @@ The target is ASAP7 at 1.47 GHz (680 ps at SS, 0.63 V, 100 C). Each bucket holds
 
 ![Top level after routing](doc/pictures/rtu_top_routed.png)
 
-The picture is the routed top of the layouts of commit `2b5fd3e`: slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows with its station regions, the crossbar and channel stations in the east region, and the southeast keep-out. The M8 and M9 supply mesh covers the whole die.
+The picture is the routed top of the layouts of commit `ea93212`: slices 0 to 3 in the south row and 4 to 7 mirrored above them, the spine between the rows with its station regions, the crossbar and channel stations in the east region, and the southeast keep-out. The M8 and M9 supply mesh covers the whole die.
 
 ## Status
 
-The layouts are those of commit `2b5fd3e` at ten descriptors per bucket, built by `make signoff` from a clean checkout (`runs/port_shares.rst`). They follow release 1.1 (`6c9c8e6`, `runs/release_1.1.rst`) with one change to the constraints: every slice port now takes exactly its share in the bus plan, which `make check-port-shares` holds, and `cfg_rdata_valid` gets its planned 0.64 of the period, which an overlapping pattern had cut to 0.61 in every layout before. The commits after `2b5fd3e` change documents, records and `signoff/pending` only.
+The layouts are those of commit `ea93212` at ten descriptors per bucket, built by `make signoff` from a clean checkout (`runs/lone_request.rst`). They follow the layouts of `2b5fd3e` (`runs/port_shares.rst`) with one change to the RTL, in the crossbar's matcher (commit `a3a7308`, design review row M1): each channel's turn over the slices, and each slice's turn over the channels, stays on a partner with a request queued until the two are matched, so a single request no longer waits without bound at a channel that two other hosts keep busy. The bench's latency run now ends with that case. The slice's flow inputs are unchanged and its layout with them; the top was laid out again. No ECO or metal change was needed beyond the routed ECO stage that every build runs (`flow/eco.tcl`), so no ECO script or patch stands outside the flow. The commits after `ea93212` change documents, records and `signoff/pending` only.
 
-- Met: both levels say SIGNOFF PASS (slice 27 checks, top 29, with `--record`), and again with `--release` on the same layouts (slice 29 checks, top 30, the lock and record checks included). The netlist meets the latency bound (17 cycles against 20, on the RTL and on the routed netlists). Every project check passes except flat timing at SS on the slice port budgets.
-- Not met: the bus plan is not matched by the placed design, since the flow's repairs, not the plan's repeaters, build the spine (171 misses under 16 listed `bus_*` keys); and a budget is not confirmed for every slice port: at six port groups the top's side takes more than its share at SS (up to 52.6 ps on `xreq_data`, and 4.0 ps on `cfg_rdata_valid` at its restored share), and at `req_data` the slice's side by 1.1 ps, though flat slack is positive at every slice pin. Both stand in `signoff/pending` with their figures and causes.
-- Open in the design: a single request can wait without bound at a channel that two other hosts keep busy, because of the crossbar's matcher (design review row M1, found in a simulation outside the bench; `doc/interface.rst` states the behaviour). No RTL change has been made for it.
-- `.ci/run` passed on a clean clone of `b79bb69` (the flow of `2b5fd3e` with the pending rows of these layouts), with an empty home folder, in 40 minutes.
-- `make handoff` built every view of the hand-off (22 files) in the clean clone of `2b5fd3e`; its slice port budget file is the table in `doc/integration.rst`.
+- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`). The netlist meets the latency bound (17 cycles against 20) and the lone request reaches its channel within 22 cycles of its host port (bench limit 40), on the RTL and on the routed netlists. Every project check passes except flat timing at SS on the slice port budgets.
+- Not met: the bus plan is not matched by the placed design, since the flow's repairs, not the plan's repeaters, build the spine (183 misses under 16 listed `bus_*` keys); and a budget is not confirmed for every slice port: at thirteen port groups the top's side takes more than its share at SS (up to 73.0 ps on `xreq_data`, 35.6 ps on `cfg_rdata` and 23.6 ps on `cfg_rdata_valid`), though flat slack is positive at every slice pin and the slice's side meets its share at every port. Both stand in `signoff/pending` with their figures and causes.
+- Open: the matcher's bound on a request's wait is measured by simulation (the bench and two sweeps outside it), not proved for every pattern of requests and credits, and the bench's lone request phases meet the case that failed before only while the stations on its path stay as they are (design review row M1). The hand-off's resolved constraints read the top's outputs 23.2 ps tighter than the source constraints and miss setup on them by 4.8 ps (`doc/integration.rst`).
+- `make handoff` built every view of the hand-off (22 files) in the clean clone of `ea93212`; its slice port budget file is the table in `doc/integration.rst`.
 
 Release 1.0 is the layouts of commit `b0b5a21` at twelve descriptors per bucket (`runs/release_1.0.rst`), which stays buildable with `make DESC_PER_BUCKET=12`. The change to ten follows the requirements' size as placed (`runs/sizing.rst`, design review row L1).
 
-RTL freeze was declared with the RTL of commit `ac58a17`. The RTL changed since for reasons from reports and reviews, each named in its commit: the core reset reaches every unit and every slice through a stage register of its own, the reset synchronizers lost their test bypass, the register bridge's request tag is reset (design review rows F1 to G4), and from release 1.1 the package's descriptors per bucket are ten (row L1).
+RTL freeze was declared with the RTL of commit `ac58a17`. The RTL changed since for reasons from reports and reviews, each named in its commit: the core reset reaches every unit and every slice through a stage register of its own, the reset synchronizers lost their test bypass, the register bridge's request tag is reset (design review rows F1 to G4), from release 1.1 the package's descriptors per bucket are ten (row L1), and the crossbar's matcher keeps its turn on a waiting partner (row M1).
 
-Figures below are those of the `make signoff` on a clean clone of `2b5fd3e` unless a row says otherwise.
+Figures below are those of the `make signoff` on a clean clone of `ea93212` unless a row says otherwise.
 
 | Target (specification) | Measured | Run and commit |
 |---|---|---|
-| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency`, both in `make signoff` on `2b5fd3e` |
-| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, `2b5fd3e` |
-| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,985 | sign-off bench, `2b5fd3e` |
-| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, `2b5fd3e` |
-| About 340,000 cells and 72 SRAMs as placed | 333,797 placed (8 x 29,299 + 99,405, 1.8% under) and 72 SRAMs at ten descriptors; 295,524 synthesized (8 x 26,930 + 80,084, as at release 1.1); 442,704 routed standard cells (8 x 34,215 + 168,984). Twelve (release 1.0) places 355,287 with 80 SRAMs | `runs/sizing.rst` (twelve, flow of `6c9c8e6`); build of `2b5fd3e` |
-| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +15.4 ps, hold +4.5 ps; top setup +9.0 ps, hold +6.7 ps | sign-off `slack`, `2b5fd3e` |
-| Port registers within 5% of the period of their mean | slice 8.6 ps; top 10.0 ps at SS, 10.9 at TT and 12.9 at FF (limit 34) | sign-off `clocks`, `2b5fd3e` |
-| Slice utilization 63% | 62.7% routed; slice 105.84 x 198.72 um (21,033 um2) | `make final-figures` and sign-off `goals`, `2b5fd3e` |
-| SLVT at most 32% of cells | slice 10.7%, top 16.4% | `make final-figures`, `2b5fd3e` |
-| Channels between slices at most 10 um | 8.64 um | `make final-figures`, `2b5fd3e` |
-| Die about 1.3 wide to 1 tall | 582.77 x 462.24 um (1.26), 269,379 um2 | `make final-figures` and sign-off `goals`, `2b5fd3e` |
-| Core skew within 120 ps across both levels | 61.2 ps at SS, 28.3 ps at FF (flat) | `make flat-timing`, `2b5fd3e` |
-| Top's station and slice port register clocked within 30 ps | up to 17.6 ps at SS and at FF | `make flat-timing`, `2b5fd3e` |
-| Flat timing across both levels with each slice's SPEF | setup +10.0 ps at SS, hold +5.1 ps at FF; every slice pin has positive flat slack (+16.4 ps setup, +38.6 ps hold); at six port groups the top's side and at one the slice's side miss their shares at SS (listed) | `make flat-timing`, `2b5fd3e` |
-| Slice port delays equal to the bus plan's shares | all 34 ports, every bit, both sides and edges; fails on the constraints before `2b5fd3e` (`cfg_rdata_valid` at 414.8 against 435.2 ps) | `make check-port-shares`, `2b5fd3e` |
-| Power | slice 54.5 mW; top 478.7 mW with the slices (TT, workload test) | sign-off `power`, `2b5fd3e` |
-| Static IR drop 0.7% slice, 2.3% top | slice 0.31% VDD, 0.49% VSS; top 1.66% VDD, 1.56% VSS with the slices' power | sign-off `ir`, `2b5fd3e` |
-| DRC, LVS, antennas | slice clean on the 44 windows the deck drew and the top on 555 of its 2,773 (markers in the rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins (ASAP7 has no LVS deck and no antenna rules) | sign-off, `2b5fd3e` |
-| Equivalence of the routed netlist with the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv` (EQUIVALENT) at both levels | `make signoff` on `2b5fd3e` |
-| Coverage 90% of lines and branches | slice 99.8% and 99.5%; top 99.2% and 98.0% | sign-off `coverage`, `2b5fd3e` |
-| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | sign-off `mutants`, `2b5fd3e` |
-| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists (2,162 and 14,885 shifts) | `make scan-shift`, `2b5fd3e` |
-| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle, with a lookup from every host, and after a register read | `make xcheck`, `make xcheck-read`, `2b5fd3e` |
-| Bus plan: stations, layers, repeater pitch | every station and reset stage inside its fence and every repeater span within the pitch; the extracted flights at SS and FF, the layer shares and the hops from the completion router to X0 4 and X0 5 miss the plan and are listed (171 misses under 16 keys), since the flow's repairs, not the plan's repeaters, build the spine | `make check-bus-plan-final`, `2b5fd3e` |
-| SRAM clock pins at their planned offset | bucket banks 26.6 to 28.1 ps and range and bitmap banks 24.7 to 26.3 ps ahead of the registers' mean at SS, plan 30 +/- 10 ps | `make sram-offset`, `2b5fd3e` |
+| Host port to channel port, at most 20 cycles | 17 cycles on the RTL and on the routed netlists | sign-off bench; `make netlist-latency`, both in `make signoff` on `ea93212` |
+| Sustained lookups, 8,000 per 1,000 cycles | 8,000 | sign-off bench, `ea93212` |
+| Uniformly random channels, 6,800 per 1,000 cycles or more | 6,972 | sign-off bench, `ea93212` |
+| Workload after a core reset in mid-traffic, 8,000 | 8,000 | sign-off bench, `ea93212` |
+| About 340,000 cells and 72 SRAMs as placed | 335,180 placed (8 x 29,299 + 100,788, 1.4% under) and 72 SRAMs at ten descriptors; 296,684 synthesized (8 x 26,930 + 81,244); 453,917 routed standard cells (8 x 34,215 + 180,197). Twelve (release 1.0) places 355,287 with 80 SRAMs | `runs/sizing.rst` (twelve, flow of `6c9c8e6`); build of `ea93212` |
+| Core clock 680 ps at SS and hold at FF, extracted parasitics | slice setup +15.4 ps, hold +4.5 ps; top setup +14.0 ps, hold +5.4 ps | sign-off `slack`, `ea93212` |
+| Port registers within 5% of the period of their mean | slice 8.6 ps; top 13.4 ps at SS, 9.5 at TT and 12.3 at FF (limit 34) | sign-off `clocks`, `ea93212` |
+| Slice utilization 63% | 62.7% routed; slice 105.84 x 198.72 um (21,033 um2) | `make final-figures` and sign-off `goals`, `ea93212` |
+| SLVT at most 32% of cells | slice 10.7%, top 14.0% | `make final-figures`, `ea93212` |
+| Channels between slices at most 10 um | 8.64 um | `make final-figures`, `ea93212` |
+| Die about 1.3 wide to 1 tall | 582.77 x 462.24 um (1.26), 269,379 um2 | `make final-figures` and sign-off `goals`, `ea93212` |
+| Core skew within 120 ps across both levels | 78.0 ps at SS, 55.8 ps at FF (flat) | `make flat-timing`, `ea93212` |
+| Top's station and slice port register clocked within 30 ps | up to 21.2 ps at SS and 16.4 ps at FF | `make flat-timing`, `ea93212` |
+| Flat timing across both levels with each slice's SPEF | setup +5.6 ps at SS, hold +5.1 ps at FF; every slice pin has positive flat slack (+17.3 ps setup, +36.1 ps hold); at thirteen port groups the top's side misses its share at SS, and the slice's side meets its share at every port (listed) | `make flat-timing`, `ea93212` |
+| Slice port delays equal to the bus plan's shares | all 34 ports, every bit, both sides and edges; fails on the constraints before `2b5fd3e` (`cfg_rdata_valid` at 414.8 against 435.2 ps) | `make check-port-shares`, `ea93212` |
+| Power | slice 54.5 mW; top 477.3 mW with the slices (TT, workload test) | sign-off `power`, `ea93212` |
+| Static IR drop 0.7% slice, 2.3% top | slice 0.31% VDD, 0.49% VSS; top 1.66% VDD, 1.56% VSS with the slices' power | sign-off `ir`, `ea93212` |
+| DRC, LVS, antennas | slice clean on the 44 windows the deck drew and the top on 555 of its 2,773 (markers in the rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins (ASAP7 has no LVS deck and no antenna rules) | sign-off, `ea93212` |
+| Equivalence of the routed netlist with the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv` (EQUIVALENT) at both levels | `make signoff` on `ea93212` |
+| Coverage 90% of lines and branches | slice 99.8% and 99.5%; top 99.2% and 98.0% | sign-off `coverage`, `ea93212` |
+| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | sign-off `mutants`, `ea93212` |
+| Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists (2,162 and 14,885 shifts) | `make scan-shift`, `ea93212` |
+| No control output unknown after reset (four-state) | none unknown on the RTL and the routed netlists, idle, with a lookup from every host, and after a register read | `make xcheck`, `make xcheck-read`, `ea93212` |
+| Bus plan: stations, layers, repeater pitch | every station and reset stage inside its fence and every repeater span within the pitch; the extracted flights at SS and FF, the layer shares and the hops from the completion router to X0 1 and X0 4 miss the plan and are listed (183 misses under 16 keys), since the flow's repairs, not the plan's repeaters, build the spine | `make check-bus-plan-final`, `ea93212` |
+| SRAM clock pins at their planned offset | bucket banks 26.6 to 28.1 ps and range and bitmap banks 24.7 to 26.3 ps ahead of the registers' mean at SS, plan 30 +/- 10 ps | `make sram-offset`, `ea93212` |
 
 ## Layout of the repository
 
