@@ -962,20 +962,21 @@ Requests that meet
        acted before ``cfg_ack`` rises. These counts hold for a write that
        does not wait after a management reset.
    * - Two requests for one channel
-     - The order between slices is free. Each channel offers its grant to
-       the slices with a request queued for it in turn, and each slice takes
-       the grants offered to it in turn over the channels. A turn stays on a
-       slice, or on a channel, until the two are matched, and then moves to
-       the next one in order that has a request queued. A waiting request is
-       therefore taken in the first cycle in which both turns are on it, its
-       queue is eligible and the channel has the credits for it, and each
-       turn reaches it after at most seven others ahead of it are served. A
-       queue that holds a single request is eligible at least in every other
-       cycle. While two other hosts each send the channel a request every
-       third cycle and the channel holds eight credits and returns each in
-       the sixth cycle after its request, a single request reaches the channel
-       at most 22 cycles after it enters its host port, against 17 without
-       contention.
+     - The order between slices is free. Each channel offers its grant
+       to the slices with a request queued for it in turn, and each
+       slice takes the grants offered to it in turn over the channels. A
+       turn stays on a slice, or on a channel, until the two are matched
+       in the matcher's first iteration or have no request left, and
+       then moves to the next one in order that has a request queued. A
+       waiting request is therefore taken in the first cycle in which
+       both turns are on it, its queue is eligible and the channel has
+       the credits for it, and each turn reaches it after resting on at
+       most seven others. A queue that holds a single request is
+       eligible at least in every other cycle. While two other hosts
+       each send the channel a request every third cycle and the channel
+       holds eight credits and returns each in the sixth cycle after its
+       request, a single request reaches the channel at most 22 cycles
+       after it enters its host port, against 17 without contention.
    * - Completions for one slice from several channels
      - The slice takes two a cycle, picked in round-robin order over the
        channels, and the rest wait in their queues. Completions from one

@@ -133,7 +133,7 @@ Their sign-off rows are ``signoff run signoff/rtu_top.toml --only slack`` (with 
 The two release rows are the whole runs of ``make signoff`` on a clean clone of ``b0b5a21``, both SIGNOFF PASS (``release_1.0.rst``).
 The row of the column configuration stations is the layout of ``77d4314`` at four threads on a side branch, not merged (``cfg_stations.rst``).
 The port share rows are the layouts of ``2b5fd3e``, with ``cfg_rdata_valid`` at its planned share, from ``make signoff`` on a clean clone (``port_shares.rst``): the finished rows are the flow's own figures and the sign-off rows the whole runs with ``--record``, both SIGNOFF PASS, and again with ``--release``.
-The matcher rows are the layouts of ``ea93212``, where the crossbar's matcher keeps its turn on a waiting partner, from ``make signoff`` on a clean clone (``lone_request.rst``): the slice's layout is that of ``2b5fd3e``, so only the top's finished row is new, and the sign-off rows are the whole runs with ``--record``, both SIGNOFF PASS.
+The matcher rows are the layouts of ``ea93212``, where the crossbar's matcher keeps its turn on a waiting partner, from ``make signoff`` on a clean clone (``lone_request.rst``): the slice's layout is that of ``2b5fd3e``, so only the top's finished row is new, and the sign-off rows are the whole runs with ``--record``, both SIGNOFF PASS, and again with ``--release``.
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst

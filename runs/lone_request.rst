@@ -123,6 +123,18 @@ Port groups over their share, slice's side  1 (1.1 ps)              0
 Bus plan misses under listed keys           171                     183
 ==========================================  ======================  ======================
 
+The release runs on the same layouts, ``signoff run signoff/NAME.toml -j 12 --release``, one after
+the other (slice 12 minutes, top 81 minutes beside a CI run), compare every figure with the record
+that the runs above wrote::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` then passed on a clean clone of ``680bde8`` with an empty home folder in 41 minutes, and
+its final DEFs of both levels equal those of the signed-off layouts byte for byte.
+
 What got worse
 --------------
 

@@ -13,9 +13,10 @@ The picture is the routed top of the layouts of commit `ea93212`: slices 0 to 3 
 
 The layouts are those of commit `ea93212` at ten descriptors per bucket, built by `make signoff` from a clean checkout (`runs/lone_request.rst`). They follow the layouts of `2b5fd3e` (`runs/port_shares.rst`) with one change to the RTL, in the crossbar's matcher (commit `a3a7308`, design review row M1): each channel's turn over the slices, and each slice's turn over the channels, stays on a partner with a request queued until the two are matched, so a single request no longer waits without bound at a channel that two other hosts keep busy. The bench's latency run now ends with that case. The slice's flow inputs are unchanged and its layout with them; the top was laid out again. No ECO or metal change was needed beyond the routed ECO stage that every build runs (`flow/eco.tcl`), so no ECO script or patch stands outside the flow. The commits after `ea93212` change documents, records and `signoff/pending` only.
 
-- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`). The netlist meets the latency bound (17 cycles against 20) and the lone request reaches its channel within 22 cycles of its host port (bench limit 40), on the RTL and on the routed netlists. Every project check passes except flat timing at SS on the slice port budgets.
+- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`), and again with `--release` on the same layouts (slice 29 checks, top 30, the lock and record checks included). The netlist meets the latency bound (17 cycles against 20) and the lone request reaches its channel within 22 cycles of its host port (bench limit 40), on the RTL and on the routed netlists. Every project check passes except flat timing at SS on the slice port budgets.
 - Not met: the bus plan is not matched by the placed design, since the flow's repairs, not the plan's repeaters, build the spine (183 misses under 16 listed `bus_*` keys); and a budget is not confirmed for every slice port: at thirteen port groups the top's side takes more than its share at SS (up to 73.0 ps on `xreq_data`, 35.6 ps on `cfg_rdata` and 23.6 ps on `cfg_rdata_valid`), though flat slack is positive at every slice pin and the slice's side meets its share at every port. Both stand in `signoff/pending` with their figures and causes.
 - Open: the matcher's bound on a request's wait is measured by simulation (the bench and two sweeps outside it), not proved for every pattern of requests and credits, and the bench's lone request phases meet the case that failed before only while the stations on its path stay as they are (design review row M1). The hand-off's resolved constraints read the top's outputs 23.2 ps tighter than the source constraints and miss setup on them by 4.8 ps (`doc/integration.rst`).
+- `.ci/run` passed on a clean clone of `680bde8` (the flow of `ea93212` with the documents and pending rows of these layouts), with an empty home folder, in 41 minutes; its final DEFs of both levels equal those of the signed-off layouts byte for byte.
 - `make handoff` built every view of the hand-off (22 files) in the clean clone of `ea93212`; its slice port budget file is the table in `doc/integration.rst`.
 
 Release 1.0 is the layouts of commit `b0b5a21` at twelve descriptors per bucket (`runs/release_1.0.rst`), which stays buildable with `make DESC_PER_BUCKET=12`. The change to ten follows the requirements' size as placed (`runs/sizing.rst`, design review row L1).
