@@ -236,9 +236,18 @@ module rtu_xbar
   // A pointer stays on its partner while that partner's queue holds a request and has not been
   // served by a first-iteration accept, then moves to the next partner whose queue holds one.
   // A queue that competes only in some cycles would otherwise be passed over by grants to the
-  // others in between, and wait without bound. Pointers are updated from the held first
-  // iteration, which keeps the update off the matching path.
-  logic [S-1:0][C-1:0] queue_held;
+  // others in between, and wait without bound. An accept pointer also moves on after
+  // ACCEPT_REST_LIMIT batches without that accept, since a channel that holds its credits never
+  // grants, and the pointer would turn the accept into a fixed priority for every other channel.
+  // A grant pointer needs no limit: its slice's accept pointer reaches the channel within a
+  // bounded time and stays there long enough for a channel that returns credits to grant.
+  // Pointers are updated from the held first iteration, which keeps the update off the
+  // matching path.
+  localparam int ACCEPT_REST_LIMIT = 32;
+  localparam int REST_BITS = $clog2(ACCEPT_REST_LIMIT);
+
+  logic [S-1:0][C-1:0]           queue_held;
+  logic [S-1:0][REST_BITS-1:0]   accept_rest;     // batches the accept pointer has stayed unserved
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
@@ -257,19 +266,27 @@ module rtu_xbar
       end
       for (int s = 0; s < S; s++) begin
         accept_pointer[s] <= C'(1);
+        accept_rest[s] <= '0;
       end
     end else begin
       final_match <= match;
       for (int s = 0; s < S; s++) begin
         logic [C-1:0] others;
+        logic         served;
+        logic         rest_over;
         credit_valid[s] <= |match[s];
         others = queue_held[s] & ~accept_pointer[s];
-        if (|(accept_pointer[s] & accept_held[s]) | !(|(accept_pointer[s] & queue_held[s]))) begin
+        served = |(accept_pointer[s] & accept_held[s]);
+        rest_over = accept_rest[s] == REST_BITS'(ACCEPT_REST_LIMIT - 1);
+        if (served | !(|(accept_pointer[s] & queue_held[s])) | rest_over) begin
+          accept_rest[s] <= '0;
           if (|others) begin
             accept_pointer[s] <= round_robin(others, rotate_left(accept_pointer[s]));
-          end else if (|(accept_pointer[s] & accept_held[s])) begin
+          end else if (served) begin
             accept_pointer[s] <= rotate_left(accept_pointer[s]);
           end
+        end else begin
+          accept_rest[s] <= accept_rest[s] + REST_BITS'(1);
         end
       end
       for (int c = 0; c < C; c++) begin
