@@ -236,13 +236,12 @@ module rtu_xbar
   // A pointer stays on its partner while that partner's queue holds a request and has not been
   // served by a first-iteration accept, then moves to the next partner whose queue holds one.
   // A queue that competes only in some cycles would otherwise be passed over by grants to the
-  // others in between, and wait without bound. An accept pointer also moves on after
-  // ACCEPT_REST_LIMIT batches without that accept, since a channel that holds its credits never
-  // grants, and the pointer would turn the accept into a fixed priority for every other channel.
-  // A grant pointer needs no limit: its slice's accept pointer reaches the channel within a
-  // bounded time and stays there long enough for a channel that returns credits to grant.
-  // Pointers are updated from the held first iteration, which keeps the update off the
-  // matching path.
+  // others in between, and wait without bound. A slice's accept pointer goes first to the
+  // channels whose grant pointers rest on the slice, so the two pointers of a waiting pair meet,
+  // and it moves on after ACCEPT_REST_LIMIT batches without that accept: a channel that holds
+  // its credits never grants, and the slice would otherwise take the other channels in a fixed
+  // order from it. Pointers are updated from the held first iteration, which keeps the update
+  // off the matching path.
   localparam int ACCEPT_REST_LIMIT = 32;
   localparam int REST_BITS = $clog2(ACCEPT_REST_LIMIT);
 
@@ -271,14 +270,20 @@ module rtu_xbar
     end else begin
       final_match <= match;
       for (int s = 0; s < S; s++) begin
+        logic [C-1:0] facing;
+        logic [C-1:0] candidates;
         logic [C-1:0] others;
         logic         served;
         logic         rest_over;
         credit_valid[s] <= |match[s];
-        others = queue_held[s] & ~accept_pointer[s];
+        for (int c = 0; c < C; c++) begin
+          facing[c] = grant_pointer[c][s] & queue_held[s][c];
+        end
+        candidates = (|facing) ? facing : queue_held[s];
+        others = candidates & ~accept_pointer[s];
         served = |(accept_pointer[s] & accept_held[s]);
         rest_over = accept_rest[s] == REST_BITS'(ACCEPT_REST_LIMIT - 1);
-        if (served | !(|(accept_pointer[s] & queue_held[s])) | rest_over) begin
+        if (served | !(|(accept_pointer[s] & candidates)) | rest_over) begin
           accept_rest[s] <= '0;
           if (|others) begin
             accept_pointer[s] <= round_robin(others, rotate_left(accept_pointer[s]));
