@@ -482,7 +482,8 @@ flat-timing-fault: scripts/flat_timing.tcl constraints/rtu_top.func.sdc constrai
 # No control output of the top may be unknown after reset, idle or with one lookup from every host.
 # The fault leaves one completion valid open, which must be named. The read run adds one register
 # read through the core; it resolves since the bridge's request tag is reset (design review row G4).
-# The netlist latency run ends with the bench's lone request phases, on the routed netlists too.
+# The netlist latency run ends with the bench's lone request and held channel phases, on the routed
+# netlists too.
 XCHECK_DIR := $(BUILD)/xcheck
 xcheck_env  = SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME) RTU_PKG=$(RTU_PKG) DESIGN_DIR=$(DESIGN_DIR)
 final_netlists = $(TOP)/final.v $(SLICE)/final.v

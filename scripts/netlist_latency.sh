@@ -52,19 +52,22 @@ sha256sum "$top_netlist" "$slice_netlist" > "$work/netlists.txt"
 
 # LATENCY RUN
 # The wrapper's second argument names the scan bench's chain lengths, which this bench ignores. The run
-# ends with the lone request phases, a single request at a channel that two other hosts keep busy, with
-# the bench's own bound on its wait.
+# ends with the lone request phases, a single request at a channel that two other hosts keep busy, and
+# the held channel phases, single reads beside streams while a channel keeps its credits, each with the
+# bench's own bound on the wait.
 bench="tb/rtu_ref_model.sv tb/rtu_tb_traffic.sv tb/rtu_tb_host.sv tb/rtu_tb_channel.sv tb/rtu_tb.sv"
 status=0
 "$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START "${RTU_PKG:-rtl/rtu_pkg.sv}" $models "$work/rtu_top.v" "$work/rtu_slice.v" \
   $bench +test=latency -- $libraries > "$work/latency.log" 2>&1 || status=$?
-grep '^latency host \|^FIGURE max_latency_cycles \|^lone_request \|^ERROR .*lone_request\|^FIGURE lone_request_wait_cycles \|^BENCH ' \
+grep '^latency host \|^FIGURE max_latency_cycles \|^lone_request \|^ERROR .*lone_request\|^FIGURE lone_request_wait_cycles \|^held_channel \|^ERROR .*held_channel\|^FIGURE held_channel_wait_cycles \|^BENCH ' \
   "$work/latency.log" || true
 
 # VERDICT
 # The bench must pass as a whole, so that every pair was measured on a netlist that works.
 latency=$(awk '$1 == "FIGURE" && $2 == "max_latency_cycles" { print $3 }' "$work/latency.log" | tail -1)
 wait_cycles=$(awk '$1 == "FIGURE" && $2 == "lone_request_wait_cycles" { print $3 }' "$work/latency.log" | tail -1)
+held_cycles=$(awk '$1 == "FIGURE" && $2 == "held_channel_wait_cycles" { print $3 }' "$work/latency.log" | tail -1)
+held_lines=$(grep -c '^held_channel [0-7]/[0-7]/[0-7] host [0-7] read: [0-9]* cycles' "$work/latency.log" || true)
 if [ -z "$latency" ]; then
   echo "netlist latency: no latency figure, see $work/latency.log" >&2
   exit 1
@@ -73,9 +76,20 @@ if [ -z "$wait_cycles" ]; then
   echo "netlist latency: no lone request figure, see $work/latency.log" >&2
   exit 1
 fi
+if [ -z "$held_cycles" ]; then
+  echo "netlist latency: no held channel figure, see $work/latency.log" >&2
+  exit 1
+fi
+# Three triples with two reads each
+if [ "$held_lines" != 6 ]; then
+  echo "netlist latency: $held_lines of the 6 held channel lines, see $work/latency.log" >&2
+  exit 1
+fi
 if [ $status != 0 ] || ! grep -q '^BENCH PASS' "$work/latency.log"; then
   if grep -q '^ERROR .*lone_request' "$work/latency.log"; then
     echo "netlist latency: the lone request phases failed on the netlist ($wait_cycles cycles at most), see $work/latency.log" >&2
+  elif grep -q '^ERROR .*held_channel' "$work/latency.log"; then
+    echo "netlist latency: the held channel phases failed on the netlist ($held_cycles cycles at most), see $work/latency.log" >&2
   else
     echo "netlist latency: the bench failed on the netlist ($latency cycles printed), see $work/latency.log" >&2
   fi
@@ -87,4 +101,5 @@ if [ "$latency" -gt $limit ]; then
 fi
 echo "netlist latency: $latency cycles, limit $limit"
 echo "netlist latency: lone request left after $wait_cycles cycles at most"
+echo "netlist latency: held channel reads left after $held_cycles cycles at most"
 echo "$latency" > "$out/latency.pass"

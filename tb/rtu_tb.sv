@@ -2201,11 +2201,143 @@ module rtu_tb;
       $display("lone_request phase %s: %0d cycles", slot, watch_latency);
       if (watch_latency > worst) worst = watch_latency;
       watch_slice = -1;
-      for (int h = 0; h < 3; h++) host_period[h] = 1;
+      for (int h = 0; h < 3; h++) begin
+        host_period[h] = 1;
+        host_phase[h] = 0;
+      end
     end
     chan_free_min = free_min;
     chan_free_max = free_max;
     $display("FIGURE lone_request_wait_cycles %0d", worst);
+  endtask
+
+  // HELD CHANNEL
+  // A channel that keeps its buffer entries has no credits and never grants, while one slice has a
+  // request queued for it. That slice streams to a second channel and sends one read to a third,
+  // which frees its entries later. Had the slice's accept turn stayed on the held channel, it would
+  // take the streamed channel ahead of the read one for ever, and the read channel's turn, resting on
+  // that slice, would then serve a second streaming host ahead of the last host's single read for ever.
+  // Each triple gives the held, streamed and read channels, then the hosts that stream and fill.
+  localparam int HELD_WAIT_LIMIT = 400;
+  localparam int HELD_STEP_CYCLES = 100;
+
+  task automatic wait_host_left(input int host, input int left, input string where);
+    int waited;
+    waited = 0;
+    while ((host_queue[host].size() != 0 || pend_count[host] != left) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 300) fail($sformatf("%s: host %0d has %0d requests pending, expected %0d", where, host, pend_count[host], left));
+  endtask
+
+  task automatic test_held_channel();
+    int held_chan   [0:2];
+    int stream_chan [0:2];
+    int read_chan   [0:2];
+    int stream_host [0:2];
+    int fill_host   [0:2];
+    int second_host [0:2];
+    int last_host   [0:2];
+    logic [95:0] read;
+    logic [11:0] first_tag;
+    logic [11:0] last_tag;
+    longint released;
+    longint entered;
+    longint first_wait;
+    longint last_wait;
+    longint worst;
+    string name;
+    int free_min;
+    int free_max;
+    int writes;
+    held_chan   = '{0, 7, 6};
+    stream_chan = '{1, 3, 2};
+    read_chan   = '{2, 6, 5};
+    stream_host = '{3, 6, 1};
+    fill_host   = '{5, 0, 4};
+    second_host = '{4, 7, 2};
+    last_host   = '{6, 1, 7};
+    worst = 0;
+
+    // Prompt partners and reads only, put back at the end. The tables are the latency run's own.
+    free_min = chan_free_min;
+    free_max = chan_free_max;
+    writes = write_percent;
+    chan_free_min = 1;
+    chan_free_max = 1;
+    write_percent = 0;
+
+    for (int t = 0; t < 3; t++) begin
+      /* verilator unroll_disable */
+      name = $sformatf("%0d/%0d/%0d", held_chan[t], stream_chan[t], read_chan[t]);
+      arrival_cycle.delete();
+
+      // One request more than the held channel's credits, so the last waits in the crossbar
+      free_hold[held_chan[t]] = 1'b1;
+      for (int i = 0; i <= chan_credits[held_chan[t]]; i++) begin
+        host_queue[stream_host[t]].push_back(basic_request(stream_host[t], held_chan[t], 31));
+      end
+      wait_host_left(stream_host[t], 1, {"held_channel ", name});
+
+      // Read channel filled and held
+      free_hold[read_chan[t]] = 1'b1;
+      for (int i = 0; i < chan_credits[read_chan[t]]; i++) begin
+        host_queue[fill_host[t]].push_back(basic_request(fill_host[t], read_chan[t], 31));
+      end
+      wait_host_left(fill_host[t], 0, {"held_channel ", name});
+
+      // Stream, then one read to the read channel among it
+      host_channel[stream_host[t]] = stream_chan[t];
+      host_mode[stream_host[t]] = MODE_CHANNEL;
+      wait_cycles(HELD_STEP_CYCLES);
+      read = basic_request(stream_host[t], read_chan[t], 31);
+      first_tag = read[HREQ_TAG_LSB +: 12];
+      track_arrival(stream_host[t], first_tag);
+      host_queue[stream_host[t]].push_back(read);
+      wait_cycles(HELD_STEP_CYCLES);
+
+      // Release, one credit pulse a cycle from the next one
+      @(negedge clk);
+      free_hold[read_chan[t]] = 1'b0;
+      released = cycle + 1;
+      while (arrival(stream_host[t], first_tag) < 0 && cycle - 1 - released < longint'(HELD_WAIT_LIMIT)) @(negedge clk);
+      if (arrival(stream_host[t], first_tag) < 0) begin
+        fail($sformatf("held_channel %s: host %0d read not at channel %0d within %0d cycles of its release", name,
+                       stream_host[t], read_chan[t], HELD_WAIT_LIMIT));
+      end
+
+      // Second stream to the read channel, then the last host's read
+      host_channel[second_host[t]] = read_chan[t];
+      host_mode[second_host[t]] = MODE_CHANNEL;
+      wait_cycles(HELD_STEP_CYCLES);
+      read = basic_request(last_host[t], read_chan[t], 31);
+      last_tag = read[HREQ_TAG_LSB +: 12];
+      track_arrival(last_host[t], last_tag);
+      host_queue[last_host[t]].push_back(read);
+      do @(negedge clk); while (host_queue[last_host[t]].size() != 0);
+      entered = pend_cycle[last_host[t]][last_tag];
+      while (arrival(last_host[t], last_tag) < 0 && cycle - 1 - entered < longint'(HELD_WAIT_LIMIT)) @(negedge clk);
+      if (arrival(last_host[t], last_tag) < 0) begin
+        fail($sformatf("held_channel %s: host %0d read not at channel %0d within %0d cycles", name, last_host[t],
+                       read_chan[t], HELD_WAIT_LIMIT));
+      end
+
+      // Streams stop and every channel frees, so a starved read leaves as well
+      stop_traffic();
+      for (int c = 0; c < 8; c++) free_hold[c] = 1'b0;
+      drain({"held_channel ", name});
+      first_wait = arrival(stream_host[t], first_tag) - released;
+      last_wait = arrival(last_host[t], last_tag) - entered;
+      $display("held_channel %s host %0d read: %0d cycles after release", name, stream_host[t], first_wait);
+      $display("held_channel %s host %0d read: %0d cycles", name, last_host[t], last_wait);
+      if (first_wait > worst) worst = first_wait;
+      if (last_wait > worst) worst = last_wait;
+    end
+    chan_free_min = free_min;
+    chan_free_max = free_max;
+    write_percent = writes;
+    $display("FIGURE held_channel_wait_cycles %0d", worst);
   endtask
 
   // RUN CONTROL
@@ -2302,6 +2434,7 @@ module rtu_tb;
     if (test_name == "latency") begin
       test_latency();
       test_lone_request();
+      test_held_channel();
       test_ended = 1'b1;
     end
   end
