@@ -63,6 +63,8 @@ help:
 	@echo "make handoff       the views, resolved constraints, port budgets and bus plan for chip integration ($(BUILD)/handoff)"
 	@echo "make scan-shift    shift a pattern through every scan chain of both routed levels"
 	@echo "make scan-shift-fault  the same check on a slice netlist with one chain link opened, which must fail"
+	@echo "make xbar-stress   the crossbar alone under held channels, lone requests, random traffic and an adversary"
+	@echo "make xbar-stress-fault  the same bench on a copy of the crossbar with the pointer rule of a3a7308, which must fail"
 	@echo "make check-port-shares  the slice's applied port delays, port by port, against the bus plan's shares"
 	@echo "make early         sign-off constraint and tap checks on each level's placed DEF"
 	@echo "make pictures      layout pictures of both placed levels"
@@ -501,6 +503,36 @@ xcheck-read: $(final_netlists) scripts/xcheck.sh tb/rtu_xcheck_tb.sv
 
 netlist-latency: $(final_netlists) scripts/netlist_latency.sh
 	$(xcheck_env) SIM_RANDOM_START="$(SIM_RANDOM_START)" scripts/netlist_latency.sh $(XCHECK_DIR) $(final_netlists)
+
+# CROSSBAR STRESS
+# The crossbar alone against the bench's own slice and channel models: held channels with a streamed and a
+# read channel behind them, a lone request at a channel two slices keep busy, random traffic with held
+# channels, and an adversary that times its sends from the matcher's pointers. A request at a prompt channel
+# fails the run once it has waited XBAR_WAIT_LIMIT cycles, a lone request 40. The fault run patches a copy of
+# the crossbar back to the accept pointer rule of a3a7308 (no preference for facing channels, no rest limit),
+# and the held triples must then fail.
+XBAR_DIR        := $(BUILD)/xbar_stress
+XBAR_WAIT_LIMIT ?= 2000
+xbar_sources     = $(RTU_PKG) tb/models/ICGx1_ASAP7_75t_R.sv rtl/rtu_clock_gate.sv
+
+.PHONY: xbar-stress xbar-stress-fault
+
+xbar-stress: rtl/rtu_xbar.sv tb/rtu_xbar_tb.sv
+	@mkdir -p $(XBAR_DIR)
+	$(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) rtl/rtu_xbar.sv tb/rtu_xbar_tb.sv +wait_limit=$(XBAR_WAIT_LIMIT) \
+	  > $(XBAR_DIR)/stress.log 2>&1; \
+	  status=$$?; grep '^FIGURE\|^ERROR\|^XBAR STRESS\|errors$$' $(XBAR_DIR)/stress.log; exit $$status
+
+xbar-stress-fault: rtl/rtu_xbar.sv tb/rtu_xbar_tb.sv tb/rtu_xbar_fault.patch
+	@mkdir -p $(XBAR_DIR)/fault
+	cp rtl/rtu_xbar.sv $(XBAR_DIR)/fault/rtu_xbar.sv
+	patch --quiet $(XBAR_DIR)/fault/rtu_xbar.sv tb/rtu_xbar_fault.patch
+	! grep -q 'ACCEPT_REST_LIMIT\|facing' $(XBAR_DIR)/fault/rtu_xbar.sv
+	! $(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) $(XBAR_DIR)/fault/rtu_xbar.sv tb/rtu_xbar_tb.sv \
+	  +wait_limit=$(XBAR_WAIT_LIMIT) > $(XBAR_DIR)/fault/stress.log 2>&1
+	grep -m 2 '^ERROR cycle [0-9]*: held_triples .* waits at channel [0-7] for more than $(XBAR_WAIT_LIMIT) cycles' \
+	  $(XBAR_DIR)/fault/stress.log
+	grep '^XBAR STRESS FAIL' $(XBAR_DIR)/fault/stress.log
 
 # BUS PLAN
 # Repeated-wire delay per layer and pitch at each corner, and the placed top held to the plan. The routed top

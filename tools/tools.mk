@@ -12,9 +12,11 @@ PNR          = laypnr
 PNR_RUN      = $(PNR) -threads $(THREADS) -no_splash -exit
 PNR_HOOKS    = $(CURDIR)/tools/hooks
 
-# Simulation and equivalence
+# Simulation and equivalence. SIM_BENCH runs a self-checking bench whose top is its argument, with
+# the sources and plusargs that follow the call.
 SIM          = poppy
 SIM_RUN      = $(SIM) sim
+SIM_BENCH    = $(SIM_RUN) $(SIM_OPTIONS) --top $(1)
 EQUIV        = eqcheck
 EQUIV_RUN    = $(EQUIV) --config
 
