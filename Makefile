@@ -365,6 +365,7 @@ include tools/equiv.mk
 ci:
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) ci-bench
+	$(MAKE) xbar-stress xbar-stress-fault
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) equiv
@@ -512,7 +513,9 @@ netlist-latency: $(final_netlists) scripts/netlist_latency.sh
 # the crossbar back to the accept pointer rule of a3a7308 (no preference for facing channels, no rest limit),
 # and the held triples must then fail.
 XBAR_DIR        := $(BUILD)/xbar_stress
-XBAR_WAIT_LIMIT ?= 2000
+# The interface's bound for a channel that frees each entry within 24 cycles of its request at the pins:
+# 56 x (24 + 240) cycles. The bench's windows of up to 27 cycles at the crossbar are that at the pins.
+XBAR_WAIT_LIMIT ?= 14784
 xbar_sources     = $(RTU_PKG) tb/models/ICGx1_ASAP7_75t_R.sv rtl/rtu_clock_gate.sv
 
 .PHONY: xbar-stress xbar-stress-fault
