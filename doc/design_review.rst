@@ -395,18 +395,28 @@ by the first placement.
      - A channel's grant pointer stays on its slice while that slice's
        queue for the channel holds a request and has not been served by a
        first-iteration match, and then moves to the next slice with a
-       request queued. A slice's accept pointer does the same over the
-       channels. A waiting queue is then first in its channel's order, and
-       its channel first in its slice's, until it is served, whatever the
-       phase of the other requests and of the credits. The bound in cycles
-       is measured by simulation, not proved for every pattern.
+       request queued. A slice's accept pointer goes first to the channels
+       whose grant pointers rest on the slice, stays on one in the same way
+       for at most 32 cycles, and then moves to the next. A waiting queue is
+       then first in its channel's order until it is served, whatever the
+       phase of the other requests and of the credits, and a channel that
+       keeps its credits costs the other channels of a slice at most 32
+       cycles a turn. The bound in the interface specification, section
+       "Requests that meet", follows from these rules for a channel that returns each
+       credit within 24 cycles. It is derived by hand, not proved by a tool.
      - The lone request phases of the latency run, on the RTL and on the
-       routed netlists (22 cycles from the host port at most, where the old
-       matcher failed at two of three slots); latency, random_channels and
-       hotspot for the rates. The phases meet the failing case only while
-       host 2's requests reach the crossbar a cycle after host 1's and
-       channel 0's credit loop keeps its present stations, so a change of
-       stations can blind them.
+       routed netlists (22 cycles from the host port at most, where the
+       matcher of ``0d1db80`` failed at two of three slots); its held
+       channel phases (every read within 19 cycles, where the matcher of
+       ``a3a7308`` never sent them); ``make xbar-stress`` in CI, the
+       crossbar alone against held channels, every lone request setting,
+       random traffic and an adversary that times its sends from the
+       pointers (9,017 cycles at the longest, against the bound of 14,784
+       for channels that return credits within 24 cycles); latency,
+       random_channels and hotspot for the rates. The lone request phases meet the failing case only
+       while host 2's requests reach the crossbar a cycle after host 1's
+       and channel 0's credit loop keeps its present stations, so a change
+       of stations can blind them.
 
 The changed clock plan (the top's slice clock trunk and the slice's SRAM clock
 branches) was worked through these cases and found sound apart from rows K1

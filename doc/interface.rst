@@ -962,21 +962,33 @@ Requests that meet
        acted before ``cfg_ack`` rises. These counts hold for a write that
        does not wait after a management reset.
    * - Two requests for one channel
-     - The order between slices is free. Each channel offers its grant
-       to the slices with a request queued for it in turn, and each
-       slice takes the grants offered to it in turn over the channels. A
-       turn stays on a slice, or on a channel, until the two are matched
-       in the matcher's first iteration or have no request left, and
-       then moves to the next one in order that has a request queued. A
-       waiting request is therefore taken in the first cycle in which
-       both turns are on it, its queue is eligible and the channel has
-       the credits for it, and each turn reaches it after resting on at
-       most seven others. A queue that holds a single request is
-       eligible at least in every other cycle. While two other hosts
-       each send the channel a request every third cycle and the channel
-       holds eight credits and returns each in the sixth cycle after its
-       request, a single request reaches the channel at most 22 cycles
-       after it enters its host port, against 17 without contention.
+     - The order between slices is free. Each channel grants to the slices
+       with a request queued for it in turn. Its turn stays on a slice until
+       the two are matched in the matcher's first iteration or the slice has
+       no request left for it, and then moves to the next slice in order
+       that has one. Each slice accepts the channels that grant to it in
+       turn. Its turn goes first to the channels whose turns are on the
+       slice, and stays on a channel until the two are matched in the first
+       iteration, the slice has no request left for it, or 32 cycles have
+       passed, and then moves to the next such channel in order. A turn
+       moves two cycles after the match, so a slice can be served twice in
+       a row.
+
+       Let a channel return each credit at most F cycles after the request
+       that it frees is valid on ``chan_req_valid``, with F at most 24. Once
+       the channel's turn is on a slice, that slice's turn reaches the
+       channel within 225 cycles and the two are matched within F + 8 more,
+       whatever the other channels and hosts do, including channels that
+       keep their credits. A request in the crossbar's queue for the channel
+       is therefore sent before the channel's turn has come round its slice
+       seven times, within 56 × (F + 240) cycles.
+
+       While two other hosts each send the channel a request every third
+       cycle and the channel holds eight credits and returns each in the
+       sixth cycle after its request, only three slices wait for the channel
+       and each is matched within 14 cycles of the turn reaching it. A
+       single request then reaches the channel at most 63 cycles after it
+       enters its host port, against 17 without contention.
    * - Completions for one slice from several channels
      - The slice takes two a cycle, picked in round-robin order over the
        channels, and the rest wait in their queues. Completions from one

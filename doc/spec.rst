@@ -131,8 +131,10 @@ Top
    * - ``rtu_xbar``
      - Virtual output queues per slice and channel, credited to the slice per
        channel, a two-iteration round-robin matcher whose pointers stay on a
-       waiting partner until a first-iteration match serves it, a credit
-       counter per channel and an output register per channel
+       waiting partner until a first-iteration match serves it (a slice's
+       pointer goes first to the channels whose turn is on the slice and
+       stays at most 32 cycles), a credit counter per channel and an output
+       register per channel
    * - ``rtu_cpl_router``
      - Completion queues by channel and destination slice, credited to the
        channel, delivering up to two completions per slice per cycle so that
@@ -981,7 +983,9 @@ and channel pair. The slice is tested where it stands, through the top.
      - Every host and channel pair without contention, against the bound,
        then one read at a channel that two other hosts keep busy, in each
        of the three slots of their traffic, against a wait of 40 cycles
-       from the host port
+       from the host port, then single reads beside streams while channels
+       keep their credits, for three triples of channels, against a wait of
+       400 cycles
    * - random_channels
      - Sustained traffic to uniformly random channels
    * - hotspot
