@@ -13,6 +13,7 @@ EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7
                    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
                  $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                  $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                 $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
                  $(EQUIV_LIB_DIR)/fakeram7_64x256.lib $(EQUIV_LIB_DIR)/fakeram_256x64.lib
 
 .PHONY: equiv equiv-slice equiv-top
