@@ -7,7 +7,27 @@ set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source flow/$level.cfg.tcl
 
 # LIBRARIES
-# With a second argument the views load into that analysis corner.
+# With a second argument the views load into that analysis corner. Registers come in the first flavour,
+# and the routed ECO gives a few of them their SLVT twins (flow/eco.tcl), so a session on a database
+# that holds one reads the SLVT register views too; no earlier stage sees them.
+proc read_register_library {vt corner {scene ""}} {
+  global platform
+  set into [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  read_liberty {*}$into $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+proc slvt_registers_placed {} {
+  if {[catch {ord::get_db_block} block] || $block eq "NULL"} {
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)\S*_ASAP7_75t_SL$} [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc read_libraries {corner {scene ""}} {
   global platform vt_list macro_libs
   set dir $platform/lib/NLDM
@@ -17,8 +37,8 @@ proc read_libraries {corner {scene ""}} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
       read_liberty {*}$into $dir/asap7sc7p5t_[format $group $vt $corner]
     }
-    if {$vt eq $first || $vt eq "RVT"} {
-      read_liberty {*}$into $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    if {$vt eq $first || $vt eq "RVT" || ($vt eq "SLVT" && [slvt_registers_placed])} {
+      read_register_library $vt $corner $scene
     }
   }
   foreach lib $macro_libs {

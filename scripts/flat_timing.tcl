@@ -310,9 +310,7 @@ try {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
       lappend libraries $lib_dir/asap7sc7p5t_[format $group $vt $corner]
     }
-    if {$vt ne "SLVT"} {
-      lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    }
+    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   lappend libraries $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram_256x64.lib
   set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
