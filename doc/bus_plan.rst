@@ -158,7 +158,7 @@ Stations
        beside its ``rst_n`` pin
 
 The spine band is the space between the south row's pin edge and the north
-row's (200.88 to 261.36 um in the routed top of ``ea93212``). No station may be
+row's (200.88 to 261.36 um in the routed top of ``c70e030``). No station may be
 farther than 300 um from the next one along its bus, counted as the
 Manhattan distance between the centroids of the two stations' registers (or
 of the pins they serve). The one exception is the hop from C0 into the
@@ -359,8 +359,8 @@ with its figures from the routed top: clock to QN 70 ps at SS and 33 ps at FF
 for the synchronizer's second flop, 94 ps at SS for a slice's stage with its
 inverter, recovery 24.8 ps at SS and removal 21.4 ps at FF (figures of the
 twelve-descriptor layout). The synchronizer stands in the middle of the
-spine. On the layout of ``ea93212`` its station lies 328.1 to 395.3 um from
-the C0 stations and 215.4 to 231.7 um from the H0 stations (Manhattan
+spine. On the layout of ``c70e030`` its station lies 339.9 to 377.8 um from
+the C0 stations and 215.4 to 233.7 um from the H0 stations (Manhattan
 distance between the registers' centroids in the top's final DEF), so the
 plan takes 400 um of repeated M4 (237.6 ps) and the 40 ps of a fanout tree.
 
@@ -541,8 +541,8 @@ share. ``make check-port-shares`` reads the functional constraints on the
 synthesized slice and compares the delay applied at every bit of every port
 with this table, one port at a time. Where the two sides'
 needs together exceed the period, the slice keeps its 10 ps and the top's
-side stays short: on the layouts of ``ea93212`` that is thirteen port groups
-on the top's side (up to 73.0 ps on ``xreq_data`` and 35.6 ps on
+side stays short: on the layouts of ``c70e030`` that is fourteen port groups
+on the top's side (up to 63.5 ps on ``xreq_data`` and 38.5 ps on
 ``cfg_rdata``) and none on the slice's, with positive flat slack at every pin
 (``doc/integration.rst``, port budgets; listed as ``flat_timing_budgets``).
 
@@ -609,7 +609,7 @@ hold buffers of its short hops. Each H1 and X0 station is 40 rows
 the configuration station, twice as tall, stands in the middle. The rest
 of the spine stays free for the repeaters of the buses that pass.
 
-.. list-table:: Station regions in the routed top of ``ea93212`` (um)
+.. list-table:: Station regions in the routed top of ``c70e030`` (um)
    :header-rows: 1
    :widths: 22 38 40
 
@@ -678,7 +678,7 @@ the queues stood near x = 250 um, and both broke timing:
 Without a fence, C0 lay 325 to 380 um from the router's queues at twelve
 descriptors, so we allow 400 um on that hop. The budget above shows
 282.6 ps of setup margin at that length, which holds the router's write
-decode. On the layout of ``ea93212`` the hop is 107.3 to 229.8 um long.
+decode. On the layout of ``c70e030`` the hop is 119.9 to 223.5 um long.
 
 
 Results
@@ -715,11 +715,11 @@ Routed top
 ----------
 
 We ran the routed check (``scripts/check_bus_plan.tcl`` with the settings of
-``make check-bus-plan-final``) on the layout of ``ea93212``. It says BUS
-PLAN CHECK PASS with 183 misses, every one listed in ``signoff/pending``:
+``make check-bus-plan-final``) on the layout of ``c70e030``. It says BUS
+PLAN CHECK PASS with 175 misses, every one listed in ``signoff/pending``:
 the plan's stations hold, and its flights, layers and one hop length do not.
 
-.. list-table:: Routed top against the plan, layout of ``ea93212``
+.. list-table:: Routed top against the plan, layout of ``c70e030``
    :header-rows: 1
    :widths: 22 22 20 18 18
 
@@ -729,104 +729,104 @@ the plan's stations hold, and its flights, layers and one hop length do not.
      - Wire on M4 to M7
      - Longest repeater span
    * - Host request
-     - 425.9 (198.2), H0 2 to H1 2
-     - 16.7 (15)
-     - 66.8% of 159,250 um
-     - 74.5 um
+     - 419.1 (198.2), H0 6 to H1 6
+     - 18.1 (15)
+     - 69.8% of 160,179 um
+     - 69.1 um
    * - Host reject and credit
-     - 391.9 (198.2), H1 7 to H0 7
-     - 53.5 (20)
-     - 67.1% of 67,116 um
-     - 65.0 um
+     - 432.6 (198.2), H1 7 to H0 7
+     - 32.1 (20)
+     - 66.1% of 67,720 um
+     - 66.7 um
    * - Crossbar request
-     - 367.5 (198.2), slice 3 to X0 3
-     - 7.3 (15), X0 4 into the crossbar
-     - 79.4% of 504,040 um
-     - 91.4 um
+     - 355.6 (198.2), slice 4 to X0 4
+     - 7.6 (15), X0 6 into the crossbar
+     - 79.1% of 534,760 um
+     - 92.4 um
    * - Crossbar credit and completions
-     - 476.1 (198.2), router to X0 0
-     - 8.9 (15), crossbar to X0 7
-     - 71.2% of 41,762 um
-     - 81.9 um
+     - 455.3 (198.2), router to X0 5
+     - 8.4 (15), crossbar to X0 7
+     - 73.3% of 43,624 um
+     - 81.0 um
    * - Configuration bus
-     - 332.4 (218.2), station to slice 7
-     - 9.7 (15), sequencer to the station
-     - 84.0% of 102,177 um
-     - 85.7 um
+     - 352.4 (218.2), station to slice 7
+     - 13.3 (15), sequencer to the station
+     - 79.3% of 103,549 um
+     - 95.1 um
    * - Read data and done
-     - 404.8 (238.2), slice 6 to the station
-     - 31.5 (15)
-     - 73.6% of 12,159 um
-     - 60.0 um
+     - 387.6 (238.2), slice 3 to the station
+     - 36.7 (15)
+     - 70.6% of 12,931 um
+     - 65.8 um
    * - Channel links
-     - 447.2 (198.2), crossbar to C0 6
-     - 7.9 (15), crossbar to C0 0
-     - 75.5% of 124,947 um
-     - 88.7 um
+     - 453.0 (198.2), crossbar to C0 4
+     - 7.2 (15), crossbar to C0 3
+     - 77.9% of 127,882 um
+     - 93.3 um
    * - Core reset
-     - 448.6 (277.6), synchronizer to C0 0's stage
-     - 28.5 (35), synchronizer to the bridge's stage
-     - 69.8% of 1,078 um
-     - 43.8 um
+     - 457.4 (277.6), synchronizer to the router's stage
+     - 24.5 (35), synchronizer to H1 3's stage
+     - 68.2% of 1,134 um
+     - 52.3 um
 
 What holds:
 
 - every station register, reset stages included, and the core reset
   synchronizer lie inside their fences, and H0, H1, X0, C0 and the
   configuration station inside their bands;
-- no repeater stands farther than 91.4 um from the next cell of its path,
+- no repeater stands farther than 95.1 um from the next cell of its path,
   well inside the pitch;
-- the slice reset hop flies 22.5 to 74.1 ps at SS against 135.0, and the
-  synchronizer reaches 17 of the 41 stages within 277.6 ps at SS (59.3 to
-  252.5 ps).
+- the slice reset hop flies 19.3 to 73.6 ps at SS against 135.0, and the
+  synchronizer reaches 17 of the 41 stages within 277.6 ps at SS (49.2 to
+  248.9 ps).
 
 What misses, and why:
 
 - Flight at SS. The flow never places the planned repeaters. The repairs
   buffer the spine with small buffers and stop once slack is positive, so a
   station hop takes far longer than the repeated M4 planned. The worst
-  station segment, the completion router to X0 0 (476.1 ps), still meets
-  setup by 103.0 ps without derates. The routed ``SDFHx1`` also launches
-  later than the 51.2 ps planned (68.7 ps from clock to QN on the
+  station segment, the completion router to X0 5 (455.3 ps), still meets
+  setup by 93.5 ps without derates. The routed ``SDFHx1`` also launches
+  later than the 51.2 ps planned (68.2 ps from clock to QN on the
   configuration bus's worst path).
 - Pins. The zero minimum delay at the host and channel inputs makes the hold
-  repair put a chain of buffers behind each input buffer (four on the path
-  below), which gives 56.2 to 78.5 ps at FF from the west pins to H0 and
-  93.3 to 97.1 ps from the east pins to C0, against the 40 ps planned, and
-  216.6 to 227.5 ps at SS from the west pins. A minimum of 40 ps at FF and a
+  repair put a chain of buffers behind each input buffer (five on the path
+  below), which gives 69.2 to 82.8 ps at FF from the west pins to H0 and
+  89.0 to 93.0 ps from the east pins to C0, against the 40 ps planned, and
+  216.6 to 225.8 ps at SS from the west pins. A minimum of 40 ps at FF and a
   maximum of 53.5 ps at SS cannot both hold, since the same cells are about
   three times as slow at SS.
 - Flight at FF. The crossbar's and the router's output registers and the
   crossbar's queue storage are placed beside the X0 and C0 stations they
   talk to, X0 2, 3, 6 and 7 beside their slices' pins, the sequencer beside
-  its station, and seven slices' reset stages beside their ``rst_n`` pins,
-  so 34 hops fly 7.3 to 15.0 ps at FF against a least of 15 (the crossbar to
-  X0 3 shows 15.0 ps and is under the least before rounding). The
-  synchronizer reaches the stages of the bridge and H1 7 in 28.5 and
-  28.9 ps against 35. The hold repair pads to each path's own hold
-  need, not to the plan's least, and flat hold at FF passes with +5.1 ps
-  (``make flat-timing``).
-- Core reset. The release takes 296.7 to 448.6 ps at SS to 24 of the 41
-  stages, against 277.6, and longest to the C0 stages (447.2 to 448.6 ps).
-  The recovery check still passes there with 132.2 ps to spare at SS
-  (without derates).
-- Layers. Only 66.8 to 84.0% of each bus's wire lies on M4 to M7, against
+  its station, and six slices' reset stages beside their ``rst_n`` pins,
+  so 27 hops fly 7.2 to 14.3 ps at FF against a least of 15. The
+  synchronizer reaches the stage of H1 3 in 24.5 ps against 35. The hold
+  repair pads to each path's own hold need, not to the plan's least, and
+  flat hold at FF passes with +5.1 ps (``make flat-timing``).
+- Core reset. The release takes 293.4 to 457.4 ps at SS to 24 of the 41
+  stages, against 277.6, and longest to the completion router's stage
+  (457.4 ps) and the H0 stages (413.4 to 450.7 ps). The recovery check still
+  passes at the router's stage with 147.9 ps to spare at SS (without
+  derates).
+- Layers. Only 66.1 to 79.3% of each bus's wire lies on M4 to M7, against
   85%, because every repair buffer adds two pin accesses on M2 and M3.
 - Hop length. The completion router's output registers stay by its queues,
-  320.4 um from X0 1 and 309.6 um from X0 4 against 300 um.
+  324.9 um from X0 4 and 311.0 um from X0 6 against 300 um.
 
 These are gaps between the plan and what the flow's repairs built. The
 check does not judge slack, which sign-off and the routed checks do. Closing
 them needs the spine repeaters placed by the flow at the
 planned pitch and cell, which is a change to the layout stages that this
 check does not make. The check's log has the worst path of each kind of hop
-(``PATH`` lines), for example the west pins into H0 5::
+(``PATH`` lines), for example the west pins into H0 0::
 
-     340.0  772.5 v input external delay
-      16.0  788.5 v host_req_data[521] (in)
-      57.3  845.8 v input21269/Y (BUFx2_ASAP7_75t_R)
-      48.3  894.1 v hold28189/Y (BUFx2_ASAP7_75t_R)
-      38.0  932.1 v hold28190/Y (BUFx4_ASAP7_75t_R)
-      29.3  961.4 v hold79849/Y (BUFx2_ASAP7_75t_R)
-      38.5  999.9 v hold97543/Y (BUFx4_ASAP7_75t_R)
-       0.1 1000.0 v gen_host[5].u_h0.fwd_data_out[41]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     340.0  785.5 v input external delay
+      22.6  808.2 v host_req_data[60] (in)
+      48.8  857.0 v input21816/Y (BUFx3_ASAP7_75t_R)
+      39.4  896.4 v hold34423/Y (BUFx2_ASAP7_75t_R)
+      28.4  924.7 v hold34424/Y (BUFx2_ASAP7_75t_R)
+      27.5  952.2 v hold34425/Y (BUFx2_ASAP7_75t_R)
+      37.0  989.2 v hold83017/Y (BUFx4_ASAP7_75t_R)
+      22.1 1011.3 v hold99077/Y (BUFx2_ASAP7_75t_L)
+       0.0 1011.4 v gen_host[0].u_h0.fwd_data_out[60]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)

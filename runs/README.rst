@@ -79,6 +79,10 @@ c9c1af4 slice sign-off  rtu_slice  sign-off            +16.3     0.0       +9.0 
 `Matcher`_ ea93212      rtu_top    finished (GDS)      +12.1     0.0       +5.3     not kept  0        582.8 x 462.2
 `Matcher`_ ea93212      rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
 `Matcher`_ ea93212      rtu_top    sign-off            +14.0     0.0       +5.4     not run   0        582.8 x 462.2
+`Held channel`_ 6bc6e47  rtu_top    finished (GDS)      -7.3      -42.7     +5.7     not kept  0        582.8 x 462.2
+`Held channel`_ c70e030  rtu_top    finished (GDS)      +6.3      0.0       +5.8     not kept  0        582.8 x 462.2
+`Held channel`_ c70e030  rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
+`Held channel`_ c70e030  rtu_top    sign-off            +6.6      0.0       +4.7     not run   0        582.8 x 462.2
 ======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -134,6 +138,7 @@ The two release rows are the whole runs of ``make signoff`` on a clean clone of 
 The row of the column configuration stations is the layout of ``77d4314`` at four threads on a side branch, not merged (``cfg_stations.rst``).
 The port share rows are the layouts of ``2b5fd3e``, with ``cfg_rdata_valid`` at its planned share, from ``make signoff`` on a clean clone (``port_shares.rst``): the finished rows are the flow's own figures and the sign-off rows the whole runs with ``--record``, both SIGNOFF PASS, and again with ``--release``.
 The matcher rows are the layouts of ``ea93212``, where the crossbar's matcher keeps its turn on a waiting partner, from ``make signoff`` on a clean clone (``lone_request.rst``): the slice's layout is that of ``2b5fd3e``, so only the top's finished row is new, and the sign-off rows are the whole runs with ``--record``, both SIGNOFF PASS, and again with ``--release``.
+The held channel rows are the top of the matcher that goes first to the channels whose turn is on a slice, in the working build at eight threads (``held_channel.rst``): the layout of ``6bc6e47`` missed setup at paths from the X0 stations into the matcher, and that of ``c70e030`` gives their start registers SLVT twins in the routed ECO stage; a clean clone of ``c70e030`` gave the same final DEFs of both levels byte for byte, and its sign-off rows are the whole runs of ``make signoff`` with ``--record`` there. The slice's layout is that of ``2b5fd3e``.
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
@@ -150,6 +155,7 @@ The matcher rows are the layouts of ``ea93212``, where the crossbar's matcher ke
 .. _Port shares: port_shares.rst
 .. _Release 1.1: release_1.1.rst
 .. _Matcher: lone_request.rst
+.. _Held channel: held_channel.rst
 
 The rows marked ten descriptors follow the floorplans and the clock balance at ten descriptors per bucket in the working build, from the first build at 1.3 to 1 to the layout of ``6c9c8e6`` (``runs/ten_descriptors.rst``).
 The sign-off row of ``c9c1af4`` is the slice's whole run inside ``make signoff`` on a clean clone, which failed on IR drop (0.78% against 0.7) and on the gate-level bench's power-up reset check at one seed; both are fixed in ``6c9c8e6``.
