@@ -124,12 +124,33 @@ Lines of the top's run::
     all | 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
     control | 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
+The release runs on the same layouts, ``signoff run signoff/NAME.toml -j 12 --release``, one after
+the other (the top's beside a CI run), compare every figure with the record that the runs above
+wrote::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The project's own checks in the same run pass except flat timing at SS on the slice port budgets,
 listed in ``signoff/pending``. The netlist latency run gives::
 
     netlist latency: 17 cycles, limit 20
     netlist latency: lone request left after 22 cycles at most
     netlist latency: held channel reads left after 19 cycles at most
+
+``.ci/run`` on a clean clone of ``ffa869e`` (the flow of ``c70e030`` with a changed comment) failed
+after 44 minutes at the placed-timing gate, the first time the new top met it::
+
+    placed timing: rtu_slice WNS 9.8 ps
+    placed timing: rtu_top WNS -53.2 ps, below -34 ps
+
+The worst placed paths are the crossbar's dequeue from a queue entry into a channel's output
+register, which the clock tree and the routed repairs close. The figure is listed in
+``signoff/pending`` as ``placed_wns_rtu_top``; the checks after the gate had not run. ``.ci/run``
+then passed on a clean clone of ``a3fc431`` with an empty home folder in 44 minutes, and its final
+DEFs of both levels equal those of the signed-off layouts byte for byte.
 
 The top's mutation draw keeps the four survivors of the layouts of ``ea93212`` (``runs/mutants.rst``)
 and has two new ones in the pointer logic, which have no test yet:

@@ -13,11 +13,11 @@ The picture is the routed top of the layouts of commit `c70e030`: slices 0 to 3 
 
 The layouts are those of commit `c70e030` at ten descriptors per bucket, built by `make signoff` from a clean checkout (`runs/held_channel.rst`). They follow the layouts of `ea93212` (`runs/lone_request.rst`) with one change to the RTL, in the crossbar's matcher (commits `53910bd` and `6bc6e47`, design review row M1): a slice's turn over the channels goes first to the channels whose turn is on the slice and rests at most 32 cycles on one, so a channel that keeps its credits no longer stops requests to the other channels. The bench's latency run now also ends with that case, and `make xbar-stress` (in CI) drives the crossbar alone against held channels, lone requests, random traffic and an adversary. The slice's layout is unchanged byte for byte; the top was laid out again, and its routed ECO stage now gives the LVT registers that start the last paths under its margin their SLVT twins (`flow/eco.tcl`). No ECO or metal change stands outside the flow. The commits after `c70e030` change documents, records, `signoff/pending` and one comment in `flow/rtu_top.cfg.tcl` only.
 
-- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`). The netlist meets the latency bound (17 cycles against 20); the lone request reaches its channel within 22 cycles of its host port (bench limit 40) and the held channel phases' reads within 19 cycles (limit 400), on the RTL and on the routed netlists. The hand-off's resolved constraints meet setup again (+4.6 ps at the top's outputs). Every project check passes except flat timing at SS on the slice port budgets.
+- Met: both levels say SIGNOFF PASS (slice 28 checks, top 29, with `--record`), and again with `--release` on the same layouts (slice 29 checks, top 30, the lock and record checks included). The netlist meets the latency bound (17 cycles against 20); the lone request reaches its channel within 22 cycles of its host port (bench limit 40) and the held channel phases' reads within 19 cycles (limit 400), on the RTL and on the routed netlists. The hand-off's resolved constraints meet setup again (+4.6 ps at the top's outputs). Every project check passes except flat timing at SS on the slice port budgets, and the top's placed setup at ideal clocks (-53.2 ps, which the clock tree and routed repairs close) misses CI's placed-timing gate; both are listed.
 - Not met: the top's layout of this change is worse than the layouts of `2b5fd3e` that the matcher change of `a3a7308` replaced, on figures that stand as listed misses: the top's side misses its share at fourteen slice port groups (six before, 63.5 ps at worst on `xreq_data` against 52.6), and the bus plan has 175 misses under 15 listed `bus_*` keys (171 before), with several keys' worst flights longer (`runs/held_channel.rst` has the table). Both stand in `signoff/pending` with their figures and causes. No layout was found that meets every figure of `2b5fd3e`; an ECO of the matcher change on the database of `2b5fd3e` was not tried.
 - Open: the matcher's bound on a request's wait (the interface specification, section "Requests that meet") is derived by hand from its rules and checked by simulation, not proved by a tool, and holds only for channels that return each credit within 24 cycles; a channel that returns its credits later than about 27 cycles can have its turn held on one slice without bound. The bench's lone request phases meet the case that failed before only while the stations on its path stay as they are, and its held channel phases measure the best case of the release (design review row M1). Two mutants of the top's draw survive in the new pointer logic (the wrapped pick of an accept pointer's next channel, and the reset value of one rest count) and have no test yet (`runs/held_channel.rst`).
-- `.ci/run` has not yet been run on these layouts' flow; the last pass was on a clean clone of `680bde8` (the flow of `ea93212`).
-- `make handoff` built every view of the hand-off (22 files) on the layouts of `c70e030`; its slice port budget file is the table in `doc/integration.rst`.
+- `.ci/run` passed on a clean clone of `a3fc431` (the flow of `c70e030`, a changed comment, and the pending row of the top's placed timing), with an empty home folder, in 44 minutes; its final DEFs of both levels equal those of the signed-off layouts byte for byte. The run before it, on `ffa869e`, failed at the placed-timing gate, which the row now lists.
+- `make handoff` built every view of the hand-off (22 files) in the working build of `c70e030`, whose final DEFs equal the clean clone's; its slice port budget file is the table in `doc/integration.rst`.
 
 Release 1.0 is the layouts of commit `b0b5a21` at twelve descriptors per bucket (`runs/release_1.0.rst`), which stays buildable with `make DESC_PER_BUCKET=12`. The change to ten follows the requirements' size as placed (`runs/sizing.rst`, design review row L1).
 
