@@ -44,5 +44,6 @@ equiv: equiv-slice equiv-top
 equiv-slice: $(SLICE)/12_finish.odb
 	$(call equiv_level,rtu_slice,$(SLICE),$(SLICE_FILES),)
 
-equiv-top: $(TOP)/12_finish.odb
-	$(call equiv_level,rtu_top,$(TOP),$(TOP_FILES),rtu_slice)
+# The delivered top is the ECO's, so its netlist is compared with the patched copy of the RTL.
+equiv-top: $(FINAL_TOP)/12_finish.odb $(FINAL_TOP_FILES)
+	$(call equiv_level,rtu_top,$(FINAL_TOP),$(FINAL_TOP_FILES),rtu_slice)
