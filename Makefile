@@ -59,6 +59,7 @@ help:
 	@echo "make synth-top     synthesize rtu_top with rtu_slice as a black box"
 	@echo "make place-top     the same stages for rtu_top, on the slice's views"
 	@echo "make route-top     the routed stages and GDS of rtu_top with the slices merged in"
+	@echo "make route-top-eco the matcher ECO on the routed top, its finish and GDS ($(BUILD)/rtu_top_eco)"
 	@echo "make signoff       both levels from a clean checkout, sign-off on each, then the project's own checks"
 	@echo "make handoff       the views, resolved constraints, port budgets and bus plan for chip integration ($(BUILD)/handoff)"
 	@echo "make scan-shift    shift a pattern through every scan chain of both routed levels"
@@ -183,12 +184,16 @@ $(SLICE)/final.gds: $(SLICE)/final.def
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE)/views/rtu_slice.lef
 	$(call gds_merge,rtu_top,$(abspath $(SLICE)/views/rtu_slice.lef),$(abspath $(SLICE)/final.gds))
 
+# The delivered top, FINAL_TOP, is the matcher ECO on this routed top. Every check and view of the
+# routed top below reads FINAL_TOP, and the stages up to placement stay on TOP.
+include eco/eco.mk
+
 # SCAN SHIFT
 # Each level's netlist is written from its routed database and every chain is shifted through.
 # The top runs on the slices' own netlists, so chains 4 to 35 pass through all eight slices.
 scan_bench = scripts/scan_shift.sh scripts/scan_shift_driver.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SCAN_SIM)
 
-scan-shift: $(SLICE)/scan/shift.pass $(TOP)/scan/shift.pass
+scan-shift: $(SLICE)/scan/shift.pass $(FINAL_TOP)/scan/shift.pass
 scan-shift-fault: $(SLICE)/scan/fault.pass
 
 $(BUILD)/%/scan/netlist.v: $(BUILD)/%/12_finish.odb scripts/scan_netlist.tcl flow/setup.tcl flow/%.cfg.tcl
@@ -199,7 +204,7 @@ $(BUILD)/%/scan/netlist.v: $(BUILD)/%/12_finish.odb scripts/scan_netlist.tcl flo
 $(SLICE)/scan/shift.pass: $(SLICE)/scan/netlist.v scripts/scan_shift_slice.sv $(scan_bench)
 	SCAN_SIM=$(SCAN_SIM) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh rtu_slice $(@D)
 
-$(TOP)/scan/shift.pass: $(TOP)/scan/netlist.v $(SLICE)/scan/netlist.v scripts/scan_shift_top.sv $(scan_bench)
+$(FINAL_TOP)/scan/shift.pass: $(FINAL_TOP)/scan/netlist.v $(SLICE)/scan/netlist.v scripts/scan_shift_top.sv $(scan_bench)
 	SCAN_SIM=$(SCAN_SIM) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh rtu_top $(@D)
 
 $(SLICE)/scan/fault.pass: $(SLICE)/scan/netlist.v scripts/scan_shift_slice.sv $(scan_bench) FORCE
@@ -236,20 +241,20 @@ $(SLICE)/views/rtu_slice_%.lib: $(SLICE)/views/lib_%.sig
 
 # VIEWS OF THE TOP
 # The top's abstract and its Liberty a corner a session, written as the slice's are.
-top_views = $(TOP)/views/rtu_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/rtu_top_$(corner).lib)
+top_views = $(FINAL_TOP)/views/rtu_top.lef $(foreach corner,$(CORNERS),$(FINAL_TOP)/views/rtu_top_$(corner).lib)
 
-$(TOP)/views/rtu_top.views.sdc: constraints/rtu_top.func.sdc
+$(FINAL_TOP)/views/rtu_top.views.sdc: constraints/rtu_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(TOP)/views/rtu_top.lef: $(TOP)/12_finish.odb flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl)
+$(FINAL_TOP)/views/rtu_top.lef: $(FINAL_TOP)/12_finish.odb flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl)
 	@mkdir -p $(@D)
-	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(TOP) DB_IN=$(TOP)/12_finish.odb VIEW=lef VIEW_OUT=$@ \
-	  $(PNR_RUN) flow/views.tcl > $(TOP)/logs/views_lef.log 2>&1
+	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(FINAL_TOP) DB_IN=$(FINAL_TOP)/12_finish.odb VIEW=lef VIEW_OUT=$@ \
+	  $(PNR_RUN) flow/views.tcl > $(FINAL_TOP)/logs/views_lef.log 2>&1
 
-$(TOP)/views/rtu_top_%.lib: $(TOP)/12_finish.odb $(TOP)/views/rtu_top.views.sdc flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl)
-	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(TOP) DB_IN=$(TOP)/12_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
-	  VIEW_SDC=$(TOP)/views/rtu_top.views.sdc $(PNR_RUN) flow/views.tcl > $(TOP)/logs/views_$*.log 2>&1
+$(FINAL_TOP)/views/rtu_top_%.lib: $(FINAL_TOP)/12_finish.odb $(FINAL_TOP)/views/rtu_top.views.sdc flow/views.tcl flow/setup.tcl $(wildcard tools/hooks/views.*.tcl)
+	$(stage_env) LEVEL=rtu_top STAGE=views BUILD_DIR=$(FINAL_TOP) DB_IN=$(FINAL_TOP)/12_finish.odb VIEW=lib VIEW_OUT=$@ CORNER=$* \
+	  VIEW_SDC=$(FINAL_TOP)/views/rtu_top.views.sdc $(PNR_RUN) flow/views.tcl > $(FINAL_TOP)/logs/views_$*.log 2>&1
 
 # EARLY SIGN-OFF
 early: early-slice early-top
@@ -295,7 +300,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) -k signoff-slice signoff-top own-checks
+	$(MAKE) -k signoff-slice signoff-top signoff-top-eco own-checks
 
 signoff-slice: route-slice views-slice
 	signoff run $(SIGNOFF_DIR)/rtu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtu_slice
@@ -307,10 +312,10 @@ own-checks: $(OWN_CHECKS)
 
 # The routed pictures for the README and the run records, from each level's final DEF.
 .PHONY: routed-pictures
-routed-pictures: $(TOP)/final.def $(SLICE)/final.def flow/picture.tcl
+routed-pictures: $(FINAL_TOP)/final.def $(SLICE)/final.def flow/picture.tcl
 	@mkdir -p doc/pictures
-	LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TOP)/final.def \
-	  PICTURE=doc/pictures/rtu_top_routed.png PICTURE_WIDTH=640 $(OPENROAD_RUN) flow/picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
+	LEVEL=rtu_top BUILD_DIR=$(FINAL_TOP) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_TOP)/final.def \
+	  PICTURE=doc/pictures/rtu_top_routed.png PICTURE_WIDTH=640 $(OPENROAD_RUN) flow/picture.tcl > $(FINAL_TOP)/logs/routed_picture.log 2>&1
 	LEVEL=rtu_slice BUILD_DIR=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(SLICE)/final.def \
 	  PICTURE=doc/pictures/rtu_slice_routed.png PICTURE_WIDTH=320 $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/routed_picture.log 2>&1
 
@@ -341,15 +346,15 @@ sram-offset-fault: $(SLICE)/12_finish.odb $(SLICE)/final.spef scripts/sram_clock
 # writes it anew; check-bumps fails where the committed file differs from the build's, and
 # check-bumps-fault sees that comparison fail on a copy with one feed point moved.
 .PHONY: bumps check-bumps check-bumps-fault
-bumps: $(TOP)/final.def
+bumps: $(FINAL_TOP)/final.def
 	python3 scripts/bump_sources.py $< signoff/rtu_top.bumps.toml
 
-check-bumps: $(TOP)/final.def
+check-bumps: $(FINAL_TOP)/final.def
 	@mkdir -p $(BUILD)/ci/bumps
 	python3 scripts/bump_sources.py $< $(BUILD)/ci/bumps/rtu_top.bumps.toml
 	cmp $(BUILD)/ci/bumps/rtu_top.bumps.toml signoff/rtu_top.bumps.toml
 
-check-bumps-fault: $(TOP)/final.def
+check-bumps-fault: $(FINAL_TOP)/final.def
 	@mkdir -p $(BUILD)/ci/bumps_fault
 	python3 scripts/bump_sources.py $< $(BUILD)/ci/bumps_fault/generated.toml
 	sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' signoff/rtu_top.bumps.toml > $(BUILD)/ci/bumps_fault/moved.toml
@@ -374,11 +379,12 @@ ci:
 	$(MAKE) placed-timing
 	$(MAKE) routed-checks routed-checks-fault check-bumps check-bumps-fault
 
-ci-bench:
+ci-bench: $(ECO_SRC)/patched.stamp
 	signoff run $(SIGNOFF_DIR)/rtu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_slice_bench
 	signoff run $(SIGNOFF_DIR)/rtu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_bench
+	signoff run signoff/rtu_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_eco_bench
 
-ci-flow: synth-slice route-slice views-slice synth-top route-top
+ci-flow: synth-slice route-slice views-slice synth-top route-top route-top-eco
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(SLICE)/placed.def $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
@@ -403,12 +409,12 @@ check-floorplan-fault: $(TOP)/placed.def $(SLICE)/views/rtu_slice.lef
 # Routed layouts: utilization at freeze, SLVT share, channels and the rest of the floorplan targets,
 # and the top's cells by kind (hold and repair buffers told by the names that the repairs give them).
 .PHONY: final-figures
-final-figures: $(SLICE)/final.def $(TOP)/final.def $(SLICE)/views/rtu_slice.lef
+final-figures: $(SLICE)/final.def $(FINAL_TOP)/final.def $(SLICE)/views/rtu_slice.lef
 	LEVEL=rtu_slice DEF=$(SLICE)/final.def ROUTED=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=rtu_top DEF=$(TOP)/final.def ROUTED=1 SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=rtu_top DEF=$(FINAL_TOP)/final.def ROUTED=1 SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=rtu_top DEF=$(TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=rtu_top DEF=$(FINAL_TOP)/final.def SLICE_LEF=$(SLICE)/views/rtu_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/cell_kinds.tcl
 
 # PLACED TIMING
@@ -441,11 +447,11 @@ ROUTED_FAULT_DIR := $(BUILD)/ci/routed_fault
 
 .PHONY: routed-checks routed-checks-fault
 
-routed-checks: $(SLICE)/12_finish.odb $(TOP)/12_finish.odb scripts/check_routed.sh
-	status=0; for level in rtu_slice rtu_top; do \
-	  scripts/check_routed.sh $$level $(BUILD)/$$level/reports/final_summary.txt \
-	    $(BUILD)/$$level/logs/12_finish.log signoff/pending || status=1; \
-	done; exit $$status
+routed-checks: $(SLICE)/12_finish.odb $(FINAL_TOP)/12_finish.odb scripts/check_routed.sh
+	status=0; \
+	  scripts/check_routed.sh rtu_slice $(SLICE)/reports/final_summary.txt $(SLICE)/logs/12_finish.log signoff/pending || status=1; \
+	  scripts/check_routed.sh rtu_top $(FINAL_TOP)/reports/final_summary.txt $(FINAL_TOP)/logs/12_finish.log signoff/pending || status=1; \
+	  exit $$status
 
 routed-checks-fault: $(SLICE)/12_finish.odb scripts/check_routed.sh
 	@mkdir -p $(ROUTED_FAULT_DIR)
@@ -460,8 +466,8 @@ routed-checks-fault: $(SLICE)/12_finish.odb scripts/check_routed.sh
 # Both levels are timed as one design on the routed netlists and extracted parasitics, at each corner.
 # The fault makes slice 3's clock 150 ps late, and the check must then fail on the core skew.
 FLAT_DIR    := $(BUILD)/flat
-FLAT_INPUTS := $(TOP)/final.v $(SLICE)/final.v $(TOP)/final.spef $(SLICE)/final.spef
-flat_env     = TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v TOP_SPEF=$(TOP)/final.spef \
+FLAT_INPUTS := $(FINAL_TOP)/final.v $(SLICE)/final.v $(FINAL_TOP)/final.spef $(SLICE)/final.spef
+flat_env     = TOP_NETLIST=$(FINAL_TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v TOP_SPEF=$(FINAL_TOP)/final.spef \
                SLICE_SPEF=$(SLICE)/final.spef PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: flat-timing flat-timing-fault
@@ -486,24 +492,31 @@ flat-timing-fault: scripts/flat_timing.tcl constraints/rtu_top.func.sdc constrai
 # The fault leaves one completion valid open, which must be named. The read run adds one register
 # read through the core; it resolves since the bridge's request tag is reset (design review row G4).
 # The netlist latency run ends with the bench's lone request and held channel phases, on the routed
-# netlists too.
+# netlists too. Both runs take the patched RTL and bench of the ECO.
 XCHECK_DIR := $(BUILD)/xcheck
-xcheck_env  = SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME) RTU_PKG=$(RTU_PKG) DESIGN_DIR=$(DESIGN_DIR)
-final_netlists = $(TOP)/final.v $(SLICE)/final.v
+xcheck_env  = SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME) RTU_PKG=$(ECO_PKG) DESIGN_DIR=$(ECO_SRC)/designs
+final_netlists = $(FINAL_TOP)/final.v $(SLICE)/final.v
+# The four-state run reads its bench and the cell models from tb/, which the patches leave alone.
+# This stops it if a patch ever changes them.
+xcheck_bench_unpatched = cmp tb/rtu_xcheck_tb.sv $(ECO_SRC)/tb/rtu_xcheck_tb.sv && diff -r tb/models $(ECO_SRC)/tb/models
 
 .PHONY: xcheck xcheck-read netlist-latency
 
-xcheck: $(final_netlists) scripts/xcheck.sh tb/rtu_xcheck_tb.sv
+xcheck: $(final_netlists) scripts/xcheck.sh tb/rtu_xcheck_tb.sv $(ECO_SRC)/patched.stamp
+	$(xcheck_bench_unpatched)
 	$(xcheck_env) scripts/xcheck.sh rtl $(XCHECK_DIR) check
 	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) check
 	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) lookup
 	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) fault
 
-xcheck-read: $(final_netlists) scripts/xcheck.sh tb/rtu_xcheck_tb.sv
+xcheck-read: $(final_netlists) scripts/xcheck.sh tb/rtu_xcheck_tb.sv $(ECO_SRC)/patched.stamp
+	$(xcheck_bench_unpatched)
 	$(xcheck_env) scripts/xcheck.sh netlist $(XCHECK_DIR) $(final_netlists) read
 
-netlist-latency: $(final_netlists) scripts/netlist_latency.sh
-	$(xcheck_env) SIM_RANDOM_START="$(SIM_RANDOM_START)" scripts/netlist_latency.sh $(XCHECK_DIR) $(final_netlists)
+# The latency script takes the bench from tb/ of the folder that it runs in, so it runs in the patched copy.
+netlist-latency: $(final_netlists) scripts/netlist_latency.sh $(ECO_SRC)/patched.stamp
+	cd $(ECO_SRC) && SCAN_SIM=$(SCAN_SIM) SIM_OPTIONS="$(SIM_OPTIONS)" FLOW_HOME=$(FLOW_HOME) RTU_PKG=$(abspath $(ECO_PKG)) \
+	  SIM_RANDOM_START="$(SIM_RANDOM_START)" $(CURDIR)/scripts/netlist_latency.sh $(abspath $(XCHECK_DIR)) $(abspath $(final_netlists))
 
 # CROSSBAR STRESS
 # The crossbar alone against the bench's own slice and channel models: held channels with a streamed and a
@@ -511,27 +524,29 @@ netlist-latency: $(final_netlists) scripts/netlist_latency.sh
 # channels, and an adversary that times its sends from the matcher's pointers. A request at a prompt channel
 # fails the run once it has waited XBAR_WAIT_LIMIT cycles, a lone request 40. The fault run patches a copy of
 # the crossbar back to the accept pointer rule of a3a7308 (no preference for facing channels, no rest limit),
-# and the held triples must then fail.
+# and the held triples must then fail. The crossbar and the bench are those of the ECO's patched copy.
 XBAR_DIR        := $(BUILD)/xbar_stress
 # The interface's bound for a channel that frees each entry within 24 cycles of its request at the pins:
 # 56 x (24 + 240) cycles. The bench's windows of up to 27 cycles at the crossbar are that at the pins.
 XBAR_WAIT_LIMIT ?= 14784
-xbar_sources     = $(RTU_PKG) tb/models/ICGx1_ASAP7_75t_R.sv rtl/rtu_clock_gate.sv
+xbar_sources     = $(ECO_PKG) $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/rtl/rtu_clock_gate.sv
+xbar_rtl         = $(ECO_SRC)/rtl/rtu_xbar.sv
+xbar_bench       = $(ECO_SRC)/tb/rtu_xbar_tb.sv
 
 .PHONY: xbar-stress xbar-stress-fault
 
-xbar-stress: rtl/rtu_xbar.sv tb/rtu_xbar_tb.sv
+xbar-stress: $(xbar_sources) $(xbar_rtl) $(xbar_bench)
 	@mkdir -p $(XBAR_DIR)
-	$(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) rtl/rtu_xbar.sv tb/rtu_xbar_tb.sv +wait_limit=$(XBAR_WAIT_LIMIT) \
+	$(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) $(xbar_rtl) $(xbar_bench) +wait_limit=$(XBAR_WAIT_LIMIT) \
 	  > $(XBAR_DIR)/stress.log 2>&1; \
 	  status=$$?; grep '^FIGURE\|^ERROR\|^XBAR STRESS\|errors$$' $(XBAR_DIR)/stress.log; exit $$status
 
-xbar-stress-fault: rtl/rtu_xbar.sv tb/rtu_xbar_tb.sv tb/rtu_xbar_fault.patch
+xbar-stress-fault: $(xbar_sources) $(xbar_rtl) $(xbar_bench) eco/matcher/xbar_fault.patch
 	@mkdir -p $(XBAR_DIR)/fault
-	cp rtl/rtu_xbar.sv $(XBAR_DIR)/fault/rtu_xbar.sv
-	patch --quiet $(XBAR_DIR)/fault/rtu_xbar.sv tb/rtu_xbar_fault.patch
+	cp $(xbar_rtl) $(XBAR_DIR)/fault/rtu_xbar.sv
+	patch --quiet $(XBAR_DIR)/fault/rtu_xbar.sv eco/matcher/xbar_fault.patch
 	! grep -q 'ACCEPT_REST_LIMIT\|facing' $(XBAR_DIR)/fault/rtu_xbar.sv
-	! $(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) $(XBAR_DIR)/fault/rtu_xbar.sv tb/rtu_xbar_tb.sv \
+	! $(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) $(XBAR_DIR)/fault/rtu_xbar.sv $(xbar_bench) \
 	  +wait_limit=$(XBAR_WAIT_LIMIT) > $(XBAR_DIR)/fault/stress.log 2>&1
 	grep -m 2 '^ERROR cycle [0-9]*: held_triples .* waits at channel [0-7] for more than $(XBAR_WAIT_LIMIT) cycles' \
 	  $(XBAR_DIR)/fault/stress.log
@@ -543,9 +558,9 @@ xbar-stress-fault: rtl/rtu_xbar.sv tb/rtu_xbar_tb.sv tb/rtu_xbar_fault.patch
 # The fault moves one register of the configuration station out of the spine to the north-east; the flight
 # fault cuts the slice reset hop's budget in the check's own session, and the check must then fail on it.
 BUS_DIR := $(BUILD)/busplan
-bus_routed_env = DEF=$(TOP)/final.def SPEF=$(TOP)/final.spef SLICE_LEF=$(SLICE)/views/rtu_slice.lef \
-  SLICE_LIB=$(SLICE)/views/rtu_slice_CORNER.lib LEVEL=rtu_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR)
-bus_routed_inputs = $(TOP)/final.def $(TOP)/final.spef $(slice_views) scripts/check_bus_plan.tcl flow/setup.tcl \
+bus_routed_env = DEF=$(FINAL_TOP)/final.def SPEF=$(FINAL_TOP)/final.spef SLICE_LEF=$(SLICE)/views/rtu_slice.lef \
+  SLICE_LIB=$(SLICE)/views/rtu_slice_CORNER.lib LEVEL=rtu_top BUILD_DIR=$(FINAL_TOP) PLATFORM_DIR=$(PLATFORM_DIR)
+bus_routed_inputs = $(FINAL_TOP)/final.def $(FINAL_TOP)/final.spef $(slice_views) scripts/check_bus_plan.tcl flow/setup.tcl \
   flow/rtu_top.cfg.tcl constraints/rtu_top.func.sdc
 
 .PHONY: wire-delay check-bus-plan check-bus-plan-final check-bus-plan-fault check-bus-plan-flight-fault
@@ -630,17 +645,17 @@ handoff_files  = $(handoff_copies) $(foreach level,rtu_top rtu_slice,$(foreach c
 handoff: $(HANDOFF)/MANIFEST.txt
 
 $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(handoff_files)) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(SLICE)/12_finish.odb $(TOP)/12_finish.odb > $(HANDOFF_WORK)/MANIFEST.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(SLICE)/12_finish.odb $(FINAL_TOP)/12_finish.odb > $(HANDOFF_WORK)/MANIFEST.txt
 	cp $(HANDOFF_WORK)/MANIFEST.txt $@
 
 # Copies of what the flow and the view sessions wrote
-$(HANDOFF)/rtu_top.gds: $(TOP)/final.gds
-$(HANDOFF)/rtu_top.def: $(TOP)/final.def
-$(HANDOFF)/rtu_top.v: $(TOP)/final.v
-$(HANDOFF)/rtu_top.spef: $(TOP)/final.spef
+$(HANDOFF)/rtu_top.gds: $(FINAL_TOP)/final.gds
+$(HANDOFF)/rtu_top.def: $(FINAL_TOP)/final.def
+$(HANDOFF)/rtu_top.v: $(FINAL_TOP)/final.v
+$(HANDOFF)/rtu_top.spef: $(FINAL_TOP)/final.spef
 $(HANDOFF)/rtu_slice.v: $(SLICE)/final.v
 $(HANDOFF)/rtu_slice.spef: $(SLICE)/final.spef
-$(HANDOFF)/rtu_top.lef: $(TOP)/views/rtu_top.lef
+$(HANDOFF)/rtu_top.lef: $(FINAL_TOP)/views/rtu_top.lef
 $(HANDOFF)/rtu_slice.lef: $(SLICE)/views/rtu_slice.lef
 $(HANDOFF)/bus_plan.rst: doc/bus_plan.rst
 
@@ -648,7 +663,7 @@ $(addprefix $(HANDOFF)/,$(handoff_copies)):
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/rtu_top_%.lib: $(TOP)/views/rtu_top_%.lib
+$(HANDOFF)/rtu_top_%.lib: $(FINAL_TOP)/views/rtu_top_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -673,11 +688,11 @@ $(HANDOFF)/rtu_slice.%.sdc: $(SLICE)/12_finish.odb constraints/rtu_slice.%.sdc f
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/rtu_slice.$*.check.log 2>&1; \
 	  status=$$?; grep '^PORT\|^FAIL\|^RESOLVED' $(HANDOFF_WORK)/rtu_slice.$*.check.log; exit $$status
 
-$(HANDOFF)/rtu_top.%.sdc: $(TOP)/12_finish.odb constraints/rtu_top.%.sdc flow/handoff_sdc.tcl flow/setup.tcl $(slice_views)
+$(HANDOFF)/rtu_top.%.sdc: $(FINAL_TOP)/12_finish.odb constraints/rtu_top.%.sdc flow/handoff_sdc.tcl flow/setup.tcl $(slice_views)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(sdc_env) LEVEL=rtu_top BUILD_DIR=$(TOP) DB_IN=$< MODE_SDC=constraints/rtu_top.$*.sdc SDC_STEP=write \
+	$(sdc_env) LEVEL=rtu_top BUILD_DIR=$(FINAL_TOP) DB_IN=$< MODE_SDC=constraints/rtu_top.$*.sdc SDC_STEP=write \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/rtu_top.$*.write.log 2>&1
-	$(sdc_env) LEVEL=rtu_top BUILD_DIR=$(TOP) DB_IN=$< SDC_STEP=check \
+	$(sdc_env) LEVEL=rtu_top BUILD_DIR=$(FINAL_TOP) DB_IN=$< SDC_STEP=check \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/rtu_top.$*.check.log 2>&1; \
 	  status=$$?; grep '^PORT\|^FAIL\|^RESOLVED' $(HANDOFF_WORK)/rtu_top.$*.check.log; exit $$status
 

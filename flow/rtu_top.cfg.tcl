@@ -72,11 +72,6 @@ set layer_adjustments {M2 0.3 M3 0.2}
 set routed_hold_margin 5
 # Setup slack in hand on extracted wires, for what sign-off reads differently from the flow.
 set routed_setup_margin 10
-# Flavour given to LVT registers that start paths under that margin after routing.
-set routed_start_vt SL
-# Output ports read up to 32 ps tighter in flat timing and in the hand-off's resolved constraints than
-# in the flow's own timing (layouts of 6bc6e47), so their start registers get a wider margin.
-set routed_output_margin 40
 # A hold buffer's delay at FF as a share of its delay at SS, taken high: BUFx4 and BUFx2 run 0.42 to 0.45.
 set hold_trim_share 0.6
 # The slice clock pins' mean and each trunk column on extracted wires (flow/rtu_top.trunk_trim.tcl).

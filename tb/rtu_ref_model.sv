@@ -215,10 +215,6 @@ package rtu_ref_model;
   int          max_latency = 0;
   int          pair_latency [0:7][0:7];
   bit          measure_latency = 0;
-  int          watch_slice = -1;                 // one request whose latency a test waits for
-  logic [11:0] watch_tag;
-  int          watch_latency = -1;
-  longint      arrival_cycle [int];               // channel arrival of requests a test tracks, by slice * 4096 + tag
 
   function automatic void reset_model();
     for (int s = 0; s < slice_count; s++) begin
@@ -439,7 +435,6 @@ package rtu_ref_model;
     outcome_t newest;
     bit matched;
     int latency;
-    int key;
     logic [3:0] group;
     s = int'(data[CREQ_TAG_LSB + CTAG_SLICE_LSB +: 3]);
     tag = data[CREQ_TAG_LSB +: 12];
@@ -476,24 +471,11 @@ package rtu_ref_model;
       if (latency > max_latency) max_latency = latency;
       if (latency > pair_latency[s][c]) pair_latency[s][c] = latency;
     end
-    if (s == watch_slice && tag == watch_tag) watch_latency = latency;
-    key = s * 4096 + int'(tag);
-    if (arrival_cycle.exists(key) && arrival_cycle[key] < 0) arrival_cycle[key] = cycle;
     pend_valid[s][tag] = 1'b0;
     pend_count[s]--;
     host_pass[s]++;
     out_gp[group][data[CREQ_TAG_LSB + CTAG_PARITY]]++;
     out_slice[s]++;
-  endfunction
-
-  function automatic void track_arrival(int s, logic [11:0] tag);
-    arrival_cycle[s * 4096 + int'(tag)] = -1;
-  endfunction
-
-  // Cycle in which a tracked request was valid at its channel, or -1
-  function automatic longint arrival(int s, logic [11:0] tag);
-    if (!arrival_cycle.exists(s * 4096 + int'(tag))) return -1;
-    return arrival_cycle[s * 4096 + int'(tag)];
   endfunction
 
   function automatic void reject_seen(int s, logic [23:0] data);

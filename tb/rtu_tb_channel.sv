@@ -71,7 +71,7 @@ module rtu_tb_channel
       if (since_reset >= INIT_CREDIT_DELAY && initial_left > 0) begin
         send_credit = 1'b1;
         initial_left <= initial_left - 1;
-      end else if (!free_hold[chan] && free_due.size() > 0 && free_due[0] <= cycle) begin
+      end else if (free_due.size() > 0 && free_due[0] <= cycle) begin
         void'(free_due.pop_front());
         send_credit = 1'b1;
       end

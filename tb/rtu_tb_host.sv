@@ -24,7 +24,6 @@ module rtu_tb_host
   longint      rej_return_due [$];
   logic [95:0] next;
   int          host;
-  bit          slot_open;
 
   initial begin
     req_valid = 1'b0;
@@ -89,9 +88,8 @@ module rtu_tb_host
       host_credit_now[host] = credits;
       rej_granted_now[host] = rej_granted;
 
-      // Requests, in the host's own slots
-      slot_open = (cycle + 1) % longint'(host_period[host]) == longint'(host_phase[host]);
-      if (!stop && slot_open && (credits + int'(req_credit === 1'b1)) > 0 && next_request(host, next)) begin
+      // Requests
+      if (!stop && (credits + int'(req_credit === 1'b1)) > 0 && next_request(host, next)) begin
         req_valid <= 1'b1;
         req_data <= next;
         host_sent(host, next, cycle + 1);

@@ -8,14 +8,10 @@ package rtu_tb_traffic;
   localparam int MODE_RANDOM = 2;                 // uniformly random channel, basic tables
   localparam int MODE_HOT    = 3;                 // every host to hot_channel, basic tables
   localparam int MODE_MIXED  = 4;                 // random lines over the mixed tables
-  localparam int MODE_CHANNEL = 5;                // host k to host_channel[k], basic tables
 
   int          host_mode    [0:7];
   int          host_rate    [0:7];                // percent of cycles with a new request
-  int          host_period  [0:7];                // slot period in cycles
-  int          host_phase   [0:7];                // cycle of the host's slot within the period
   int          hot_channel = 0;
-  int          host_channel [0:7];
   int          write_percent = 50;
   logic [95:0] host_queue   [0:7][$];
   logic [11:0] next_tag     [0:7];
@@ -29,7 +25,6 @@ package rtu_tb_traffic;
   int          cpl_delay_min = 2;
   int          cpl_delay_max = 6;
   bit          cpl_hold      [0:7];
-  bit          free_hold     [0:7];               // keep every buffer entry, so no request credit returns
   bit          cpl_chain     [0:7];               // hold each completion until a newer request arrives
   logic [19:0] cpl_inject    [0:7][$];            // completions for no request
 
@@ -48,15 +43,11 @@ package rtu_tb_traffic;
     for (int i = 0; i < 8; i++) begin
       host_mode[i] = MODE_IDLE;
       host_rate[i] = 100;
-      host_period[i] = 1;
-      host_phase[i] = 0;
       host_queue[i].delete();
       next_tag[i] = 12'(i * 37);
       rej_credits[i] = 8;
       chan_credits[i] = 8;
-      host_channel[i] = i;
       cpl_hold[i] = 1'b0;
-      free_hold[i] = 1'b0;
       cpl_chain[i] = 1'b0;
       cpl_inject[i].delete();
     end
@@ -129,7 +120,6 @@ package rtu_tb_traffic;
       MODE_OWN:    req = basic_request(h, h, stream);
       MODE_RANDOM: req = basic_request(h, rnd_range(stream, 0, 7), stream);
       MODE_HOT:    req = basic_request(h, hot_channel, stream);
-      MODE_CHANNEL: req = basic_request(h, host_channel[h], stream);
       default:     req = mixed_request(h, stream);
     endcase
     return 1'b1;
