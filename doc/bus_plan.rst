@@ -158,7 +158,7 @@ Stations
        beside its ``rst_n`` pin
 
 The spine band is the space between the south row's pin edge and the north
-row's (200.88 to 261.36 um in the routed top of ``c70e030``). No station may be
+row's (200.88 to 261.36 um in the routed top of ``73b22cd``). No station may be
 farther than 300 um from the next one along its bus, counted as the
 Manhattan distance between the centroids of the two stations' registers (or
 of the pins they serve). The one exception is the hop from C0 into the
@@ -359,8 +359,8 @@ with its figures from the routed top: clock to QN 70 ps at SS and 33 ps at FF
 for the synchronizer's second flop, 94 ps at SS for a slice's stage with its
 inverter, recovery 24.8 ps at SS and removal 21.4 ps at FF (figures of the
 twelve-descriptor layout). The synchronizer stands in the middle of the
-spine. On the layout of ``c70e030`` its station lies 339.9 to 377.8 um from
-the C0 stations and 215.4 to 233.7 um from the H0 stations (Manhattan
+spine. On the layout of ``73b22cd`` its station lies 325.6 to 387.5 um from
+the C0 stations and 215.6 to 231.5 um from the H0 stations (Manhattan
 distance between the registers' centroids in the top's final DEF), so the
 plan takes 400 um of repeated M4 (237.6 ps) and the 40 ps of a fanout tree.
 
@@ -541,10 +541,11 @@ share. ``make check-port-shares`` reads the functional constraints on the
 synthesized slice and compares the delay applied at every bit of every port
 with this table, one port at a time. Where the two sides'
 needs together exceed the period, the slice keeps its 10 ps and the top's
-side stays short: on the layouts of ``c70e030`` that is fourteen port groups
-on the top's side (up to 63.5 ps on ``xreq_data`` and 38.5 ps on
-``cfg_rdata``) and none on the slice's, with positive flat slack at every pin
-(``doc/integration.rst``, port budgets; listed as ``flat_timing_budgets``).
+side stays short: on the layouts of ``73b22cd`` that is five port groups on
+the top's side (up to 51.4 ps on ``xreq_data`` and 25.1 ps on ``cfg_rdata``)
+and one on the slice's (1.1 ps on ``req_data``), with positive flat slack at
+every pin (``doc/integration.rst``, port budgets; listed as
+``flat_timing_budgets``).
 
 
 Checks
@@ -609,7 +610,7 @@ hold buffers of its short hops. Each H1 and X0 station is 40 rows
 the configuration station, twice as tall, stands in the middle. The rest
 of the spine stays free for the repeaters of the buses that pass.
 
-.. list-table:: Station regions in the routed top of ``c70e030`` (um)
+.. list-table:: Station regions in the routed top of ``73b22cd`` (um)
    :header-rows: 1
    :widths: 22 38 40
 
@@ -678,7 +679,7 @@ the queues stood near x = 250 um, and both broke timing:
 Without a fence, C0 lay 325 to 380 um from the router's queues at twelve
 descriptors, so we allow 400 um on that hop. The budget above shows
 282.6 ps of setup margin at that length, which holds the router's write
-decode. On the layout of ``c70e030`` the hop is 119.9 to 223.5 um long.
+decode. On the layout of ``73b22cd`` the hop is 101.7 to 225.2 um long.
 
 
 Results
@@ -715,11 +716,14 @@ Routed top
 ----------
 
 We ran the routed check (``scripts/check_bus_plan.tcl`` with the settings of
-``make check-bus-plan-final``) on the layout of ``c70e030``. It says BUS
-PLAN CHECK PASS with 175 misses, every one listed in ``signoff/pending``:
-the plan's stations hold, and its flights, layers and one hop length do not.
+``make check-bus-plan-final``) on the layout of ``73b22cd``. That layout is
+the matcher ECO on the frozen routed top of ``2b5fd3e``. The ECO replaces
+the crossbar matcher's logic and repairs the paths that it slowed, and every
+station register stays where it stood. The check says BUS PLAN CHECK PASS
+with 170 misses under 16 keys, every one listed in ``signoff/pending``: the
+plan's stations hold, and its flights, layers and two hop lengths do not.
 
-.. list-table:: Routed top against the plan, layout of ``c70e030``
+.. list-table:: Routed top against the plan, layout of ``73b22cd``
    :header-rows: 1
    :widths: 22 22 20 18 18
 
@@ -729,90 +733,134 @@ the plan's stations hold, and its flights, layers and one hop length do not.
      - Wire on M4 to M7
      - Longest repeater span
    * - Host request
-     - 419.1 (198.2), H0 6 to H1 6
-     - 18.1 (15)
-     - 69.8% of 160,179 um
-     - 69.1 um
+     - 408.7 (198.2), H0 7 to H1 7
+     - 18.3 (15)
+     - 71.1% of 157,995 um
+     - 72.0 um
    * - Host reject and credit
-     - 432.6 (198.2), H1 7 to H0 7
-     - 32.1 (20)
-     - 66.1% of 67,720 um
-     - 66.7 um
+     - 423.6 (198.2), H1 7 to H0 7
+     - 30.6 (20)
+     - 70.2% of 67,389 um
+     - 69.1 um
    * - Crossbar request
-     - 355.6 (198.2), slice 4 to X0 4
-     - 7.6 (15), X0 6 into the crossbar
-     - 79.1% of 534,760 um
-     - 92.4 um
+     - 338.5 (198.2), slice 4 to X0 4
+     - 8.5 (15), X0 4 into the crossbar
+     - 81.1% of 506,340 um
+     - 84.1 um
    * - Crossbar credit and completions
-     - 455.3 (198.2), router to X0 5
-     - 8.4 (15), crossbar to X0 7
-     - 73.3% of 43,624 um
-     - 81.0 um
+     - 423.2 (198.2), router to X0 4
+     - 9.7 (15), crossbar to X0 7
+     - 77.1% of 42,505 um
+     - 92.7 um
    * - Configuration bus
-     - 352.4 (218.2), station to slice 7
-     - 13.3 (15), sequencer to the station
-     - 79.3% of 103,549 um
-     - 95.1 um
+     - 325.4 (218.2), station to slice 7
+     - 10.0 (15), sequencer to the station
+     - 79.5% of 101,030 um
+     - 89.6 um
    * - Read data and done
-     - 387.6 (238.2), slice 3 to the station
-     - 36.7 (15)
-     - 70.6% of 12,931 um
-     - 65.8 um
+     - 373.4 (238.2), slice 7 to the station
+     - 28.9 (15)
+     - 75.6% of 12,918 um
+     - 79.4 um
    * - Channel links
-     - 453.0 (198.2), crossbar to C0 4
-     - 7.2 (15), crossbar to C0 3
-     - 77.9% of 127,882 um
-     - 93.3 um
+     - 439.2 (198.2), crossbar to C0 0
+     - 8.0 (15), crossbar to C0 1
+     - 75.5% of 120,322 um
+     - 86.2 um
    * - Core reset
-     - 457.4 (277.6), synchronizer to the router's stage
-     - 24.5 (35), synchronizer to H1 3's stage
-     - 68.2% of 1,134 um
-     - 52.3 um
+     - 442.7 (277.6), synchronizer to C0 6's stage
+     - 24.8 (35), synchronizer to the configuration station's stage
+     - 69.8% of 1,087 um
+     - 54.8 um
+
+.. list-table:: Misses of the routed check by key, layout of ``73b22cd``
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Key in ``signoff/pending``
+     - Misses
+   * - ``bus_flight_station_SS``
+     - 50
+   * - ``bus_flight_reset_clear_SS``
+     - 24
+   * - ``bus_flight_station_FF``
+     - 16
+   * - ``bus_flight_cfg_fanout_SS``
+     - 10
+   * - ``bus_flight_read_merge_SS``
+     - 9
+   * - ``bus_flight_pins_to_h0_SS``
+     - 8
+   * - ``bus_flight_h0_to_pins_SS``
+     - 8
+   * - ``bus_flight_pins_to_c0_SS``
+     - 8
+   * - ``bus_flight_c0_to_router_SS``
+     - 8
+   * - ``bus_layers``
+     - 8
+   * - ``bus_flight_slice_reset_FF``
+     - 6
+   * - ``bus_flight_unit_logic_FF``
+     - 5
+   * - ``bus_flight_reset_clear_FF``
+     - 4
+   * - ``bus_flight_c0_to_pins_SS``
+     - 3
+   * - ``bus_flight_c0_to_router_FF``
+     - 2
+   * - ``bus_segment_length``
+     - 1 (two hops)
+   * - Total
+     - 170
 
 What holds:
 
 - every station register, reset stages included, and the core reset
   synchronizer lie inside their fences, and H0, H1, X0, C0 and the
   configuration station inside their bands;
-- no repeater stands farther than 95.1 um from the next cell of its path,
+- no repeater stands farther than 92.7 um from the next cell of its path,
   well inside the pitch;
-- the slice reset hop flies 19.3 to 73.6 ps at SS against 135.0, and the
-  synchronizer reaches 17 of the 41 stages within 277.6 ps at SS (49.2 to
-  248.9 ps).
+- the slice reset hop flies 19.9 to 73.4 ps at SS against 135.0, and the
+  synchronizer reaches 17 of the 41 stages within 277.6 ps at SS (49.1 to
+  273.6 ps).
 
 What misses, and why:
 
 - Flight at SS. The flow never places the planned repeaters. The repairs
   buffer the spine with small buffers and stop once slack is positive, so a
   station hop takes far longer than the repeated M4 planned. The worst
-  station segment, the completion router to X0 5 (455.3 ps), still meets
-  setup by 93.5 ps without derates. The routed ``SDFHx1`` also launches
-  later than the 51.2 ps planned (68.2 ps from clock to QN on the
-  configuration bus's worst path).
+  station segment, the crossbar to C0 0 (439.2 ps), still meets setup by
+  135.5 ps without derates. The routed ``SDFHx1`` also launches later than
+  the 51.2 ps planned (70.6 ps from clock to QN on the configuration bus's
+  worst path).
 - Pins. The zero minimum delay at the host and channel inputs makes the hold
-  repair put a chain of buffers behind each input buffer (five on the path
-  below), which gives 69.2 to 82.8 ps at FF from the west pins to H0 and
-  89.0 to 93.0 ps from the east pins to C0, against the 40 ps planned, and
-  216.6 to 225.8 ps at SS from the west pins. A minimum of 40 ps at FF and a
+  repair put a chain of buffers behind each input buffer (four on the path
+  below), which gives 68.7 to 79.0 ps at FF from the west pins to H0 and
+  75.0 to 82.1 ps from the east pins to C0, against the 40 ps planned, and
+  220.2 to 227.9 ps at SS from the west pins. A minimum of 40 ps at FF and a
   maximum of 53.5 ps at SS cannot both hold, since the same cells are about
   three times as slow at SS.
 - Flight at FF. The crossbar's and the router's output registers and the
   crossbar's queue storage are placed beside the X0 and C0 stations they
-  talk to, X0 2, 3, 6 and 7 beside their slices' pins, the sequencer beside
-  its station, and six slices' reset stages beside their ``rst_n`` pins,
-  so 27 hops fly 7.2 to 14.3 ps at FF against a least of 15. The
-  synchronizer reaches the stage of H1 3 in 24.5 ps against 35. The hold
-  repair pads to each path's own hold need, not to the plan's least, and
-  flat hold at FF passes with +5.1 ps (``make flat-timing``).
-- Core reset. The release takes 293.4 to 457.4 ps at SS to 24 of the 41
-  stages, against 277.6, and longest to the completion router's stage
-  (457.4 ps) and the H0 stages (413.4 to 450.7 ps). The recovery check still
-  passes at the router's stage with 147.9 ps to spare at SS (without
-  derates).
-- Layers. Only 66.1 to 79.3% of each bus's wire lies on M4 to M7, against
+  talk to, X0 2, 3 and 7 beside their slices' pins, the sequencer beside
+  its station, C0 4 and C0 6 beside their channels' router queues for slice 7,
+  and six slices' reset stages beside their ``rst_n`` pins, so 29 hops fly
+  8.0 to 14.8 ps at FF against a least of 15. Two of them are C0 into the
+  router's queues (10.6 ps from C0 6 and 12.3 ps from C0 4), listed under
+  ``bus_flight_c0_to_router_FF``. The synchronizer reaches the stages of
+  the configuration station, H1 2, H1 3 and slice 1 in 24.8 to 27.0 ps
+  against 35. The hold repair pads to each path's own hold need, not to the
+  plan's least, and flat hold at FF passes with +5.1 ps
+  (``make flat-timing``).
+- Core reset. The release takes 302.5 to 442.7 ps at SS to 24 of the 41
+  stages, against 277.6, and longest to the C0 stages (440.9 to 442.7 ps)
+  and the completion router's stage (429.1 ps). The recovery check still
+  passes at C0 6's stage with 171.0 ps to spare at SS (without derates).
+- Layers. Only 69.8 to 81.1% of each bus's wire lies on M4 to M7, against
   85%, because every repair buffer adds two pin accesses on M2 and M3.
 - Hop length. The completion router's output registers stay by its queues,
-  324.9 um from X0 4 and 311.0 um from X0 6 against 300 um.
+  369.7 um from X0 4 and 315.2 um from X0 5 against 300 um.
 
 These are gaps between the plan and what the flow's repairs built. The
 check does not judge slack, which sign-off and the routed checks do. Closing
@@ -821,12 +869,11 @@ planned pitch and cell, which is a change to the layout stages that this
 check does not make. The check's log has the worst path of each kind of hop
 (``PATH`` lines), for example the west pins into H0 0::
 
-     340.0  785.5 v input external delay
-      22.6  808.2 v host_req_data[60] (in)
-      48.8  857.0 v input21816/Y (BUFx3_ASAP7_75t_R)
-      39.4  896.4 v hold34423/Y (BUFx2_ASAP7_75t_R)
-      28.4  924.7 v hold34424/Y (BUFx2_ASAP7_75t_R)
-      27.5  952.2 v hold34425/Y (BUFx2_ASAP7_75t_R)
-      37.0  989.2 v hold83017/Y (BUFx4_ASAP7_75t_R)
-      22.1 1011.3 v hold99077/Y (BUFx2_ASAP7_75t_L)
-       0.0 1011.4 v gen_host[0].u_h0.fwd_data_out[60]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     340.0  789.1 v input external delay
+      11.6  800.8 v host_req_data[18] (in)
+      56.0  856.7 v input21469/Y (BUFx4_ASAP7_75t_R)
+      52.7  909.4 v hold29018/Y (BUFx4_ASAP7_75t_R)
+      40.0  949.4 v hold29019/Y (BUFx4_ASAP7_75t_R)
+      39.0  988.4 v hold29020/Y (BUFx4_ASAP7_75t_R)
+      28.6 1017.0 v hold92637/Y (BUFx2_ASAP7_75t_R)
+       0.0 1017.0 v gen_host[0].u_h0.fwd_data_out[18]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)

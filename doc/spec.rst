@@ -332,7 +332,7 @@ tree, so at FF the early derate on the registers' clock (about 135 ps) and
 the late one on the branch take most of the offset back, and a register next
 to an SRAM input would miss its hold by about 15 ps on the offset alone. The
 input hold is therefore bought with hold buffers, as for any other path
-(routed hold of the slice of ``c70e030`` +5.1 ps), and the offset is set
+(routed hold of the slice of ``73b22cd`` +5.1 ps), and the offset is set
 for the read path and the input setup only. ``make sram-offset`` holds
 every bank of the routed slice within 10 ps of its class's plan at SS on
 the final SPEF. The 10 ps cover the spread inside a
@@ -343,7 +343,7 @@ hold buffers at FF. In the
 routed slice of commit ``316dce5`` (twelve descriptors) the bucket banks stood 27.8 to 29.1 ps
 ahead at SS and the range and bitmap banks 31.2 to 33.6 ps, and 16 to 22 ps
 at FF (``runs/sram_offset.rst``). At ten descriptors, with five bucket
-banks, the routed slice of ``c70e030`` has the bucket banks 26.6 to 28.1 ps
+banks, the routed slice of ``73b22cd`` has the bucket banks 26.6 to 28.1 ps
 ahead at SS and the range and bitmap banks 24.7 to 26.3 ps
 (``make sram-offset``).
 
@@ -440,7 +440,7 @@ spine height. A 40 x 40 um keep-out at the southeast corner holds the die's
 process monitor and fuse bank. It takes no cell and no signal or supply shape
 on M1 to M7. Channel pins are spread along the east edge above it.
 
-The routed top of ``c70e030`` at ten descriptors (``make final-figures``
+The routed top of ``73b22cd`` at ten descriptors (``make final-figures``
 and the top's final DEF) is laid out as below.
 All coordinates are in um from the die's southwest corner.
 
@@ -467,11 +467,11 @@ All coordinates are in um from the die's southwest corner.
    * - Host pins, ``clk``, ``rst_n``
      - west edge, y = 203.1 to 259.1, M4 and M6
    * - Channel request pins
-     - east edge, y = 150.5 to 311.1, M4 and M6
+     - east edge, y = 149.2 to 314.3, M4 and M6
    * - Completion pins
      - east edge, y = 42.3 to 460.2, M4 and M6
    * - Register port, ``mgmt_clk``, ``mgmt_rst_n``
-     - north edge, x = 214.9 to 228.9, M5
+     - north edge, x = 214.9 to 229.5, M5
    * - Scan and test pins
      - north edge, x = 2.0 to 580.6, M5
 
@@ -493,9 +493,9 @@ All coordinates are in um from the die's southwest corner.
 
 A credit pin sits beside the link that it belongs to. Slices route up to M6
 and the top up to M7. M8 and M9 carry power only. The bus plan's check on the
-routed top (``make check-bus-plan-final``, layout of ``c70e030``) finds every
+routed top (``make check-bus-plan-final``, layout of ``73b22cd``) finds every
 station in its band; the longest hops are those from the completion router's
-outputs to X0 4 and X0 6, 324.9 and 311.0 um against 300 (listed as
+outputs to X0 4 and X0 5, 369.7 and 315.2 um against 300 (listed as
 ``bus_segment_length`` in ``signoff/pending``).
 
 Inside a slice the bucket banks stand in two columns along the west and east
@@ -509,7 +509,7 @@ follows the data flow: the bucket index reaches all five banks at once, the
 select takes the lowest matching slot, and its range number reads the range
 and bitmap banks in a row near the north edge, beside the translate logic
 and the pins, facing it. The fan-out is the slice's hardest placement. On the
-routed slice of ``c70e030`` its paths from a bank's row capture into a
+routed slice of ``73b22cd`` its paths from a bank's row capture into a
 checker's syndrome end at +10.5 ps at SS, and only the epoch counters'
 update is tighter, at +10.4 ps (``build/rtu_slice/reports/final_paths_SS.txt``).
 Macros use R0, MY, MX or R180 only, sit on the placement grid and on the
@@ -605,11 +605,11 @@ rest on the SRAM power above and are therefore estimates.
    * - ``rtu_slice``
      - 54.5 mW
      - 0.31% on VDD, 2.2 mV; 0.49% on VSS, 3.4 mV (0.7%)
-     - sign-off in ``make signoff`` on ``c70e030``
+     - sign-off on ``73b22cd``
    * - ``rtu_top``
-     - 478.3 mW, the slices at 54.5 mW each
+     - 479.1 mW, the slices at 54.5 mW each
      - 1.66% on VDD, 11.6 mV; 1.56% on VSS, 10.9 mV (2.3%)
-     - sign-off in ``make signoff`` on ``c70e030``
+     - sign-off of the ECO's top on ``73b22cd``
 
 Both levels keep margin to their share, 0.21% in the slice and 0.64% in the
 top, and together they read 2.05% on the worst rail against 3%.
@@ -703,7 +703,7 @@ tree, port and hold buffers and the routed repair then add the rest, so the
 outline is sized at 56% before placement and reaches the specification's
 63% routed. Each configuration's outline is fixed once sized
 (``frozen_core_widths`` in ``flow/rtu_slice.cfg.tcl``). The routed slice of
-``c70e030`` at ten descriptors (``make final-figures``) is:
+``73b22cd`` at ten descriptors (``make final-figures``) is:
 
 .. list-table:: Routed slice
    :header-rows: 1
@@ -724,7 +724,7 @@ outline is sized at 56% before placement and reaches the specification's
 
 The plan estimated 38,000 cells and about 7,300 flops per slice. The routed
 slice holds 8,392 registers on ``clk`` (``make final-figures``, layout of
-``c70e030``), more than estimated because the bucket row capture and the
+``73b22cd``), more than estimated because the bucket row capture and the
 syndromes of ten descriptors are wider than the plan's count, and the clock
 tree, hold and repair buffers bring the cell count from 26,930 synthesized
 to 34,215.
@@ -791,16 +791,16 @@ M4 runs east-west at a 48 nm pitch and M6 at 64 nm (the kit's technology
 LEF). The routed spine is 60.48 um high (28 steps of the 2.16 um grid that
 the slice rows and M4 tracks share), which gives 1,260 M4 tracks and 945 M6
 tracks, 2,205 in all. The peak of 1,482 wires uses two thirds of them, and
-the rest serves the stations' own wiring, the grid's vias and the 26,089
-buffers and 2,792 inverters of the top's repair, 24,147 of them in the spine
-band (``make check-bus-plan-final``, layout of ``c70e030``). The west end's
+the rest serves the stations' own wiring, the grid's vias and the 24,464
+buffers and 2,789 inverters of the top's repair, 22,614 of them in the spine
+band (``make check-bus-plan-final``, layout of ``73b22cd``). The west end's
 992 host pins fit in 56 um of the west edge on M4 and M6.
 
 Die
 ~~~
 
 The die follows from the slices, the channels, the spine and the east
-region, as routed in the layout of ``c70e030`` at ten descriptors:
+region, as routed in the layout of ``73b22cd`` at ten descriptors:
 
 * height: margin 2.16 + slice 198.72 + spine 60.48 + slice 198.72 +
   margin 2.16 = 462.24 um;
@@ -809,8 +809,8 @@ region, as routed in the layout of ``c70e030`` at ten descriptors:
 
 That is 269,379 um2 and 1.26 wide to 1 tall, against the plan's 1.3 and
 within the 0.05 that the floorplan check allows; the top's own cells,
-178,568 routed without taps and fill, take 30.3% of the core that the slices
-and the keep-out leave, and 15.3% of them are SLVT (limit 32%). The east
+171,016 routed without taps and fill, take 30.0% of the core that the slices
+and the keep-out leave, and 17.0% of them are SLVT (limit 32%). The east
 region holds the crossbar's output registers, the completion queues and the
 channel stations; the crossbar's queues, 448 entries (seven per slice and
 channel) of 78 bits, about 35,000 flops, stand beside their X0 stations in
@@ -872,24 +872,37 @@ longer hop, from C0 to the completion router's queues, is allowed 400 um
 needs at least 15 ps of early flight at FF, which repeated M4 gives from
 40 um on, and the hold repair gives the shorter hops.
 
-On the routed top of ``c70e030`` the longest hop is 324.9 um, from the
-completion router to X0 4. In the routed ECO stage every LVT register that
-starts a path with less than 10 ps of setup slack (40 ps on a path to an
-output) takes its SLVT twin of the same footprint and pins, 44 registers on
-this top, most of them output registers of the H0 and C0 stations
-(``flow/eco.tcl``). The top's finishing stage then reads +6.3 ps of setup
-and +5.8 ps of hold (``build/rtu_top/reports/final_summary.txt``). The
-sign-off of the top of ``c70e030`` read +6.6 ps of setup and +4.7 ps of
-hold over all paths. Flat timing over both levels (``make flat-timing`` on
-``c70e030``) finds a slice's port registers and the top's registers across
-the same pin at most 20.9 ps apart at SS (30 ps planned), once the trunk
-trim aims each column at the middle of the top's registers across its
-slices' pins (section Clocking). At FF the same run found 21.5 ps.
-The top's side of fourteen slice port groups still takes more than its share
-at SS (``flat_timing_budgets`` in ``signoff/pending``). The flat slack at
-every slice pin stays positive (+12.3 ps of setup at SS, and +35.7 ps of
-hold at FF), because the other side of each pin leaves part
-of its share unused.
+On the routed top of ``73b22cd`` the longest hop is 369.7 um, from the
+completion router to X0 4.
+
+The delivered top is an ECO of the crossbar matcher on the frozen routed top
+of ``2b5fd3e``, which make still builds unchanged. The matcher change and its
+tests stand as patches in ``eco/matcher`` that make applies to a copy of the
+RTL and testbench. The ECO (``make route-top-eco``) replaces the next-state logic of 168
+matcher registers (the accept and grant pointers and 40 new rest counts) in
+the frozen database. It removes 226 cells, adds 1,983 from the patched
+netlist and the rest counts to the scan chains, places the new logic again
+with the matcher's own combinational cells (5,133 cells in all) while the
+other cells stay locked, and routes it; legalization moved seven registers
+of the matcher's region by one or two sites. Gates on the late paths then take
+their SLVT twins and the routed repair runs. Further SLVT swaps and at most
+three rounds of upsizing restore every path into a slice, a C0 forward
+register or a reset stage that the patch slowed. The finishing stage reads
++11.0 ps of setup and +6.8 ps of hold
+(``build/rtu_top_eco/reports/final_summary.txt``). The
+sign-off of the ECO's top read +10.7 ps of setup and +6.7 ps of hold over
+all paths.
+
+Flat timing over both levels (``make flat-timing`` on ``73b22cd``) finds a
+slice's port registers and the top's registers across the same pin at most
+18.9 ps apart at SS (30 ps planned), once the trunk trim aims each column at
+the middle of the top's registers across its slices' pins (section
+Clocking). At FF the same run found 18.4 ps. The top's side of five slice
+port groups and the slice's side of one (``req_data``, by 1.1 ps) still take
+more than their shares at SS (``flat_timing_budgets`` in
+``signoff/pending``). The flat slack at every slice pin stays positive
+(+18.0 ps of setup at SS and +39.2 ps of hold at FF), because the other side
+of each pin leaves part of its share unused.
 
 The bus plan (``doc/bus_plan.rst``) lists each bus's stations, layers and
 repeater pitch, and a script holds the placed and the routed design to it.

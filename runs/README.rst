@@ -6,84 +6,88 @@ This table holds every run so far, one row a level, and each run that decided so
 Timing is at the slow corner with ideal clocks on placed wires until the clock tree is built.
 Area is the die.
 
-======================  =========  ==================  ========  ========  =======  ========  =======  =============
-Run                     Level      Stage reached       WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Area (um)
-======================  =========  ==================  ========  ========  =======  ========  =======  =============
-`First placement`_      rtu_slice  detailed placement  +9.4      0.0       not run  not run   not run  100.4 x 198.7
-`First placement`_      rtu_top    detailed placement  -28.3     -499.0    not run  not run   not run  600.9 x 462.2
-X0 on every slice link  rtu_top    detailed placement  +27.7     0.0       not run  not run   not run  600.9 x 462.2
-`Sizing`_ at 8, 10, 12  both       synthesis           not run   not run   not run  not run   not run  not run
-12 descriptors          rtu_slice  detailed placement  +22.9     0.0       not run  not run   not run  112.0 x 198.7
-12 descriptors          rtu_top    detailed placement  +11.2     0.0       not run  not run   not run  600.9 x 462.2
-Stitched, bus budgets   rtu_slice  detailed placement  +12.1     0.0       not run  not run   not run  112.0 x 198.7
-Stitched, bus budgets   rtu_top    detailed placement  +21.9     0.0       not run  not run   not run  600.9 x 462.2
-Stations fenced         rtu_top    detailed placement  +4.9      0.0       not run  not run   not run  600.9 x 462.2
-`Mutants`_, first draw  both       bench               not run   not run   not run  not run   not run  not run
-CI trial                rtu_slice  detailed placement  +24.9     0.0       not run  not run   not run  112.1 x 198.7
-CI trial                rtu_top    detailed placement  +13.1     0.0       not run  not run   not run  600.9 x 462.2
-`First route`_ at 0.63  rtu_slice  detailed route      -11.6     -86.4     +6.9     20%/130%  5,073    112.1 x 198.7
-`First route`_ at 0.56  rtu_slice  finished (GDS)      +1.2      0.0       +5.0     23%/145%  0        117.7 x 198.7
-Slice sign-off          rtu_slice  sign-off            +14.9     0.0       +4.4     not run   0        117.7 x 198.7
-Top, east 99 um         rtu_top    finished (GDS)      -41.1     -2955.1   -14.7    not kept  0        600.9 x 462.2
-Top, east 99 um, again  rtu_top    global route        -269.3    -44227.5  +1.6     not kept  not run  600.9 x 462.2
-Top, east 122 um        rtu_top    finished (GDS)      -4.7      -16.4     +5.5     not kept  0        623.8 x 462.2
-Top sign-off            rtu_top    sign-off (part)     +6.4      0.0       +1.8     not run   running  623.8 x 462.2
-`Second route`_         rtu_slice  finished (GDS)      +7.8      0.0       +5.3     not kept  0        117.7 x 198.7
-`Second route`_         rtu_top    finished (GDS)      +3.1      0.0       +9.0     not kept  0        623.8 x 462.2
-Slice sign-off (2)      rtu_slice  sign-off            -0.4      -0.4      +7.3     not run   0        117.7 x 198.7
-Budgets read on wires   rtu_slice  finished (GDS)      +5.3      0.0       +5.2     not kept  0        117.7 x 198.7
-Budgets read on wires   rtu_top    finished (GDS)      +0.7      0.0       +8.0     not kept  0        623.8 x 462.2
-Slice sign-off (3)      rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
-Top setup target        rtu_top    finished (GDS)      +6.0      0.0       +8.0     not kept  0        623.8 x 462.2
-Top sign-off (3)        rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
-`make signoff`_         rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
-`make signoff`_         rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
-`Top clock`_            rtu_top    finished (GDS)      +0.5      0.0       +9.2     not kept  0        623.8 x 462.2
-`SRAM offset`_          rtu_slice  finished (GDS)      +4.0      0.0       +5.2     not kept  0        117.7 x 198.7
-`Reset and budgets`_    rtu_top    finished (GDS)      -68.1     -17084.0  +1.3     not kept  0        623.8 x 462.2
-`Reset and budgets`_    rtu_slice  finished (GDS)      +14.8     0.0       +9.4     not kept  0        117.7 x 198.7
-`Reset and budgets`_    rtu_top    finished (GDS)      +6.4      0.0       +8.8     not kept  0        623.8 x 462.2
-`Reset and budgets`_    rtu_slice  finished (GDS)      +5.5      0.0       +5.8     not kept  0        117.7 x 198.7
-`Reset and budgets`_    rtu_top    finished (GDS)      +2.9      0.0       +8.6     not kept  0        623.8 x 462.2
-`Reset and budgets`_    rtu_slice  finished (GDS)      +1.2      0.0       +2.1     not kept  0        117.8 x 198.7
-`Reset and budgets`_    rtu_top    finished (GDS)      +1.4      0.0       +5.8     not kept  0        624.2 x 462.2
-`make signoff` 2cb9802  rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
-`make signoff` 2cb9802  rtu_top    sign-off            -0.2      -0.2      +9.2     not run   0        623.8 x 462.2
-`Port clocks`_ 02a2f8a  rtu_top    finished (GDS)      +5.5      0.0       +7.8     not kept  0        623.8 x 462.2
-`Port clocks`_ 02a2f8a  rtu_top    sign-off (part)     +7.7      0.0       +7.6     not run   not run  623.8 x 462.2
-`Port clocks`_ 499bdbc  rtu_top    finished (GDS)      +1.2      0.0       +7.8     not kept  0        623.8 x 462.2
-`Port clocks`_ 499bdbc  rtu_top    sign-off (part)     -7.7      -128.6    +7.6     not run   not run  623.8 x 462.2
-`Port clocks`_ 54f3bb8  rtu_top    finished (GDS)      +2.2      0.0       +6.6     not kept  0        623.8 x 462.2
-`Port clocks`_ 54f3bb8  rtu_top    sign-off (part)     -0.7      -1.1      +6.4     not run   not run  623.8 x 462.2
-`Port clocks`_ b0b5a21  rtu_top    finished (GDS)      +9.0      0.0       +6.6     not kept  0        623.8 x 462.2
-`Port clocks`_ b0b5a21  rtu_top    sign-off (part)     +3.0      0.0       +6.4     not run   not run  623.8 x 462.2
-`Cfg stations`_         rtu_top    finished (GDS)      -106.5    not kept  +5.0     not kept  0        623.8 x 462.2
-`Release 1.0`_ b0b5a21  rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
-`Release 1.0`_ b0b5a21  rtu_top    sign-off            +3.0      0.0       +6.4     not run   0        623.8 x 462.2
-`Ten descriptors`_      rtu_slice  finished (GDS)      +8.9      0.0       +5.3     not kept  0        105.8 x 198.7
-`Ten descriptors`_      rtu_top    finished (GDS)      -24.4     -1952.8   +9.4     not kept  0        600.9 x 462.2
-`Ten descriptors`_      rtu_top    finished (GDS)      +13.9     0.0       +7.4     not kept  0        582.8 x 462.2
-`Ten descriptors`_      rtu_top    finished (GDS)      +10.6     0.0       +9.0     not kept  0        582.8 x 462.2
-`Ten descriptors`_      rtu_slice  finished (GDS)      +9.5      0.0       +9.2     not kept  0        105.8 x 198.7
-`Ten descriptors`_      rtu_top    finished (GDS)      -10.0     -46.5     +8.0     not kept  0        582.8 x 462.2
-`Ten descriptors`_      rtu_top    finished (GDS)      +6.8      0.0       +6.6     not kept  0        582.8 x 462.2
-c9c1af4 slice sign-off  rtu_slice  sign-off            +16.3     0.0       +9.0     not run   0        105.8 x 198.7
-`Ten descriptors`_      rtu_slice  finished (GDS)      +11.5     0.0       +8.1     not kept  0        105.8 x 198.7
-`Ten descriptors`_      rtu_top    finished (GDS)      +9.5      0.0       +8.2     not kept  0        582.8 x 462.2
-`Release 1.1`_ 6c9c8e6  rtu_slice  sign-off            +17.1     0.0       +8.1     not run   0        105.8 x 198.7
-`Release 1.1`_ 6c9c8e6  rtu_top    sign-off            +17.2     0.0       +7.4     not run   0        582.8 x 462.2
-`Port shares`_ 2b5fd3e  rtu_slice  finished (GDS)      +10.4     0.0       +5.1     not kept  0        105.8 x 198.7
-`Port shares`_ 2b5fd3e  rtu_top    finished (GDS)      +10.2     0.0       +6.8     not kept  0        582.8 x 462.2
-`Port shares`_ 2b5fd3e  rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
-`Port shares`_ 2b5fd3e  rtu_top    sign-off            +9.0      0.0       +6.7     not run   0        582.8 x 462.2
-`Matcher`_ ea93212      rtu_top    finished (GDS)      +12.1     0.0       +5.3     not kept  0        582.8 x 462.2
-`Matcher`_ ea93212      rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
-`Matcher`_ ea93212      rtu_top    sign-off            +14.0     0.0       +5.4     not run   0        582.8 x 462.2
+=======================  =========  ==================  ========  ========  =======  ========  =======  =============
+Run                      Level      Stage reached       WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Area (um)
+=======================  =========  ==================  ========  ========  =======  ========  =======  =============
+`First placement`_       rtu_slice  detailed placement  +9.4      0.0       not run  not run   not run  100.4 x 198.7
+`First placement`_       rtu_top    detailed placement  -28.3     -499.0    not run  not run   not run  600.9 x 462.2
+X0 on every slice link   rtu_top    detailed placement  +27.7     0.0       not run  not run   not run  600.9 x 462.2
+`Sizing`_ at 8, 10, 12   both       synthesis           not run   not run   not run  not run   not run  not run
+12 descriptors           rtu_slice  detailed placement  +22.9     0.0       not run  not run   not run  112.0 x 198.7
+12 descriptors           rtu_top    detailed placement  +11.2     0.0       not run  not run   not run  600.9 x 462.2
+Stitched, bus budgets    rtu_slice  detailed placement  +12.1     0.0       not run  not run   not run  112.0 x 198.7
+Stitched, bus budgets    rtu_top    detailed placement  +21.9     0.0       not run  not run   not run  600.9 x 462.2
+Stations fenced          rtu_top    detailed placement  +4.9      0.0       not run  not run   not run  600.9 x 462.2
+`Mutants`_, first draw   both       bench               not run   not run   not run  not run   not run  not run
+CI trial                 rtu_slice  detailed placement  +24.9     0.0       not run  not run   not run  112.1 x 198.7
+CI trial                 rtu_top    detailed placement  +13.1     0.0       not run  not run   not run  600.9 x 462.2
+`First route`_ at 0.63   rtu_slice  detailed route      -11.6     -86.4     +6.9     20%/130%  5,073    112.1 x 198.7
+`First route`_ at 0.56   rtu_slice  finished (GDS)      +1.2      0.0       +5.0     23%/145%  0        117.7 x 198.7
+Slice sign-off           rtu_slice  sign-off            +14.9     0.0       +4.4     not run   0        117.7 x 198.7
+Top, east 99 um          rtu_top    finished (GDS)      -41.1     -2955.1   -14.7    not kept  0        600.9 x 462.2
+Top, east 99 um, again   rtu_top    global route        -269.3    -44227.5  +1.6     not kept  not run  600.9 x 462.2
+Top, east 122 um         rtu_top    finished (GDS)      -4.7      -16.4     +5.5     not kept  0        623.8 x 462.2
+Top sign-off             rtu_top    sign-off (part)     +6.4      0.0       +1.8     not run   running  623.8 x 462.2
+`Second route`_          rtu_slice  finished (GDS)      +7.8      0.0       +5.3     not kept  0        117.7 x 198.7
+`Second route`_          rtu_top    finished (GDS)      +3.1      0.0       +9.0     not kept  0        623.8 x 462.2
+Slice sign-off (2)       rtu_slice  sign-off            -0.4      -0.4      +7.3     not run   0        117.7 x 198.7
+Budgets read on wires    rtu_slice  finished (GDS)      +5.3      0.0       +5.2     not kept  0        117.7 x 198.7
+Budgets read on wires    rtu_top    finished (GDS)      +0.7      0.0       +8.0     not kept  0        623.8 x 462.2
+Slice sign-off (3)       rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
+Top setup target         rtu_top    finished (GDS)      +6.0      0.0       +8.0     not kept  0        623.8 x 462.2
+Top sign-off (3)         rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
+`make signoff`_          rtu_slice  sign-off            +13.4     0.0       +4.7     not run   0        117.7 x 198.7
+`make signoff`_          rtu_top    sign-off            +2.2      0.0       +8.1     not run   0        623.8 x 462.2
+`Top clock`_             rtu_top    finished (GDS)      +0.5      0.0       +9.2     not kept  0        623.8 x 462.2
+`SRAM offset`_           rtu_slice  finished (GDS)      +4.0      0.0       +5.2     not kept  0        117.7 x 198.7
+`Reset and budgets`_     rtu_top    finished (GDS)      -68.1     -17084.0  +1.3     not kept  0        623.8 x 462.2
+`Reset and budgets`_     rtu_slice  finished (GDS)      +14.8     0.0       +9.4     not kept  0        117.7 x 198.7
+`Reset and budgets`_     rtu_top    finished (GDS)      +6.4      0.0       +8.8     not kept  0        623.8 x 462.2
+`Reset and budgets`_     rtu_slice  finished (GDS)      +5.5      0.0       +5.8     not kept  0        117.7 x 198.7
+`Reset and budgets`_     rtu_top    finished (GDS)      +2.9      0.0       +8.6     not kept  0        623.8 x 462.2
+`Reset and budgets`_     rtu_slice  finished (GDS)      +1.2      0.0       +2.1     not kept  0        117.8 x 198.7
+`Reset and budgets`_     rtu_top    finished (GDS)      +1.4      0.0       +5.8     not kept  0        624.2 x 462.2
+`make signoff` 2cb9802   rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
+`make signoff` 2cb9802   rtu_top    sign-off            -0.2      -0.2      +9.2     not run   0        623.8 x 462.2
+`Port clocks`_ 02a2f8a   rtu_top    finished (GDS)      +5.5      0.0       +7.8     not kept  0        623.8 x 462.2
+`Port clocks`_ 02a2f8a   rtu_top    sign-off (part)     +7.7      0.0       +7.6     not run   not run  623.8 x 462.2
+`Port clocks`_ 499bdbc   rtu_top    finished (GDS)      +1.2      0.0       +7.8     not kept  0        623.8 x 462.2
+`Port clocks`_ 499bdbc   rtu_top    sign-off (part)     -7.7      -128.6    +7.6     not run   not run  623.8 x 462.2
+`Port clocks`_ 54f3bb8   rtu_top    finished (GDS)      +2.2      0.0       +6.6     not kept  0        623.8 x 462.2
+`Port clocks`_ 54f3bb8   rtu_top    sign-off (part)     -0.7      -1.1      +6.4     not run   not run  623.8 x 462.2
+`Port clocks`_ b0b5a21   rtu_top    finished (GDS)      +9.0      0.0       +6.6     not kept  0        623.8 x 462.2
+`Port clocks`_ b0b5a21   rtu_top    sign-off (part)     +3.0      0.0       +6.4     not run   not run  623.8 x 462.2
+`Cfg stations`_          rtu_top    finished (GDS)      -106.5    not kept  +5.0     not kept  0        623.8 x 462.2
+`Release 1.0`_ b0b5a21   rtu_slice  sign-off            +15.5     0.0       +8.3     not run   0        117.7 x 198.7
+`Release 1.0`_ b0b5a21   rtu_top    sign-off            +3.0      0.0       +6.4     not run   0        623.8 x 462.2
+`Ten descriptors`_       rtu_slice  finished (GDS)      +8.9      0.0       +5.3     not kept  0        105.8 x 198.7
+`Ten descriptors`_       rtu_top    finished (GDS)      -24.4     -1952.8   +9.4     not kept  0        600.9 x 462.2
+`Ten descriptors`_       rtu_top    finished (GDS)      +13.9     0.0       +7.4     not kept  0        582.8 x 462.2
+`Ten descriptors`_       rtu_top    finished (GDS)      +10.6     0.0       +9.0     not kept  0        582.8 x 462.2
+`Ten descriptors`_       rtu_slice  finished (GDS)      +9.5      0.0       +9.2     not kept  0        105.8 x 198.7
+`Ten descriptors`_       rtu_top    finished (GDS)      -10.0     -46.5     +8.0     not kept  0        582.8 x 462.2
+`Ten descriptors`_       rtu_top    finished (GDS)      +6.8      0.0       +6.6     not kept  0        582.8 x 462.2
+c9c1af4 slice sign-off   rtu_slice  sign-off            +16.3     0.0       +9.0     not run   0        105.8 x 198.7
+`Ten descriptors`_       rtu_slice  finished (GDS)      +11.5     0.0       +8.1     not kept  0        105.8 x 198.7
+`Ten descriptors`_       rtu_top    finished (GDS)      +9.5      0.0       +8.2     not kept  0        582.8 x 462.2
+`Release 1.1`_ 6c9c8e6   rtu_slice  sign-off            +17.1     0.0       +8.1     not run   0        105.8 x 198.7
+`Release 1.1`_ 6c9c8e6   rtu_top    sign-off            +17.2     0.0       +7.4     not run   0        582.8 x 462.2
+`Port shares`_ 2b5fd3e   rtu_slice  finished (GDS)      +10.4     0.0       +5.1     not kept  0        105.8 x 198.7
+`Port shares`_ 2b5fd3e   rtu_top    finished (GDS)      +10.2     0.0       +6.8     not kept  0        582.8 x 462.2
+`Port shares`_ 2b5fd3e   rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
+`Port shares`_ 2b5fd3e   rtu_top    sign-off            +9.0      0.0       +6.7     not run   0        582.8 x 462.2
+`Matcher`_ ea93212       rtu_top    finished (GDS)      +12.1     0.0       +5.3     not kept  0        582.8 x 462.2
+`Matcher`_ ea93212       rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
+`Matcher`_ ea93212       rtu_top    sign-off            +14.0     0.0       +5.4     not run   0        582.8 x 462.2
 `Held channel`_ 6bc6e47  rtu_top    finished (GDS)      -7.3      -42.7     +5.7     not kept  0        582.8 x 462.2
 `Held channel`_ c70e030  rtu_top    finished (GDS)      +6.3      0.0       +5.8     not kept  0        582.8 x 462.2
 `Held channel`_ c70e030  rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
 `Held channel`_ c70e030  rtu_top    sign-off            +6.6      0.0       +4.7     not run   0        582.8 x 462.2
-======================  =========  ==================  ========  ========  =======  ========  =======  =============
+`Matcher ECO`_ 2b5fd3e   rtu_top    finished (GDS)      +10.2     0.0       +6.8     not kept  0        582.8 x 462.2
+`Matcher ECO`_ 73b22cd   rtu_top    finished (GDS)      +11.0     0.0       +6.8     not kept  0        582.8 x 462.2
+`Matcher ECO`_ 73b22cd   rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
+`Matcher ECO`_ 73b22cd   rtu_top    sign-off            +10.7     0.0       +6.7     not run   0        582.8 x 462.2
+=======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
 The rows at 12 descriptors are the first placement after the sizing choice, from a clean checkout through the CI target, with the scan flops swapped in and the chains not yet stitched.
@@ -140,6 +144,8 @@ The port share rows are the layouts of ``2b5fd3e``, with ``cfg_rdata_valid`` at 
 The matcher rows are the layouts of ``ea93212``, where the crossbar's matcher keeps its turn on a waiting partner, from ``make signoff`` on a clean clone (``lone_request.rst``): the slice's layout is that of ``2b5fd3e``, so only the top's finished row is new, and the sign-off rows are the whole runs with ``--record``, both SIGNOFF PASS, and again with ``--release``.
 The held channel rows are the top of the matcher that goes first to the channels whose turn is on a slice, in the working build at eight threads (``held_channel.rst``): the layout of ``6bc6e47`` missed setup at paths from the X0 stations into the matcher, and that of ``c70e030`` gives their start registers SLVT twins in the routed ECO stage; a clean clone of ``c70e030`` gave the same final DEFs of both levels byte for byte, and its sign-off rows are the whole runs of ``make signoff`` with ``--record`` there. The slice's layout is that of ``2b5fd3e``.
 
+The matcher ECO rows are the frozen top (the flow of ``2b5fd3e``, rebuilt in the working build of ``73b22cd`` with final DEFs equal to a clean build of ``2b5fd3e``) and the ECO's top on it, in that build at eight threads (``matcher_eco.rst``); the sign-off rows are whole runs with ``--record`` in that build. The slice's layout is that of ``2b5fd3e``.
+
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
 .. _Mutants: mutants.rst
@@ -156,6 +162,7 @@ The held channel rows are the top of the matcher that goes first to the channels
 .. _Release 1.1: release_1.1.rst
 .. _Matcher: lone_request.rst
 .. _Held channel: held_channel.rst
+.. _Matcher ECO: matcher_eco.rst
 
 The rows marked ten descriptors follow the floorplans and the clock balance at ten descriptors per bucket in the working build, from the first build at 1.3 to 1 to the layout of ``6c9c8e6`` (``runs/ten_descriptors.rst``).
 The sign-off row of ``c9c1af4`` is the slice's whole run inside ``make signoff`` on a clean clone, which failed on IR drop (0.78% against 0.7) and on the gate-level bench's power-up reset check at one seed; both are fixed in ``6c9c8e6``.
