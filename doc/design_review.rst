@@ -408,7 +408,9 @@ by the first placement.
        routed netlists (22 cycles from the host port at most, where the
        matcher of ``0d1db80`` failed at two of three slots); its held
        channel phases (every read within 19 cycles, where the matcher of
-       ``a3a7308`` never sent them); ``make xbar-stress`` in CI, the
+       ``a3a7308`` never sent them); its turn order phases, which time
+       each host's rounds past a held channel against the rule (35 cycles,
+       rule 35 to 36); ``make xbar-stress`` in CI, the
        crossbar alone against held channels, every lone request setting,
        random traffic and an adversary that times its sends from the
        pointers (9,017 cycles at the longest, against the bound of 14,784

@@ -121,12 +121,13 @@ Not checked or not met
   ``[frozen]`` table keeps ports, pin shapes, pin order and outline, not placement or the netlist.
 - A watched path is only held in the flow's own timing of the top; flat timing and the bus check
   were read afterwards, as above.
-- Two mutants of the new pointer logic still survive (``runs/held_channel.rst``).
+- One mutant of the new pointer logic survives, and it changes no state that the design can reach
+  (``runs/mutants.rst``); the other now has a test (below).
 
 Sign-off
 --------
 
-We ran the whole sign-off with ``--record`` in the working build of ``73b22cd``: the slice with 12
+The whole sign-off ran with ``--record`` in the working build of ``73b22cd``: the slice with 12
 jobs, then the ECO's top (``signoff/rtu_top_eco.toml``) with 12 jobs beside a CI run on a clean
 clone. The slice said SIGNOFF PASS with 28 checks (setup +15.4 ps, hold +4.5 ps). The top's run
 passed 29 checks, its ``frozen`` table among them, and failed one::
@@ -152,3 +153,43 @@ Its figures: 479.1 mW, IR drop 1.66% on VDD and 1.56% on VSS, coverage 99.2% of 
 branches, mutants 26 of 30 and 18 of 20 (the same survivors as on the layouts of ``c70e030``), port registers within
 8.5 ps of their mean at SS. The whole sign-off of the frozen top (``signoff/rtu_top.toml``) was not
 run again; its layout is that of ``2b5fd3e``.
+
+Turn order phases and the second sign-off of the ECO's top
+----------------------------------------------------------
+
+The draw above left two survivors in the new pointer logic. The bench's latency run now ends with
+turn order phases, one for each host h: slice h keeps one request queued for channel h, which holds
+its entries, and seven reads for channel h+2, filled by host h+2 and held, while host h streams to
+channel h+1. Once channel h+2 frees its entries, the rule of the interface specification's row "Two
+requests for one channel" gives rounds of 35 to 36 cycles with two reads each: the full rest of 32
+cycles on channel h, a match on channel h+1, two on channel h+2. The phases fail on any other round.
+
+- On the patched RTL and on the routed netlists of ``73b22cd`` (``make netlist-latency``) every host's
+  reads leave 6, 7, 41, 42, 76, 77 and 112 cycles after the release: rounds of 35 cycles.
+- Control mutant 96 (line 260, the rest count of slice 2 restarting at 1 instead of 0) fails them:
+  the bench built from the mutated netlist that sign-off writes, run with that mutant, gave host 2
+  rounds of 19 and 20 cycles. Sign-off's draw now catches it in the latency run.
+- Mutant 28 (line 49) still survives. It inverts the wrapped pick of channel 7 in an accept pointer's
+  update, which a one-channel pointer never reaches; ``runs/mutants.rst`` gives the reasoning.
+
+The whole sign-off of the ECO's top was run again with ``--record`` and 10 jobs, alone, on the same
+layout with the bench of ``44ecefe``::
+
+    PASS  mutants      2 of 2 items passed, 3082 s
+    PASS  routing      6 of 6 items passed, 4747 s
+    PASS  drc          3 of 3 items passed, 5615 s
+    SIGNOFF PASS rtu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Mutants 26 of 30 and 19 of 20; every other figure is that of the first run (setup +10.7 ps, hold
++6.7 ps, 479.1 mW, IR drop 1.66% and 1.56%, coverage 99.2% and 98.1%).
+
+CI
+--
+
+CI's own run of ``3ec356e`` stopped after 31 minutes in the frozen top's detailed route. The
+machine's disk then had 1.7 GB free, and a clean build of both levels and the ECO holds about 8 GB;
+``.ci/run`` now fails at once, with the figure, when less than 12 GB is free where it builds (seen to
+fail with the bound set above the disk's size). With space freed, ``.ci/run`` passed on a clean clone
+of ``3ec356e`` with CI's environment and an empty home folder in 55 minutes, and its final DEFs of the
+slice, the frozen top and the ECO's top equal those of the working build byte for byte.
+

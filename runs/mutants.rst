@@ -52,6 +52,7 @@ Each of these was read in the RTL and traced to the ports. The design is unchang
 - The bridge's CORE_ACCESS state code: the access detours through the flush and takes six more cycles (52 against 46), and no access time is specified. The stray acknowledge it raises after a core reset cannot match a request.
 - An inverted clock on one crossbar queue entry's gate: the entry loads the same data half a cycle early and is read two cycles later at the earliest.
 - A compare gate's enable in a descriptor checker stuck at 1: the compare result is only used in the cycle the gate would have loaded it anyway.
+- ``rtu_xbar`` line 49 in the matcher ECO's patched RTL, where the round-robin pick serves an accept pointer's update: the mutant makes the wrapped pick take channel 7 only when a lower channel is also a candidate (the net that it inverts, traced in the mutated netlist that sign-off writes, is the OR of candidates 0 to 6). The wrapped pick is used only when no candidate lies at or after the channel that follows the pointer. The pointer is one channel from reset on, since each update is a rotation of it or a pick from a set that is not empty, so channel 7 always lies at or after that channel and is never a candidate of the wrapped pick. The mutant changes no state that the design can reach; this was read in the RTL, not proved by a tool.
 
 Still open
 ----------

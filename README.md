@@ -13,12 +13,12 @@ The picture is the routed top of commit `73b22cd`: slices 0 to 3 in the south ro
 
 The delivered top is an ECO on a frozen design. `rtl/`, `tb/` and the flow are those of commit `2b5fd3e`, so make rebuilds its routed top byte for byte, and the crossbar's matcher change (commits `a3a7308`, `53910bd` and `6bc6e47`, design review row M1) with its tests stands as patches in `eco/matcher` that make applies to a copy. The ECO's stages (`make route-top-eco`, `runs/matcher_eco.rst`) copy the new next-state logic of the matcher's pointer registers into the frozen top's finished database, place it again with the matcher's own cells, route it, repair it, and hold every path into the slices, the C0 stations and the reset stages to its slack in the frozen layout. The slice's layout is that of `2b5fd3e`. The layouts are those of commit `73b22cd` in the working build, where every stage ran at eight threads; CI rebuilds them from a clean checkout.
 
-With the matcher, a slice's turn over the channels goes first to the channels whose turn is on the slice and rests at most 32 cycles on one, so a channel that keeps its credits no longer stops requests to the other channels, and a lone request at a channel that two other hosts keep busy is served. The bench's latency run ends with both cases, and `make xbar-stress` (in CI) drives the crossbar alone against held channels, lone requests, random traffic and an adversary.
+With the matcher, a slice's turn over the channels goes first to the channels whose turn is on the slice and rests at most 32 cycles on one, so a channel that keeps its credits no longer stops requests to the other channels, and a lone request at a channel that two other hosts keep busy is served. The bench's latency run ends with both cases and with turn order phases, which time each slice's rounds past a held channel against the rule, and `make xbar-stress` (in CI) drives the crossbar alone against held channels, lone requests, random traffic and an adversary.
 
-- Met: both levels say SIGNOFF PASS in whole runs with `--record` in the working build of `73b22cd`: the slice with 28 checks, the ECO's top (`signoff/rtu_top_eco.toml`) with 30, its `[frozen]` table among them (ports, pin shapes, pin order and outline unchanged). The top's first run failed only at one tile of its routing check, killed while a CI run took the memory, and passed when run again alone (`runs/matcher_eco.rst`). The netlist meets the latency bound (17 cycles against 20); the lone request reaches its channel within 22 cycles of its host port (bench limit 40) and the held channel phases' reads within 19 cycles (limit 400), on the patched RTL and on the routed netlists. The ECO's netlist is proved equal to the patched RTL (`make equiv`). On every figure that stands as a listed miss, and on the hand-off's resolved constraints, the ECO's layout is no worse than the frozen layout of `2b5fd3e`: five slice port groups miss their share on the top's side (six before; `xreq_data` 51.4 ps against 52.6), the bus plan has 170 misses under 16 listed keys (171 before), each key's worst flight and number of misses are the same or better, and the resolved top outputs meet setup by 11.0 ps (10.1 before); `runs/matcher_eco.rst` has the table. Every project check passes except flat timing at SS on the slice port budgets, which is listed.
+- Met: both levels say SIGNOFF PASS in whole runs with `--record` in the working build of `73b22cd`: the slice with 28 checks, the ECO's top (`signoff/rtu_top_eco.toml`) with 30, its `[frozen]` table among them (ports, pin shapes, pin order and outline unchanged). The top's first run failed only at one tile of its routing check, killed while a CI run took the memory, and passed when run again alone; with the bench of `44ecefe` (turn order phases) its whole run passed again with `--record`, catching one more control mutant (`runs/matcher_eco.rst`). The netlist meets the latency bound (17 cycles against 20); the lone request reaches its channel within 22 cycles of its host port (bench limit 40), the held channel phases' reads within 19 cycles (limit 400), and every host's turn order rounds take 35 cycles (rule 35 to 36), on the patched RTL and on the routed netlists. The ECO's netlist is proved equal to the patched RTL (`make equiv`). On every figure that stands as a listed miss, and on the hand-off's resolved constraints, the ECO's layout is no worse than the frozen layout of `2b5fd3e`: five slice port groups miss their share on the top's side (six before; `xreq_data` 51.4 ps against 52.6), the bus plan has 170 misses under 16 listed keys (171 before), each key's worst flight and number of misses are the same or better, and the resolved top outputs meet setup by 11.0 ps (10.1 before); `runs/matcher_eco.rst` has the table. Every project check passes except flat timing at SS on the slice port budgets, which is listed.
 - Not met: flat timing's port shares and the bus plan's flights stay listed misses in `signoff/pending` with their figures and causes.
-- Open: the matcher's bound on a request's wait (the interface specification, section "Requests that meet") is derived by hand from its rules and checked by simulation, not proved by a tool, and holds only for channels that return each credit within 24 cycles; a channel that returns its credits later than about 27 cycles can have its turn held on one slice without bound. The bench's lone request phases meet the case that failed before only while the stations on its path stay as they are, and its held channel phases measure the best case of the release (design review row M1). Two mutants of the top's draw survive in the new pointer logic (the wrapped pick of an accept pointer's next channel, and the reset value of one rest count) and have no test yet (`runs/held_channel.rst`). The whole sign-off of the frozen top (`signoff/rtu_top.toml`, part of `make signoff`) was not run again on `73b22cd`; its layout is that of `2b5fd3e`, signed off with the record of `0d1db80`. The slice's sign-off bench runs the frozen RTL and bench.
-- `.ci/run` passed on a clean clone of `77cf63c` (the scripts of `73b22cd` and the pending list without the placed-timing row) with an empty home folder in 58 minutes, beside the top's first sign-off run; its final DEFs of the slice, the frozen top and the ECO's top equal those of the working build byte for byte. The frozen top's placement reads -8.0 ps at ideal clocks, inside CI's placed-timing gate.
+- Open: the matcher's bound on a request's wait (the interface specification, section "Requests that meet") is derived by hand from its rules and checked by simulation, not proved by a tool, and holds only for channels that return each credit within 24 cycles; a channel that returns its credits later than about 27 cycles can have its turn held on one slice without bound. The bench's lone request phases meet the case that failed before only while the stations on its path stay as they are, and its held channel phases measure the best case of the release (design review row M1). One mutant of the top's draw survives in the new pointer logic (the wrapped pick of channel 7 in an accept pointer's update); by reading the RTL it changes no state that the design can reach, which no tool has proved (`runs/mutants.rst`). The whole sign-off of the frozen top (`signoff/rtu_top.toml`, part of `make signoff`) was not run again on `73b22cd`; its layout is that of `2b5fd3e`, signed off with the record of `0d1db80`. The slice's sign-off bench runs the frozen RTL and bench.
+- `.ci/run` passed on a clean clone of `3ec356e` with CI's environment and an empty home folder in 55 minutes; its final DEFs of the slice, the frozen top and the ECO's top equal those of the working build byte for byte. CI's own run of `3ec356e` had stopped after 31 minutes in the frozen top's detailed route, with the machine's disk full (1.7 GB free, against about 8 GB that a clean build holds); `.ci/run` now fails at once, with the figure, when less than 12 GB is free. The frozen top's placement reads -8.0 ps at ideal clocks, inside CI's placed-timing gate.
 - `make handoff` built every view of the hand-off in the working build of `73b22cd`, with the ECO's top; its slice port budget file is the table in `doc/integration.rst`.
 - The SLVT swap of the start registers in the routed ECO stage of `c70e030`, which the layouts of that commit needed and the ECO's do not, stays in `eco/retired/slvt_start_registers.tcl`, outside the build and CI; it ran at `c70e030`.
 
@@ -50,7 +50,7 @@ Figures below are those of the working build of `73b22cd` (the whole sign-off ru
 | DRC, LVS, antennas | slice clean on the 44 windows the deck drew and the top on 555 of its 2,773 (markers in the rules that stock blocks also break are not judged); LVS by tracing the GDS's metal to the cells' pins (ASAP7 has no LVS deck and no antenna rules) | sign-off, `73b22cd` |
 | Equivalence of the routed netlist with the RTL | proved by sign-off (`equiv`, `rtl`) and by `make equiv` (EQUIVALENT) at both levels; the ECO's top against the patched RTL | sign-off and `make equiv`, `73b22cd` |
 | Coverage 90% of lines and branches | slice 99.8% and 99.5%; top 99.2% and 98.1% | sign-off `coverage`, `73b22cd` |
-| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 (two survivors in the new pointer logic, not yet given tests) | sign-off `mutants`, `73b22cd` |
+| Mutation bars (26 of 30, 14 of 20) | slice 27 of 30 and 19 of 20; top 26 of 30 and 19 of 20 (the one survivor in the new pointer logic changes no state the design can reach, `runs/mutants.rst`) | sign-off `mutants`: slice `73b22cd`, top with the bench of `44ecefe` |
 | Scan: 4 chains per slice, 36 at the top | the shift passes through every chain of the routed netlists (2,162 and 14,925 shifts; the ECO's 40 rest counts lengthen top chain 0 to 14,861 flops) | `make scan-shift`, `73b22cd` |
 | No control output unknown after reset (four-state) | none unknown on the patched RTL and the routed netlists, idle and with a lookup from every host | `make xcheck`, `73b22cd` |
 | Bus plan: stations, layers, repeater pitch | every station and reset stage inside its fence and every repeater span within the pitch; the extracted flights at SS and FF, the layer shares and the hops from the completion router to X0 4 and X0 5 miss the plan and are listed (170 misses under 16 keys), since the flow's repairs, not the plan's repeaters, build the spine | `make check-bus-plan-final`, `73b22cd` |
@@ -81,6 +81,8 @@ The build needs the tools named in `tools/README.rst`, the OpenROAD flow scripts
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
+
+A clean build of both levels and the ECO holds about 8 GB; `.ci/run` stops at once when less than 12 GB is free where it builds.
 
 It runs the bench, coverage and mutation subset of sign-off at both levels, synthesis, placement, clock trees, routing and the routed ECO stage of both levels at full size, the matcher ECO on the routed top, early sign-off on each placed DEF, equivalence of each routed netlist with the RTL, the crossbar stress bench and its fault, the slice's port delays against the bus plan's shares, the floorplan and scan check, the bus-plan check, the scan shift simulation through every chain, the placed-timing gate and the routed checks (router violations, unrouted nets, unsupplied pins, unconstrained endpoints, constraints that match nothing, and negative slack unless `signoff/pending` lists it).
 Each of the project's own checks is also run on a deliberately broken input (a rotated slice, a moved station, an opened chain link, a port pattern that reaches a second port), where it must fail.
