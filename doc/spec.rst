@@ -14,11 +14,14 @@ placed eight times as ``u_slice_0`` to ``u_slice_7``. What is seen at the
 ports and registers is specified in ``doc/interface.rst``, and this document
 does not repeat it.
 
-RTL freeze is declared with the RTL of commit ``ac58a17``: no file under
-``rtl/`` has changed since, and the first routed and signed-off runs
-(``runs/route_first.rst``) called for no change. From here an RTL change
-needs a reason from a report, a review or a failing test, and is recorded
-with it. The sizes below come from trial synthesis and the routed layouts.
+RTL freeze is declared with the RTL of commit ``ac58a17``. Since then an
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded with it: the core reset's stage registers, the reset synchronizers
+without a test bypass and the reset request tag of the register bridge
+(the design review, rows F1 to G4), ten descriptors per bucket (row L1), and
+the crossbar matcher's pointer rules (row M1), which stand as the matcher
+ECO's patch in ``eco/matcher``. The sizes below come from trial
+synthesis and the routed layouts.
 
 
 Data flow
