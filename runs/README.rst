@@ -84,6 +84,7 @@ c9c1af4 slice sign-off   rtu_slice  sign-off            +16.3     0.0       +9.0
 `Held channel`_ c70e030  rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
 `Held channel`_ c70e030  rtu_top    sign-off            +6.6      0.0       +4.7     not run   0        582.8 x 462.2
 `Matcher ECO`_ 2b5fd3e   rtu_top    finished (GDS)      +10.2     0.0       +6.8     not kept  0        582.8 x 462.2
+`Matcher ECO`_ 2b5fd3e   rtu_top    sign-off            +9.0      0.0       +6.7     not run   0        582.8 x 462.2
 `Matcher ECO`_ 73b22cd   rtu_top    finished (GDS)      +11.0     0.0       +6.8     not kept  0        582.8 x 462.2
 `Matcher ECO`_ 73b22cd   rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
 `Matcher ECO`_ 73b22cd   rtu_top    sign-off            +10.7     0.0       +6.7     not run   0        582.8 x 462.2
@@ -145,7 +146,7 @@ The port share rows are the layouts of ``2b5fd3e``, with ``cfg_rdata_valid`` at 
 The matcher rows are the layouts of ``ea93212``, where the crossbar's matcher keeps its turn on a waiting partner, from ``make signoff`` on a clean clone (``lone_request.rst``): the slice's layout is that of ``2b5fd3e``, so only the top's finished row is new, and the sign-off rows are the whole runs with ``--record``, both SIGNOFF PASS, and again with ``--release``.
 The held channel rows are the top of the matcher that goes first to the channels whose turn is on a slice, in the working build at eight threads (``held_channel.rst``): the layout of ``6bc6e47`` missed setup at paths from the X0 stations into the matcher, and that of ``c70e030`` gives their start registers SLVT twins in the routed ECO stage; a clean clone of ``c70e030`` gave the same final DEFs of both levels byte for byte, and its sign-off rows are the whole runs of ``make signoff`` with ``--record`` there. The slice's layout is that of ``2b5fd3e``.
 
-The matcher ECO rows are the frozen top (the flow of ``2b5fd3e``, rebuilt in the working build of ``73b22cd`` with final DEFs equal to a clean build of ``2b5fd3e``) and the ECO's top on it, in that build at eight threads (``matcher_eco.rst``); the sign-off rows are whole runs with ``--record`` in that build. The slice's layout is that of ``2b5fd3e``. The row of ``44ecefe`` is the ECO's top signed off again on the same layout, with the bench's turn order phases.
+The matcher ECO rows are the frozen top (the flow of ``2b5fd3e``, rebuilt in the working build of ``73b22cd`` with final DEFs equal to a clean build of ``2b5fd3e``) and the ECO's top on it, in that build at eight threads (``matcher_eco.rst``); the sign-off rows are whole runs with ``--record`` in that build. The slice's layout is that of ``2b5fd3e``. The row of ``44ecefe`` is the ECO's top signed off again on the same layout, with the bench's turn order phases. The sign-off row of ``2b5fd3e`` is the frozen top, run after both.
 
 .. _First route: route_first.rst
 .. _Second route: route_second.rst

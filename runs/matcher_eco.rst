@@ -151,8 +151,7 @@ again alone with 10 jobs:
 
 Its figures: 479.1 mW, IR drop 1.66% on VDD and 1.56% on VSS, coverage 99.2% of lines and 98.1% of
 branches, mutants 26 of 30 and 18 of 20 (the same survivors as on the layouts of ``c70e030``), port registers within
-8.5 ps of their mean at SS. The whole sign-off of the frozen top (``signoff/rtu_top.toml``) was not
-run again; its layout is that of ``2b5fd3e``.
+8.5 ps of their mean at SS. The frozen top's whole sign-off followed later (below).
 
 Turn order phases and the second sign-off of the ECO's top
 ----------------------------------------------------------
@@ -192,4 +191,18 @@ machine's disk then had 1.7 GB free, and a clean build of both levels and the EC
 fail with the bound set above the disk's size). With space freed, ``.ci/run`` passed on a clean clone
 of ``3ec356e`` with CI's environment and an empty home folder in 55 minutes, and its final DEFs of the
 slice, the frozen top and the ECO's top equal those of the working build byte for byte.
+
+The frozen top
+--------------
+
+The whole sign-off of the frozen top (``signoff/rtu_top.toml``: the layout of ``2b5fd3e`` with its
+RTL and bench), alone with 10 jobs and ``--record`` in the same working build::
+
+    PASS  mutants      2 of 2 items passed, 3076 s
+    PASS  drc          3 of 3 items passed, 4906 s
+    SIGNOFF PASS rtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +9.0 ps at SS, hold +6.7 ps at FF, 478.7 mW, IR drop 1.66% and 1.56%, port registers within
+10.0 ps of their mean at SS, coverage 99.2% of lines and 98.0% of branches, mutants 27 of 30 and 19
+of 20, random channels 6,985 per 1,000 cycles (the matcher of ``2b5fd3e``).
 

@@ -16,26 +16,24 @@ rtu_slice,setup_slack_ns,0.015446
 rtu_slice,synth_cells,26921
 rtu_slice,timed_endpoints,37058
 rtu_slice,wire_length_um,368348
-rtu_top,bench_held_channel_wait_cycles,19
 rtu_top,bench_hotspot_per_kcycle,1000
-rtu_top,bench_lone_request_wait_cycles,22
 rtu_top,bench_lookups_per_kcycle,8000
 rtu_top,bench_lookups_per_kcycle_after_reset,8000
 rtu_top,bench_max_latency_cycles,17
-rtu_top,bench_random_lookups_per_kcycle,7074
-rtu_top,cell_area_um2,29252.1
+rtu_top,bench_random_lookups_per_kcycle,6985
+rtu_top,cell_area_um2,28874.1
 rtu_top,core_area_um2,264883
 rtu_top,die_area_um2,269379
 rtu_top,excepted_endpoints,1128
 rtu_top,exceptions,22
-rtu_top,hold_slack_ns,0.004662
+rtu_top,hold_slack_ns,0.006671
 rtu_top,max_delays_ns,9.68
 rtu_top,period_ns,0.68
-rtu_top,power_mw,478.334
-rtu_top,setup_slack_ns,0.006599
-rtu_top,synth_cells,81737
-rtu_top,timed_endpoints,186388
-rtu_top,wire_length_um,1.77793e+06
+rtu_top,power_mw,478.696
+rtu_top,setup_slack_ns,0.008994
+rtu_top,synth_cells,80076
+rtu_top,timed_endpoints,186228
+rtu_top,wire_length_um,1.70198e+06
 rtu_top_eco,bench_held_channel_wait_cycles,19
 rtu_top_eco,bench_hotspot_per_kcycle,1000
 rtu_top_eco,bench_lone_request_wait_cycles,22
