@@ -284,7 +284,7 @@ readme-picture: $(TOP)/placed.def $(SLICE)/placed.def flow/picture.tcl
 	  $(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/logs/readme_picture.log 2>&1
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each level in turn, and our own
+# Every level from a clean checkout to GDS, the sign-off command on each level in turn, and the project's own
 # checks. It runs outside CI; make -k goes on past a failed item so that every miss is seen.
 OWN_CHECKS := routed-checks routed-checks-fault equiv scan-shift scan-shift-fault flat-timing flat-timing-fault \
               xcheck xcheck-read netlist-latency check-bus-plan-final check-bus-plan-flight-fault final-figures \

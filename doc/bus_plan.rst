@@ -18,7 +18,7 @@ repeater spacing and extracted flight of every segment
 Repeated wire
 -------------
 
-We measured the repeated-wire delay with ``scripts/wire_delay.tcl``
+The repeated-wire delay was measured with ``scripts/wire_delay.tcl``
 (``make wire-delay``), which builds chains of ten repeaters between two
 ``SDFHx1_ASAP7_75t_L`` flops in a scratch floorplan, places the repeaters at
 a fixed pitch on a straight line, sets the wire RC of one layer from the
@@ -677,7 +677,7 @@ the queues stood near x = 250 um, and both broke timing:
      - none failing
 
 Without a fence, C0 lay 325 to 380 um from the router's queues at twelve
-descriptors, so we allow 400 um on that hop. The budget above shows
+descriptors, so the plan allows 400 um on that hop. The budget above shows
 282.6 ps of setup margin at that length, which holds the router's write
 decode. On the layout of ``73b22cd`` the hop is 101.7 to 225.2 um long.
 
@@ -715,8 +715,8 @@ with these results:
 Routed top
 ----------
 
-We ran the routed check (``scripts/check_bus_plan.tcl`` with the settings of
-``make check-bus-plan-final``) on the layout of ``73b22cd``. That layout is
+The routed check (``scripts/check_bus_plan.tcl`` with the settings of
+``make check-bus-plan-final``) ran on the layout of ``73b22cd``. That layout is
 the matcher ECO on the frozen routed top of ``2b5fd3e``. The ECO replaces
 the crossbar matcher's logic and repairs the paths that it slowed, and every
 station register stays where it stood. The check says BUS PLAN CHECK PASS

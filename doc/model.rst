@@ -181,7 +181,7 @@ limit for ``make model``; the present model has not been run at that size. Three
 number that is reused has its record cleared, so a stale completion under a reused
 number still fails the execution check.
 
-We also ran variants of ``cfg_handshake.m`` with one rule of the protocol changed, to see
+Variants of ``cfg_handshake.m`` with one rule of the protocol changed also ran, to see
 which rules the checks depend on. They are not part of ``make model``. The first two rows
 were run on the present model; the rest on the earlier one, which acknowledged at once.
 
@@ -282,7 +282,7 @@ Decisions for the specification
 - ``rst_n`` and ``mgmt_rst_n`` are each held low for at least three ``mgmt_clk`` cycles,
   and both clocks run during either reset. The model fails with a shorter reset.
 - Both sides wait at least two edges of their own clock after reset before they use a
-  synchronized value. We use three.
+  synchronized value. The design uses three.
 - The core's read data register is not reset. It changes only when the core serves a
   read, and it holds its value while ``ack`` is high and through a core reset, because the
   management side can still take the acknowledge after the core has entered reset.

@@ -264,7 +264,7 @@ layout:
   insertion target at 440 ps or less at SS, about two thirds of the period.
   The trunk takes delay stages at the root until its pins come within 4 ps
   of the registers' mean less 194 ps.
-- Of the 30 ps allowed at a slice boundary, we give 5 ps to the balance of
+- Of the 30 ps allowed at a slice boundary, 5 ps go to the balance of
   the eight pins, 4 ps to the trunk's timing against its target, 10 ps to
   the difference that routing makes between the trunk and the builder's
   tree, and 11 ps to the spread of the port registers of both levels about
@@ -565,7 +565,7 @@ because the two drops add. At 0.63 V these are 4.4 mV and 14.5 mV.
 The top's drop is computed with sources at bump sites over the die. Each bump
 is modelled as its pad footprint on the M9 straps it lands on, never as a
 whole strap, and each rail's bumps are at most 50 um apart. Until chip
-integration gives the sites we use a regular array: a 16 um pad every 50 um
+integration gives the sites, the design uses a regular array: a 16 um pad every 50 um
 per rail, the rails offset by half a pitch, 108 bumps a rail, each feeding
 the straps under it at its centre and 6 um to either side
 (``signoff/rtu_top.bumps.toml``, written by ``scripts/bump_sources.py``).
@@ -621,7 +621,7 @@ top, and together they read 2.05% on the worst rail against 3%.
 Activity
 --------
 
-Most of the slice's power is in its memories, so we state when each bank
+Most of the slice's power is in its memories, so this section states when each bank
 and clock gate may be enabled. A bank is enabled only in a cycle in which a
 lookup or a configuration operation reads or writes it, or in which the
 clearing after reset writes it. The slot kinds that enable each bank of a
@@ -867,7 +867,7 @@ The plan's estimate took the kit's ``SDFHx1`` at 91 ps clock-to-output and
      - 526.7
 
 Repeated M4 costs 0.594 ps/um at SS with ``BUFx6f`` every 125 um, and M6
-0.466 ps/um every 150 um (``doc/bus_plan.rst``). We place stations no more
+0.466 ps/um every 150 um (``doc/bus_plan.rst``). Stations stand no more
 than 300 um apart on M4 and M6, which takes 178.2 ps of the flight and
 leaves about 350 ps for the gates at either end and for detours. The one
 longer hop, from C0 to the completion router's queues, is allowed 400 um
@@ -950,7 +950,7 @@ Queue depths
 ~~~~~~~~~~~~
 
 Each credited buffer must cover its credit round trip to keep one transfer a
-cycle. We count one register in the partner at each end of an external link.
+cycle. One register in the partner counts at each end of an external link.
 
 .. list-table::
    :header-rows: 1

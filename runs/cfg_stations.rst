@@ -14,7 +14,7 @@ its reverse side merged all eight slices' read data through an eight-way OR, so 
 the period between the levels and could not close these ports, because the two sides' worst pins
 together needed more than the period.
 
-We added one configuration station per slice column (``gen_column[c].u_cfg_column``, an
+One configuration station per slice column was added (``gen_column[c].u_cfg_column``, an
 ``rtu_bus_station``) in the middle of the spine over the configuration pins of slices c and c+4. It
 registers the bus and the sequencer's ``ctl_*`` controls again for the two slices of its column, and on
 the way back it registers their done, read valid, read data and status bits. ``u_cfg_station`` now
@@ -100,11 +100,11 @@ What failed and what was not run
 - The crossbar's output paths lose timing in every layout with column stations: placed WNS -84.8 and
   -47.7 ps against -3.5, and -199.6 ps after global route against -41.5. In the routed repair of
   ``c1db52f`` the clock of the top reached 173.8 ps of skew against 99.1 in the reference, and the
-  repair started from -165.0 ps. We have not found why four stations in the middle of the spine move
-  the crossbar's clock tree and placement this far. The worst path after global route launches 70 ps
+  repair started from -165.0 ps. Why four stations in the middle of the spine move
+  the crossbar's clock tree and placement this far has not been found. The worst path after global route launches 70 ps
   later than it captures.
 - The layout of ``c1db52f`` did not finish. Its routed repair stage repeated detailed routing around
-  four to sixty violations for over an hour (against two minutes in the reference), and we stopped it
+  four to sixty violations for over an hour (against two minutes in the reference), and it was stopped
   before it wrote a database. Its flat timing, routed bus plan check and slack run were
   therefore not run. The placed bus plan check passes on it (``make check-bus-plan``): every column
   station lies in its fence and the spine band, the column stations stand 54.0 to 190.5 um from

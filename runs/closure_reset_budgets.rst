@@ -21,8 +21,8 @@ reached slice 7's synchronizer after 753 ps::
     -48.71   slack (VIOLATED)
 
 and through the test bypass's consensus term into a gate of the slice (-80.1 ps). The top passed only
-because its bound ignores clock latency. We removed the bypass from ``rtu_reset_sync`` and drove each
-slice's ``rst_n`` from a stage register beside its pin, with a port budget at the slice (recovery and
+because its bound ignores clock latency. The bypass was removed from ``rtu_reset_sync``, and each
+slice's ``rst_n`` now comes from a stage register beside its pin, with a port budget at the slice (recovery and
 removal in its view). The changed plan was reviewed first (``doc/design_review.rst``, rows F1 to F4).
 
 That first layout (commit ``fd5f0c2``) placed at -145.8 ps and finished at -68.1 ps (TNS -17,084 ps):
@@ -42,7 +42,7 @@ Slice port budgets
 ------------------
 
 The flat run reports, for every slice port, its slack split at the budget point into the top's margin
-and the slice's margin. We took each port's share as the top's need at its worst pin plus 10 ps,
+and the slice's margin. Each port's share was taken as the top's need at its worst pin plus 10 ps,
 limited so that the slice keeps 10 ps over its own need in the flat run and in its own timing. The
 second pass took, for each port, the larger of the two layouts' needs, since the top's need at some
 ports moved by up to 74 ps between two top layouts (``rej_valid``, 341 to 415 ps).

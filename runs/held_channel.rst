@@ -106,8 +106,8 @@ library: the swapped registers lost their timing arcs, the flow read +5.1 ps onl
 paths were no longer timed, and flat timing failed with port bits that had no timed path. The ECO
 and every later session now read that library when the database holds such a register.
 
-We cloned ``c70e030`` into an empty folder and ran the flow and then ``make signoff
-SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` there (the slice's run 12 minutes, the top's 82). The
+``c70e030`` was cloned into an empty folder, and the flow and then ``make signoff
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran there (the slice's run 12 minutes, the top's 82). The
 clone's final DEFs of both levels equal those of the working build byte for byte. The top's
 finishing stage gives setup +6.3 ps and hold +5.8 ps; 44 registers were swapped, and the routed
 repair that follows changed the flavour of 21 more, so the top's netlist holds 65 SLVT registers.

@@ -81,9 +81,9 @@ Layout and sign-off
 -------------------
 
 Only ``rtl/rtu_xbar.sv`` changed among the flow's inputs since ``2b5fd3e``, so the slice's stages
-kept their signatures and its layout, and the top was laid out again on the same slice views. We
-cloned ``ea93212`` into an empty folder and ran ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
-there (108 minutes, the flow's stages already built in the same folder). The flow alone took 8.5
+kept their signatures and its layout, and the top was laid out again on the same slice views.
+``ea93212`` was cloned into an empty folder, and ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+ran there (108 minutes, the flow's stages already built in the same folder). The flow alone took 8.5
 minutes at eight threads. Its finishing stage gives the slice +10.4 ps of setup and +5.1 ps of hold,
 as before, and the top +12.1 and +5.3 (was +10.2 and +6.8). Both levels say SIGNOFF PASS::
 

@@ -2,7 +2,7 @@ make signoff from a clean checkout
 ==================================
 
 ``make signoff`` had run only in parts.
-We ran it end to end on a fresh machine, from a clean clone of commit ``5e67651`` with an empty build folder: ``make route-slice views-slice route-top`` first (synthesis to GDS of both levels, 9 minutes at eight threads on this machine), then ``make signoff SIGNOFF_JOBS=14``.
+It ran end to end on a fresh machine, from a clean clone of commit ``5e67651`` with an empty build folder: ``make route-slice views-slice route-top`` first (synthesis to GDS of both levels, 9 minutes at eight threads on this machine), then ``make signoff SIGNOFF_JOBS=14``.
 The flow's stages were then current, so ``make signoff`` went straight to the sign-off runs and the project's own checks.
 Nothing else ran on the machine beside the sign-off runs.
 
@@ -50,6 +50,6 @@ The plan asks for 30 ps; the flat run gives 41.6 to 65.9 ps at SS over the eight
 The slices' registers are clocked 34 to 48 ps ahead of the top's on average (means 404.7 to 418.7 ps against 452.4 ps at SS), so the top's tree drives the slice clock pins earlier than the slices' own insertion calls for.
 The slice's SS view gives its clock tree paths as 84 ps at least and 241 ps at most, and its registers spread over 56.8 ps in the flat run.
 The slice's registers sit 218.6 ps behind its clock pin on average at SS (``make sram-offset``), so the flat means put the slice pins at 186 to 200 ps, and a pin plus the view's longest path (241 ps and up) lands at 427 to 441 ps, near the top's mean of 452.4 ps.
-This is consistent with the top's tree balancing each slice clock pin against the longest clock tree path of the view rather than the registers' mean, which puts the slice's registers 23 ps or more early before the tree's own spread; we have not confirmed it in the tree's reports.
+This is consistent with the top's tree balancing each slice clock pin against the longest clock tree path of the view rather than the registers' mean, which puts the slice's registers 23 ps or more early before the tree's own spread; this has not been confirmed in the tree's reports.
 The fix needs a new top layout and a whole run of the top, so it is left for the next layout.
 This is now listed as ``boundary_clock_spread``; sign-off's port-register skew at the slice (15.8 ps, limit 34) measures only the slice's side and passes.

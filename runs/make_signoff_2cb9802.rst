@@ -1,11 +1,11 @@
 make signoff on the layout of 2cb9802
 =====================================
 
-We ran ``make signoff THREADS=8 SIGNOFF_JOBS=14`` on a clean clone of commit ``2cb9802``, with an empty
+``make signoff THREADS=8 SIGNOFF_JOBS=14`` ran on a clean clone of commit ``2cb9802``, with an empty
 build folder, alone on the machine. The flow built both levels to GDS; the slice's whole sign-off ran,
 and then the project's own checks. The slice's run failed only its record check, and the Makefile of
 that commit made the top's run wait for the slice's, so ``make -k`` skipped it; commit ``c7c3cae`` lifts
-that dependency. We then ran the top's whole sign-off by hand in the same clone, with ``--record``:
+that dependency. The top's whole sign-off then ran by hand in the same clone, with ``--record``:
 ``signoff run signoff/rtu_top.toml -j 14 --record --out build/signoff/rtu_top``.
 
 Between the two, a ``make routed-pictures THREADS=4`` in the clone rebuilt both layouts at four threads,
@@ -33,7 +33,7 @@ Slice
             fail wire_length_um: 4.313e+05, recorded as 4.7778e+05 (within 9.56e+03)
 
 The recorded figures were those of the earlier layouts, whose constraints bounded the raw reset with a
-``set_max_delay`` and had ten exceptions. We renewed them on the same layout with ``signoff run
+``set_max_delay`` and had ten exceptions. They were renewed on the same layout with ``signoff run
 signoff/rtu_slice.toml --only exceptions,routing --record``, which wrote the three figures into
 ``runs/signoff.csv``, but kept the stale ``max_delays_ns``, which the next run then failed as not measured.
 A whole run with ``--record`` on the same layout and GDS (``signoff run signoff/rtu_slice.toml -j 14

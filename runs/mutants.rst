@@ -73,7 +73,7 @@ Each sits in one slice and one slot, counter or table half that the earlier runs
 - The uncorrectable flag of slot 4 in slice 1, raised for single errors instead of double ones.
 - The high half of the range table in slice 5, written on range reads instead of range writes (control logic).
 
-We added two runs to the bench, at both levels:
+Two runs were added to the bench, at both levels:
 
 - ``count_of_one``: slice k counts reads to group k-1 mod 16, a group that the bursts of the revoke run leave out of that slice. Each slice holds one read in its channel, and the bench releases that completion in the same cycle as a completion for no request on the next channel. The router queues both in one cycle and hands them to the slice as a pair, so the counter takes two completions at a count of one. CORE_STATUS must then show an underflow in every slice (Requests that meet, in the interface specification), and a revoke of each group must finish at once. Both parities are run.
 - ``slot_errors``: every slot of every slice holds a descriptor with one single error, at twelve data positions rotated by slice, so that each slot sees eight of them. Reads and writes at the base and at the bound show a missed or a wrong correction. A range entry with its reserved bits set is written, and bits 127:64 are read back from every slice.
@@ -94,7 +94,7 @@ The new runs take 3,484 and 8,402 cycles (1.4 s and 2.9 s), most of it in regist
 All twelve runs took 38.8 s together at the top and 39.8 s at the slice, close to the 40 s that keeps the mutation and netlist checks short, so the counter run tests one group in each slice rather than all sixteen.
 
 At the top, exactly the five survivors traced above remain over all modules (crossbar readiness, the bucket bank's capture and single-read enables, the bridge's CORE_ACCESS code and the crossbar entry clock), with the S4 gate in control logic.
-We confirmed the bridge's detour in simulation: register accesses average 50 cycles against 45, and every check passes.
+The bridge's detour was confirmed in simulation: register accesses average 50 cycles against 45, and every check passes.
 The top therefore stays one mutant under the bar, and its row in ``signoff/pending`` gives these figures.
 A further catch would need a stated register access time, which the interface specification does not give.
 
@@ -105,28 +105,28 @@ Survivors probed again
 ----------------------
 
 The draw on a fresh build (``signoff run signoff/rtu_top.toml -j 6 --only lock,design,bench,coverage,mutants``, commit ``83d9166``) is the same: 25 of 30 and 19 of 20, with the six survivors above.
-We probed them once more before accepting the miss.
+They were probed once more before the miss was accepted.
 
-- Port traces. We made five copies of the RTL with one survivor's change written in each: the crossbar's readiness compare at ``>= 0`` in the default arm, the inverted clock on the gate of entry 5 of the queue from slice 3 to channel 0, and, in all eight slices rather than one, the bucket bank's capture enable at 1, its single-read enable at 1 and the S4 gate's enable at 1. Each copy and the unmodified RTL ran all twelve bench runs in Verilator with every signal of the bench's top traced, which includes every port of ``rtu_top``. All 60 traces of the copies are identical to the unmodified ones, byte for byte, and every run passes. A copy with a caught mutant written in (slice egress ``return_valid`` inverted) differs from the first traced cycle of its effect and fails nine of the twelve runs, so the comparison does see a change at the ports. No stimulus of the twelve runs reaches a port through these five changes, in line with the readings above.
+- Port traces. Five copies of the RTL were made, with one survivor's change written in each: the crossbar's readiness compare at ``>= 0`` in the default arm, the inverted clock on the gate of entry 5 of the queue from slice 3 to channel 0, and, in all eight slices rather than one, the bucket bank's capture enable at 1, its single-read enable at 1 and the S4 gate's enable at 1. Each copy and the unmodified RTL ran all twelve bench runs in Verilator with every signal of the bench's top traced, which includes every port of ``rtu_top``. All 60 traces of the copies are identical to the unmodified ones, byte for byte, and every run passes. A copy with a caught mutant written in (slice egress ``return_valid`` inverted) differs from the first traced cycle of its effect and fails nine of the twelve runs, so the comparison does see a change at the ports. No stimulus of the twelve runs reaches a port through these five changes, in line with the readings above.
 - Crossbar entry clock. An entry that loads half a cycle early could only be seen if it were written in the cycle its old content is read. That needs one more request in the queue than the slice holds credits for, because the credit of the entry being read is still out. The link rules make it unreachable.
-- Bridge state code. At the stated clock periods the request leaves the management side two ``mgmt_clk`` cycles after ``cfg_req`` is sampled, the core answers within five ``clk`` cycles (3.4 ns), and the acknowledge is back before the third ``mgmt_clk`` edge, so ``cfg_ack`` rises at the fifth edge in simulation (measured on the traces above: every core access of the revoke, workload and core_reset runs outside the first eight edges after a reset, 590 in all, at the fifth edge, and ID and MGMT_STATUS at the first). The mutant's detour adds six ``clk`` cycles, so it answers at the sixth. In silicon the crossing is bounded to one ``clk`` period each way and the request's synchronizer may resolve a cycle late, so the sixth edge is also a correct answer of the unmodified design. An access time that silicon is sure to meet therefore does not separate the mutant, and one that did would state a simulation artefact as a port property. We left the register port's wording as it is (no time limit).
+- Bridge state code. At the stated clock periods the request leaves the management side two ``mgmt_clk`` cycles after ``cfg_req`` is sampled, the core answers within five ``clk`` cycles (3.4 ns), and the acknowledge is back before the third ``mgmt_clk`` edge, so ``cfg_ack`` rises at the fifth edge in simulation (measured on the traces above: every core access of the revoke, workload and core_reset runs outside the first eight edges after a reset, 590 in all, at the fifth edge, and ID and MGMT_STATUS at the first). The mutant's detour adds six ``clk`` cycles, so it answers at the sixth. In silicon the crossing is bounded to one ``clk`` period each way and the request's synchronizer may resolve a cycle late, so the sixth edge is also a correct answer of the unmodified design. An access time that silicon is sure to meet therefore does not separate the mutant, and one that did would state a simulation artefact as a port property. The register port's wording stays as it is (no time limit).
 - Proof time. The tool replaces a mutant that it proves changes no output. A run with the top's ``patience`` raised from 3 to 10 (a scratch copy of the configuration, not committed) kept the same limits of 20 s and 127 s of CPU on its proofs and gave the same 25 of 30, so the proofs stay undecided on a design of this size.
 
 The top's miss therefore stands: 25 of 30 against 26.
-A catch would need a change to the design or the draw, which we do not make.
+A catch would need a change to the design or the draw, which the project does not make.
 
 Activity check
 --------------
 
 Three of the top's survivors change only activity: the bucket bank's single-read enable held at 1, its capture enable held at 1 and the S4 gate's enable held at 1.
-The bucket banks' reads are most of the slice's power, so we stated when each bank and clock gate may be enabled (Activity, in the specification) and made the bench check the banks.
+The bucket banks' reads are most of the slice's power, so the specification states when each bank and clock gate may be enabled (Activity) and the bench checks the banks.
 
 - The SRAM models (the macros' own models, which sign-off simulates) count their enabled cycles and their writes under the cell's instance path, which the netlists keep. The bench may not bind monitors inside the design, so the counts live in the models.
 - The bench counts, for each slice, the lookups that ended (channel requests and rejects) and the operations that the sequencer took, by kind and, for descriptors, by bank. At every quiet point (the end of each drain, once the links are ready after a reset, and the end of the run) it compares every count with what these ask for and opens a new window. A window with a core reset in it is not judged.
 - Each slice must show its ten memories, so a renamed cell fails the run rather than dropping out of the check.
 - Clock gates are not counted. A first version counted their pulses in an own model of the kit's clock gate, which sign-off would then have simulated in place of the kit's model; sign-off's ``[sim]`` models are for delay lines, oscillators and own cells, so that part was taken out, and the capture-enable and S4-gate survivors are not caught.
 
-We wrote each survivor's change into a copy of the RTL outside the repository, in all eight slices, and ran the bench in the simulator (top ``rtu_tb``, the models, the design's and the bench's files of ``designs/rtu_top.json``, ``+test=workload`` and ``+test=mixed``) with the first version of the check:
+Each survivor's change was written into a copy of the RTL outside the repository, in all eight slices, and the bench ran in the simulator (top ``rtu_tb``, the models, the design's and the bench's files of ``designs/rtu_top.json``, ``+test=workload`` and ``+test=mixed``) with the first version of the check:
 
 =====================================================  ========  =====  =====================================================================================================================
 Copy                                                   workload  mixed  First message (workload)

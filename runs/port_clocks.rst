@@ -10,7 +10,7 @@ do not keep that balance.
 Cause
 -----
 
-We read the clock arrival at every register of the top at three stages of the layout of ``2cb9802``
+The clock arrival was read at every register of the top at three stages of the layout of ``2cb9802``
 (SS, the flow's own parasitics), grouped by station:
 
 =====================================  ==========  ===========  =========

@@ -45,8 +45,8 @@ Layout
 ------
 
 The slice was laid out again on the restored share, and the top on the new slice views, by the flow of
-``2b5fd3e`` at eight threads. We cloned ``2b5fd3e`` into an empty folder and ran
-``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` there.
+``2b5fd3e`` at eight threads. ``2b5fd3e`` was cloned into an empty folder, and
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran there.
 
 The flow alone (``make ci-flow`` in the working build, eight minutes) gave the slice +10.4 ps of setup
 and +5.1 ps of hold and the top +10.2 and +6.8 in each level's finishing stage. The clone's final DEFs
@@ -91,7 +91,7 @@ port-register skew 10.0 ps at SS, 10.9 ps at TT and 12.9 ps at FF (limit 34); cl
 and 98.0% of branches; mutants 27 of 30 and 19 of 20; die 269,379 um2. The bench gives 8,000 lookups per
 1,000 cycles, 6,985 with uniformly random channels, 8,000 after a core reset, and 17 cycles of latency.
 
-In the same clone we then ran each level with ``--release`` on the same layouts, the slice's first.
+In the same clone each level then ran with ``--release`` on the same layouts, the slice's first.
 ``signoff run signoff/rtu_slice.toml -j 12 --release --out build/signoff-release/rtu_slice`` (18 minutes,
 beside ``make handoff`` and a CI run)::
 

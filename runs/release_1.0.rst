@@ -1,13 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 holds the layouts of commit ``b0b5a21``. We cloned that commit into an empty folder and
-ran ``make signoff SIGNOFF_JOBS=12`` there, at the flow's default of eight threads, alone on the
+Release 1.0 holds the layouts of commit ``b0b5a21``. That commit was cloned into an empty folder, and
+``make signoff SIGNOFF_JOBS=12`` ran there, at the flow's default of eight threads, alone on the
 machine but for ``make handoff`` in a second clone of the same commit. The flow built both levels to
 GDS and the project's own checks ran. Its two sign-off runs were first called with ``--release
 --record`` in ``SIGNOFF_FLAGS``, which sign-off refuses (``SIGNOFF ERROR: CI and releases compare
-figures with the record; write it in a run of your own``). In the same clone we then ran the two
-commands of ``make signoff-slice`` and ``make signoff-top`` with ``--record``, the slice's first, and
+figures with the record; write it in a run of your own``). In the same clone the two
+commands of ``make signoff-slice`` and ``make signoff-top`` then ran with ``--record``, the slice's first, and
 after them ``signoff run signoff/NAME.toml --release`` at each level on the same layouts and GDS.
 The final DEFs of the clone equal those of the working build of ``b0b5a21`` and of the hand-off
 clone byte for byte; the slice's final DEF also equals that of ``2cb9802``.

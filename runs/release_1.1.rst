@@ -2,11 +2,11 @@ Release 1.1
 ===========
 
 Release 1.1 holds the layouts of commit ``6c9c8e6``, at ten descriptors per bucket (``runs/sizing.rst``,
-design review row L1): five bucket banks a slice and 72 SRAMs. We cloned that commit into an empty folder
-and ran ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` there, at the flow's default of eight
+design review row L1): five bucket banks a slice and 72 SRAMs. That commit was cloned into an empty folder,
+and ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran there, at the flow's default of eight
 threads (108 minutes), beside ``.ci/run`` in a second clone. The flow built both levels to GDS, each
-level's whole sign-off ran with ``--record``, and the project's own checks followed. In the same clone we
-then ran ``signoff run signoff/NAME.toml --release`` at each level on the same layouts, the slice's
+level's whole sign-off ran with ``--record``, and the project's own checks followed. In the same clone
+``signoff run signoff/NAME.toml --release`` then ran at each level on the same layouts, the slice's
 first. The final DEFs of the clone equal those of the working build of ``6c9c8e6`` byte for byte.
 
 The commits after ``6c9c8e6`` change records, documents and ``signoff/pending`` only; the flow, RTL,

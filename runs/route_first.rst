@@ -18,7 +18,7 @@ Detailed routing then stalled::
     [INFO DRT-0199]   Number of violations = 4601.
     [INFO DRT-0199]   Number of violations = 5073.
 
-We stopped it after 30 minutes. The same flow with the floorplan at 56% (117.72 x 198.72 um, 5.7 um wider)
+It was stopped after 30 minutes. The same flow with the floorplan at 56% (117.72 x 198.72 um, 5.7 um wider)
 routed in one minute with no violation. The clock tree, port buffers, hold buffers and repair bring the
 routed slice to 63.2% standard-cell utilization (cells over the core less the macros), which is the 63%
 that the specification sets at RTL freeze.
@@ -45,7 +45,7 @@ sign-off RTL check found it::
     fail macros: 7 of 1890 macro inputs differ from the RTL: u_range_bank.u_range_low.u_ram/clk, ...
 
 and the latency bench on the routed netlists failed at cycle 4043. The flow now takes only leaves that
-the clock reaches through buffers alone. We have not measured what the offset saves on its own: the tree
+the clock reaches through buffers alone. What the offset saves on its own has not been measured: the tree
 without it took 4,105 hold buffers at 63%, and the tree with it on ungated leaves 3,639 at 56%, which
 are different floorplans.
 
@@ -89,7 +89,7 @@ Router violations      not reached    0
 Two things grow the top far beyond its synthesized 80,206 cells. Hold repair after the tree adds about
 24,000 buffers. The worst endpoints before repair were station hops and scan links between crossbar
 queue entries, where the clock paths of far-apart registers share little of the tree and the 5% derates
-on about 450 ps of insertion open the hold window; we have not counted the split. Global-route repair adds about 16,000 buffers on nets
+on about 450 ps of insertion open the hold window; the split has not been counted. Global-route repair adds about 16,000 buffers on nets
 into or over the slices, which the router asks for sharper edges. The routed top holds 162,269 cells
 (taps and fill aside) and each slice 37,660, so the unit holds 463,549.
 

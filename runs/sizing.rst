@@ -8,7 +8,7 @@ Runs
 ----
 
 Each figure is the cell count that synthesis reports (``cells`` in ``synth/results.txt``) for one level, with the flow's synthesis script and constraints.
-We synthesized copies of the RTL in ``build/sizing/rtl8``, ``rtl10`` and ``rtl12``, which differ only in the package's ``DESC_PER_BUCKET``.
+Copies of the RTL were synthesized in ``build/sizing/rtl8``, ``rtl10`` and ``rtl12``, which differ only in the package's ``DESC_PER_BUCKET``.
 The copies were taken from the RTL that registers every slice's crossbar link at the top.
 
 ===============  ===========  ===========  ========  =======================  ===========
@@ -28,7 +28,7 @@ Choice at release 1.0
 
 12 comes nearest 340,000, at 313,678 cells, which is still 26,322 (7.7%) short.
 No value in the accepted range reaches the figure, because the top is larger and the slice smaller than the estimates (80,000 against 34,000, and 29,000 against 38,000).
-We took 12.
+The choice was 12.
 
 Note that 12 gives six bucket banks a slice, so the unit holds 80 SRAMs instead of the 72 that the requirements expect, and the slice grows by one bank in its east column.
 The west column keeps three banks at 10 and 12, so the slice height stays the same and the width follows from the cell area.

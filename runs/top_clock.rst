@@ -3,7 +3,7 @@ Top clock tree
 
 The routed layouts of ``make signoff`` (clean clone of ``5e67651``, layout of ``e3cce86``) clocked the
 slices' registers 34 to 48 ps ahead of the top's across the same slice pin, against the 30 ps of the plan.
-We traced the cause, took the slice clock pins off the tree builder's tree onto a trunk of our own, and
+The cause was traced, the slice clock pins were taken off the tree builder's tree onto a trunk of the project's own, and
 routed the top again through the finishing stage on the views and flow of commit ``661527a`` (branch
 ``wip-topcts``). The slice was not rebuilt; only its timing views were written again.
 
@@ -11,7 +11,7 @@ Cause
 -----
 
 The tree builder balances a block's clock pin by the block's ``max_clock_tree_path`` arc, not by a latency
-on the pin. We built the top's tree three times from the same placed database:
+on the pin. The top's tree was built three times from the same placed database:
 
 - as the flow does, the slice pins at 234 to 243 ps and the registers at 461.1 ps (SS, placed);
 - with the view's arc moved 45 ps earlier, the gap between pins and registers closed by 33 ps;
