@@ -190,7 +190,9 @@ machine's disk then had 1.7 GB free, and a clean build of both levels and the EC
 ``.ci/run`` now fails at once, with the figure, when less than 12 GB is free where it builds (seen to
 fail with the bound set above the disk's size). With space freed, ``.ci/run`` passed on a clean clone
 of ``3ec356e`` with CI's environment and an empty home folder in 55 minutes, and its final DEFs of the
-slice, the frozen top and the ECO's top equal those of the working build byte for byte.
+slice, the frozen top and the ECO's top equal those of the working build byte for byte. A clean clone
+of ``5c1f1f9`` (the turn order phases, the disk check) passed it the same way in 48 minutes, with the
+same final DEFs; its three bench, coverage and mutation runs passed.
 
 The frozen top
 --------------

@@ -18,7 +18,7 @@ With the matcher, a slice's turn over the channels goes first to the channels wh
 - Met: both levels say SIGNOFF PASS in whole runs with `--record` in the working build of `73b22cd`: the slice with 28 checks, the ECO's top (`signoff/rtu_top_eco.toml`) with 30, its `[frozen]` table among them (ports, pin shapes, pin order and outline unchanged). The top's first run failed only at one tile of its routing check, killed while a CI run took the memory, and passed when run again alone; with the bench of `44ecefe` (turn order phases) its whole run passed again with `--record`, catching one more control mutant (`runs/matcher_eco.rst`). The frozen top (`signoff/rtu_top.toml`, the layout of `2b5fd3e` with its RTL and bench) says SIGNOFF PASS too, with 29 checks, in a whole run with `--record` in the same build: setup +9.0 ps, hold +6.7 ps, 478.7 mW, mutants 27 of 30 and 19 of 20. The netlist meets the latency bound (17 cycles against 20); the lone request reaches its channel within 22 cycles of its host port (bench limit 40), the held channel phases' reads within 19 cycles (limit 400), and every host's turn order rounds take 35 cycles (rule 35 to 36), on the patched RTL and on the routed netlists. The ECO's netlist is proved equal to the patched RTL (`make equiv`). On every figure that stands as a listed miss, and on the hand-off's resolved constraints, the ECO's layout is no worse than the frozen layout of `2b5fd3e`: five slice port groups miss their share on the top's side (six before; `xreq_data` 51.4 ps against 52.6), the bus plan has 170 misses under 16 listed keys (171 before), each key's worst flight and number of misses are the same or better, and the resolved top outputs meet setup by 11.0 ps (10.1 before); `runs/matcher_eco.rst` has the table. Every project check passes except flat timing at SS on the slice port budgets, which is listed.
 - Not met: flat timing's port shares and the bus plan's flights stay listed misses in `signoff/pending` with their figures and causes.
 - Open: the matcher's bound on a request's wait (the interface specification, section "Requests that meet") is derived by hand from its rules and checked by simulation, not proved by a tool, and holds only for channels that return each credit within 24 cycles; a channel that returns its credits later than about 27 cycles can have its turn held on one slice without bound. The bench's lone request phases meet the case that failed before only while the stations on its path stay as they are, and its held channel phases measure the best case of the release (design review row M1). One mutant of the top's draw survives in the new pointer logic (the wrapped pick of channel 7 in an accept pointer's update); by reading the RTL it changes no state that the design can reach, which no tool has proved (`runs/mutants.rst`). The slice's sign-off bench runs the frozen RTL and bench.
-- `.ci/run` passed on a clean clone of `3ec356e` with CI's environment and an empty home folder in 55 minutes; its final DEFs of the slice, the frozen top and the ECO's top equal those of the working build byte for byte. CI's own run of `3ec356e` had stopped after 31 minutes in the frozen top's detailed route, with the machine's disk full (1.7 GB free, against about 8 GB that a clean build holds); `.ci/run` now fails at once, with the figure, when less than 12 GB is free. The frozen top's placement reads -8.0 ps at ideal clocks, inside CI's placed-timing gate.
+- `.ci/run` passed on clean clones of `3ec356e` (55 minutes) and of `5c1f1f9` (48 minutes, with the turn order phases and the disk check) with CI's environment and an empty home folder; their final DEFs of the slice, the frozen top and the ECO's top equal those of the working build byte for byte. CI's own run of `3ec356e` had stopped after 31 minutes in the frozen top's detailed route, with the machine's disk full (1.7 GB free, against about 8 GB that a clean build holds); `.ci/run` now fails at once, with the figure, when less than 12 GB is free. The frozen top's placement reads -8.0 ps at ideal clocks, inside CI's placed-timing gate.
 - `make handoff` built every view of the hand-off in the working build of `73b22cd`, with the ECO's top; its slice port budget file is the table in `doc/integration.rst`.
 - The SLVT swap of the start registers in the routed ECO stage of `c70e030`, which the layouts of that commit needed and the ECO's do not, stays in `eco/retired/slvt_start_registers.tcl`, outside the build and CI; it ran at `c70e030`.
 
