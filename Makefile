@@ -64,8 +64,8 @@ help:
 	@echo "make handoff       the views, resolved constraints, port budgets and bus plan for chip integration ($(BUILD)/handoff)"
 	@echo "make scan-shift    shift a pattern through every scan chain of both routed levels"
 	@echo "make scan-shift-fault  the same check on a slice netlist with one chain link opened, which must fail"
-	@echo "make xbar-stress   the crossbar alone under held channels, lone requests, random traffic and an adversary"
-	@echo "make xbar-stress-fault  the same bench on a copy of the crossbar with the pointer rule of a3a7308, which must fail"
+	@echo "make xbar-stress   the crossbar alone under held channels, lone requests, random traffic, late credits and an adversary"
+	@echo "make xbar-stress-fault  the same bench on a copy of the crossbar with the matcher of 6bc6e47, which must fail"
 	@echo "make check-port-shares  the slice's applied port delays, port by port, against the bus plan's shares"
 	@echo "make early         sign-off constraint and tap checks on each level's placed DEF"
 	@echo "make pictures      layout pictures of both placed levels"
@@ -521,23 +521,29 @@ netlist-latency: $(final_netlists) scripts/netlist_latency.sh $(ECO_SRC)/patched
 # CROSSBAR STRESS
 # The crossbar alone against the bench's own slice and channel models: held channels with a streamed and a
 # read channel behind them, a lone request at a channel two slices keep busy, random traffic with held
-# channels, and an adversary that times its sends from the matcher's pointers. A request at a prompt channel
-# fails the run once it has waited XBAR_WAIT_LIMIT cycles, a lone request 40. The fault run patches a copy of
-# the crossbar back to the accept pointer rule of a3a7308 (no preference for facing channels, no rest limit),
-# and the held triples must then fail. The crossbar and the bench are those of the ECO's patched copy.
-XBAR_DIR        := $(BUILD)/xbar_stress
-# The interface's bound for a channel that frees each entry within 24 cycles of its request at the pins:
-# 56 x (24 + 240) cycles. The bench's windows of up to 27 cycles at the crossbar are that at the pins.
-XBAR_WAIT_LIMIT ?= 14784
-xbar_sources     = $(ECO_PKG) $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/rtl/rtu_clock_gate.sv
-xbar_rtl         = $(ECO_SRC)/rtl/rtu_xbar.sv
-xbar_bench       = $(ECO_SRC)/tb/rtu_xbar_tb.sv
+# channels, an adversary that times its sends and its target channel's credits from the matcher's pointers
+# and the slices' accept orders, and channels that free their entries only in late windows or in bursts.
+# Waits are counted in batches in which the request's channel has a free credit. A request fails the run
+# once it has waited more than (k + 1) x XBAR_MATCH_LIMIT such batches, k being the requests ahead of it in
+# its queue when it arrived, and a lone request also fails after 40 cycles. The fault run patches a copy of
+# the crossbar back to the accept pointer that rests at most 32 batches on a channel. With late credit
+# pulses at some phases, that pointer passes the victim's channel only while it has no credit, and the
+# victim request must then be reported as not matched. The crossbar and the bench are those of the ECO's
+# patched copy.
+XBAR_DIR         := $(BUILD)/xbar_stress
+# The interface's bound for the request and for each one ahead of it. A turn lasts at most 32 batches with a free credit
+# (2 at its start, 15 grants and a batch skipped after each while the granted request is reserved), so
+# a request at the head of its queue is matched within 7 x 32 + 31 = 255 of them.
+XBAR_MATCH_LIMIT ?= 256
+xbar_sources      = $(ECO_PKG) $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/rtl/rtu_clock_gate.sv
+xbar_rtl          = $(ECO_SRC)/rtl/rtu_xbar.sv
+xbar_bench        = $(ECO_SRC)/tb/rtu_xbar_tb.sv
 
 .PHONY: xbar-stress xbar-stress-fault
 
 xbar-stress: $(xbar_sources) $(xbar_rtl) $(xbar_bench)
 	@mkdir -p $(XBAR_DIR)
-	$(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) $(xbar_rtl) $(xbar_bench) +wait_limit=$(XBAR_WAIT_LIMIT) \
+	$(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) $(xbar_rtl) $(xbar_bench) +match_limit=$(XBAR_MATCH_LIMIT) \
 	  > $(XBAR_DIR)/stress.log 2>&1; \
 	  status=$$?; grep '^FIGURE\|^ERROR\|^XBAR STRESS\|errors$$' $(XBAR_DIR)/stress.log; exit $$status
 
@@ -545,10 +551,11 @@ xbar-stress-fault: $(xbar_sources) $(xbar_rtl) $(xbar_bench) eco/matcher/xbar_fa
 	@mkdir -p $(XBAR_DIR)/fault
 	cp $(xbar_rtl) $(XBAR_DIR)/fault/rtu_xbar.sv
 	patch --quiet $(XBAR_DIR)/fault/rtu_xbar.sv eco/matcher/xbar_fault.patch
-	! grep -q 'ACCEPT_REST_LIMIT\|facing' $(XBAR_DIR)/fault/rtu_xbar.sv
+	grep -q 'ACCEPT_REST_LIMIT' $(XBAR_DIR)/fault/rtu_xbar.sv
+	! grep -q 'accept_order' $(XBAR_DIR)/fault/rtu_xbar.sv
 	! $(call SIM_BENCH,rtu_xbar_tb) $(xbar_sources) $(XBAR_DIR)/fault/rtu_xbar.sv $(xbar_bench) \
-	  +wait_limit=$(XBAR_WAIT_LIMIT) > $(XBAR_DIR)/fault/stress.log 2>&1
-	grep -m 2 '^ERROR cycle [0-9]*: held_triples .* waits at channel [0-7] for more than $(XBAR_WAIT_LIMIT) cycles' \
+	  +match_limit=$(XBAR_MATCH_LIMIT) > $(XBAR_DIR)/fault/stress.log 2>&1
+	grep -m 2 '^ERROR cycle [0-9]*: late_credit hang .*: slice [0-7] request [0-9]* not matched at channel 0 after [0-9]* batches with a free credit (limit $(XBAR_MATCH_LIMIT))' \
 	  $(XBAR_DIR)/fault/stress.log
 	grep '^XBAR STRESS FAIL' $(XBAR_DIR)/fault/stress.log
 

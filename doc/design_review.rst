@@ -390,35 +390,43 @@ by the first placement.
        and host 0 a single request, host 0's request was not granted in
        2,500 cycles at 6 of 18 phase settings, in a simulation of the top's
        RTL outside the bench. The hotspot test saturates every host and sees
-       fair shares, so it does not meet this case.
+       fair shares, so it does not meet this case. A slice's accept pointer
+       that rests on a channel for a fixed time fails in the same way on the
+       accept side: with channels 2 to 5 holding their entries, channels 0
+       and 6 freeing an entry every fourth cycle in 120 cycles of each 192,
+       and host 4 keeping channel 0 busy, host 5's read to channel 0 was not
+       sent in 20,000 cycles at one phase of the windows.
      - high
      - A channel's grant pointer stays on its slice while that slice's
        queue for the channel holds a request and has not been served by a
        first-iteration match, and then moves to the next slice with a
-       request queued. A slice's accept pointer goes first to the channels
-       whose grant pointers rest on the slice, stays on one in the same way
-       for at most 32 cycles, and then moves to the next. A waiting queue is
-       then first in its channel's order until it is served, whatever the
-       phase of the other requests and of the credits, and a channel that
-       keeps its credits costs the other channels of a slice at most 32
-       cycles a turn. The bound in the interface specification, section
-       "Requests that meet", follows from these rules for a channel that returns each
-       credit within 24 cycles. It is derived by hand, not proved by a tool.
-     - The lone request phases of the latency run, on the RTL and on the
-       routed netlists (22 cycles from the host port at most, where the
-       matcher of ``0d1db80`` failed at two of three slots); its held
+       request queued. A slice accepts the channel that it accepted least
+       recently, from a full order per slice, so it declines a channel's
+       grants at most 14 times in a row however the channels' credits are
+       timed, and a channel that keeps its credits never grants and costs
+       the others nothing. The bound in the interface specification, section
+       "Requests that meet", follows from these rules and is counted in the
+       cycles in which the channel has a free credit, with no limit on how
+       late a channel frees its entries. It is derived by hand, not proved
+       by a tool.
+     - The latency run on the RTL and on the routed netlists: the lone
+       request phases (22 cycles from the host port at most, where the
+       matcher of ``0d1db80`` failed at two of three slots), the held
        channel phases (every read within 19 cycles, where the matcher of
-       ``a3a7308`` never sent them); its turn order phases, which time
-       each host's rounds past a held channel against the rule (35 cycles,
-       rule 35 to 36); ``make xbar-stress`` in CI, the
+       ``a3a7308`` never sent them), the turn order phases, which time each
+       host's accepts between two channels that grant together against the
+       rule, and the late credit phases, the failing case above swept over
+       the phase of the windows for four host pairs, which the matcher of
+       ``6bc6e47`` fails at two phases. ``make xbar-stress`` in CI runs the
        crossbar alone against held channels, every lone request setting,
-       random traffic and an adversary that times its sends from the
-       pointers (9,017 cycles at the longest, against the bound of 14,784
-       for channels that return credits within 24 cycles); latency,
-       random_channels and hotspot for the rates. The lone request phases meet the failing case only
-       while host 2's requests reach the crossbar a cycle after host 1's
-       and channel 0's credit loop keeps its present stations, so a change
-       of stations can blind them.
+       random traffic, late and bursty credits, the same failing case and
+       an adversary that times its sends and credits from the pointers and
+       orders, and holds every request to the bound; its fault run, the
+       matcher of ``6bc6e47``, leaves the failing case's read unmatched.
+       Latency, random_channels and hotspot give the rates. The lone request
+       phases meet the failing case only while host 2's requests reach the
+       crossbar a cycle after host 1's and channel 0's credit loop keeps its
+       present stations, so a change of stations can blind them.
 
 The changed clock plan (the top's slice clock trunk and the slice's SRAM clock
 branches) was worked through these cases and found sound apart from rows K1

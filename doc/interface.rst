@@ -966,22 +966,28 @@ Requests that meet
        with a request queued for it in turn. Its turn stays on a slice until
        the two are matched in the matcher's first iteration or the slice has
        no request left for it, and then moves to the next slice in order
-       that has one. Each slice accepts the channels that grant to it in
-       turn. Its turn goes first to the channels whose turns are on the
-       slice, and stays on a channel until the two are matched in the first
-       iteration, the slice has no request left for it, or 32 cycles have
-       passed, and then moves to the next such channel in order. A turn
-       moves two cycles after the match, so a slice can be served twice in
+       that has one. Each slice accepts, of the channels that grant to it,
+       the one that it accepted least recently in a first iteration. A turn
+       moves, and the accepted channel drops to the end of its slice's
+       order, two cycles after the match, so a slice can be served twice in
        a row.
 
-       Let a channel return each credit at most F cycles after the request
-       that it frees is valid on ``chan_req_valid``, with F at most 24. Once
-       the channel's turn is on a slice, that slice's turn reaches the
-       channel within 225 cycles and the two are matched within F + 8 more,
-       whatever the other channels and hosts do, including channels that
-       keep their credits. A request in the crossbar's queue for the channel
-       is therefore sent before the channel's turn has come round its slice
-       seven times, within 56 × (F + 240) cycles.
+       A batch of the matcher reserves one credit of each channel that a
+       slice asked for in it, until the batch is applied two cycles later.
+       A cycle in which a channel holds a credit that no batch reserves is a
+       free cycle of the channel. While the channel's turn is on a slice, it
+       grants that slice in the first iteration in every free cycle except
+       the first two of the turn and the one right after each such grant.
+       The slice declines at most 14 of these grants in a row,
+       since each channel that it accepts in place of this one drops below
+       it two cycles later. A turn therefore lasts at most 32 free cycles of
+       its channel. A request with k requests ahead of it in its slice's
+       queue for the channel is matched within 256 × (k + 1) free cycles of
+       the channel, counted from its entry into the queue, so the channel
+       sends fewer other requests than that before it. The bound holds whatever
+       the other channels and hosts do and however late any channel frees
+       its entries. A channel that keeps its credits has no free cycles, and
+       holds only the requests queued for it.
 
        While two other hosts each send the channel a request every third
        cycle and the channel holds eight credits and returns each in the

@@ -50,8 +50,11 @@ $(ECO)/synth.v: $(ECO)/synth.sig
 	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1
 
 # CHANGED CONES
-# The patch stage reads the matcher registers' next-state logic from the patched netlist.
-ECO_REGISTERS := ^u_xbar\.(accept_pointer|grant_pointer|accept_rest)\[
+# The patch stage reads the next-state logic of the matcher's registers from the patched netlist: the
+# first iteration's results, the final match and what follows from it, the grant pointers and the
+# accept orders. The accept pointers are retired.
+ECO_REGISTERS := ^u_xbar\.(accept_order|grant_pointer|accept_held|request_held|slice_matched_held|chan_requested_held|final_match|credit_valid|credit_chan)\[
+ECO_RETIRED   := ^u_xbar\.accept_pointer\[
 
 $(ECO)/cones.sig: $(ECO)/synth.v eco/matcher/cones.tcl $(slice_views) flow/setup.tcl flow/rtu_top.cfg.tcl FORCE
 	$(call signature,$(ECO_REGISTERS))
@@ -65,7 +68,7 @@ $(ECO)/cones.tcl: $(ECO)/cones.sig
 # eco_stage FILE STAGE SCRIPT INPUT EXTRA_INPUTS EXTRA_ENV, one session a stage as in pnr_stage.
 define eco_stage
 $(ECO)/$(1).sig: $(3) $(4) $(5) $(slice_views) flow/setup.tcl flow/rtu_top.cfg.tcl constraints/rtu_top.func.sdc $(wildcard tools/hooks/$(2).*.tcl) FORCE
-	$$(call signature,$(DESC_PER_BUCKET) $(BUCKET_BANKS) $(THREADS))
+	$$(call signature,$(DESC_PER_BUCKET) $(BUCKET_BANKS) $(THREADS) $(6))
 
 $(ECO)/$(1).odb: $(ECO)/$(1).sig
 	@mkdir -p $(ECO)/logs $(ECO)/reports
@@ -84,7 +87,7 @@ $(ECO)/reference_slack.txt: $(ECO)/reference.sig
 	$(stage_env) LEVEL=rtu_top STAGE=eco_reference BUILD_DIR=$(ECO) DB_IN=$(TOP)/12_finish.odb REFERENCE_OUT=$@ \
 	  $(PNR_RUN) eco/matcher/reference.tcl > $(ECO)/logs/eco_reference.log 2>&1
 
-$(eval $(call eco_stage,1_patch,eco_patch,eco/matcher/patch.tcl,$(TOP)/12_finish.odb,$(ECO)/cones.tcl $(TOP)/reports/scan_chains.txt,CONES=$(ECO)/cones.tcl FROZEN_SCAN_REPORT=$(TOP)/reports/scan_chains.txt))
+$(eval $(call eco_stage,1_patch,eco_patch,eco/matcher/patch.tcl,$(TOP)/12_finish.odb,$(ECO)/cones.tcl $(TOP)/reports/scan_chains.txt,CONES=$(ECO)/cones.tcl FROZEN_SCAN_REPORT=$(TOP)/reports/scan_chains.txt ECO_RETIRED='$(ECO_RETIRED)'))
 $(eval $(call eco_stage,2_repair,eco_repair,eco/matcher/repair.tcl,$(ECO)/1_patch.odb,$(ECO)/reference_slack.txt eco/matcher/watched.tcl,REFERENCE=$(ECO)/reference_slack.txt))
 $(eval $(call eco_stage,12_finish,12_finish,flow/finish.tcl,$(ECO)/2_repair.odb))
 

@@ -54,13 +54,14 @@ sha256sum "$top_netlist" "$slice_netlist" > "$work/netlists.txt"
 # The wrapper's second argument names the scan bench's chain lengths, which this bench ignores. The run
 # ends with the lone request phases, a single request at a channel that two other hosts keep busy, and
 # the held channel phases, single reads beside streams while a channel keeps its credits, each with the
-# bench's own bound on the wait, and the turn order phases, one for each host, which time the rounds of a
-# slice's turn past a held channel.
+# bench's own bound on the wait, the turn order phases, one for each host, which time a slice's accepts
+# between two channels that grant together, and the late credit phases, a read at a channel that frees
+# its entries in windows while another host keeps it busy, swept over the windows' phase.
 bench="tb/rtu_ref_model.sv tb/rtu_tb_traffic.sv tb/rtu_tb_host.sv tb/rtu_tb_channel.sv tb/rtu_tb.sv"
 status=0
 "$sim" rtu_tb none $SIM_OPTIONS $SIM_RANDOM_START "${RTU_PKG:-rtl/rtu_pkg.sv}" $models "$work/rtu_top.v" "$work/rtu_slice.v" \
   $bench +test=latency -- $libraries > "$work/latency.log" 2>&1 || status=$?
-grep '^latency host \|^FIGURE max_latency_cycles \|^lone_request \|^ERROR .*lone_request\|^FIGURE lone_request_wait_cycles \|^held_channel \|^ERROR .*held_channel\|^FIGURE held_channel_wait_cycles \|^turn_order \|^ERROR .*turn_order\|^BENCH ' \
+grep '^latency host \|^FIGURE max_latency_cycles \|^lone_request \|^ERROR .*lone_request\|^FIGURE lone_request_wait_cycles \|^held_channel \|^ERROR .*held_channel\|^FIGURE held_channel_wait_cycles \|^turn_order \|^ERROR .*turn_order\|^late_credit \|^ERROR .*late_credit\|^FIGURE late_credit_reads_ahead \|^BENCH ' \
   "$work/latency.log" || true
 
 # VERDICT
@@ -70,6 +71,8 @@ wait_cycles=$(awk '$1 == "FIGURE" && $2 == "lone_request_wait_cycles" { print $3
 held_cycles=$(awk '$1 == "FIGURE" && $2 == "held_channel_wait_cycles" { print $3 }' "$work/latency.log" | tail -1)
 held_lines=$(grep -c '^held_channel [0-7]/[0-7]/[0-7] host [0-7] read: [0-9]* cycles' "$work/latency.log" || true)
 turn_lines=$(grep -c '^turn_order host [0-7]:\( [0-9]*\)* cycles after release, [0-9]* rounds$' "$work/latency.log" || true)
+late_lines=$(grep -c '^late_credit host [0-7] behind host [0-7]: [0-9]* cycles (P [0-9]*), [0-9]* reads of host [0-7] meanwhile (P [0-9]*)$' "$work/latency.log" || true)
+late_ahead=$(awk '$1 == "FIGURE" && $2 == "late_credit_reads_ahead" { print $3 }' "$work/latency.log" | tail -1)
 if [ -z "$latency" ]; then
   echo "netlist latency: no latency figure, see $work/latency.log" >&2
   exit 1
@@ -92,6 +95,11 @@ if [ "$turn_lines" != 8 ]; then
   echo "netlist latency: $turn_lines of the 8 turn order lines, see $work/latency.log" >&2
   exit 1
 fi
+# One line for each host pair of the sweep
+if [ "$late_lines" != 4 ] || [ -z "$late_ahead" ]; then
+  echo "netlist latency: $late_lines of the 4 late credit lines, see $work/latency.log" >&2
+  exit 1
+fi
 if [ $status != 0 ] || ! grep -q '^BENCH PASS' "$work/latency.log"; then
   if grep -q '^ERROR .*lone_request' "$work/latency.log"; then
     echo "netlist latency: the lone request phases failed on the netlist ($wait_cycles cycles at most), see $work/latency.log" >&2
@@ -99,6 +107,8 @@ if [ $status != 0 ] || ! grep -q '^BENCH PASS' "$work/latency.log"; then
     echo "netlist latency: the held channel phases failed on the netlist ($held_cycles cycles at most), see $work/latency.log" >&2
   elif grep -q '^ERROR .*turn_order' "$work/latency.log"; then
     echo "netlist latency: the turn order phases failed on the netlist, see $work/latency.log" >&2
+  elif grep -q '^ERROR .*late_credit' "$work/latency.log"; then
+    echo "netlist latency: the late credit phases failed on the netlist, see $work/latency.log" >&2
   else
     echo "netlist latency: the bench failed on the netlist ($latency cycles printed), see $work/latency.log" >&2
   fi
@@ -111,5 +121,6 @@ fi
 echo "netlist latency: $latency cycles, limit $limit"
 echo "netlist latency: lone request left after $wait_cycles cycles at most"
 echo "netlist latency: held channel reads left after $held_cycles cycles at most"
-echo "netlist latency: turn order rounds as the bench expects for all 8 hosts"
+echo "netlist latency: turn order as the bench expects for all 8 hosts"
+echo "netlist latency: late credit reads left with at most $late_ahead reads of the other host ahead"
 echo "$latency" > "$out/latency.pass"

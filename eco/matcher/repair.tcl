@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SLVT ON LATE PATHS
-# The patch's deepest cones (the queue counts through the facing choice and the round robin into a
-# pointer, 14 gates) miss the routed margin by up to 116 ps on the wires as routed. Every gate on a
-# path under that margin takes its SLVT twin, which has the same footprint and pins, so no wire
-# changes; the routed repair then works on what is left.
+# The first iteration's paths from the X0 stations through the new grant and accept cones still miss
+# the routed margin on the wires as routed, after the patch stage's repair on estimated wires. Every
+# gate on a path under that margin takes its SLVT twin, which has the same footprint and pins, so no
+# wire changes; the routed repair then works on what is left.
 set swapped [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 8 \
     -slack_max $routed_setup_margin] {
@@ -39,26 +39,39 @@ run_hook repair
 
 # WATCHED PATHS
 # The patch's wires pass beside clock and signal nets that cross the matcher's region, and their
-# new neighbours slow them: the east half of the top's clock tree arrives about 1.3 ps later, so the
-# paths into the slices' inputs lose that much, and the crossbar's hops to C0 0 lose up to 12 ps.
-# Each watched path that is slower than in the frozen layout and has under restore_window of slack
-# takes SLVT gates on its worst path, as above. Such paths have over 170 ps of hold slack at FF.
+# new neighbours slow them: the east half of the top's clock tree arrives later, so the paths into the
+# slices' inputs lose that much, and the hops from the crossbar to the C0 stations and from the
+# completion router to the X0 stations lose more. Each watched path that has under restore_window of
+# slack and less slack or a longer flight than in the frozen layout takes SLVT gates on its worst
+# path, as above. A flight can grow while the slack does not, where the launching clock moved too.
 set restore_window 120.0
 set reference [dict create]
 set handle [open $::env(REFERENCE)]
 foreach line [split [string trim [read $handle]] \n] {
-  dict set reference [lindex $line 0] [lindex $line 1]
+  dict set reference [lindex $line 0] [lrange $line 1 2]
 }
 close $handle
+
+proc eco_slower {pin} {
+  global reference restore_window
+  set name [get_full_name $pin]
+  if {![dict exists $reference $name]} {
+    return 0
+  }
+  lassign [dict get $reference $name] slack_before flight_before
+  lassign [eco_watched_figures $pin] slack flight
+  foreach value [list $slack_before $flight_before $slack $flight] {
+    if {![string is double -strict $value]} {
+      return 0
+    }
+  }
+  expr {$slack < $restore_window && ($slack < $slack_before || $flight > $flight_before + 0.01)}
+}
+
 set restored 0
 set restore_swaps 0
 foreach pin [eco_watched_pins] {
-  set name [get_full_name $pin]
-  if {![dict exists $reference $name]} continue
-  set before [dict get $reference $name]
-  set now [get_property $pin slack_max]
-  if {![string is double -strict $before] || ![string is double -strict $now]} continue
-  if {$now >= $before || $now >= $restore_window} continue
+  if {![eco_slower $pin]} continue
   incr restored
   foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
     foreach point [get_property $path points] {
@@ -82,7 +95,12 @@ puts "eco: $restored watched paths slower than in the frozen layout, $restore_sw
 # Where that is not enough on a path into a slice or a reset stage (one that was SLVT already and whose
 # wires the patch or a round before lengthened), the slowest buffer of the path takes the next drive
 # up, and the router follows; at most three rounds. The C0 hops are left to the swaps, which restore
-# them in full.
+# them in full. The first round also takes the configuration fan-out's paths into the slices with under
+# fanout_window of slack, whatever their reference: the patch's new wires beside them lengthened the
+# worst of them by 0.1 ps against the earlier ECO, which had made the same SLVT swap on it. There the
+# buffer with the slowest output edge takes the next drive: a larger slowest buffer loaded the weak one
+# ahead of it, and the path missed its port budget by 4 ps.
+set fanout_window 60.0
 set drive_steps {
   BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12
   INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8
@@ -91,11 +109,10 @@ for {set round 1} {$round <= 3} {incr round} {
   set upsized {}
   foreach pin [eco_watched_pins] {
     set name [get_full_name $pin]
-    if {!([string match u_slice_* $name] || [string match *reset_stage* $name]) || ![dict exists $reference $name]} continue
-    set before [dict get $reference $name]
-    set now [get_property $pin slack_max]
-    if {![string is double -strict $before] || ![string is double -strict $now]} continue
-    if {$now >= $before || $now >= $restore_window} continue
+    if {!([string match u_slice_* $name] || [string match *reset_stage* $name])} continue
+    set fanout_hop [expr {$round == 1 && [regexp {^u_slice_\d+/(cfg_wdata|ctl_)} $name]
+      && [lindex [eco_watched_figures $pin] 0] < $fanout_window}]
+    if {!$fanout_hop && ![eco_slower $pin]} continue
     set slowest ""
     set slowest_delay 0
     set previous ""
@@ -106,8 +123,9 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
           set cell [get_cells -quiet -of_objects $point_pin]
           if {$cell ne "" && [get_property $cell is_buffer] || $cell ne "" && [get_property $cell is_inverter]} {
-            if {$time - $previous > $slowest_delay} {
-              set slowest_delay [expr {$time - $previous}]
+            set delay [expr {$fanout_hop ? [get_property $point_pin slew_max] : $time - $previous}]
+            if {$delay > $slowest_delay} {
+              set slowest_delay $delay
               set slowest [get_full_name $cell]
             }
           }
