@@ -525,7 +525,8 @@ netlist-latency: $(final_netlists) scripts/netlist_latency.sh $(ECO_SRC)/patched
 # and the slices' accept orders, and channels that free their entries only in late windows or in bursts.
 # Waits are counted in batches in which the request's channel has a free credit. A request fails the run
 # once it has waited more than (k + 1) x XBAR_MATCH_LIMIT such batches, k being the requests ahead of it in
-# its queue when it arrived, and a lone request also fails after 40 cycles. The fault run patches a copy of
+# its queue when it arrived, and a lone request also fails after 40 cycles. Every accept of both iterations
+# is held to the bench's own copy of the slices' orders. The fault run patches a copy of
 # the crossbar back to the accept pointer that rests at most 32 batches on a channel. With late credit
 # pulses at some phases, that pointer passes the victim's channel only while it has no credit, and the
 # victim request must then be reported as not matched. The crossbar and the bench are those of the ECO's
