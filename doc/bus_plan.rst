@@ -158,7 +158,7 @@ Stations
        beside its ``rst_n`` pin
 
 The spine band is the space between the south row's pin edge and the north
-row's (200.88 to 261.36 um in the routed top of ``73b22cd``). No station may be
+row's (200.88 to 261.36 um in the routed top of ``3e39fa5``). No station may be
 farther than 300 um from the next one along its bus, counted as the
 Manhattan distance between the centroids of the two stations' registers (or
 of the pins they serve). The one exception is the hop from C0 into the
@@ -359,7 +359,7 @@ with its figures from the routed top: clock to QN 70 ps at SS and 33 ps at FF
 for the synchronizer's second flop, 94 ps at SS for a slice's stage with its
 inverter, recovery 24.8 ps at SS and removal 21.4 ps at FF (figures of the
 twelve-descriptor layout). The synchronizer stands in the middle of the
-spine. On the layout of ``73b22cd`` its station lies 325.6 to 387.5 um from
+spine. On the layout of ``3e39fa5`` its station lies 325.6 to 387.5 um from
 the C0 stations and 215.6 to 231.5 um from the H0 stations (Manhattan
 distance between the registers' centroids in the top's final DEF), so the
 plan takes 400 um of repeated M4 (237.6 ps) and the 40 ps of a fanout tree.
@@ -541,8 +541,8 @@ share. ``make check-port-shares`` reads the functional constraints on the
 synthesized slice and compares the delay applied at every bit of every port
 with this table, one port at a time. Where the two sides'
 needs together exceed the period, the slice keeps its 10 ps and the top's
-side stays short: on the layouts of ``73b22cd`` that is five port groups on
-the top's side (up to 51.4 ps on ``xreq_data`` and 25.1 ps on ``cfg_rdata``)
+side stays short: on the layouts of ``3e39fa5`` that is four port groups on
+the top's side (up to 49.0 ps on ``xreq_data`` and 19.8 ps on ``cfg_done``)
 and one on the slice's (1.1 ps on ``req_data``), with positive flat slack at
 every pin (``doc/integration.rst``, port budgets; listed as
 ``flat_timing_budgets``).
@@ -610,7 +610,7 @@ hold buffers of its short hops. Each H1 and X0 station is 40 rows
 the configuration station, twice as tall, stands in the middle. The rest
 of the spine stays free for the repeaters of the buses that pass.
 
-.. list-table:: Station regions in the routed top of ``73b22cd`` (um)
+.. list-table:: Station regions in the routed top of ``3e39fa5`` (um)
    :header-rows: 1
    :widths: 22 38 40
 
@@ -679,7 +679,7 @@ the queues stood near x = 250 um, and both broke timing:
 Without a fence, C0 lay 325 to 380 um from the router's queues at twelve
 descriptors, so the plan allows 400 um on that hop. The budget above shows
 282.6 ps of setup margin at that length, which holds the router's write
-decode. On the layout of ``73b22cd`` the hop is 101.7 to 225.2 um long.
+decode. On the layout of ``3e39fa5`` the hop is 101.7 to 225.2 um long.
 
 
 Results
@@ -716,14 +716,14 @@ Routed top
 ----------
 
 The routed check (``scripts/check_bus_plan.tcl`` with the settings of
-``make check-bus-plan-final``) ran on the layout of ``73b22cd``. That layout is
+``make check-bus-plan-final``) ran on the layout of ``3e39fa5``. That layout is
 the matcher ECO on the frozen routed top of ``2b5fd3e``. The ECO replaces
 the crossbar matcher's logic and repairs the paths that it slowed, and every
 station register stays where it stood. The check says BUS PLAN CHECK PASS
-with 170 misses under 16 keys, every one listed in ``signoff/pending``: the
+with 169 misses under 16 keys, every one listed in ``signoff/pending``: the
 plan's stations hold, and its flights, layers and two hop lengths do not.
 
-.. list-table:: Routed top against the plan, layout of ``73b22cd``
+.. list-table:: Routed top against the plan, layout of ``3e39fa5``
    :header-rows: 1
    :widths: 22 22 20 18 18
 
@@ -735,37 +735,37 @@ plan's stations hold, and its flights, layers and two hop lengths do not.
    * - Host request
      - 408.7 (198.2), H0 7 to H1 7
      - 18.3 (15)
-     - 71.1% of 157,995 um
+     - 71.1% of 157,998 um
      - 72.0 um
    * - Host reject and credit
      - 423.6 (198.2), H1 7 to H0 7
      - 30.6 (20)
-     - 70.2% of 67,389 um
+     - 70.2% of 67,404 um
      - 69.1 um
    * - Crossbar request
      - 338.5 (198.2), slice 4 to X0 4
      - 8.5 (15), X0 4 into the crossbar
-     - 81.1% of 506,340 um
+     - 80.9% of 510,713 um
      - 84.1 um
    * - Crossbar credit and completions
-     - 423.2 (198.2), router to X0 4
-     - 9.7 (15), crossbar to X0 7
-     - 77.1% of 42,505 um
+     - 416.5 (198.2), router to X0 1
+     - 10.6 (15), X0 7 to slice 7
+     - 76.9% of 42,517 um
      - 92.7 um
    * - Configuration bus
-     - 325.4 (218.2), station to slice 7
+     - 310.0 (218.2), station to slice 7
      - 10.0 (15), sequencer to the station
-     - 79.5% of 101,030 um
+     - 79.5% of 101,031 um
      - 89.6 um
    * - Read data and done
-     - 373.4 (238.2), slice 7 to the station
+     - 371.2 (238.2), slice 7 to the station
      - 28.9 (15)
-     - 75.6% of 12,918 um
+     - 74.3% of 12,684 um
      - 79.4 um
    * - Channel links
-     - 439.2 (198.2), crossbar to C0 0
+     - 395.6 (198.2), crossbar to C0 0
      - 8.0 (15), crossbar to C0 1
-     - 75.5% of 120,322 um
+     - 75.4% of 120,222 um
      - 86.2 um
    * - Core reset
      - 442.7 (277.6), synchronizer to C0 6's stage
@@ -773,7 +773,7 @@ plan's stations hold, and its flights, layers and two hop lengths do not.
      - 69.8% of 1,087 um
      - 54.8 um
 
-.. list-table:: Misses of the routed check by key, layout of ``73b22cd``
+.. list-table:: Misses of the routed check by key, layout of ``3e39fa5``
    :header-rows: 1
    :widths: 60 20
 
@@ -788,7 +788,7 @@ plan's stations hold, and its flights, layers and two hop lengths do not.
    * - ``bus_flight_cfg_fanout_SS``
      - 10
    * - ``bus_flight_read_merge_SS``
-     - 9
+     - 8
    * - ``bus_flight_pins_to_h0_SS``
      - 8
    * - ``bus_flight_h0_to_pins_SS``
@@ -812,7 +812,7 @@ plan's stations hold, and its flights, layers and two hop lengths do not.
    * - ``bus_segment_length``
      - 1 (two hops)
    * - Total
-     - 170
+     - 169
 
 What holds:
 
@@ -830,15 +830,15 @@ What misses, and why:
 - Flight at SS. The flow never places the planned repeaters. The repairs
   buffer the spine with small buffers and stop once slack is positive, so a
   station hop takes far longer than the repeated M4 planned. The worst
-  station segment, the crossbar to C0 0 (439.2 ps), still meets setup by
-  135.5 ps without derates. The routed ``SDFHx1`` also launches later than
+  station segment, H1 7 to H0 7 on the reject path (423.6 ps), still meets
+  setup at sign-off. The routed ``SDFHx1`` also launches later than
   the 51.2 ps planned (70.6 ps from clock to QN on the configuration bus's
   worst path).
 - Pins. The zero minimum delay at the host and channel inputs makes the hold
   repair put a chain of buffers behind each input buffer (four on the path
   below), which gives 68.7 to 79.0 ps at FF from the west pins to H0 and
   75.0 to 82.1 ps from the east pins to C0, against the 40 ps planned, and
-  220.2 to 227.9 ps at SS from the west pins. A minimum of 40 ps at FF and a
+  213.5 to 219.1 ps at SS from the west pins. A minimum of 40 ps at FF and a
   maximum of 53.5 ps at SS cannot both hold, since the same cells are about
   three times as slow at SS.
 - Flight at FF. The crossbar's and the router's output registers and the
@@ -846,18 +846,18 @@ What misses, and why:
   talk to, X0 2, 3 and 7 beside their slices' pins, the sequencer beside
   its station, C0 4 and C0 6 beside their channels' router queues for slice 7,
   and six slices' reset stages beside their ``rst_n`` pins, so 29 hops fly
-  8.0 to 14.8 ps at FF against a least of 15. Two of them are C0 into the
+  8.0 to 14.9 ps at FF against a least of 15. Two of them are C0 into the
   router's queues (10.6 ps from C0 6 and 12.3 ps from C0 4), listed under
   ``bus_flight_c0_to_router_FF``. The synchronizer reaches the stages of
   the configuration station, H1 2, H1 3 and slice 1 in 24.8 to 27.0 ps
   against 35. The hold repair pads to each path's own hold need, not to the
   plan's least, and flat hold at FF passes with +5.1 ps
   (``make flat-timing``).
-- Core reset. The release takes 302.5 to 442.7 ps at SS to 24 of the 41
+- Core reset. The release takes 302.7 to 442.7 ps at SS to 24 of the 41
   stages, against 277.6, and longest to the C0 stages (440.9 to 442.7 ps)
-  and the completion router's stage (429.1 ps). The recovery check still
-  passes at C0 6's stage with 171.0 ps to spare at SS (without derates).
-- Layers. Only 69.8 to 81.1% of each bus's wire lies on M4 to M7, against
+  and the completion router's stage (427.4 ps). The recovery check still
+  passes at C0 6's stage with 169.3 ps to spare at SS (without derates).
+- Layers. Only 69.8 to 80.9% of each bus's wire lies on M4 to M7, against
   85%, because every repair buffer adds two pin accesses on M2 and M3.
 - Hop length. The completion router's output registers stay by its queues,
   369.7 um from X0 4 and 315.2 um from X0 5 against 300 um.
@@ -867,13 +867,13 @@ check does not judge slack, which sign-off and the routed checks do. Closing
 them needs the spine repeaters placed by the flow at the
 planned pitch and cell, which is a change to the layout stages that this
 check does not make. The check's log has the worst path of each kind of hop
-(``PATH`` lines), for example the west pins into H0 0::
+(``PATH`` lines), for example the west pins into H0 2::
 
-     340.0  789.1 v input external delay
-      11.6  800.8 v host_req_data[18] (in)
-      56.0  856.7 v input21469/Y (BUFx4_ASAP7_75t_R)
-      52.7  909.4 v hold29018/Y (BUFx4_ASAP7_75t_R)
-      40.0  949.4 v hold29019/Y (BUFx4_ASAP7_75t_R)
-      39.0  988.4 v hold29020/Y (BUFx4_ASAP7_75t_R)
-      28.6 1017.0 v hold92637/Y (BUFx2_ASAP7_75t_R)
-       0.0 1017.0 v gen_host[0].u_h0.fwd_data_out[18]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     340.0  789.9 v input external delay
+      12.4  802.3 v host_req_data[211] (in)
+      48.0  850.3 v input21492/Y (BUFx4_ASAP7_75t_R)
+      41.7  892.1 v hold29174/Y (BUFx4_ASAP7_75t_R)
+      39.2  931.3 v hold29175/Y (BUFx4_ASAP7_75t_R)
+      38.9  970.1 v hold29176/Y (BUFx4_ASAP7_75t_R)
+      38.9 1009.0 v hold90833/Y (BUFx4_ASAP7_75t_R)
+       0.0 1009.1 v gen_host[2].u_h0.fwd_data_out[19]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)

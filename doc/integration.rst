@@ -7,16 +7,16 @@ notes cover what the chip around it must provide and how to take the block.
 Port-level rules are stated in ``doc/interface.rst`` and sizes in
 ``doc/spec.rst``.
 
-The layouts described here are those of commit ``73b22cd``, which holds ten
+The layouts described here are those of commit ``3e39fa5``, which holds ten
 descriptors per bucket, as release 1.1 (``6c9c8e6``) did. Release 1.0
 (``b0b5a21``) held twelve, and its slices and die were wider. The slice's
 layout is that of ``2b5fd3e`` byte for byte. The top is the routed top of
 ``2b5fd3e`` with the crossbar's matcher change applied to it as an ECO (see
 `Hand-off views`_). Both levels are signed off (SIGNOFF
 PASS, slice 28 checks and the ECO's top 30, in whole runs with ``--record``
-in the working build of ``73b22cd``). The latency from a host pin to a channel pin is 17 cycles
+in the working build of ``3e39fa5``). The latency from a host pin to a channel pin is 17 cycles
 without contention (bound 20), measured on the RTL and on the routed
-netlists of ``73b22cd``. Every figure below names the run that made it.
+netlists of ``3e39fa5``. Every figure below names the run that made it.
 Figures that rest on the SRAMs' typical-only timing views or on their
 estimated power are marked as estimates, because the kit's ``fakeram``
 macros have no slow or fast view and no measured power. The rest of what is
@@ -41,7 +41,7 @@ Signal pins are on M4 and M6 on the west and east edges and on M5 on the
 north edge. The south edge
 has no pin. Positions below are the pin centres along the edge in the
 block's abstract (``rtu_top.lef`` from ``make handoff`` on the layout of
-``73b22cd``).
+``3e39fa5``).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ A 40 x 40 um area at the southeast corner (x = 542.768 to 582.768 um,
 y = 0 to 40 um) is left to the die's process monitor and fuse bank. The block
 places no cell there, its rows stop short of it, and the floorplan puts a
 placement blockage and routing obstructions on M1 to M7 over it. In the
-routed top of ``73b22cd`` no supply or signal shape on M1 to M7 enters it
+routed top of ``3e39fa5`` no supply or signal shape on M1 to M7 enters it
 (the M7 straps above it start at y = 40.072 um on VSS and 41.840 um on
 VDD). The M8 and M9 straps pass
 over it. The chip's own wiring to the monitor and fuse bank must therefore
@@ -134,7 +134,7 @@ Power
 The block has one supply (``VDD``) and one ground (``VSS``). Its supply pins
 are the M9 straps: 2 um wide, a ``VDD`` and ``VSS`` pair every 7.2 um, running
 north to south over the whole die (80 ``VDD`` and 81 ``VSS`` straps in the
-abstract of ``73b22cd``). The straps of each
+abstract of ``3e39fa5``). The straps of each
 level are these (``flow/rtu_top.pdn.tcl``, ``flow/rtu_slice.pdn.tcl``):
 
 .. list-table::
@@ -178,7 +178,7 @@ half a pitch, which gives 108 ``VDD`` and 99 ``VSS`` bumps on this outline.
 A pad feeds the M9 straps of its rail that lie under it, at its centre and 6 um to either side along each
 strap. ``scripts/bump_sources.py`` writes these feed points from the top's
 routed DEF into ``signoff/rtu_top.bumps.toml`` (756 points on ``VDD`` and
-702 on ``VSS`` for the top of ``73b22cd``), which
+702 on ``VSS`` for the top of ``3e39fa5``), which
 the top's sign-off configuration includes, and ``make check-bumps`` holds the
 committed file to the build. The chip's bump sites must be at least this
 dense for the figures below to hold: with the pads fed as whole straps, or
@@ -196,11 +196,11 @@ at integration.
    * - ``rtu_slice``
      - 0.311% on VDD, 0.489% on VSS at 54.53 mW
      - 0.7%
-     - slice sign-off on ``73b22cd``
+     - slice sign-off on ``3e39fa5``
    * - ``rtu_top``
-     - 1.66% on VDD (11.6 mV), 1.56% on VSS (10.9 mV) at 479.1 mW
+     - 1.66% on VDD (11.6 mV), 1.56% on VSS (10.9 mV) at 479.4 mW
      - 2.3%
-     - top sign-off (``signoff/rtu_top_eco.toml``) on ``73b22cd``
+     - top sign-off (``signoff/rtu_top_eco.toml``) on ``3e39fa5``
 
 The power is that of the sign-off workload at TT, each slice counted with
 its own run's 54.53 mW.
@@ -235,13 +235,13 @@ The two clocks are asynchronous to each other, and the only crossings are
 inside the configuration bridge. The chip must balance its own tree against
 the block's insertion. The table gives the mean arrival at the registers of
 each level from the flat runs of ``scripts/flat_timing.tcl`` (``make
-flat-timing``) on the layouts of ``73b22cd``, and the slice view's clock
+flat-timing``) on the layouts of ``3e39fa5``, and the slice view's clock
 tree path arcs (``cell_rise``) at the smallest input transition. The flat
 runs cover SS and FF only, so the table has no TT figure from them. The
 slice's figures, and the top's arrivals that pass through the slices, rest
 on typical-only SRAM views and are estimates.
 
-.. list-table:: Clock insertion, layout of ``73b22cd`` (ps)
+.. list-table:: Clock insertion, layout of ``3e39fa5`` (ps)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -251,15 +251,15 @@ on typical-only SRAM views and are estimates.
      - FF
      - What
    * - ``rtu_top`` ``clk``
-     - 438.7
+     - 440.1
      - not run
-     - 288.9
-     - Mean arrival at the top's 44,549 registers (earliest 426.0 and
-       275.8, latest 478.5 and 305.2)
+     - 289.9
+     - Mean arrival at the top's 44,669 registers (earliest 427.0 and
+       277.6, latest 478.8 and 305.7)
    * - ``u_slice_0`` to ``_7`` registers
-     - 424.6 to 439.2
+     - 424.8 to 439.2
      - not run
-     - 283.1 to 291.1
+     - 283.2 to 291.1
      - Mean arrival at each slice's 8,392 registers, from the top's pin
    * - ``rtu_slice`` ``clk``
      - 156.1 to 188.0
@@ -279,7 +279,7 @@ mean arrival at the slice's registers (188.0 ps at SS), because the top's tree
 builder balances a block's clock pin by that arc. ``flow/views.tcl`` rewrites
 it to 15.6 ps (rise) and 19.7 ps (fall) below the latest register at SS, 12.0
 and 14.7 at TT, and 10.9 and 12.5 at FF (``views_*.log`` of the slice of
-``73b22cd``). A tool that reads the arc as the slice's latest insertion must
+``3e39fa5``). A tool that reads the arc as the slice's latest insertion must
 add those figures; the delay and check arcs of the view are as extracted and
 carry the real clock paths. The same logs give the slice's 460 port
 registers clocked within 0.2 ps of the mean of its registers at every
@@ -293,14 +293,14 @@ Both are balanced again on the routed wires: the leaves of the registers
 across the top's ports and the slice pins get delay stages on the global
 routes, and the trunk is trimmed on extracted wires (``doc/spec.rst``,
 section Clocking). Inside the block, skew over all core registers of both
-levels is 64.2 ps at SS and 29.4 ps at FF (limit 120 ps). The gap between a
+levels is 64.4 ps at SS and 29.7 ps at FF (limit 120 ps). The gap between a
 slice's port registers and the top's registers across the same pin is at
-most 18.9 ps at SS and 18.4 ps at FF (plan 30 ps).
+most 21.1 ps at SS and 19.4 ps at FF (plan 30 ps).
 
 Each slice's SRAM clock pins are on branches of their own, 30 ps ahead of
 the slice's register mean at SS by plan (bucket banks 26.6 to 28.1 ps and
 range and bitmap banks 24.7 to 26.3 ps ahead, ``make sram-offset`` on the
-layout of ``73b22cd``).
+layout of ``3e39fa5``).
 
 
 Resets
@@ -348,7 +348,7 @@ gate. The reset synchronizers have no test bypass, so the tester holds
 ``rst_n`` and ``mgmt_rst_n`` high for at least six clocks before it shifts,
 and the resets then stay released.
 
-.. list-table:: Scan chains in the routed layouts of ``73b22cd`` (scan report of the slice's flow and of the top's ECO)
+.. list-table:: Scan chains in the routed layouts of ``3e39fa5`` (scan report of the slice's flow and of the top's ECO)
    :header-rows: 1
    :widths: 20 16 64
 
@@ -357,8 +357,9 @@ and the resets then stay released.
      - Length
    * - 0, 1, 2
      - ``clk``
-     - 14,861, 14,821 and 14,820 flops of the top's own logic (chain 0
-       holds the 40 rest counts that the ECO adds)
+     - 14,981, 14,821 and 14,820 flops of the top's own logic (chain 0
+       holds the 224 accept order bits that the ECO adds in place of the
+       64 accept pointer registers)
    * - 3
      - ``mgmt_clk``
      - 137 flops of the bridge's management side
@@ -369,11 +370,11 @@ and the resets then stay released.
 The 14 synchronizer flops and 41 reset stages of the top, and the two synchronizer
 flops of each slice, are on no chain.
 No chain crosses between the clocks, so none needs a lockup latch. The top's
-chains set the shift time: 14,861 cycles at 5 ns, 74.3 us a load. ``scan_en``
+chains set the shift time: 14,981 cycles at 5 ns, 74.9 us a load. ``scan_en``
 reaches every scan flop through a buffer tree (three levels and 1,941 cells
 in the top, two and 365 in each slice). The shift through every chain of both
-routed netlists (``make scan-shift`` in the working build of ``73b22cd``)
-passed: 4 chains in 2,162 shifts and 36 chains in 14,925.
+routed netlists (``make scan-shift`` in the working build of ``3e39fa5``)
+passed: 4 chains in 2,162 shifts and 36 chains in 15,045.
 
 
 Port budgets
@@ -384,7 +385,7 @@ of each period that belongs to the chip outside the unit, counted from the
 mean clock arrival at the top's registers. The partner logic and the chip's
 wiring to each pin must fit within them at SS, and every minimum delay is
 zero. The register port budget is on ``mgmt_clk``. The top's own routed
-timing on the layout of ``73b22cd`` meets every port budget (setup +11.0 ps,
+timing on the layout of ``3e39fa5`` meets every port budget (setup +18.1 ps,
 hold +6.8 ps in the finishing stage of the ECO).
 
 The slice ports are internal. Each takes a share of the period outside the
@@ -392,22 +393,19 @@ slice, derived from what the top and the slice need at that pin in the flat
 runs (``doc/bus_plan.rst``, slice port budgets), and the slice's functional
 constraints apply exactly that share at every port (``make
 check-port-shares``). The table below is the output of
-``scripts/port_budgets.py`` on the flat runs of the layouts of ``73b22cd``,
+``scripts/port_budgets.py`` on the flat runs of the layouts of ``3e39fa5``,
 as ``make handoff`` wrote it to ``rtu_slice.budgets.txt``: every slice port
 with its budget, its flat slack, and the slack split at the budget point
 into the top's margin and the slice's margin, worst over the eight slices,
 at SS for setup and at FF for hold. Flat slack is positive at every slice
-pin, and every hold margin is. At five port groups the top's side misses
-its setup share, by 51.4 ps on ``xreq_data``, 25.1 ps on ``cfg_rdata``,
-21.6 ps on ``cfg_done``, 13.9 ps on ``xreq_chan`` and 2.8 ps on
-``cfg_rdata_valid``. The slice's side misses its share by 1.1 ps at
+pin, and every hold margin is. At four port groups the top's side misses
+its setup share, by 49.0 ps on ``xreq_data``, 19.8 ps on ``cfg_done``,
+17.1 ps on ``cfg_rdata`` and 11.4 ps on ``xreq_chan``. The slice's side
+misses its share by 1.1 ps at
 ``req_data`` and meets it at every other port, by 2.4 ps at the least
 (``cpl1_data``). The top is laid out against the slice's timing views, in
 which the slice's side takes less than its share, so the top's repairs stop
-once its own slack is positive rather than at the share. At
-``cfg_rdata_valid`` the read merge uses the valid to select its slice's 32
-read data bits, so the pin drives a buffer of 30 loads behind three
-repeaters. This is listed as
+once its own slack is positive rather than at the share. This is listed as
 ``flat_timing_budgets``, with the three attempts made
 (``runs/closure_reset_budgets.rst``, ``runs/cfg_stations.rst``).
 
@@ -415,42 +413,42 @@ repeaters. This is listed as
 
                                  |  budget         |    setup    at SS          |     hold    at FF          |
    port                 dir bits |     top   slice |    slack      top    slice |    slack      top    slice | worst pin at SS; at FF
-   cfg_all              inp    1 |   394.4   285.6 |    133.4     48.2     74.9 |     85.7     59.0     22.8 | u_slice_7/cfg_all; u_slice_5/cfg_all
-   cfg_done             out    1 |   414.8   265.2 |     27.5    -21.6     40.3 |     74.8     25.2     46.0 | u_slice_3/cfg_done; u_slice_5/cfg_done
-   cfg_index[*]         inp    8 |   428.4   251.6 |     99.1     69.7     11.5 |     84.9     48.0     26.6 | u_slice_7/cfg_index[2]; u_slice_1/cfg_index[2]
-   cfg_op[*]            inp    4 |   394.4   285.6 |     95.5     50.9     35.0 |     99.5     60.5     32.8 | u_slice_7/cfg_op[1]; u_slice_1/cfg_op[0]
-   cfg_raw              inp    1 |   408.0   272.0 |    131.2     69.0     56.5 |     97.3     64.6     26.0 | u_slice_7/cfg_raw; u_slice_1/cfg_raw
-   cfg_rdata[*]         out   32 |   414.8   265.2 |     18.0    -25.1     13.4 |     72.0     18.0     44.4 | u_slice_7/cfg_rdata[2]; u_slice_1/cfg_rdata[21]
-   cfg_rdata_valid      out    1 |   435.2   244.8 |     30.0     -2.8     20.7 |     90.6     42.8     46.5 | u_slice_3/cfg_rdata_valid; u_slice_5/cfg_rdata_valid
-   cfg_slice[*]         inp    3 |   421.6   258.4 |    109.9     51.6     45.4 |     78.6     52.9     21.2 | u_slice_7/cfg_slice[2]; u_slice_1/cfg_slice[0]
-   cfg_slot[*]          inp    4 |   380.8   299.2 |    117.7     69.2     37.2 |     99.3     55.3     40.0 | u_slice_3/cfg_slot[1]; u_slice_5/cfg_slot[1]
-   cfg_valid            inp    1 |   346.8   333.2 |    102.0     31.4     70.6 |     93.8     55.3     36.2 | u_slice_7/cfg_valid; u_slice_1/cfg_valid
-   cfg_wdata[*]         inp  128 |   448.8   231.2 |     57.5      9.8      8.3 |     70.3     46.4     14.7 | u_slice_7/cfg_wdata[40]; u_slice_5/cfg_wdata[76]
-   cpl0_data[*]         inp    5 |   442.0   238.0 |    119.2     80.0     20.6 |     62.7     42.8     16.9 | u_slice_0/cpl0_data[3]; u_slice_3/cpl0_data[1]
-   cpl0_valid           inp    1 |   394.4   285.6 |    115.3     29.3     86.0 |     72.7     53.8     16.2 | u_slice_0/cpl0_valid; u_slice_7/cpl0_valid
-   cpl1_data[*]         inp    5 |   442.0   238.0 |    100.5     77.5      2.4 |     72.6     49.6     17.1 | u_slice_0/cpl1_data[0]; u_slice_2/cpl1_data[3]
-   cpl1_valid           inp    1 |   387.6   292.4 |    126.5     32.9     89.5 |     70.7     50.7     16.7 | u_slice_4/cpl1_valid; u_slice_6/cpl1_valid
-   ctl_bucket_shift[*]  inp    6 |   421.6   258.4 |    110.2     61.1     22.3 |     74.5     47.8     19.3 | u_slice_7/ctl_bucket_shift[1]; u_slice_1/ctl_bucket_shift[5]
-   ctl_interleave[*]    inp    6 |   380.8   299.2 |    114.4      7.6     79.7 |     60.5     36.3     17.1 | u_slice_3/ctl_interleave[0]; u_slice_1/ctl_interleave[3]
-   rej_credit           inp    1 |   367.2   312.8 |    129.4     52.7     69.7 |     79.8     41.1     35.0 | u_slice_1/rej_credit; u_slice_0/rej_credit
-   rej_data[*]          out   24 |   428.4   251.6 |     56.2     10.8     34.1 |     55.8     19.5     28.6 | u_slice_3/rej_data[6]; u_slice_2/rej_data[4]
-   rej_valid            out    1 |   421.6   258.4 |     85.4     68.6     16.9 |     96.1     42.4     52.8 | u_slice_7/rej_valid; u_slice_2/rej_valid
-   req_credit           out    1 |   442.0   238.0 |    104.6     72.7     26.0 |     71.1     27.7     40.4 | u_slice_7/req_credit; u_slice_6/req_credit
-   req_data[*]          inp   96 |   435.2   244.8 |     93.4     41.6     -1.1 |     61.7     38.6     17.5 | u_slice_5/req_data[50] (no load: 248); u_slice_0/req_data[58] (no load: 248)
-   req_valid            inp    1 |   319.6   360.4 |    112.9     25.4     75.1 |     88.3     42.6     42.8 | u_slice_7/req_valid; u_slice_0/req_valid
-   rst_n                inp    1 |   272.0   408.0 |    313.1     97.6    210.8 |     39.2     19.0     20.2 | u_slice_0/rst_n; u_slice_5/rst_n
+   cfg_all              inp    1 |   394.4   285.6 |    133.4     47.2     74.9 |     87.4     60.6     22.8 | u_slice_7/cfg_all; u_slice_5/cfg_all
+   cfg_done             out    1 |   414.8   265.2 |     29.5    -19.8     40.2 |     72.9     23.3     46.0 | u_slice_3/cfg_done; u_slice_5/cfg_done
+   cfg_index[*]         inp    8 |   428.4   251.6 |     96.8     67.7     11.5 |     86.5     49.7     26.6 | u_slice_7/cfg_index[2]; u_slice_1/cfg_index[2]
+   cfg_op[*]            inp    4 |   394.4   285.6 |     93.2     48.3     35.0 |    101.2     62.1     32.8 | u_slice_7/cfg_op[1]; u_slice_1/cfg_op[0]
+   cfg_raw              inp    1 |   408.0   272.0 |    127.9     66.3     55.9 |     99.0     66.3     26.0 | u_slice_7/cfg_raw; u_slice_1/cfg_raw
+   cfg_rdata[*]         out   32 |   414.8   265.2 |     27.7    -17.1     13.4 |     70.2     16.1     44.4 | u_slice_3/cfg_rdata[26]; u_slice_1/cfg_rdata[21]
+   cfg_rdata_valid      out    1 |   435.2   244.8 |     51.1     18.3     20.7 |     88.8     40.9     46.5 | u_slice_3/cfg_rdata_valid; u_slice_5/cfg_rdata_valid
+   cfg_slice[*]         inp    3 |   421.6   258.4 |    107.6     48.9     45.4 |     80.3     54.6     21.2 | u_slice_7/cfg_slice[2]; u_slice_1/cfg_slice[0]
+   cfg_slot[*]          inp    4 |   380.8   299.2 |    115.4     66.0     37.1 |    101.0     57.0     40.0 | u_slice_3/cfg_slot[1]; u_slice_5/cfg_slot[1]
+   cfg_valid            inp    1 |   346.8   333.2 |     99.4     29.0     70.4 |     95.5     56.9     36.2 | u_slice_7/cfg_valid; u_slice_1/cfg_valid
+   cfg_wdata[*]         inp  128 |   448.8   231.2 |     71.5     23.7      8.3 |     72.0     48.1     14.7 | u_slice_7/cfg_wdata[40]; u_slice_5/cfg_wdata[76]
+   cpl0_data[*]         inp    5 |   442.0   238.0 |    116.7     77.3     20.6 |     64.2     43.2     17.0 | u_slice_0/cpl0_data[3]; u_slice_3/cpl0_data[1]
+   cpl0_valid           inp    1 |   394.4   285.6 |    115.4     29.4     86.0 |     73.9     55.4     16.2 | u_slice_0/cpl0_valid; u_slice_7/cpl0_valid
+   cpl1_data[*]         inp    5 |   442.0   238.0 |    112.7     75.0      2.4 |     74.2     51.2     17.1 | u_slice_0/cpl1_data[0]; u_slice_2/cpl1_data[3]
+   cpl1_valid           inp    1 |   387.6   292.4 |    123.8     30.2     89.5 |     72.9     54.2     16.7 | u_slice_4/cpl1_valid; u_slice_3/cpl1_valid
+   ctl_bucket_shift[*]  inp    6 |   421.6   258.4 |    108.0     58.7     22.2 |     76.2     49.4     19.3 | u_slice_7/ctl_bucket_shift[1]; u_slice_1/ctl_bucket_shift[5]
+   ctl_interleave[*]    inp    6 |   380.8   299.2 |    113.0      5.1     81.4 |     62.1     38.0     17.1 | u_slice_3/ctl_interleave[4]; u_slice_1/ctl_interleave[3]
+   rej_credit           inp    1 |   367.2   312.8 |    128.1     52.5     69.7 |     79.8     41.1     35.0 | u_slice_3/rej_credit; u_slice_0/rej_credit
+   rej_data[*]          out   24 |   428.4   251.6 |     57.9     12.6     34.1 |     54.0     17.8     28.6 | u_slice_3/rej_data[6]; u_slice_2/rej_data[4]
+   rej_valid            out    1 |   421.6   258.4 |     87.2     70.3     16.8 |     94.3     40.6     52.8 | u_slice_7/rej_valid; u_slice_2/rej_valid
+   req_credit           out    1 |   442.0   238.0 |    105.2     73.3     26.0 |     69.4     26.0     40.4 | u_slice_7/req_credit; u_slice_6/req_credit
+   req_data[*]          inp   96 |   435.2   244.8 |     93.6     41.9     -1.1 |     61.8     38.7     17.5 | u_slice_5/req_data[50] (no load: 248); u_slice_0/req_data[58] (no load: 248)
+   req_valid            inp    1 |   319.6   360.4 |    110.6     23.2     75.1 |     88.4     42.6     42.8 | u_slice_7/req_valid; u_slice_0/req_valid
+   rst_n                inp    1 |   272.0   408.0 |    313.0     97.5    211.1 |     40.9     20.6     20.2 | u_slice_0/rst_n; u_slice_5/rst_n
    scan_en              inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
-   scan_in[*]           inp    4 |   272.0   408.0 |        -        -        - |     89.1     57.3     14.9 | (false path: 32); u_slice_5/scan_in[3]
-   scan_out[*]          out    4 |   272.0   408.0 |        -        -        - |    168.7     99.2     42.8 | (false path: 32); u_slice_6/scan_out[3]
+   scan_in[*]           inp    4 |   272.0   408.0 |        -        -        - |     90.7     58.9     14.9 | (false path: 32); u_slice_5/scan_in[3]
+   scan_out[*]          out    4 |   272.0   408.0 |        -        -        - |    160.4     90.9     42.8 | (false path: 32); u_slice_6/scan_out[3]
    slice_id[*]          inp    3 |   319.6   360.4 |        -        -        - |        -        -        - | (constant: 24)
-   stat_clearing        out    1 |   394.4   285.6 |     50.1      1.7     47.7 |     76.7     29.3     43.8 | u_slice_3/stat_clearing; u_slice_5/stat_clearing
-   stat_underflow       out    1 |   469.2   210.8 |     70.8     52.1     17.3 |     80.9     41.3     35.9 | u_slice_7/stat_underflow; u_slice_6/stat_underflow
+   stat_clearing        out    1 |   394.4   285.6 |    103.0     49.6     47.7 |     74.9     27.5     43.8 | u_slice_7/stat_clearing; u_slice_5/stat_clearing
+   stat_underflow       out    1 |   469.2   210.8 |    195.1    172.9     17.3 |     79.1     39.5     35.9 | u_slice_3/stat_underflow; u_slice_6/stat_underflow
    test_mode            inp    1 |       -       - |        -        -        - |        -        -        - | (constant: 8)
-   xcredit_chan[*]      inp    3 |   428.4   251.6 |    129.4     62.8     47.8 |     51.2     32.3     16.1 | u_slice_4/xcredit_chan[2]; u_slice_7/xcredit_chan[2]
-   xcredit_valid        inp    1 |   421.6   258.4 |    110.9     68.8     31.4 |     59.6     30.5     26.5 | u_slice_4/xcredit_valid; u_slice_2/xcredit_valid
-   xreq_chan[*]         out    3 |   401.2   278.8 |     54.6    -13.9     60.7 |     72.2     32.4     34.4 | u_slice_4/xreq_chan[1]; u_slice_2/xreq_chan[0]
-   xreq_data[*]         out   88 |   360.4   319.6 |     39.7    -51.4     58.0 |     66.0     20.0     28.5 | u_slice_4/xreq_data[17] (no load: 80); u_slice_1/xreq_data[43] (no load: 80)
-   xreq_valid           out    1 |   421.6   258.4 |     74.3     37.5     33.9 |     77.3     30.6     44.5 | u_slice_4/xreq_valid; u_slice_2/xreq_valid
+   xcredit_chan[*]      inp    3 |   428.4   251.6 |    126.7     60.2     47.8 |     51.8     33.3     16.1 | u_slice_4/xcredit_chan[2]; u_slice_7/xcredit_chan[1]
+   xcredit_valid        inp    1 |   421.6   258.4 |    117.1     74.6     31.4 |     61.2     32.1     26.5 | u_slice_4/xcredit_valid; u_slice_2/xcredit_valid
+   xreq_chan[*]         out    3 |   401.2   278.8 |     57.1    -11.4     60.7 |     70.3     30.5     34.1 | u_slice_4/xreq_chan[1]; u_slice_2/xreq_chan[0]
+   xreq_data[*]         out   88 |   360.4   319.6 |     42.2    -49.0     58.0 |     64.1     18.1     28.5 | u_slice_4/xreq_data[17] (no load: 80); u_slice_1/xreq_data[43] (no load: 80)
+   xreq_valid           out    1 |   421.6   258.4 |     76.7     40.2     33.9 |     75.6     28.8     44.5 | u_slice_4/xreq_valid; u_slice_2/xreq_valid
 
 
 Flat timing
@@ -461,8 +459,8 @@ the top and the slice, the top's SPEF and the slice's SPEF read into each of
 the eight instances, the kit's NLDM libraries at SS (setup) and FF (hold),
 the top's functional constraints with the mean-arrival port delays taken
 over both levels, and the slice's derates on its SRAM views. On the layouts
-of ``73b22cd`` it gives setup +10.0 ps at SS and hold +5.1 ps at FF over both
-levels, and a core skew of 64.2 ps at SS and 29.4 ps at FF (limit 120 ps).
+of ``3e39fa5`` it gives setup +10.0 ps at SS and hold +5.1 ps at FF over both
+levels, and a core skew of 64.4 ps at SS and 29.7 ps at FF (limit 120 ps).
 
 It leaves out the shift mode, the ``mgmt_clk`` domain beyond its bounded
 crossings, the typical corner, and any effect of IR drop or crosstalk on
@@ -547,14 +545,18 @@ starts from the finished database of the frozen top (``build/rtu_top``, the
 layout of ``2b5fd3e``), which ``make`` still rebuilds byte for byte from the
 unchanged RTL and flow. ``make`` applies the matcher change in
 ``eco/matcher`` to a copy of the RTL (``build/eco_src``) and synthesizes it.
-The ECO takes from that netlist the next-state logic of 168 matcher
-registers, which are the accept and grant pointers and 40 new rest counts.
-It removes the old logic (226 cells), adds the new (1,983 cells) and places
-it again together with the matcher's own combinational cells in their region
-(5,133 cells), with every other cell fixed. After routing, late gates are
-swapped to SLVT, the routed repair runs, and the paths into the slices, the
-C0 forward registers and the reset stages that the patch slowed are
-restored. The finishing stage then writes ``build/rtu_top_eco/final.*``. The
+The ECO takes from that netlist the next-state logic of the matching path's
+528 registers (the held first iteration, the final match and the credit
+returns, the grant pointers and 224 new accept order bits), and retires the
+64 accept pointer registers from their scan chains. It removes the old logic
+(2,920 cells), adds the new (3,800 cells) with two new clock leaf buffers for
+each slice's order bits, and places it again together with the matcher's own
+combinational cells in their region (4,076 cells), with every other cell
+fixed, then sizes and buffers those cells on estimated wires and routes
+them. After routing, late gates are swapped to SLVT, the routed repair runs,
+and the watched paths (into the slices, the stations, the registers that
+these feed and the reset stages) whose slack or flight the patch worsened
+are restored. The finishing stage then writes ``build/rtu_top_eco/final.*``. The
 SLVT start registers of the routed ECO stage of ``c70e030`` are not part of
 this build. The top is signed off with ``signoff/rtu_top_eco.toml``, which
 has a ``[frozen]`` table.
@@ -572,7 +574,7 @@ does not, or a port path that it times better than the source does
 (``make handoff-sdc-fault`` sees that check fail on a copy with a ``source``
 line). A number cannot carry the credit that the timer gives the common part
 of the reference register's clock path, so output paths read tighter than in
-sign-off, inputs the same. On the layouts of ``73b22cd`` (the read-back of
+sign-off, inputs the same. On the layouts of ``3e39fa5`` (the read-back of
 ``make handoff``):
 
 .. list-table:: Worst port slack, source constraints against the resolved file (ps)
@@ -585,10 +587,10 @@ sign-off, inputs the same. On the layouts of ``73b22cd`` (the read-back of
      - Inputs, hold FF
      - Outputs, hold FF
    * - ``rtu_top`` func
-     - 11.5, 11.5
-     - 26.5, 11.0
-     - 14.9, 14.9
-     - 27.4, 10.3
+     - 18.1, 18.1
+     - 28.1, 12.6
+     - 16.0, 16.0
+     - 26.6, 10.0
    * - ``rtu_slice`` func
      - 13.4, 13.4
      - 27.3, 18.1
@@ -596,7 +598,7 @@ sign-off, inputs the same. On the layouts of ``73b22cd`` (the read-back of
      - 35.0, 29.1
 
 The top's outputs therefore read 15.5 ps tighter at SS on the resolved file
-than on the source constraints, and meet setup on it with 11.0 ps in hand.
+than on the source constraints, and meet setup on it with 12.6 ps in hand.
 The chip should take the source constraints' result for the block, and the
 resolved file's budgets for its own side.
 

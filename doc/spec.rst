@@ -19,8 +19,8 @@ RTL change needs a reason from a report, a review or a failing test, and is
 recorded with it: the core reset's stage registers, the reset synchronizers
 without a test bypass and the reset request tag of the register bridge
 (the design review, rows F1 to G4), ten descriptors per bucket (row L1), and
-the crossbar matcher's pointer rules (row M1), which stand as the matcher
-ECO's patch in ``eco/matcher``. The sizes below come from trial
+the crossbar matcher's grant pointers and accept orders (row M1), which
+stand as the matcher ECO's patch in ``eco/matcher``. The sizes below come from trial
 synthesis and the routed layouts.
 
 
@@ -133,11 +133,11 @@ Top
        for every station
    * - ``rtu_xbar``
      - Virtual output queues per slice and channel, credited to the slice per
-       channel, a two-iteration round-robin matcher whose pointers stay on a
-       waiting partner until a first-iteration match serves it (a slice's
-       pointer goes first to the channels whose turn is on the slice and
-       stays at most 32 cycles), a credit counter per channel and an output
-       register per channel
+       channel, a two-iteration matcher in which each channel's round-robin
+       pointer stays on a waiting slice until a first-iteration match serves
+       it and each slice accepts the channel that it accepted least
+       recently, a credit counter per channel and an output register per
+       channel
    * - ``rtu_cpl_router``
      - Completion queues by channel and destination slice, credited to the
        channel, delivering up to two completions per slice per cycle so that
@@ -335,7 +335,7 @@ tree, so at FF the early derate on the registers' clock (about 135 ps) and
 the late one on the branch take most of the offset back, and a register next
 to an SRAM input would miss its hold by about 15 ps on the offset alone. The
 input hold is therefore bought with hold buffers, as for any other path
-(routed hold of the slice of ``73b22cd`` +5.1 ps), and the offset is set
+(routed hold of the slice of ``3e39fa5`` +5.1 ps), and the offset is set
 for the read path and the input setup only. ``make sram-offset`` holds
 every bank of the routed slice within 10 ps of its class's plan at SS on
 the final SPEF. The 10 ps cover the spread inside a
@@ -346,7 +346,7 @@ hold buffers at FF. In the
 routed slice of commit ``316dce5`` (twelve descriptors) the bucket banks stood 27.8 to 29.1 ps
 ahead at SS and the range and bitmap banks 31.2 to 33.6 ps, and 16 to 22 ps
 at FF (``runs/sram_offset.rst``). At ten descriptors, with five bucket
-banks, the routed slice of ``73b22cd`` has the bucket banks 26.6 to 28.1 ps
+banks, the routed slice of ``3e39fa5`` has the bucket banks 26.6 to 28.1 ps
 ahead at SS and the range and bitmap banks 24.7 to 26.3 ps
 (``make sram-offset``).
 
@@ -443,7 +443,7 @@ spine height. A 40 x 40 um keep-out at the southeast corner holds the die's
 process monitor and fuse bank. It takes no cell and no signal or supply shape
 on M1 to M7. Channel pins are spread along the east edge above it.
 
-The routed top of ``73b22cd`` at ten descriptors (``make final-figures``
+The routed top of ``3e39fa5`` at ten descriptors (``make final-figures``
 and the top's final DEF) is laid out as below.
 All coordinates are in um from the die's southwest corner.
 
@@ -496,7 +496,7 @@ All coordinates are in um from the die's southwest corner.
 
 A credit pin sits beside the link that it belongs to. Slices route up to M6
 and the top up to M7. M8 and M9 carry power only. The bus plan's check on the
-routed top (``make check-bus-plan-final``, layout of ``73b22cd``) finds every
+routed top (``make check-bus-plan-final``, layout of ``3e39fa5``) finds every
 station in its band; the longest hops are those from the completion router's
 outputs to X0 4 and X0 5, 369.7 and 315.2 um against 300 (listed as
 ``bus_segment_length`` in ``signoff/pending``).
@@ -512,7 +512,7 @@ follows the data flow: the bucket index reaches all five banks at once, the
 select takes the lowest matching slot, and its range number reads the range
 and bitmap banks in a row near the north edge, beside the translate logic
 and the pins, facing it. The fan-out is the slice's hardest placement. On the
-routed slice of ``73b22cd`` its paths from a bank's row capture into a
+routed slice of ``3e39fa5`` its paths from a bank's row capture into a
 checker's syndrome end at +10.5 ps at SS, and only the epoch counters'
 update is tighter, at +10.4 ps (``build/rtu_slice/reports/final_paths_SS.txt``).
 Macros use R0, MY, MX or R180 only, sit on the placement grid and on the
@@ -608,11 +608,11 @@ rest on the SRAM power above and are therefore estimates.
    * - ``rtu_slice``
      - 54.5 mW
      - 0.31% on VDD, 2.2 mV; 0.49% on VSS, 3.4 mV (0.7%)
-     - sign-off on ``73b22cd``
+     - sign-off on ``3e39fa5``
    * - ``rtu_top``
-     - 479.1 mW, the slices at 54.5 mW each
+     - 479.4 mW, the slices at 54.5 mW each
      - 1.66% on VDD, 11.6 mV; 1.56% on VSS, 10.9 mV (2.3%)
-     - sign-off of the ECO's top on ``73b22cd``
+     - sign-off of the ECO's top on ``3e39fa5``
 
 Both levels keep margin to their share, 0.21% in the slice and 0.64% in the
 top, and together they read 2.05% on the worst rail against 3%.
@@ -706,7 +706,7 @@ tree, port and hold buffers and the routed repair then add the rest, so the
 outline is sized at 56% before placement and reaches the specification's
 63% routed. Each configuration's outline is fixed once sized
 (``frozen_core_widths`` in ``flow/rtu_slice.cfg.tcl``). The routed slice of
-``73b22cd`` at ten descriptors (``make final-figures``) is:
+``3e39fa5`` at ten descriptors (``make final-figures``) is:
 
 .. list-table:: Routed slice
    :header-rows: 1
@@ -727,7 +727,7 @@ outline is sized at 56% before placement and reaches the specification's
 
 The plan estimated 38,000 cells and about 7,300 flops per slice. The routed
 slice holds 8,392 registers on ``clk`` (``make final-figures``, layout of
-``73b22cd``), more than estimated because the bucket row capture and the
+``3e39fa5``), more than estimated because the bucket row capture and the
 syndromes of ten descriptors are wider than the plan's count, and the clock
 tree, hold and repair buffers bring the cell count from 26,930 synthesized
 to 34,215.
@@ -794,16 +794,16 @@ M4 runs east-west at a 48 nm pitch and M6 at 64 nm (the kit's technology
 LEF). The routed spine is 60.48 um high (28 steps of the 2.16 um grid that
 the slice rows and M4 tracks share), which gives 1,260 M4 tracks and 945 M6
 tracks, 2,205 in all. The peak of 1,482 wires uses two thirds of them, and
-the rest serves the stations' own wiring, the grid's vias and the 24,464
-buffers and 2,789 inverters of the top's repair, 22,614 of them in the spine
-band (``make check-bus-plan-final``, layout of ``73b22cd``). The west end's
+the rest serves the stations' own wiring, the grid's vias and the 24,524
+buffers and 2,814 inverters of the top's repair, 22,699 of them in the spine
+band (``make check-bus-plan-final``, layout of ``3e39fa5``). The west end's
 992 host pins fit in 56 um of the west edge on M4 and M6.
 
 Die
 ~~~
 
 The die follows from the slices, the channels, the spine and the east
-region, as routed in the layout of ``73b22cd`` at ten descriptors:
+region, as routed in the layout of ``3e39fa5`` at ten descriptors:
 
 * height: margin 2.16 + slice 198.72 + spine 60.48 + slice 198.72 +
   margin 2.16 = 462.24 um;
@@ -875,36 +875,40 @@ longer hop, from C0 to the completion router's queues, is allowed 400 um
 needs at least 15 ps of early flight at FF, which repeated M4 gives from
 40 um on, and the hold repair gives the shorter hops.
 
-On the routed top of ``73b22cd`` the longest hop is 369.7 um, from the
+On the routed top of ``3e39fa5`` the longest hop is 369.7 um, from the
 completion router to X0 4.
 
 The delivered top is an ECO of the crossbar matcher on the frozen routed top
 of ``2b5fd3e``, which make still builds unchanged. The matcher change and its
 tests stand as patches in ``eco/matcher`` that make applies to a copy of the
-RTL and testbench. The ECO (``make route-top-eco``) replaces the next-state logic of 168
-matcher registers (the accept and grant pointers and 40 new rest counts) in
-the frozen database. It removes 226 cells, adds 1,983 from the patched
-netlist and the rest counts to the scan chains, places the new logic again
-with the matcher's own combinational cells (5,133 cells in all) while the
-other cells stay locked, and routes it; legalization moved seven registers
-of the matcher's region by one or two sites. Gates on the late paths then take
-their SLVT twins and the routed repair runs. Further SLVT swaps and at most
-three rounds of upsizing restore every path into a slice, a C0 forward
-register or a reset stage that the patch slowed. The finishing stage reads
-+11.0 ps of setup and +6.8 ps of hold
+RTL and testbench. The ECO (``make route-top-eco``) replaces the next-state
+logic of the matching path's 528 registers (the held first iteration, the
+final match and the credit returns, the grant pointers and 224 new accept
+order bits) in the frozen database with that of the patched netlist. It
+removes 2,920 cells, retires the 64 accept pointer registers from their scan
+chains, adds 3,800 cells, and clocks each slice's order bits from two new leaf
+buffers on the parent net of its retired registers' leaf. The new logic is
+placed again with the matcher's own combinational cells (4,076 cells) while
+the other cells stay locked, sized and buffered on estimated wires, and
+routed. Gates on the late paths then take their SLVT twins and the routed
+repair runs. Further SLVT swaps and at most three rounds of upsizing restore
+every watched path (into a slice, a station register, the completion
+router's and the sequencer's registers that these feed, or a reset stage)
+whose slack or flight the patch worsened. The finishing stage reads
++18.1 ps of setup and +6.8 ps of hold
 (``build/rtu_top_eco/reports/final_summary.txt``). The
-sign-off of the ECO's top read +10.7 ps of setup and +6.7 ps of hold over
+sign-off of the ECO's top read +18.4 ps of setup and +6.7 ps of hold over
 all paths.
 
-Flat timing over both levels (``make flat-timing`` on ``73b22cd``) finds a
+Flat timing over both levels (``make flat-timing`` on ``3e39fa5``) finds a
 slice's port registers and the top's registers across the same pin at most
-18.9 ps apart at SS (30 ps planned), once the trunk trim aims each column at
+21.1 ps apart at SS (30 ps planned), once the trunk trim aims each column at
 the middle of the top's registers across its slices' pins (section
-Clocking). At FF the same run found 18.4 ps. The top's side of five slice
+Clocking). At FF the same run found 19.4 ps. The top's side of four slice
 port groups and the slice's side of one (``req_data``, by 1.1 ps) still take
 more than their shares at SS (``flat_timing_budgets`` in
 ``signoff/pending``). The flat slack at every slice pin stays positive
-(+18.0 ps of setup at SS and +39.2 ps of hold at FF), because the other side
+(+27.7 ps of setup at SS and +40.9 ps of hold at FF), because the other side
 of each pin leaves part of its share unused.
 
 The bus plan (``doc/bus_plan.rst``) lists each bus's stations, layers and

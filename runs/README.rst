@@ -89,6 +89,9 @@ c9c1af4 slice sign-off   rtu_slice  sign-off            +16.3     0.0       +9.0
 `Matcher ECO`_ 73b22cd   rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
 `Matcher ECO`_ 73b22cd   rtu_top    sign-off            +10.7     0.0       +6.7     not run   0        582.8 x 462.2
 `Matcher ECO`_ 44ecefe   rtu_top    sign-off            +10.7     0.0       +6.7     not run   0        582.8 x 462.2
+`Accept order`_ 3e39fa5  rtu_top    finished (GDS)      +18.1     0.0       +6.8     not kept  0        582.8 x 462.2
+`Accept order`_ 3e39fa5  rtu_slice  sign-off            +15.4     0.0       +4.5     not run   0        105.8 x 198.7
+`Accept order`_ 3e39fa5  rtu_top    sign-off            +18.4     0.0       +6.7     not run   0        582.8 x 462.2
 =======================  =========  ==================  ========  ========  =======  ========  =======  =============
 
 The X0 row is the fix that followed the first placement and is described in its record.
@@ -148,6 +151,8 @@ The held channel rows are the top of the matcher that goes first to the channels
 
 The matcher ECO rows are the frozen top (the flow of ``2b5fd3e``, rebuilt in the working build of ``73b22cd`` with final DEFs equal to a clean build of ``2b5fd3e``) and the ECO's top on it, in that build at eight threads (``matcher_eco.rst``); the sign-off rows are whole runs with ``--record`` in that build. The slice's layout is that of ``2b5fd3e``. The row of ``44ecefe`` is the ECO's top signed off again on the same layout, with the bench's turn order phases. The sign-off row of ``2b5fd3e`` is the frozen top, run after both.
 
+The accept order rows are the ECO's top with the matcher whose slices accept the least recently accepted channel, on the frozen top of ``2b5fd3e`` in the working build at eight threads (``accept_order.rst``); the sign-off rows are whole runs with ``--record`` in that build, and the slice's layout is that of ``2b5fd3e``.
+
 .. _First route: route_first.rst
 .. _Second route: route_second.rst
 .. _Mutants: mutants.rst
@@ -165,6 +170,7 @@ The matcher ECO rows are the frozen top (the flow of ``2b5fd3e``, rebuilt in the
 .. _Matcher: lone_request.rst
 .. _Held channel: held_channel.rst
 .. _Matcher ECO: matcher_eco.rst
+.. _Accept order: accept_order.rst
 
 The rows marked ten descriptors follow the floorplans and the clock balance at ten descriptors per bucket in the working build, from the first build at 1.3 to 1 to the layout of ``6c9c8e6`` (``runs/ten_descriptors.rst``).
 The sign-off row of ``c9c1af4`` is the slice's whole run inside ``make signoff`` on a clean clone, which failed on IR drop (0.78% against 0.7) and on the gate-level bench's power-up reset check at one seed; both are fixed in ``6c9c8e6``.

@@ -8,6 +8,10 @@ against 171, and the hand-off's resolved outputs at +4.6 ps against +10.1. Every
 netlist places the whole top again, and these figures move by tens of picoseconds between such
 layouts, so the change is now made as an ECO on the routed top of ``2b5fd3e``.
 
+This record covers the ECO of ``73b22cd``, whose patch gave the slices accept pointers that rest at
+most 32 cycles on a channel. The ECO of ``3e39fa5`` replaces them with a least recently accepted
+order and changes the matching path as well (``runs/accept_order.rst``).
+
 Structure
 ---------
 

@@ -52,7 +52,21 @@ Each of these was read in the RTL and traced to the ports. The design is unchang
 - The bridge's CORE_ACCESS state code: the access detours through the flush and takes six more cycles (52 against 46), and no access time is specified. The stray acknowledge it raises after a core reset cannot match a request.
 - An inverted clock on one crossbar queue entry's gate: the entry loads the same data half a cycle early and is read two cycles later at the earliest.
 - A compare gate's enable in a descriptor checker stuck at 1: the compare result is only used in the cycle the gate would have loaded it anyway.
-- ``rtu_xbar`` line 49 in the matcher ECO's patched RTL, where the round-robin pick serves an accept pointer's update: the mutant makes the wrapped pick take channel 7 only when a lower channel is also a candidate (the net that it inverts, traced in the mutated netlist that sign-off writes, is the OR of candidates 0 to 6). The wrapped pick is used only when no candidate lies at or after the channel that follows the pointer. The pointer is one channel from reset on, since each update is a rotation of it or a pick from a set that is not empty, so channel 7 always lies at or after that channel and is never a candidate of the wrapped pick. The mutant changes no state that the design can reach; this was read in the RTL, not proved by a tool.
+- ``rtu_xbar`` line 49 in the matcher ECO's patched RTL of ``73b22cd``, where the round-robin pick serves an accept pointer's update: the mutant makes the wrapped pick take channel 7 only when a lower channel is also a candidate (the net that it inverts, traced in the mutated netlist that sign-off writes, is the OR of candidates 0 to 6). The wrapped pick is used only when no candidate lies at or after the channel that follows the pointer. The pointer is one channel from reset on, since each update is a rotation of it or a pick from a set that is not empty, so channel 7 always lies at or after that channel and is never a candidate of the wrapped pick. The mutant changes no state that the design can reach; this was read in the RTL, not proved by a tool.
+
+Accept order draw
+-----------------
+
+The whole sign-off of the ECO's top on the layout of ``3e39fa5`` (the matcher whose slices accept the
+least recently accepted channel) drew again from the patched RTL: 26 of 30 over all modules and 19 of
+20 in control logic. The survivors are the queue readiness compare (2), the bucket bank's capture
+enable (9), an inverted clock of a crossbar entry (14) and the S4 gate (90), all judged above, and a
+new one in the second iteration's accept (23, ``rtu_xbar`` line 87): an offer stuck at 1 in the
+order compare, so a channel that does not grant in the second iteration still blocks one ranked below
+it. Such a match moves to a later batch, which none of the top bench's checks sees. The
+crossbar stress bench now holds every second-iteration accept to its own copy of the slice's order
+(``1fc1ad9``), and a copy of the crossbar with this mutant fails there (30,949 of 33,601 checked
+accepts missed); sign-off's draw runs only the top's bench, so it still counts 23 as a survivor.
 
 Still open
 ----------

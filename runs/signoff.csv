@@ -36,21 +36,22 @@ rtu_top,timed_endpoints,186228
 rtu_top,wire_length_um,1.70198e+06
 rtu_top_eco,bench_held_channel_wait_cycles,19
 rtu_top_eco,bench_hotspot_per_kcycle,1000
+rtu_top_eco,bench_late_credit_reads_ahead,4
 rtu_top_eco,bench_lone_request_wait_cycles,22
 rtu_top_eco,bench_lookups_per_kcycle,8000
 rtu_top_eco,bench_lookups_per_kcycle_after_reset,8000
 rtu_top_eco,bench_max_latency_cycles,17
-rtu_top_eco,bench_random_lookups_per_kcycle,7074
-rtu_top_eco,cell_area_um2,29034.2
+rtu_top_eco,bench_random_lookups_per_kcycle,7082
+rtu_top_eco,cell_area_um2,29066.2
 rtu_top_eco,core_area_um2,264883
 rtu_top_eco,die_area_um2,269379
 rtu_top_eco,excepted_endpoints,1128
 rtu_top_eco,exceptions,22
-rtu_top_eco,hold_slack_ns,0.006689
+rtu_top_eco,hold_slack_ns,0.006686
 rtu_top_eco,max_delays_ns,9.68
 rtu_top_eco,period_ns,0.68
-rtu_top_eco,power_mw,479.073
-rtu_top_eco,setup_slack_ns,0.010728
-rtu_top_eco,synth_cells,81737
-rtu_top_eco,timed_endpoints,186388
-rtu_top_eco,wire_length_um,1.72018e+06
+rtu_top_eco,power_mw,479.373
+rtu_top_eco,setup_slack_ns,0.018378
+rtu_top_eco,synth_cells,81180
+rtu_top_eco,timed_endpoints,186868
+rtu_top_eco,wire_length_um,1.73037e+06
