@@ -18,7 +18,7 @@ With the matcher, each channel's turn stays on a slice that waits for it until t
 - Met: both levels say SIGNOFF PASS in whole runs with `--record` in the working build of `3e39fa5`: the slice with 28 checks (setup +15.4 ps, hold +4.5 ps) and the ECO's top (`signoff/rtu_top_eco.toml`) with 30, its `[frozen]` table among them (ports, pin shapes, pin order and outline unchanged): setup +18.4 ps, hold +6.7 ps, 479.4 mW. The netlist meets the latency bound (17 cycles against 20). On the patched RTL and on the routed netlists the lone request reaches its channel within 22 cycles of its host port (bench limit 40), the held channel phases' reads within 19 cycles (limit 400), every host's turn order reads come two by two, four cycles apart, as the rule gives, and in the late credit phases the read leaves within 97 cycles of its host port with at most 4 of the other host's reads ahead of it (limit 272), where the matcher of `6bc6e47` never sends it at two phases. `make xbar-stress` holds every request of the crossbar alone to the bound (the adversary's longest wait at the head of a queue is 117 cycles with a free credit, against 255). The ECO's netlist is proved equal to the patched RTL (`make equiv`). On every figure that stands as a listed miss, on flat timing and on the hand-off's resolved constraints, the ECO's layout is no worse than that of `73b22cd`: four slice port groups miss their share on the top's side (five before; `xreq_data` 49.0 ps against 51.4), the bus plan has 169 misses under 16 listed keys (170 before), each key's worst flight and number of misses are the same or better, the resolved top outputs meet setup by 12.6 ps (11.0 before), and flat timing reads +10.0 ps at SS and +5.1 ps at FF as before; `runs/accept_order.rst` has the table. Every project check passes except flat timing at SS on the slice port budgets, which is listed.
 - Not met: flat timing's port shares and the bus plan's flights stay listed misses in `signoff/pending` with their figures and causes.
 - Open: the matcher's bound on a request's wait (the interface specification, section "Requests that meet") is derived by hand from its rules and checked by simulation, not proved by a tool. The bench's lone request phases meet the case that failed before only while the stations on its path stay as they are, and its held channel phases measure the best case of the release (design review row M1). One mutant of the top's draw survives in the new accept order logic (a second-iteration offer stuck at 1, which only moves a match to a later batch); the crossbar stress bench catches it and the top's bench does not (`runs/mutants.rst`). The slice's sign-off bench runs the frozen RTL and bench.
-- `.ci/run` was started on a clean clone of `1fc1ad9` (the layout's scripts and tests; later commits change documents, the pending list's wording and the sign-off record) with CI's environment and an empty home folder. When this was written, 59 minutes in, the three bench, coverage and mutation runs, `make xbar-stress` and its fault run had passed, and the flow's final DEFs of the slice, the frozen top and the ECO's top equalled those of the working build byte for byte; the early sign-off, equivalence, floorplan, bus plan, scan and routed checks were still running, so that run's verdict is not recorded here. The same checks passed in the working build. The previous full passes were on clean clones of `3ec356e` (55 minutes) and `5c1f1f9` (48 minutes).
+- `.ci/run` passed on a clean clone of `1fc1ad9` (the layout's scripts and tests; later commits change documents, the pending list's wording and the sign-off record) with CI's environment and an empty home folder, in 65 minutes; its final DEFs of the slice, the frozen top and the ECO's top equal those of the working build byte for byte. The ECO's top's mutation run took 979 s of it.
 - `make handoff` built every view of the hand-off in the working build of `3e39fa5`, with the ECO's top; its slice port budget file is the table in `doc/integration.rst`.
 - The SLVT swap of the start registers in the routed ECO stage of `c70e030`, which the layouts of that commit needed and the ECO's do not, stays in `eco/retired/slvt_start_registers.tcl`, outside the build and CI; it ran at `c70e030`. The matcher patch of the accept pointers that rest at most 32 cycles on a channel, which the layouts of `73b22cd` carried, stays in `eco/retired/matcher_accept_pointer.patch`; it ran at `73b22cd`.
 
